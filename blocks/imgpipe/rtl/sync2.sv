@@ -1,0 +1,24 @@
+// Two-flop synchronizer
+
+module sync2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q    <= '0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+pwrec design review
+===================
+
+The plan of pwrec was reviewed against the requirements before design work
+began. Every finding is a concrete case on which the plan gave a wrong,
+illegal or over-budget result. Findings 1 to 10 came from the review, and
+findings 11 to 13 were found afterwards by reading the plan again. The plan
+was fixed for all of them, and the fixes are set out in the pwrec
+specification, sections Method, Bars, Guard band and Pass time and memory.
+
+A finding is high when a pass could deliver a result that breaks a bar or a
+requirement, and medium when it wastes a pass or leaves a bar unshown. A
+cover marked open has not landed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Twelve fakeram7_256x32 macros leak 1.547 mW at TT, several times the
+       standard cells' total. A true 15% cut of standard-cell leakage then
+       reads as 1 to 3% on sign-off's ``leakage_power_mw``.
+     - high
+     - The bar sums the instances of LEF class ``CORE`` in
+       ``power/instances.tsv``, cross-checked by per-instance
+       ``report_power``. SRAM leakage is reported beside it.
+     - Open: unit test of the sum on a small case with a macro, and the
+       full-size leakage figures.
+   * - 2
+     - A NAND2x1 drives a buffer over 5 um, and the buffer drives six sinks
+       over 150 um. Timed with the output net's RC deleted, the removal
+       sees 5 um of wire and passes. Routed, the NAND2x1 drives about
+       155 um and fails.
+     - high
+     - Each removal is timed with both extracted networks joined at the
+       buffer's pins, and stays provisional until fresh extraction.
+     - Open: removal of a buffer on a long net, checked against the
+       extracted load and delay.
+   * - 3
+     - An endpoint fails by 3 ps after the route. Reverting its downsizing
+       by replay costs another 25-minute route, which moves other nets, so
+       endpoints at +2 ps fail. Six such endpoints take the pass past two
+       and a half hours, with no stop.
+     - high
+     - Reverts are chosen one at a time in the timers on the fresh
+       extraction, go into one route per round, at most two rounds, and
+       are followed only by in-place Vt changes.
+     - Open: reduced-block test with a forced failing endpoint, and the
+       pass time in the full-size run record.
+   * - 4
+     - Downsizing X from NAND2x2_SL to NAND2x1_R takes 1.2 fF off its
+       driver D, which speeds up by 1.7 ps at the fast corner, so flop F
+       on D's other branch fails hold. The path from D to F holds no edit
+       to revert. A rerouted clock leaf can break a dont-touch
+       synchronizer's hold in the same way.
+     - high
+     - Reverts include edits on every sink of the path's nets. Failures
+       with no edit are closed by in-place Vt changes. The guard band
+       starts at 7 ps and is replaced by the spread on unedited endpoints.
+     - Open: test with the D, X, F case, and the guard band in the run
+       record.
+   * - 5
+     - A register-bus input buffer with 200 ps of slack is removed, although
+       sign-off wants a buffer at each switching port. ``remove_buffers``
+       with an empty list, as an empty change list would give, strips every
+       buffer, the clock tree included.
+     - high
+     - Buffers on port nets are never candidates. Removals are applied by
+       instance. Edits on nets named by electrical or DRC failures are
+       reverted.
+     - Open: an empty change list replays to an unchanged netlist, and a
+       port buffer is never a candidate.
+   * - 6
+     - The five steps summed to exactly 60 minutes without the extraction
+       after the back-out route or a DRT-1231 restart, with a 15-minute
+       route. Thirty full timer updates at 160,000 pins take about 28
+       minutes alone.
+     - high
+     - Delta timing in the engine, with a timer update every 5 to 10
+       iterations. The route is budgeted at 25 minutes and the pass at 55.
+       The empty-list reference route belongs to the baseline.
+     - Open: step times in the full-size run record.
+   * - 7
+     - Path P has +6 ps through A and B, and one Vt step of either costs
+       about 4 ps. A batched sweep accepts both, P ends at -2 ps, one is
+       reverted, and the next sweep takes it again.
+     - medium
+     - A slack ledger per endpoint charges every accepted move and refuses
+       one that overdraws.
+     - Open: unit test with the A, B, P case.
+   * - 8
+     - A hold buffer BUFx2_L misses hold by 2 ps. With its fast-corner delay
+       added to the cost, a rising multiplier pushes it toward SLVT and hold
+       gets worse.
+     - medium
+     - The hold term is subtracted: leakage + Σλ·d(slow) − Σμ·d(fast).
+     - Open: unit test in which a hold-critical cell moves to a higher Vt.
+   * - 9
+     - On an RVT-primary baseline the low-Vt cells may hold a quarter of the
+       leakage and sit on critical paths, so three quarters of them must
+       rise a full Vt step. Nothing showed that 15% is reachable.
+     - medium
+     - The frozen baseline's record gives the bound (low-Vt leakage whose
+       routed slack covers one step) before tuning. The bar stands.
+     - Open: the baseline run record.
+   * - 10
+     - Two stock configurations of a 2,000 to 4,000-cell block, a pass, two
+       sign-off runs and three planted-bug runs take 22 to 40 minutes
+       against 20.
+     - medium
+     - One stock configuration of a 1,500 to 3,000-cell block at a committed
+       period. Planted bugs are caught by unit tests and by ``check``,
+       ``optimize`` and ``compare`` on the export.
+     - Open: the CI time recorded in the README.
+   * - 11
+     - The worst slow path is at -20 ps with every cell already SLVT, and
+       falls to -22 ps after a neighbouring net is rerouted. It holds no
+       edit to revert and no Vt step to take. A short all-RVT hold path
+       going from +1 to -1 ps is the same case for hold.
+     - high
+     - A Vt-only change list, closed on the start layout and its
+       extraction, is kept and delivered whenever the rerouted result
+       cannot be closed, since it moves no wire.
+     - Open: reduced-block test with a path that cannot be closed, checking
+       that the Vt-only list is delivered.
+   * - 12
+     - Halving an RVT INVx2 saves about 49 pW. A third of 48,000 cells
+       resized so saves about 0.8 uW, as much as 86 SLVT-to-LVT swaps that
+       move no wire, but touches nearly every net and turns the ECO route
+       into a full reroute, 55 + 30 = 85 minutes against 60.
+     - high
+     - Vt first. A size change or removal must save
+       ``optimize.touched_net_price_pw`` for each net it touches, and
+       touched nets are capped by ``optimize.max_touched_nets``.
+     - Open: unit test that an RVT downsizing below the price is refused
+       with reason ``price``, and the touched nets and route time in the
+       run record.
+   * - 13
+     - Dont-touch net n1 runs from U1 to buffer B, and neither cell is
+       marked. Removing B merges n1 with B's output net, and downsizing U1
+       makes n1 a touched net that is rerouted.
+     - high
+     - A cell with a pin on a dont-touch net is never edited. The net's
+       wires are kept out of the ECO route, and ``compare`` checks its
+       connections and wires against the start.
+     - Open: unit test with the U1, n1, B case, and ``compare`` on the
+       reduced block.

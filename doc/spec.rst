@@ -1,0 +1,593 @@
+pwrec specification
+===================
+
+pwrec recovers standard-cell leakage on a routed and extracted ASAP7 block.
+It chooses a threshold voltage and a size for every cell together, removes
+buffers whose margin the routed timing no longer needs, and writes each edit
+to a change list. The change list replays on a fresh copy of the starting
+database, the router finishes the touched nets, and the result is judged on
+fresh extraction. The engine is Python. A Tcl layer runs inside OpenROAD,
+whose OpenSTA is the timer, and exports the design and applies edits.
+
+Terms
+-----
+
+========== ==============================================================
+Term       Meaning
+========== ==============================================================
+start      The routed database that a pass begins from. It is never written.
+baseline   The stock flow's routed result that the bars are measured against.
+           For a first pass the start is the baseline.
+scenario   One mode (SDC) with one corner loaded in one timer process.
+flavor     A threshold voltage: R (RVT), L (LVT) or SL (SLVT), from the
+           suffix of the ASAP7 cell name (``_ASAP7_75t_R``).
+family     Cells of one logic function and pin list, across sizes and flavors.
+candidate  A (flavor, size) pair of the family that is not dont-use and is
+           no wider than the starting cell.
+guard band Slack, in ps, that every accepted move must leave on each
+           endpoint it changes, per corner.
+========== ==============================================================
+
+Commands
+--------
+
+You run pwrec as ``pwrec COMMAND ARGUMENTS``. ``replay`` and ``compare``
+need the libraries, constraints and dont-touch patterns of the block, so
+they take its configuration too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Command
+     - Reads
+     - Writes
+   * - ``pwrec check CONFIG [CHANGES]``
+     - The configuration, every file it names, the start database, and the
+       change list if one is given.
+     - Nothing. A report of what was checked goes to standard output.
+   * - ``pwrec run CONFIG``
+     - As ``check``.
+     - The whole work folder, from one pass: export, optimize, apply, judge
+       and back out.
+   * - ``pwrec optimize CONFIG``
+     - As ``check``.
+     - ``export/``, ``start.spef``, ``changes.txt``, ``changes_vt.txt`` and
+       ``reasons.tsv``. No database.
+   * - ``pwrec replay CONFIG CHANGES START OUT``
+     - The configuration, a change list and the start database that it
+       names.
+     - ``OUT/result.odb``, ``result.def``, ``result.spef`` and
+       ``route.json``.
+   * - ``pwrec compare CONFIG BASE RESULT``
+     - Two judged result folders.
+     - ``RESULT/compare/bars.tsv`` and ``endpoint_changes.tsv``, and a
+       summary on standard output.
+
+Every command ends with one of three exit codes.
+
+==== ===================================================================
+Code Meaning
+==== ===================================================================
+0    Success. For ``run``, every bar that the pass judges is met, and for
+     ``compare`` every bar.
+1    A bar is missed, or a check failed or could not run (a timer or
+     router crash, a time-out, a missing report section, a line that
+     does not parse). ``run`` still writes its result and reasons.
+2    Bad input or configuration. Nothing has been written.
+==== ===================================================================
+
+``replay`` copies the start database into ``OUT``, applies the edits, places
+the resized cells with every other cell locked, restores fill, reconnects
+the supplies and routes the touched nets incrementally. ``OUT`` must not be
+the folder of the start database.
+
+A judged result folder holds a routed database (``result.odb``) and a
+copy of the output of a sign-off run on it (``signoff/``, with
+``report.json``, ``power/instances.tsv`` and ``parasitics/CORNER.spef``).
+A round folder of a pass becomes one once sign-off has been run on its
+database. ``compare`` reads both folders and times both databases in fresh
+OpenSTA sessions, one for each mode and corner, with each folder's own
+parasitics. It writes one row per bar to ``bars.tsv``, and one row to
+``endpoint_changes.tsv`` for every endpoint that passes setup or hold in
+one folder and fails it in the other. A bar that cannot be judged is
+written as ``not judged`` and counts as missed.
+
+Method
+------
+
+A pass starts from the routed start database and ends with a routed result
+that is judged on fresh extraction. It runs in seven steps.
+
+1. Export. The start database is extracted with the platform's RC rules.
+   Four timer processes (``func_slow``, ``func_fast``, ``test_slow`` and
+   ``test_fast``) and one typical process then run side by side, each with
+   one corner loaded and one mode's SDC read, and write the export files.
+   Loading one corner in each process matches sign-off, and keeps the
+   generated-clock latencies of one corner out of another.
+2. Relaxation. The engine picks a flavor and a size for every editable cell
+   by Lagrangian relaxation, as set out in the reference slides on
+   simultaneous gate sizing and Vth assignment using Lagrangian relaxation
+   and delay sensitivities. Each iteration visits the cells in topological
+   order and gives each the candidate of lowest local cost. Between timer
+   updates the engine times the block itself by delta timing. The exported
+   arrivals and required times are its base, and delay changes from the
+   Liberty tables are propagated through the graph. Every
+   ``optimize.timer_update_every`` iterations the choices are sent to the
+   timer processes, which update and re-export the changed cones.
+3. Buffer removal. Eligible buffers are tried in order of leakage gain.
+   Each removal is timed with the extracted RC networks of its input and
+   output nets joined at the buffer's pins, because the merged net keeps
+   both wires after routing. A removal is kept only if every scenario keeps
+   setup, hold, slew, capacitance and fanout within the guard band. It stays
+   provisional until fresh extraction.
+4. Recovery and sweep. Violations left by the relaxation are repaired by
+   reverting edits on the violating paths and on the side loads of their
+   nets, cheapest in leakage per picosecond first. A greedy sweep then
+   spends the slack that is left. Both keep a slack ledger per endpoint.
+   Every accepted move is charged to each endpoint whose setup or hold it
+   changes, and a move that would take any of them below the guard band is
+   refused. Two moves can therefore never spend the same slack.
+5. Physical apply. The change list is replayed on a fresh copy of the start
+   database, and the touched nets are routed as ``pwrec replay`` does.
+6. Judge and back out. The result is extracted afresh and timed in fresh
+   processes. For every endpoint that breaks a bar, the edits on its path
+   cells and on every sink of its path's nets are ranked by their estimated
+   share of the damage and reverted one at a time in the timers, on the new
+   extraction, until the endpoint passes. Edits on nets named by electrical
+   or DRC failures are reverted the same way. The reverts of a round go into
+   one replay and route, and a pass has at most ``route.max_rounds`` routed
+   rounds (two at most).
+7. In-place closure. After the last route, whatever still fails is closed
+   by Vt changes only, on edited and unedited cells of the failing paths
+   alike. A Vt change keeps the footprint and the pin shapes and moves no
+   wire, so the timers on the current extraction predict sign-off for it.
+   A failure with no edit in its cone comes from a rerouted neighbour and is
+   closed the same way.
+
+The timers of a pass time the slow and fast corners only, and the typical
+process gives leakage. Setup and hold at the typical corner are judged by
+sign-off alone.
+
+Vt-only change list
+~~~~~~~~~~~~~~~~~~~
+
+A failing path can already be at the end of the Vt range, with every cell
+SLVT for setup or RVT for hold, so that in-place closure has no legal move.
+To cover that case, ``optimize`` also writes ``changes_vt.txt``, a change
+list of ``vt`` edits only, closed on the start layout and its extraction.
+It moves no wire, so its timing on the start extraction is final. If the
+routed result cannot be closed, the pass replays ``changes_vt.txt`` on the
+start database instead, judges it the same way, and delivers it.
+``pass.json`` records which list was delivered. Reverting a Vt edit moves no
+wire either, and reverting all of them gives back the start, so the
+fallback can always be closed to a result that keeps the start's timing.
+
+Edit policy
+~~~~~~~~~~~
+
+The following cells are never edited, by any kind of edit:
+
+* cells on the clock network (driving or driven by a clock net),
+* macros, and cells whose LEF class is not exactly ``CORE`` (tap, fill,
+  decap and tie cells),
+* dont-touch cells, from the database flags, the SDC and the ``dont_touch``
+  patterns of the configuration,
+* cells with a pin on a dont-touch net,
+* fixed cells (placement status FIRM, LOCKED or COVER),
+* buffers whose input or output net reaches a top-level port, since sign-off
+  wants a buffer at every switching port.
+
+No candidate is wider than the starting cell, so standard-cell area cannot
+grow and a resized cell always fits where it stands. Candidates that match
+a ``dont_use`` pattern are left out. A buffer on a macro pin is never
+removed. Removals are applied one instance at a time and never through a
+list-driven buffer removal command, because OpenROAD's ``remove_buffers``
+with an empty list strips every buffer in the block, the clock tree
+included.
+
+The wires of dont-touch nets are kept out of the ECO route, and
+``compare`` checks that every dont-touch net keeps the connections and
+wires it had in the start database.
+
+Cost function
+~~~~~~~~~~~~~
+
+Each relaxation iteration minimizes
+
+.. math::
+
+   \text{leakage} + \sum_{a} \lambda_a\, d_a^{\text{slow}}
+                  - \sum_{a} \mu_a\, d_a^{\text{fast}}
+
+over the arcs ``a`` of both modes, where leakage is the state-averaged TT
+leakage that OpenSTA computes, :math:`\lambda_a \ge 0` weighs the setup
+criticality of arc ``a`` at the slow corner and :math:`\mu_a \ge 0` its hold
+criticality at the fast corner. The multipliers rise on arcs of endpoints
+below the guard band and decay elsewhere. The local cost of a candidate
+takes in the cell's own arcs, the change in its fan-in drivers' delay
+through its input capacitance, and the effect of its output slew downstream
+through back-propagated delay sensitivities.
+
+The hold term carries a minus sign because hold is a minimum-delay
+constraint. A rising :math:`\mu_a` must reward a slower arc. With a plus
+sign, a hold cell that misses by 2 ps would be pushed toward SLVT as its
+multiplier grew, and hold would get worse.
+
+Routing cost
+~~~~~~~~~~~~
+
+A Vt change needs no routing, but a size change or a removal touches every
+net on the cell's pins, and every touched net is rerouted. The engine
+therefore tries Vt first. A size change or a removal is accepted only if it
+saves at least ``optimize.touched_net_price_pw`` for each net it touches,
+and the number of touched nets in a pass is capped at
+``optimize.max_touched_nets``. Halving an RVT INVx2 saves about 49 pW,
+while an SLVT-to-LVT swap of the same cell saves about 9 nW and touches
+nothing. Set the price above the gain of an RVT downsizing and well below
+that of an LVT one, so that only low-Vt cells are resized. Keep the cap at or below the number of
+nets touched in the route on which the guard band was measured, because the
+slack shift of rerouted neighbours grows with the number of rerouted nets.
+Both values are recorded in ``pass.json``.
+
+Bars
+----
+
+The bars are measured on the whole block against the baseline, which is the
+stock flow's routed result. They are judged by sign-off (``signoff run``)
+and by ``pwrec compare``, each in fresh processes, on a result that has
+been extracted afresh. Only that judgement counts. The pass's own
+judgement steers the back-out but signs nothing off.
+
+======================================= ===============================================================
+Bar                                     How it is measured
+======================================= ===============================================================
+Standard-cell leakage at TT at least    Sum of the leakage of every instance whose LEF class is exactly
+15% below the baseline                  ``CORE``, from sign-off's ``power/instances.tsv`` at the
+                                        typical corner. Fill, decap, tap, tie and SRAM instances are
+                                        excluded. ``compare`` repeats the sum from per-instance
+                                        ``report_power`` in a fresh OpenSTA session and fails the bar
+                                        if the two sums disagree by more than the leakage agreement.
+Setup WNS and TNS no worse in any mode  WNS from sign-off's slack check (items ``setup/MODE/CORNER``).
+and corner                              TNS summed over all endpoints by ``compare`` in a fresh OpenSTA
+                                        session for each mode and corner.
+No endpoint that passed setup in the    ``compare``, endpoint by endpoint, in fresh OpenSTA sessions
+baseline fails                          for each mode and corner. An endpoint is matched by its pin
+                                        name, and one that the result lacks counts as failing.
+Zero hold violations in every mode and  Sign-off's slack check (items ``hold/MODE/CORNER`` and
+corner                                  ``output_hold/MODE/CORNER``), and ``compare``.
+Slew, capacitance and fanout            Number of items of sign-off's electrical check, per kind, no
+violations no more than the baseline's  more than the baseline's.
+Routing violations no more than a       Sign-off's routing check (``router_violations``, opens and
+rerun with an empty change list         shorts) on the result, against the same check on the baseline
+                                        replayed with an empty change list through the same ECO route.
+                                        The reference run is made once per baseline.
+Standard-cell area no larger            Sign-off's ``cell_area_um2``.
+Legal placement                         Sign-off's placement check.
+No new DRC marker                       Sign-off's DRC deck. Every marker of the result must match a
+                                        marker of the baseline by rule and place.
+Logic equal                             Sign-off's ``equiv`` against the synthesized netlist, and its
+                                        ``frozen`` check against the start database with ``logic``,
+                                        ``ports``, ``clock_tree``, ``pins`` and ``outline`` kept.
+Dont-touch objects unchanged            ``compare``: every dont-touch instance keeps its master and
+                                        place, and every dont-touch net its connections and wires.
+Under one hour per pass at 48,000       Wall time of ``pwrec run`` from ``pass.json``.
+cells
+======================================= ===============================================================
+
+The timers of a pass and sign-off both apply the block's 5% early and late
+derates on cells and nets, and a 10% derate on the SRAMs, whose abstract
+carries one Liberty view for all corners.
+
+SRAM leakage
+~~~~~~~~~~~~
+
+The fakeram7_256x32 Liberty gives ``cell_leakage_power`` 128.9 uW for each
+macro. That leakage is reported beside the bar and is excluded from it,
+because no edit changes it. Note that sign-off's ``leakage_power_mw``
+includes the SRAMs. With twelve line buffers they leak 12 x 128.9 uW =
+1.547 mW, while the standard cells of a 48,000-cell block leak a few hundred
+microwatts or less. A 15% cut of standard-cell leakage therefore shows as a
+much smaller cut of the total.
+
+=================== ============= ================ ==================
+Standard cells (uW) Total (uW)    15% cut (uW)     Cut of the total
+=================== ============= ================ ==================
+100                 1,647         15               0.9%
+200                 1,747         30               1.7%
+400                 1,947         60               3.1%
+=================== ============= ================ ==================
+
+Never judge the leakage bar on ``leakage_power_mw``.
+
+Leakage agreement
+~~~~~~~~~~~~~~~~~
+
+The engine's per-instance leakage agrees with OpenSTA's ``report_power`` to
+within a figure that will be given here, with the run that measured it.
+It is not yet measured.
+
+Guard band
+----------
+
+Every move that the engine accepts must leave each endpoint it changes at
+least the guard band of slack at each corner. The guard band covers the
+slack change that the ECO route causes and that the timers, working on the
+start extraction, cannot see. A rerouted net changes its own wire and the
+coupling of its neighbours, so an endpoint can move even when nothing in its
+cone is edited.
+
+The guard band starts at 7 ps at both corners. That is the slack shift seen
+after an ECO route of 40 hold buffers on an ASAP7 block, in which the
+touched nets' wires were destroyed and routed again and slack stayed within
+7 ps. A route of many more nets can move slack further, so the starting
+value is replaced after the first full-size route. The new value for each
+corner is the largest slack change, in either direction, of any endpoint
+with no edit in its cone between the start extraction and the fresh one.
+The guard band used is recorded in ``pass.json`` with each run. For this
+block it is not yet measured.
+
+An empty change list touches no net, so a guard band measured on its rerun
+would be near zero. Never measure the guard band that way.
+
+Pass time and memory
+--------------------
+
+A pass on a 48,000-cell block (about 160,000 pins) is budgeted as follows.
+
+=============================================== ==========
+Step                                            Budget
+=============================================== ==========
+Extraction and export, five processes side by   5 min
+side
+Relaxation with delta timing, about five timer  15 min
+updates, buffer removal, recovery and sweeps
+Replay and ECO route of the touched nets        25 min
+Fresh extraction and timing                     5 min
+In-place Vt closure                             5 min
+**Total**                                       **55 min**
+=============================================== ==========
+
+A full timer update with re-export at 160,000 pins takes about a minute.
+With the default of 40 iterations and an update every 8, a pass makes five
+updates, about 5 minutes, and leaves 10 minutes for the delta-timed
+iterations, buffer removal, recovery and the sweep. Detailed routing of an
+ECO on a routed ASAP7 block takes about 2 minutes per 10,000 cells however
+small the change, about 10 minutes at 48,000 cells. Replay, placement of
+the resized cells, fill and incremental global routing take the rest of the
+25 minutes.
+
+The budget fits the hour with one routed round. A second routed round adds
+about 30 minutes (replay, route, extraction and timing) and is reported as
+such. A detailed route that stops with DRT-1231 (a pin with no access
+point) on nets that were not edited is handled by destroying those nets'
+wires and routing again, which costs about 10 minutes more. Delivering the
+Vt-only list needs no route but adds its own replay, extraction and timing,
+about 5 minutes. ``pass.json`` gives the time of every step, so a pass that
+runs over shows where.
+
+The five timer processes take about 3 GB each. The router takes about
+19 GB and runs only after they have exited, so a pass peaks near 19 GB.
+The empty-list reference route belongs to the baseline and is not part of
+any pass.
+
+Configuration
+-------------
+
+A pass is described by one TOML file. Paths are relative to the file's
+folder unless they are absolute, and ``$FLOW_HOME``, ``$PLATFORM_DIR`` and
+other environment variables are expanded. An unknown key is an error.
+
+.. code-block:: toml
+
+   name = "imgpipe"
+   database = "../../build/imgpipe/base/6_final.odb"
+   work = "../../build/pwrec/imgpipe"
+   rc_rules = "$PLATFORM_DIR/rcx_patterns.rules"
+   set_rc = "$PLATFORM_DIR/setRC.tcl"
+   dont_use = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"]
+   dont_touch = []                 # instance patterns added to the database and SDC flags
+   threads = 14
+
+   [guard_band_ps]
+   slow = 7.0
+   fast = 7.0
+
+   [[mode]]
+   name = "func"
+   sdc = ["../../blocks/imgpipe/sdc/func.sdc"]
+   vars = { }                      # Tcl globals and environment set before the SDC is read
+
+   [[corner]]
+   name = "slow"                   # role: slow, typical or fast
+   liberty = ["$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_*.lib*"]
+   macro_liberty = ["$PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib"]
+
+   [optimize]
+   max_iterations = 40
+   timer_update_every = 8
+   touched_net_price_pw = 0.0      # leakage a size change or removal must save per net it touches
+   max_touched_nets = 0            # 0 means no cap
+
+   [route]
+   max_rounds = 2
+
+``[[corner]]`` must name exactly one corner of each role. Every Liberty
+pattern must match at least one file. The macro Liberty is loaded at every
+corner, since the SRAM abstracts carry one view.
+
+Work folder
+-----------
+
+Every output of a pass goes under ``work``. A pass refuses a work folder
+that holds the start database itself.
+
+======================== ==================================================
+Path                     Content
+======================== ==================================================
+``export/SCENARIO/``     Export files of one scenario (``func_slow`` ...).
+``export/typical/``      Leakage and cell data from the typical process.
+``start.spef``           Parasitics extracted from the start database.
+``changes.txt``          The change list.
+``changes_vt.txt``       The Vt-only change list, closed on the start layout.
+``reasons.tsv``          The reason record.
+``round1/``, ``round2/`` Replayed database, DEF, SPEF and judgement of each round.
+``vt_only/``             Replayed database and judgement of the Vt-only list,
+                         when it is delivered.
+``result.odb``           The delivered database.
+``pass.json``            Figures of the pass: edits, guard band, touched-net
+                         price and cap, the list delivered, step times.
+======================== ==================================================
+
+Export files
+------------
+
+Every export file is tab-separated text with one header line naming the
+columns. Times are in ps, capacitance in fF, leakage in pW and lengths in um.
+A missing value is written as ``-`` and is an error wherever it is needed.
+Instance, pin and net names are written as OpenDB gives them, with no escape
+characters, and a pin is ``INSTANCE/PIN`` or a top-level port name.
+
+``pins.tsv`` (each scenario): one row for every instance pin and port.
+
+========= ============================================================
+Column    Meaning
+========= ============================================================
+pin       Pin or port name.
+net       Net connected to the pin.
+dir       ``in`` or ``out`` as seen from the instance (ports: as seen
+          from inside the block, so an input port is ``out``).
+arr_max   Latest arrival, worst of rise and fall.
+req_max   Setup required time at that arrival's edge.
+arr_min   Earliest arrival.
+req_min   Hold required time.
+slew_max  Worst slew.
+cap       Pin capacitance from Liberty, inputs only.
+========= ============================================================
+
+Setup slack is ``req_max - arr_max`` and hold slack is ``arr_min - req_min``.
+A pin that no clock reaches has ``-`` in the four time columns.
+
+``endpoints.tsv`` (each scenario): one row for every timing endpoint, with
+columns ``pin``, ``clock``, ``setup_slack`` and ``hold_slack``. Unconstrained
+endpoints are left out.
+
+``nets.tsv`` (each scenario): one row per net, with columns ``net``,
+``driver``, ``sinks`` (space-separated pins), ``wire_cap``, ``total_cap``,
+``max_slew_limit``, ``max_cap_limit`` and ``dont_touch`` (0 or 1, from the
+database and the SDC). A missing ``dont_touch`` column is an error.
+
+``wires.tsv`` (each scenario): one row per driver-to-sink connection, with
+columns ``net``, ``driver``, ``sink`` and ``wire_delay`` (the interconnect
+delay from the driver pin to the sink pin at this corner).
+
+``cells.tsv`` (typical only): one row per instance, with columns ``inst``,
+``master``, ``class`` (LEF class, such as ``CORE`` or ``BLOCK``),
+``leakage`` (pW, from OpenSTA's power analysis at the typical corner),
+``dont_touch`` (0 or 1, from the database and the SDC), ``clock`` (1 if the
+instance drives or is driven by a clock-network net), ``port`` (1 if a net
+on one of its pins reaches a top-level port), ``fixed`` (1 for placement
+status FIRM, LOCKED or COVER), ``x``, ``y`` and ``width``.
+
+``start.spef`` is the standard SPEF written by OpenRCX for the start
+database. The engine reads it to join the RC networks of a buffer's input
+and output nets.
+
+Change list
+-----------
+
+The change list is plain text. Lines that begin with ``#`` are the header
+or comments. The header must come first and must give the format and the
+SHA-256 of the start database:
+
+.. code-block:: text
+
+   # pwrec changes 1
+   # start 3f9a...c0 build/imgpipe/base/6_final.odb
+   # design imgpipe
+   vt      u_stage/_1234_      NAND2x1_ASAP7_75t_SL    NAND2x1_ASAP7_75t_R
+   size    _5678_              BUFx4_ASAP7_75t_L       BUFx2_ASAP7_75t_R
+   remove  hold42              BUFx2_ASAP7_75t_SL      -
+
+Each edit is one line of four tab-separated fields: the kind, the instance,
+the master that the start database has, and the new master (``-`` for a
+removal). ``vt`` changes the flavor only and keeps the footprint and pin
+shapes. ``size`` changes the size, and may change the flavor too. ``remove``
+deletes a buffer and joins its output net's sinks to its input net; the
+input net keeps its name. An instance appears in at most one edit. The
+edits are applied in the order given, and every removal comes after every
+swap. A change list with no edits is valid and replays to an unchanged
+netlist.
+
+Replay refuses a change list whose start SHA-256 differs from the database
+it is given, an instance that the database lacks, a from-master that does
+not match, a to-master that is not a candidate of the instance, and any edit
+on a dont-touch, clock-network, fixed, macro or port-net object. A cell
+with a pin on a dont-touch net counts as dont-touch, and a port-net object
+is a buffer whose input or output net reaches a top-level port. Replay names
+the first such line and writes nothing.
+
+Reason record
+-------------
+
+``reasons.tsv`` has one row for every cell that was considered and is left
+unchanged or not changed as far as its candidates allow.
+
+=========== ===========================================================
+Column      Meaning
+=========== ===========================================================
+inst        Instance.
+master      Master in the start database.
+final       Master after the pass (``-`` if removed).
+refused     The move that was refused, such as ``vt:R``,
+            ``size:BUFx2_ASAP7_75t_R`` or ``remove``.
+reason      ``timing``, ``guard``, ``reverted``, ``dont_touch``,
+            ``clock``, ``port``, ``macro``, ``fixed``, ``dont_use``,
+            ``no_candidate`` or ``price``.
+check       ``setup``, ``hold``, ``slew``, ``cap`` or ``fanout``
+            (timing reasons only, else ``-``).
+endpoint    The endpoint or net that refused the move (else ``-``).
+mode        Mode of the refusing scenario (else ``-``).
+corner      Corner of the refusing scenario (else ``-``).
+slack       Slack in ps that the move would have left (else ``-``).
+=========== ===========================================================
+
+A cell that is not edited because one of its pins is on a dont-touch net
+has the reason ``dont_touch``, with that net in ``endpoint``. A size change
+or removal that does not save ``optimize.touched_net_price_pw`` for each net
+it touches, or that would pass ``optimize.max_touched_nets``, has the reason
+``price``.
+
+Errors
+------
+
+Bad or unsupported input stops pwrec with exit code 2 before anything is
+written. All inputs are validated first (the configuration, the files it
+names, the start database and any change list), and only then is the work
+folder created. The start database is opened read-only, and neither a work
+folder nor a replay ``OUT`` may hold it.
+
+Each message begins with the command and names the file, and the line
+where there is one, then the object and what was expected. The first fault
+found is reported.
+
+============================================== =====================================================================
+Input                                          Example message
+============================================== =====================================================================
+Unknown configuration key                      ``pwrec check: imgpipe.toml: optimize: unknown key 'max_iteration'``
+Corner role missing or repeated                ``pwrec check: imgpipe.toml: needs exactly one corner of role fast, has 0``
+Liberty pattern matching no file               ``pwrec check: imgpipe.toml: corner slow liberty: '...SLVT_SS_*.lib*' matches no file``
+Wrong library for a corner                     ``pwrec check: imgpipe.toml: corner slow: asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz is not an SS library``
+Master with no Liberty cell at a corner        ``pwrec check: 6_final.odb: master NAND2x1_ASAP7_75t_SL has no Liberty cell at corner fast``
+Macro with no Liberty view                     ``pwrec check: 6_final.odb: macro fakeram7_256x32 has no Liberty cell at corner slow``
+Unrouted database                              ``pwrec check: 6_final.odb: not routed, N signal nets have no wire (first: NET)``
+Change list for another start database         ``pwrec check: changes.txt:2: start SHA-256 3f9a... does not match that of 6_final.odb``
+Unknown instance                               ``pwrec check: changes.txt:14: instance u_stage/_9999_ is not in the database``
+Edit on a dont-touch object                    ``pwrec check: changes.txt:15: net sync_q on u_sync/_0007_ is dont-touch``
+============================================== =====================================================================
+
+The same checks run at the start of ``run``, ``optimize`` and ``replay``,
+with that command's name in the message. A failure later in a pass, such as
+a timer or router crash or a time-out, gives exit code 1 and names the log
+of the failing process. The work folder then keeps what was written up to
+that point, and the start database is unchanged.
