@@ -36,10 +36,11 @@ if {$mode eq "func"} {
 }
 
 # owner's dont-touch set: synchronizers and the clock mux
-# It is set once the tree is built, because the tree builder must reconnect
-# the clock pins of the synchronizer flops (ODB-0370 on a dont-touch flop).
-if {[info commands set_dont_touch] ne "" && [info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_dont_touch [get_cells {*u_clkmux u_clkmux_sel}]
+# It binds the sign-off modes and pwrec only. The flow leaves these cells
+# free because its hold repair stops (RSZ-3009) when every load of a net is
+# dont-touch, and the tree builder must reconnect their clock pins (ODB-0370).
+if {$mode ne "flow" && [info commands set_dont_touch] ne ""} {
+  set_dont_touch [get_cells {*u_clkmux *u_clkmux_sel}]
   set_dont_touch [get_cells -hierarchical {*_sync.meta* *_sync.q*}]
 }
 
