@@ -1,0 +1,1 @@
+# pwrec post-route leakage recovery

@@ -1,0 +1,7 @@
+# pwrec entry point
+
+import sys
+
+from pwrec.cli import main
+
+sys.exit(main())

@@ -1,0 +1,107 @@
+# pwrec command line
+
+import argparse
+import sys
+import traceback
+
+from pwrec import config as config_module
+from pwrec.changes import ChangeListError
+from pwrec.config import ConfigError
+
+EXIT_OK = 0
+EXIT_MISSED = 1
+EXIT_INPUT = 2
+
+
+class InputError(Exception):
+    """Bad or unsupported input, found before anything was written."""
+
+
+def _check(args):
+    from pwrec.run import check
+    config = config_module.load(args.config)
+    check(config, args.changes)
+    print(f"pwrec check: {config.name}: every input is usable")
+    return EXIT_OK
+
+
+def _run(args):
+    from pwrec.run import run_pass
+    config = config_module.load(args.config)
+    summary = run_pass(config)
+    return EXIT_OK if summary.get("met", False) else EXIT_MISSED
+
+
+def _optimize(args):
+    from pwrec.run import run_optimize
+    config = config_module.load(args.config)
+    run_optimize(config)
+    return EXIT_OK
+
+
+def _replay(args):
+    from pwrec.replay import ReplayRefused, replay
+    config = config_module.load(args.config)
+    try:
+        replay(args.changes, args.start, args.out, config)
+    except ReplayRefused as error:
+        raise InputError(str(error)) from None
+    return EXIT_OK
+
+
+def _compare(args):
+    from pwrec.compare import compare, write_tables
+    config = config_module.load(args.config)
+    for folder in (args.base, args.result):
+        if not (config_module.Path(folder) / "judge.json").is_file():
+            raise InputError(f"{folder}: not a judged result (no judge.json)")
+    reference = args.route_reference or config.work / "null" / "route.json"
+    result = compare(args.base, args.result, route_reference=reference)
+    write_tables(result, config_module.Path(args.result) / "compare")
+    print(result["text"])
+    return EXIT_OK if result.get("met", False) else EXIT_MISSED
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="pwrec", description="Post-route leakage recovery for routed ASAP7 blocks.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("check", help="validate every input and write nothing")
+    command.add_argument("config")
+    command.add_argument("changes", nargs="?")
+    command.set_defaults(handler=_check)
+
+    command = commands.add_parser("run", help="one whole pass: export, optimize, apply, judge, back out")
+    command.add_argument("config")
+    command.set_defaults(handler=_run)
+
+    command = commands.add_parser("optimize", help="export and optimize, write the change list and reasons")
+    command.add_argument("config")
+    command.set_defaults(handler=_optimize)
+
+    command = commands.add_parser("replay", help="replay a change list on a start database and route it")
+    command.add_argument("config")
+    command.add_argument("changes")
+    command.add_argument("start")
+    command.add_argument("out")
+    command.set_defaults(handler=_replay)
+
+    command = commands.add_parser("compare", help="compare two judged results bar by bar")
+    command.add_argument("config")
+    command.add_argument("base")
+    command.add_argument("result")
+    command.add_argument("--route-reference", help="route.json of the empty change list's replay")
+    command.set_defaults(handler=_compare)
+
+    args = parser.parse_args(argv)
+    try:
+        return args.handler(args)
+    except (ConfigError, ChangeListError, InputError) as error:
+        print(f"pwrec {args.command}: {error}", file=sys.stderr)
+        return EXIT_INPUT
+    except KeyboardInterrupt:
+        return EXIT_INPUT
+    except Exception:
+        traceback.print_exc()
+        print(f"pwrec {args.command}: internal failure, see the trace above", file=sys.stderr)
+        return EXIT_MISSED

@@ -1,0 +1,266 @@
+# Comparison of two judged databases
+
+from __future__ import annotations
+
+import json
+import math
+import sys
+from pathlib import Path
+
+LEAKAGE_CUT = 0.15
+ELECTRICAL = (("max_slew_violations", "slew violations"),
+              ("max_cap_violations", "capacitance violations"),
+              ("max_fanout_violations", "fanout violations"))
+
+
+class CompareError(ValueError):
+    pass
+
+
+def _load_judgement(folder):
+    path = Path(folder) / "judge.json"
+    try:
+        with open(path, encoding="utf-8") as stream:
+            figures = json.load(stream)
+    except FileNotFoundError:
+        raise CompareError(f"{path} not found") from None
+    except (OSError, ValueError) as error:
+        raise CompareError(f"{path} is unreadable: {error}") from None
+    if not isinstance(figures.get("scenarios"), dict) or not isinstance(figures.get("leakage"), dict):
+        raise CompareError(f"{path} lacks its scenarios or leakage section")
+    return figures
+
+
+def _read_endpoints(path):
+    """{pin: (setup slack, hold slack)} in ps, infinite where unconstrained."""
+    slacks = {}
+    with open(path, encoding="utf-8") as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header[:3] != ["pin", "setup_slack", "hold_slack"]:
+            raise CompareError(f"{path}: unexpected header {header}")
+        for number, raw in enumerate(stream, start=2):
+            fields = raw.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise CompareError(f"{path}:{number}: expected 3 fields")
+            try:
+                slacks[fields[0]] = tuple(math.inf if text == "-" else float(text) for text in fields[1:])
+            except ValueError:
+                raise CompareError(f"{path}:{number}: slack is not a number") from None
+    return slacks
+
+
+def _router_violations(source, what):
+    """Router violation count from an int, a route.json or a folder holding one."""
+    if isinstance(source, int) and not isinstance(source, bool):
+        return source
+    if source is None:
+        raise CompareError(f"no {what} given")
+    path = Path(source)
+    if path.is_dir():
+        candidates = [path / "route.json", path.parent / "route.json"]
+        path = next((candidate for candidate in candidates if candidate.is_file()), candidates[0])
+    try:
+        with open(path, encoding="utf-8") as stream:
+            value = json.load(stream)["router_violations"]
+    except FileNotFoundError:
+        raise CompareError(f"{what} {path} not found") from None
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CompareError(f"{what} {path} is unreadable: {error}") from None
+    if not isinstance(value, int):
+        raise CompareError(f"{what} {path} has no integer router_violations")
+    return value
+
+
+def _finite(value):
+    return value if isinstance(value, float) and math.isfinite(value) else None
+
+
+def _number(figures, key, where):
+    value = figures.get(key)
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise CompareError(f"{where} has no figure {key}")
+    return value
+
+
+def compare(base_judge_dir, result_judge_dir, route_reference=None):
+    """Judge a result against its base, one row per bar.
+
+    Every row has bar, scenario, base, result, met and note. A file that
+    is missing or unreadable makes its row fail. failing_endpoints lists
+    the endpoints that passed setup in the base and fail in the result,
+    and every endpoint that fails hold in the result.
+    """
+    rows = []
+
+    def row(bar, scenario, base, result, met, note=""):
+        rows.append({"bar": bar, "scenario": scenario, "base": base, "result": result,
+                     "met": bool(met), "note": note})
+
+    base_dir = Path(base_judge_dir)
+    result_dir = Path(result_judge_dir)
+    try:
+        base = _load_judgement(base_dir)
+        result = _load_judgement(result_dir)
+    except CompareError as error:
+        row("judgements readable", "-", "-", "-", False, str(error))
+        return _finish(rows, {}, [])
+
+    # leakage and area
+    try:
+        base_leakage = _number(base["leakage"], "stdcell_leakage_pw", "base leakage")
+        result_leakage = _number(result["leakage"], "stdcell_leakage_pw", "result leakage")
+        cut = (base_leakage - result_leakage) / base_leakage if base_leakage > 0 else 0.0
+        row(f"standard-cell leakage at least {LEAKAGE_CUT:.0%} below base", "typical",
+            base_leakage, result_leakage, base_leakage > 0 and cut >= LEAKAGE_CUT, f"cut {cut:.2%}")
+    except CompareError as error:
+        row(f"standard-cell leakage at least {LEAKAGE_CUT:.0%} below base", "typical", "-", "-", False, str(error))
+
+    # SRAM leakage, reported beside the bar and outside it
+    try:
+        base_block = _number(base["leakage"], "block_leakage_pw", "base leakage")
+        result_block = _number(result["leakage"], "block_leakage_pw", "result leakage")
+        row("SRAM leakage unchanged (excluded from the leakage bar)", "typical", base_block, result_block,
+            abs(result_block - base_block) <= 1e-6 * max(base_block, 1.0))
+    except CompareError as error:
+        row("SRAM leakage unchanged (excluded from the leakage bar)", "typical", "-", "-", False, str(error))
+    try:
+        base_area = _number(base["leakage"], "stdcell_area_um2", "base leakage")
+        result_area = _number(result["leakage"], "stdcell_area_um2", "result leakage")
+        row("standard-cell area no larger", "typical", base_area, result_area, result_area <= base_area)
+    except CompareError as error:
+        row("standard-cell area no larger", "typical", "-", "-", False, str(error))
+
+    # timing and electrical, per scenario
+    new_failures = {}
+    failing_endpoints = []
+    scenarios = sorted(set(base["scenarios"]) | set(result["scenarios"]))
+    for name in scenarios:
+        if name not in base["scenarios"] or name not in result["scenarios"]:
+            side = "result" if name in base["scenarios"] else "base"
+            row("scenario judged on both sides", name, "-", "-", False, f"missing from the {side}")
+            continue
+        before, after = base["scenarios"][name], result["scenarios"][name]
+        for key, bar in (("setup_wns_ps", "setup WNS no worse"), ("setup_tns_ps", "setup TNS no worse")):
+            try:
+                old, new = _number(before, key, f"base {name}"), _number(after, key, f"result {name}")
+                row(bar, name, old, new, new >= old)
+            except CompareError as error:
+                row(bar, name, "-", "-", False, str(error))
+
+        # passing endpoints that fail
+        bar = "no passing endpoint fails setup"
+        try:
+            old_slacks = _read_endpoints(base_dir / before.get("endpoint_file", f"endpoints_{name}.tsv"))
+            new_slacks = _read_endpoints(result_dir / after.get("endpoint_file", f"endpoints_{name}.tsv"))
+            failing = sorted(pin for pin, (setup, hold) in old_slacks.items()
+                             if setup >= 0 and new_slacks.get(pin, (-math.inf,))[0] < 0)
+            new_failures[name] = [(pin, old_slacks[pin][0], new_slacks[pin][0] if pin in new_slacks else None)
+                                  for pin in failing]
+            for pin, old, new in new_failures[name]:
+                failing_endpoints.append({"scenario": name, "pin": pin, "check": "setup",
+                                          "base_slack": _finite(old), "result_slack": new})
+            for pin, (setup, hold) in sorted(new_slacks.items()):
+                if hold < 0:
+                    failing_endpoints.append({"scenario": name, "pin": pin, "check": "hold",
+                                              "base_slack": _finite(old_slacks.get(pin, (None, None))[1]),
+                                              "result_slack": hold})
+            passed = sum(1 for setup, hold in old_slacks.values() if setup >= 0)
+            note = "" if not failing else f"{len(failing)} endpoints, first {failing[0]}"
+            row(bar, name, f"{passed} pass", f"{len(failing)} fail", not failing, note)
+        except (CompareError, OSError) as error:
+            row(bar, name, "-", "-", False, str(error))
+
+        try:
+            count = _number(after, "hold_violations", f"result {name}")
+            row("no hold violation", name, _number(before, "hold_violations", f"base {name}"), count, count == 0)
+        except CompareError as error:
+            row("no hold violation", name, "-", "-", False, str(error))
+
+        for key, label in ELECTRICAL:
+            try:
+                old, new = _number(before, key, f"base {name}"), _number(after, key, f"result {name}")
+                row(f"{label} no more than base", name, old, new, new <= old)
+            except CompareError as error:
+                row(f"{label} no more than base", name, "-", "-", False, str(error))
+
+    # routing against the no-edit rerun
+    try:
+        reference = _router_violations(route_reference, "router reference")
+        violations = _router_violations(result_dir, "result route figures")
+        row("router violations within the no-edit rerun", "-", reference, violations, violations <= reference)
+    except CompareError as error:
+        row("router violations within the no-edit rerun", "-", "-", "-", False, str(error))
+
+    return _finish(rows, new_failures, failing_endpoints)
+
+
+def _finish(rows, new_failures, failing_endpoints):
+    return {"met": bool(rows) and all(item["met"] for item in rows), "bars": rows,
+            "failing_endpoints": failing_endpoints, "new_failures": new_failures,
+            "text": format_report(rows, new_failures)}
+
+
+def write_tables(comparison, out_dir):
+    """Write bars.tsv and endpoint_changes.tsv of a comparison."""
+    out_dir = Path(out_dir)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    with open(out_dir / "bars.tsv", "w", encoding="utf-8") as stream:
+        stream.write("bar\tscenario\tbase\tresult\tmet\tnote\n")
+        for item in comparison["bars"]:
+            stream.write("\t".join([item["bar"], item["scenario"], _cell(item["base"]), _cell(item["result"]),
+                                     "yes" if item["met"] else "no", item["note"]]) + "\n")
+    with open(out_dir / "endpoint_changes.tsv", "w", encoding="utf-8") as stream:
+        stream.write("scenario\tpin\tbase_setup\tresult_setup\n")
+        for name, failures in sorted(comparison.get("new_failures", {}).items()):
+            for pin, old, new in failures:
+                stream.write(f"{name}\t{pin}\t{old:.3f}\t{'-' if new is None else f'{new:.3f}'}\n")
+
+
+def _cell(value):
+    if isinstance(value, float):
+        return f"{value:.3f}"
+    return str(value)
+
+
+def format_report(rows, new_failures):
+    table = [("bar", "scenario", "base", "result", "met", "note")]
+    table += [(item["bar"], item["scenario"], _cell(item["base"]), _cell(item["result"]),
+               "yes" if item["met"] else "NO", item["note"]) for item in rows]
+    widths = [max(len(line[column]) for line in table) for column in range(5)]
+    lines = []
+    for line in table:
+        lines.append(("  ".join(text.ljust(width) for text, width in zip(line[:5], widths)) +
+                      "  " + line[5]).rstrip())
+    for name, failures in sorted(new_failures.items()):
+        if failures:
+            lines.append("")
+            lines.append(f"endpoints that passed setup in the base and fail in {name}:")
+            lines += [f"  {pin}  {old:.3f} -> {'missing' if new is None else f'{new:.3f}'}"
+                      for pin, old, new in failures]
+    met = bool(rows) and all(item["met"] for item in rows)
+    failed = sum(1 for item in rows if not item["met"])
+    lines.append("")
+    lines.append("every bar met" if met else f"{failed} of {len(rows)} bars not met")
+    return "\n".join(lines)
+
+
+def main(argv=None):
+    import argparse
+
+    parser = argparse.ArgumentParser(prog="pwrec compare")
+    parser.add_argument("base")
+    parser.add_argument("result")
+    parser.add_argument("--route-reference", help="route.json of the no-edit rerun, or its folder")
+    parser.add_argument("--json", help="also write the comparison to this file")
+    arguments = parser.parse_args(argv)
+    outcome = compare(arguments.base, arguments.result, arguments.route_reference)
+    print(outcome["text"])
+    if arguments.json:
+        with open(arguments.json, "w", encoding="utf-8") as stream:
+            json.dump({key: value for key, value in outcome.items() if key != "text"}, stream, indent=2)
+            stream.write("\n")
+    return 0 if outcome["met"] else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,226 @@
+# pwrec configuration
+
+import fnmatch
+import glob
+import os
+import re
+import tomllib
+from dataclasses import dataclass, field
+from pathlib import Path
+
+
+class ConfigError(Exception):
+    pass
+
+
+ROLES = ("slow", "typical", "fast")
+
+TOP_KEYS = {"name", "database", "work", "rc_rules", "set_rc", "dont_use", "dont_touch",
+            "threads", "guard_band_ps", "mode", "corner", "optimize", "route"}
+MODE_KEYS = {"name", "sdc", "vars"}
+CORNER_KEYS = {"name", "role", "liberty", "macro_liberty"}
+OPTIMIZE_KEYS = {"max_iterations", "timer_update_every", "touched_net_price_pw", "max_touched_nets"}
+ROUTE_KEYS = {"max_rounds"}
+
+
+@dataclass
+class Mode:
+    name: str
+    sdc: list
+    vars: dict
+
+
+@dataclass
+class Corner:
+    name: str
+    role: str
+    liberty: list
+    macro_liberty: list
+
+
+@dataclass
+class Optimize:
+    max_iterations: int = 40
+    timer_update_every: int = 8
+    touched_net_price_pw: float = 0.0
+    max_touched_nets: int = 0
+
+
+@dataclass
+class Route:
+    max_rounds: int = 2
+
+
+@dataclass
+class Config:
+    path: Path
+    name: str
+    database: Path
+    work: Path
+    rc_rules: Path
+    set_rc: Path
+    dont_use: list
+    dont_touch: list
+    threads: int
+    guard_band_ps: dict
+    modes: list
+    corners: list
+    optimize: Optimize = field(default_factory=Optimize)
+    route: Route = field(default_factory=Route)
+
+    def corner(self, role):
+        for corner in self.corners:
+            if corner.role == role:
+                return corner
+        raise ConfigError(f"{self.path}: no corner of role {role}")
+
+    def scenarios(self):
+        return [f"{mode.name}_{role}" for mode in self.modes for role in ("slow", "fast")]
+
+    def is_dont_use(self, master):
+        return any(fnmatch.fnmatchcase(master, pattern) for pattern in self.dont_use)
+
+
+def _expand(text, base):
+    if not isinstance(text, str):
+        raise ConfigError(f"expected a path, got {text!r}")
+    if "PLATFORM_DIR" not in os.environ:
+        flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+        os.environ.setdefault("PLATFORM_DIR", f"{flow_home}/platforms/asap7")
+    expanded = os.path.expandvars(text)
+    if "$" in expanded:
+        raise ConfigError(f"unset variable in {text!r}")
+    path = Path(expanded)
+    return path if path.is_absolute() else (base / path)
+
+
+def _braces(pattern):
+    """Expand {a,b} alternatives, which glob does not."""
+    match = re.search(r"\{([^{}]*)\}", pattern)
+    if not match:
+        return [pattern]
+    expanded = []
+    for choice in match.group(1).split(","):
+        expanded += _braces(pattern[:match.start()] + choice + pattern[match.end():])
+    return expanded
+
+
+def _files(patterns, base, what):
+    if isinstance(patterns, str):
+        patterns = [patterns]
+    found = []
+    for pattern in patterns:
+        matches = sorted({match for alternative in _braces(str(_expand(pattern, base)))
+                          for match in glob.glob(alternative)})
+        if not matches:
+            raise ConfigError(f"{what}: {pattern!r} matches no file")
+        found += [Path(match).resolve() for match in matches]
+    return found
+
+
+def _check_keys(table, allowed, where):
+    if not isinstance(table, dict):
+        raise ConfigError(f"{where} must be a table")
+    unknown = set(table) - allowed
+    if unknown:
+        raise ConfigError(f"{where}: unknown key {sorted(unknown)[0]!r}")
+
+
+def load(path):
+    path = Path(path).resolve()
+    try:
+        return _load(path)
+    except ConfigError as error:
+        text = str(error)
+        if not text.startswith(str(path)):
+            raise ConfigError(f"{path}: {text}") from None
+        raise
+
+
+def _load(path):
+    if not path.is_file():
+        raise ConfigError(f"{path}: no such configuration file")
+    try:
+        data = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise ConfigError(f"{path}: {error}") from None
+    base = path.parent
+    _check_keys(data, TOP_KEYS, str(path))
+
+    for key in ("name", "database", "work", "mode", "corner"):
+        if key not in data:
+            raise ConfigError(f"{path}: missing key {key!r}")
+
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    platform = f"{flow_home}/platforms/asap7"
+
+    # modes
+    modes = []
+    for index, table in enumerate(data["mode"]):
+        _check_keys(table, MODE_KEYS, f"{path}: mode {index + 1}")
+        if "name" not in table or "sdc" not in table:
+            raise ConfigError(f"{path}: mode {index + 1} needs name and sdc")
+        vars_ = {str(k): str(v) for k, v in table.get("vars", {}).items()}
+        modes.append(Mode(table["name"], _files(table["sdc"], base, f"mode {table['name']} sdc"), vars_))
+    if len({mode.name for mode in modes}) != len(modes):
+        raise ConfigError(f"{path}: mode names repeat")
+
+    # corners
+    corners = []
+    for index, table in enumerate(data["corner"]):
+        _check_keys(table, CORNER_KEYS, f"{path}: corner {index + 1}")
+        role = table.get("role", table.get("name"))
+        if role not in ROLES:
+            raise ConfigError(f"{path}: corner {table.get('name')!r} has role {role!r}, not one of {ROLES}")
+        if "liberty" not in table:
+            raise ConfigError(f"{path}: corner {table.get('name')!r} names no liberty")
+        corners.append(Corner(table.get("name", role), role,
+                              _files(table["liberty"], base, f"corner {role} liberty"),
+                              _files(table.get("macro_liberty", []), base, f"corner {role} macro_liberty")
+                              if table.get("macro_liberty") else []))
+    for role in ROLES:
+        count = sum(corner.role == role for corner in corners)
+        if count != 1:
+            raise ConfigError(f"{path}: needs exactly one corner of role {role}, has {count}")
+
+    guard = data.get("guard_band_ps", {"slow": 7.0, "fast": 7.0})
+    _check_keys(guard, {"slow", "fast"}, f"{path}: guard_band_ps")
+    guard = {"slow": float(guard.get("slow", 7.0)), "fast": float(guard.get("fast", 7.0))}
+    if min(guard.values()) < 0:
+        raise ConfigError(f"{path}: guard band must not be negative")
+
+    optimize = data.get("optimize", {})
+    _check_keys(optimize, OPTIMIZE_KEYS, f"{path}: optimize")
+    route = data.get("route", {})
+    _check_keys(route, ROUTE_KEYS, f"{path}: route")
+
+    config = Config(
+        path=path,
+        name=str(data["name"]),
+        database=_expand(data["database"], base).resolve(),
+        work=_expand(data["work"], base).resolve(),
+        rc_rules=_expand(data.get("rc_rules", f"{platform}/rcx_patterns.rules"), base).resolve(),
+        set_rc=_expand(data.get("set_rc", f"{platform}/setRC.tcl"), base).resolve(),
+        dont_use=list(data.get("dont_use", [])),
+        dont_touch=list(data.get("dont_touch", [])),
+        threads=int(data.get("threads", 8)),
+        guard_band_ps=guard,
+        modes=modes,
+        corners=corners,
+        optimize=Optimize(**optimize),
+        route=Route(**route),
+    )
+    if config.route.max_rounds not in (1, 2):
+        raise ConfigError(f"{path}: route.max_rounds must be 1 or 2")
+    if config.optimize.timer_update_every < 1:
+        raise ConfigError(f"{path}: optimize.timer_update_every must be at least 1")
+    return config
+
+
+def check_files(config):
+    """Raise ConfigError for any input file that is missing."""
+    for label, file in (("database", config.database), ("rc_rules", config.rc_rules), ("set_rc", config.set_rc)):
+        if not file.is_file():
+            raise ConfigError(f"{config.path}: {label} {file} does not exist")
+    if config.work == config.database.parent:
+        raise ConfigError(f"{config.path}: work folder must not hold the start database")

@@ -1,0 +1,368 @@
+# Lagrangian relaxation over Vt and size
+
+from __future__ import annotations
+
+import math
+import time
+from pathlib import Path
+
+CRITICALITY_PS = 5.0
+SLEW_STEP_PS = 2.0
+
+
+def corner_scenarios(timer, corner):
+    return [k for k, name in enumerate(timer.corners) if name == corner]
+
+
+def price_unit(session):
+    """Typical leakage saved per ps of delay by one step of a movable cell, in pW/ps."""
+    timer, leakage = session.timer, session.leakage
+    slow = corner_scenarios(timer, "slow")
+    if not slow:
+        return 1.0
+    k = slow[0]
+    ratios = []
+    for inst in session.movable[:: max(1, len(session.movable) // 500)]:
+        current = timer.masters[inst]
+        lower = [m for m in session.candidates[inst] if leakage(m) < leakage(current) - 1e-9]
+        if not lower:
+            continue
+        step = max(lower, key=leakage)
+        try:
+            cost = _worst_delay(timer, k, inst, step) - _worst_delay(timer, k, inst, current)
+        except (KeyError, LookupError, ValueError):
+            continue
+        ratios.append((leakage(current) - leakage(step)) / max(cost, 0.5))
+    if not ratios:
+        return 1.0
+    ratios.sort()
+    return max(ratios[len(ratios) // 2], 1e-3)
+
+
+def _worst_delay(timer, k, inst, master):
+    values = _arc_values(timer, k, inst, master)
+    return max((late for late, _, _ in values), default=0.0)
+
+
+def _arc_values(timer, k, inst, master, load_change=None):
+    pin_net = timer.pin_net
+    loads = timer.L[k]
+
+    def load(pin):
+        net = pin_net[pin]
+        if net < 0:
+            return 0.0
+        return loads[net] + (load_change or 0.0)
+
+    return timer.arc_values(k, inst, master, timer.S[k].__getitem__, load)
+
+
+class Multipliers:
+    """Endpoint multipliers and their flow onto the arcs of the timing graph."""
+
+    def __init__(self, session, unit):
+        self.session = session
+        self.unit = unit
+        timer = session.timer
+        self.slow = corner_scenarios(timer, "slow")
+        self.fast = corner_scenarios(timer, "fast")
+        self.setup = {k: {} for k in self.slow}
+        self.hold = {k: {} for k in self.fast}
+        self.window = 3.0 * max(max(session.settings.guard_band.values()), 1.0)
+
+    def start(self):
+        """Price every endpoint that stands near its floor at one unit, fading to zero over the window."""
+        ledger = self.session.ledger
+        timer = self.session.timer
+        for k in self.slow:
+            for pin, floor in ledger.floor_setup[k].items():
+                room = timer.setup[k][pin] - floor
+                self.setup[k][pin] = self.unit * max(0.0, 1.0 - room / self.window)
+        for k in self.fast:
+            for pin, floor in ledger.floor_hold[k].items():
+                room = timer.hold[k][pin] - floor
+                self.hold[k][pin] = self.unit * max(0.0, 1.0 - room / self.window)
+
+    def update(self, iteration):
+        """Subgradient step: raise the multiplier of an endpoint below its floor, lower the others."""
+        ledger = self.session.ledger
+        timer = self.session.timer
+        step = self.unit / self.window / math.sqrt(iteration + 1.0)
+        for k in self.slow:
+            values = self.setup[k]
+            for pin, floor in ledger.floor_setup[k].items():
+                shortfall = floor + 0.25 * self.window - timer.setup[k][pin]
+                values[pin] = max(0.0, values.get(pin, 0.0) + step * shortfall)
+        for k in self.fast:
+            values = self.hold[k]
+            for pin, floor in ledger.floor_hold[k].items():
+                shortfall = floor + 0.25 * self.window - timer.hold[k][pin]
+                values[pin] = max(0.0, values.get(pin, 0.0) + step * shortfall)
+
+    def distribute(self):
+        """Arc weights {inst: [late weight, early weight] per arc} and slew sensitivities.
+
+        Each output pin's multiplier, the sum over its net's sinks, is split
+        over the arcs into it by their criticality, so the flow into every
+        node equals the flow out of it. The slew sensitivity of an input pin
+        is the multiplier-weighted change of downstream delay per ps of its
+        slew, propagated back one arc at a time.
+        """
+        timer = self.session.timer
+        weights = {}
+        sense = {}
+        for late, scenarios, table in ((True, self.slow, self.setup), (False, self.fast, self.hold)):
+            for k in scenarios:
+                self._flow(timer, k, table[k], late, weights, sense)
+        return weights, sense
+
+    def _flow(self, timer, k, endpoint_values, late, weights, sense):
+        flow = {pin: value for pin, value in endpoint_values.items() if value > 0.0}
+        slope = {}
+        if not flow:
+            return
+        A = timer.A[k] if late else timer.a[k]
+        late_k, early_k = timer.settings.derate_late, timer.settings.derate_early
+        column = 0 if late else 1
+        for inst in reversed(timer.order):
+            outputs = timer.inst_outputs[inst]
+            if not outputs or inst in timer.removed or timer.is_sequential[inst]:
+                continue
+            out_flow, out_slope = {}, {}
+            for output in outputs:
+                net = timer.pin_net[output]
+                if net < 0:
+                    continue
+                total = sum(flow.get(sink, 0.0) for sink in timer.net_sinks[net])
+                if total > 0.0:
+                    out_flow[output] = total
+                total_slope = sum(slope.get(sink, 0.0) for sink in timer.net_sinks[net])
+                if total_slope != 0.0:
+                    out_slope[output] = total_slope
+            if not out_flow and not out_slope:
+                continue
+            arcs = timer.inst_arcs[inst]
+            values = timer.arc_cache[k].get(inst)
+            if values is None:
+                values = _arc_values(timer, k, inst, timer.masters[inst])
+                timer.arc_cache[k][inst] = values
+            share = [0.0] * len(arcs)
+            for output, total in out_flow.items():
+                ends = []
+                for index, ((source, target), (d_late, d_early, _)) in enumerate(zip(arcs, values)):
+                    if target != output:
+                        continue
+                    if late:
+                        gap = A[output] - (A[source] + late_k * d_late)
+                    else:
+                        gap = (A[source] + early_k * d_early) - A[output]
+                    if gap != gap or gap == math.inf:
+                        gap = 1e9
+                    ends.append((index, math.exp(-max(gap, 0.0) / CRITICALITY_PS)))
+                norm = sum(weight for _, weight in ends)
+                if norm <= 0.0:
+                    continue
+                for index, weight in ends:
+                    share[index] = total * weight / norm
+            row = weights.setdefault(inst, [[0.0, 0.0] for _ in arcs])
+            master = timer.masters[inst]
+            for index, ((source, target), (d_late, d_early, s_out)) in enumerate(zip(arcs, values)):
+                row[index][column] += share[index]
+                flow[source] = flow.get(source, 0.0) + share[index]
+                downstream = out_slope.get(target, 0.0)
+                if share[index] == 0.0 and downstream == 0.0:
+                    continue
+                # finite difference of delay and slew against input slew
+                slew = timer.S[k][source]
+                net = timer.pin_net[target]
+                load = timer.L[k][net] if net >= 0 else 0.0
+                corner = timer.corners[k]
+                names = timer.pin_short
+                try:
+                    bumped, bumped_slew = timer.cache.delay(master, corner, names[source], names[target],
+                                                            slew + SLEW_STEP_PS, load, not late)
+                except (KeyError, LookupError, ValueError):
+                    continue
+                d_now = d_late if late else d_early
+                gradient = share[index] * (bumped - d_now) / SLEW_STEP_PS
+                gradient += downstream * (bumped_slew - s_out) / SLEW_STEP_PS
+                slope[source] = slope.get(source, 0.0) + gradient
+        for pin, value in slope.items():
+            entry = sense.setdefault(pin, [0.0, 0.0])
+            entry[column] += value
+
+
+def local_choice(session, inst, weights, sense, slow_k, fast_k, sizes_allowed):
+    """The candidate of inst with the least leakage plus multiplier-weighted delay."""
+    timer, leakage = session.timer, session.leakage
+    current = timer.masters[inst]
+    options = session.candidates[inst]
+    if not sizes_allowed:
+        options = [m for m in options if not session.is_size_change(session.start_masters[inst], m)]
+    own = weights.get(inst)
+    fanin = []
+    for pin in session.design.inst_pins[inst]:
+        if timer.pin_is_output[pin]:
+            continue
+        net = timer.pin_net[pin]
+        if net < 0:
+            continue
+        driver = timer.net_driver[net]
+        owner = timer.pin_inst[driver] if driver >= 0 else -1
+        if owner >= 0 and owner in weights:
+            fanin.append((pin, owner, driver))
+    slopes = [(pin, sense[pin]) for pin in timer.inst_outputs[inst] if pin in sense]
+    if own is None and not fanin and not slopes:
+        return min(options, key=lambda m: (leakage(m) + _size_price(session, inst, m), m))
+
+    # price each candidate at the current operating point
+    best, best_cost = current, None
+    base_slow = _arc_values(timer, slow_k, inst, current) if slow_k is not None else None
+    base_fast = _arc_values(timer, fast_k, inst, current) if fast_k is not None else None
+    for master in options:
+        cost = leakage(master) + _size_price(session, inst, master)
+        late_values = _arc_values(timer, slow_k, inst, master) if slow_k is not None else None
+        early_values = _arc_values(timer, fast_k, inst, master) if fast_k is not None else None
+        if own is not None:
+            for index, (w_late, w_early) in enumerate(own):
+                if w_late and late_values:
+                    cost += w_late * late_values[index][0]
+                if w_early and early_values:
+                    cost -= w_early * early_values[index][1]
+        for pin, owner, driver in fanin:
+            short = timer.pin_short[pin]
+            for k, column in ((slow_k, 0), (fast_k, 1)):
+                if k is None:
+                    continue
+                corner = timer.corners[k]
+                change = (timer.cache.pin_cap(master, short, corner)
+                          - timer.cache.pin_cap(current, short, corner))
+                if change == 0.0:
+                    continue
+                row = weights[owner]
+                now = _arc_values(timer, k, owner, timer.masters[owner])
+                then = _arc_values(timer, k, owner, timer.masters[owner], load_change=change)
+                for index, (source, target) in enumerate(timer.inst_arcs[owner]):
+                    if target != driver or not row[index][column]:
+                        continue
+                    delta = then[index][column] - now[index][column]
+                    cost += row[index][column] * delta if column == 0 else -row[index][column] * delta
+        for pin, (s_late, s_early) in slopes:
+            for k, values, base, sign, gradient in ((slow_k, late_values, base_slow, 1.0, s_late),
+                                                    (fast_k, early_values, base_fast, -1.0, s_early)):
+                if k is None or not gradient:
+                    continue
+                for index, (source, target) in enumerate(timer.inst_arcs[inst]):
+                    if target == pin:
+                        cost += sign * gradient * (values[index][2] - base[index][2])
+        if best_cost is None or cost < best_cost - 1e-9:
+            best, best_cost = master, cost
+    return best
+
+
+def _size_price(session, inst, master):
+    nets = session.net_cost(inst, master)
+    if nets is None:
+        return 0.0
+    return session.settings.touched_net_price_pw * len(nets)
+
+
+def relax(session, config, pool=None):
+    """Run the relaxation; the choices are committed in the timer and charged to the ledger."""
+    settings = session.settings
+    timer, ledger = session.timer, session.ledger
+    iterations = settings.max_iterations
+    stats = {"iterations": 0, "timer_updates": 0, "changed": 0}
+    if iterations == 0 or not session.movable:
+        return stats
+    unit = price_unit(session)
+    multipliers = Multipliers(session, unit)
+    multipliers.start()
+    slow = corner_scenarios(timer, "slow")
+    fast = corner_scenarios(timer, "fast")
+    slow_k = slow[0] if slow else None
+    fast_k = fast[0] if fast else None
+    sizes_allowed = settings.max_touched_nets == 0
+    movable = sorted(session.movable, key=timer.level.__getitem__)
+    applied = None
+    history = []
+    session.log(f"relaxation: {iterations} iterations, price unit {unit:.1f} pW/ps")
+    for iteration in range(iterations):
+        started = time.monotonic()
+        weights, sense = multipliers.distribute()
+
+        # choose every cell in topological order
+        swaps = {}
+        for inst in movable:
+            choice = local_choice(session, inst, weights, sense, slow_k, fast_k, sizes_allowed)
+            if choice != timer.masters[inst]:
+                swaps[inst] = choice
+
+        # time the batch and take it
+        if swaps:
+            trial = timer.evaluate(swaps=swaps)
+            ledger.commit(("relax", iteration), trial)
+        stats["changed"] += len(swaps)
+        stats["iterations"] = iteration + 1
+        deficit = len(ledger.violations())
+        history.append({"iteration": iteration + 1, "swaps": len(swaps), "below_floor": deficit,
+                        "leakage_pw": round(session.engine_leakage(), 1),
+                        "seconds": round(time.monotonic() - started, 2)})
+        session.log(f"relaxation {iteration + 1}: {len(swaps)} swaps, {deficit} accounts below floor, "
+                    f"leakage {history[-1]['leakage_pw'] / 1e6:.4f} uW, {history[-1]['seconds']} s")
+
+        # resynchronize with the timer processes
+        if pool is not None and ((iteration + 1) % settings.timer_update_every == 0 or
+                                 iteration + 1 == iterations):
+            applied = timer_update(session, config, pool, applied, iteration + 1)
+            stats["timer_updates"] += 1
+        if not swaps and iteration > 0:
+            break
+        multipliers.update(iteration)
+    stats["history"] = history
+    stats["price_unit_pw_per_ps"] = round(unit, 3)
+    if pool is not None and applied is not None:
+        pool.revert(applied)
+    return stats
+
+
+def timer_update(session, config, pool, applied, iteration):
+    """Send the choices so far to the timer processes and recalibrate from their re-export."""
+    from .changes import ChangeList, sha256_file, write_changes
+    from .engine import option
+    timer = session.timer
+    work = Path(option(config, "work", default="."))
+    folder = work / "relax"
+    folder.mkdir(parents=True, exist_ok=True)
+    database = option(config, "database", default=None)
+    sha = option(config, "start_sha256", default=None)
+    if sha is None:
+        if database is None:
+            raise ValueError("the configuration names no start database for timer updates")
+        sha = sha256_file(database)
+    edits = [edit for edit in session.edits() if edit.kind != "remove"]
+    path = folder / f"changes.{iteration:03d}.txt"
+    write_changes(path, ChangeList(sha, str(database), str(option(config, "name", default="")), edits))
+    if applied is not None:
+        pool.revert(applied)
+    pool.apply(path)
+
+    # re-export the pins whose values moved, and every pin of the edited cells
+    pins = set(timer.touched_pins)
+    for edit in edits:
+        inst = session.design.inst_index[edit.inst]
+        pins.update(session.design.inst_pins[inst])
+        for pin in session.design.inst_pins[inst]:
+            net = timer.pin_net[pin]
+            if net >= 0:
+                pins.update(timer.net_sinks[net])
+                if timer.net_driver[net] >= 0:
+                    pins.add(timer.net_driver[net])
+    names = [session.design.pin_names[pin] for pin in sorted(pins)]
+    out_root = folder / f"export.{iteration:03d}"
+    pool.export_pins(names, out_root)
+    session.design.refresh(out_root)
+    timer.rebase()
+    timer.refresh_endpoints()
+    session.log(f"timer update after iteration {iteration}: {len(edits)} edits, {len(names)} pins re-exported")
+    return path

@@ -1,0 +1,371 @@
+# One recovery pass
+
+import dataclasses
+import json
+import shutil
+import subprocess
+import time
+from pathlib import Path
+
+from pwrec import changes as changes_module
+from pwrec.changes import ChangeList, Edit, read_changes, sha256_file, write_changes
+from pwrec.cli import InputError
+from pwrec.config import ConfigError, check_files
+
+TCL_DIR = Path(__file__).resolve().parent / "tcl"
+CORNER_TOKEN = {"slow": "_SS_", "typical": "_TT_", "fast": "_FF_"}
+
+
+def progress(message):
+    print(f"pwrec: {message}", flush=True)
+
+
+class Clock:
+    def __init__(self):
+        self.steps = {}
+        self.started = time.monotonic()
+
+    def step(self, name):
+        clock = self
+
+        class Step:
+            def __enter__(self):
+                self.begin = time.monotonic()
+                progress(f"step {name}")
+
+            def __exit__(self, *exc):
+                clock.steps[name] = round(clock.steps.get(name, 0.0) + time.monotonic() - self.begin, 1)
+                return False
+
+        return Step()
+
+    def total(self):
+        return round(time.monotonic() - self.started, 1)
+
+
+# Input checks
+
+def _library(config, cache_dir=None):
+    from pwrec.library import CellLibrary
+    corners = {corner.role: [str(path) for path in corner.liberty] for corner in config.corners}
+    macros = sorted({str(path) for corner in config.corners for path in corner.macro_liberty})
+    return CellLibrary.load(corners, macros, config.dont_use, cache_dir=cache_dir)
+
+
+def _database_facts(config, database=None):
+    """Masters, routing state and dont-touch count of a database, read in OpenROAD."""
+    database = Path(database or config.database)
+    script = TCL_DIR / "check.tcl"
+    import tempfile
+    with tempfile.TemporaryDirectory(prefix="pwrec_check_") as scratch:
+        facts_path = Path(scratch) / "facts.json"
+        try:
+            completed = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)],
+                                       env={**_environment(), "PWREC_DATABASE": str(database),
+                                            "PWREC_FACTS": str(facts_path)},
+                                       capture_output=True, text=True, timeout=900, cwd=scratch)
+        except subprocess.TimeoutExpired:
+            raise InputError(f"{database}: reading the database timed out") from None
+        facts = json.loads(facts_path.read_text()) if facts_path.is_file() else None
+    if completed.returncode != 0 or facts is None:
+        tail = "\n".join((completed.stdout + completed.stderr).splitlines()[-10:])
+        raise InputError(f"{database}: cannot be read by OpenROAD:\n{tail}")
+    return facts
+
+
+def _environment():
+    import os
+    return dict(os.environ)
+
+
+def check(config, changes_path=None):
+    """Validate every input; raise InputError or ConfigError on the first bad one."""
+    try:
+        check_files(config)
+    except ConfigError as error:
+        raise InputError(str(error)) from None
+
+    # libraries of the right corner
+    for corner in config.corners:
+        token = CORNER_TOKEN[corner.role]
+        for path in corner.liberty:
+            if token not in path.name:
+                raise InputError(f"corner {corner.role}: {path.name} is not a {token.strip('_')} library")
+    library = _library(config)
+
+    # database: routed, every master known
+    facts = _database_facts(config)
+    if facts["routed_nets"] == 0:
+        raise InputError(f"{config.database}: the database has no routed nets")
+    if facts["signal_nets"] and facts["routed_nets"] < 0.9 * facts["signal_nets"]:
+        raise InputError(f"{config.database}: only {facts['routed_nets']} of {facts['signal_nets']} "
+                         "signal nets are routed")
+    for master in facts["masters"]:
+        if master in facts["physical_only"]:
+            continue
+        try:
+            library.cell(master)
+        except KeyError:
+            raise InputError(f"{config.database}: master {master} is in no configured library") from None
+
+    # change list against this start database
+    if changes_path is not None:
+        changes = read_changes(changes_path, expected_sha256=sha256_file(config.database))
+        instances = facts.get("instances")
+        dont_touch = set(facts.get("dont_touch", []))
+        for number, edit in enumerate(changes.edits, start=1):
+            if instances is not None and edit.inst not in instances:
+                raise InputError(f"{changes_path}: edit {number}: no instance {edit.inst} in the database")
+            if edit.inst in dont_touch:
+                raise InputError(f"{changes_path}: edit {number}: {edit.inst} is dont-touch")
+    return facts
+
+
+# Pass steps
+
+def _write_changes(path, config, digest, edits):
+    write_changes(path, ChangeList(digest, str(config.database), config.name, list(edits)))
+    return path
+
+
+def _judge(odb, spef, config, out_dir):
+    from pwrec.judge import judge
+    return judge(odb, spef, config, out_dir)
+
+
+def _replay(changes_path, start, out_dir, config):
+    from pwrec.replay import replay
+    return replay(changes_path, start, out_dir, config)
+
+
+def _compare(base_dir, result_dir, route_reference):
+    from pwrec.compare import compare
+    return compare(base_dir, result_dir, route_reference=route_reference)
+
+
+def _baseline(config, work, clock):
+    """Judge the start database once on fresh extraction; reused while its content is unchanged."""
+    digest = sha256_file(config.database)
+    base = work / "base"
+    stamp = base / "start.sha256"
+    if stamp.is_file() and stamp.read_text().strip() == digest and (base / "judge" / "judge.json").is_file():
+        progress(f"baseline judgement is current ({digest[:12]})")
+        return base / "judge", digest
+    if base.exists():
+        shutil.rmtree(base)
+    base.mkdir(parents=True)
+    with clock.step("baseline judgement"):
+        from pwrec.timer import extract_spef
+        spef = extract_spef(config, base / "start.spef", base / "logs")
+        _judge(config.database, spef, config, base / "judge")
+    stamp.write_text(digest + "\n")
+    return base / "judge", digest
+
+
+def optimize_step(config, work, clock):
+    """Extract, export, optimize; write the change lists and reasons."""
+    from pwrec.design import Design
+    from pwrec.engine import optimize
+    from pwrec.reasons import write_reasons
+    from pwrec.spef import read_spef
+    from pwrec.timer import TimerPool, extract_spef
+
+    digest = sha256_file(config.database)
+    with clock.step("extraction"):
+        spef_path = extract_spef(config, work / "start.spef", work / "logs")
+    with clock.step("library"):
+        library = _library(config, cache_dir=work / "cache")
+
+    with TimerPool(config, spef_path, work / "timers") as pool:
+        with clock.step("export"):
+            pool.export(work / "export")
+            design = Design.load(work / "export", pool.scenarios)
+        with clock.step("optimize"):
+            spef = read_spef(spef_path)
+            result = optimize(config, design, library, spef, pool)
+
+    changes_path = _write_changes(work / "changes.txt", config, digest, result.edits)
+    vt_edits = [edit for edit in result.edits if edit.kind == "vt"]
+    vt_path = _write_changes(work / "changes_vt.txt", config, digest, vt_edits)
+    write_reasons(work / "reasons.tsv", result.reasons)
+    counts = {kind: sum(edit.kind == kind for edit in result.edits) for kind in ("vt", "size", "remove")}
+    progress(f"change list: {counts['vt']} vt, {counts['size']} size, {counts['remove']} remove")
+    return changes_path, vt_path, result, counts
+
+
+def run_optimize(config):
+    check(config)
+    work = config.work
+    work.mkdir(parents=True, exist_ok=True)
+    clock = Clock()
+    _, _, result, counts = optimize_step(config, work, clock)
+    _record(work, {"command": "optimize", "edits": counts, "steps": clock.steps,
+                   "wall_seconds": clock.total(), "stats": _plain(result.stats)})
+    return result
+
+
+def _plain(value):
+    try:
+        json.dumps(value)
+        return value
+    except TypeError:
+        return json.loads(json.dumps(value, default=str))
+
+
+def _record(work, figures):
+    with open(work / "pass.json", "w", encoding="utf-8") as stream:
+        json.dump(figures, stream, indent=2)
+        stream.write("\n")
+
+
+# Back-out and closure in the timers
+
+def _failures(comparison):
+    """Failing (scenario, pin, check) triples from a comparison."""
+    failing = []
+    for item in comparison.get("failing_endpoints", []):
+        failing.append((item["scenario"], item["pin"], item["check"]))
+    return failing
+
+
+def _timer_config(config, database):
+    return dataclasses.replace(config, database=Path(database))
+
+
+def backout(config, edits, result_dir, comparison, work, clock):
+    """Revert edits one at a time in the timers on the fresh extraction until each failure passes."""
+    from pwrec.timer import TimerPool
+
+    failing = _failures(comparison)
+    if not failing:
+        return []
+    by_inst = {edit.inst: edit for edit in edits}
+    reverted = []
+    digest = sha256_file(result_dir / "result.odb")
+    guard = config.guard_band_ps
+    with clock.step("back-out"):
+        with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
+                       work / "backout_timers") as pool:
+            for scenario, pin, check_kind in failing:
+                candidates = pool.command("path_cells", pin, check_kind, names=[scenario])[scenario]
+                ranked = [by_inst[name] for name in candidates.get("cells", []) + candidates.get("side", [])
+                          if name in by_inst and by_inst[name] not in reverted]
+                ranked.sort(key=lambda edit: {"remove": 0, "size": 1, "vt": 2}[edit.kind])
+                for edit in ranked:
+                    slack = _endpoint_slack(pool, scenario, pin, check_kind)
+                    if slack >= 0.0:
+                        break
+                    one = work / f"revert_{len(reverted) + 1}.txt"
+                    write_changes(one, ChangeList(digest, str(result_dir / "result.odb"), config.name,
+                                                  [_replayed(edit)]))
+                    pool.command("revert_edit", str(one))
+                    reverted.append(edit)
+                    progress(f"reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
+    progress(f"back-out reverted {len(reverted)} edits")
+    return reverted
+
+
+def _replayed(edit):
+    return edit
+
+
+def _endpoint_slack(pool, scenario, pin, check_kind):
+    reply = pool.command("slack", pin, names=[scenario])[scenario]
+    return float(reply["setup" if check_kind == "setup" else "hold"])
+
+
+def vt_closure(config, database, spef, comparison, work, clock):
+    """Close what still fails by Vt changes alone, which move no wire."""
+    from pwrec.timer import TimerPool
+
+    failing = _failures(comparison)
+    if not failing:
+        return []
+    swaps = []
+    with clock.step("vt closure"):
+        with TimerPool(_timer_config(config, database), spef, work / "closure_timers") as pool:
+            for scenario, pin, check_kind in failing:
+                reply = pool.command("vt_close", pin, check_kind, names=[scenario])[scenario]
+                swaps += reply.get("swaps", [])
+            if swaps:
+                pool.command("write_db", str(work / "closed.odb"), names=["typical"])
+    progress(f"in-place closure made {len(swaps)} Vt changes")
+    return swaps
+
+
+# Whole pass
+
+def run_pass(config):
+    check(config)
+    work = config.work
+    work.mkdir(parents=True, exist_ok=True)
+    clock = Clock()
+    figures = {"command": "run", "design": config.name, "start": str(config.database),
+               "guard_band_ps": config.guard_band_ps}
+
+    base_judge, digest = _baseline(config, work, clock)
+    route_reference = work / "null" / "route.json"
+    if not route_reference.is_file():
+        with clock.step("null replay"):
+            null_path = _write_changes(work / "changes_null.txt", config, digest, [])
+            _replay(null_path, config.database, work / "null", config)
+    figures["start_sha256"] = digest
+
+    changes_path, vt_path, result, counts = optimize_step(config, work, clock)
+    figures["edits"] = counts
+    figures["stats"] = _plain(result.stats)
+    edits = list(result.edits)
+
+    delivered = None
+    comparison = None
+    for round_number in range(1, config.route.max_rounds + 1):
+        round_dir = work / f"round{round_number}"
+        if round_dir.exists():
+            shutil.rmtree(round_dir)
+        with clock.step(f"replay round {round_number}"):
+            _replay(changes_path, config.database, round_dir, config)
+        with clock.step(f"judge round {round_number}"):
+            _judge(round_dir / "result.odb", round_dir / "result.spef", config, round_dir / "judge")
+        comparison = _compare(base_judge, round_dir / "judge", route_reference)
+        figures[f"round{round_number}"] = _plain(comparison.get("summary", comparison.get("bars")))
+        delivered = round_dir
+        if comparison.get("met"):
+            break
+        if round_number == config.route.max_rounds:
+            break
+        reverted = backout(config, edits, round_dir, comparison, work / f"backout{round_number}", clock)
+        if not reverted:
+            break
+        edits = [edit for edit in edits if edit not in reverted]
+        changes_path = _write_changes(work / f"changes_round{round_number + 1}.txt", config, digest, edits)
+        figures[f"reverted_round{round_number}"] = len(reverted)
+
+    # vt-only fallback when the rerouted result misses a bar
+    if not comparison.get("met"):
+        vt_dir = work / "vt_only"
+        if vt_dir.exists():
+            shutil.rmtree(vt_dir)
+        with clock.step("vt-only replay"):
+            _replay(vt_path, config.database, vt_dir, config)
+            _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
+        vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference)
+        figures["vt_only"] = _plain(vt_comparison.get("summary", vt_comparison.get("bars")))
+        if vt_comparison.get("met"):
+            delivered, comparison = vt_dir, vt_comparison
+
+    shutil.copy(delivered / "result.odb", work / "result.odb")
+    shutil.copy(delivered / "result.def", work / "result.def")
+    figures["delivered"] = delivered.name
+    figures["met"] = bool(comparison.get("met"))
+    figures["steps"] = clock.steps
+    figures["wall_seconds"] = clock.total()
+    _record(work, figures)
+    progress(f"pass done in {figures['wall_seconds'] / 60:.1f} min, delivered {delivered.name}, "
+             f"bars {'met' if figures['met'] else 'missed'}")
+    return figures
+
+
+def replay_only(changes_path, start, out, config_path):
+    from pwrec import config as config_module
+    config = config_module.load(config_path)
+    return _replay(changes_path, start, out, config)

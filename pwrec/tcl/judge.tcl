@@ -1,0 +1,169 @@
+# Judgement of one scenario
+
+proc json_number {value} {
+  if {$value eq "" || [string is double -strict $value] == 0} {
+    return null
+  }
+  if {abs($value) > 1e29} {
+    return null
+  }
+  return [format %.4f $value]
+}
+
+proc violators {check} {
+  tee -quiet -variable text [list report_check_types $check -violators -max_count 100000000]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Constraint files run at global level and may set names that this
+# script also uses (mode, block ...), so every global scalar is restored
+# after they are read.
+proc read_constraints {files variables args} {
+  set saved {}
+  foreach name [info globals] {
+    if {[info exists ::$name] && ![array exists ::$name]} {
+      dict set saved $name [set ::$name]
+    }
+  }
+  foreach {name value} $variables {
+    set ::$name $value
+    set ::env($name) $value
+  }
+  set ::clock_tree_built 1
+  foreach file $files {
+    read_sdc {*}$args $file
+  }
+  dict for {name value} $saved {
+    set ::$name $value
+  }
+}
+
+# Name pins as OpenDB does, which keeps the backslashes in "a\[3\]" that
+# the timer drops, so the names match the export files.
+proc db_pin_name {pin} {
+  if {[$pin is_top_level_port]} {
+    return [[sta::sta_to_db_port [$pin port]] getName]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set start_time [clock seconds]
+proc step {message} {
+  puts "pwrec judge: $::mode $::corner: [expr {[clock seconds] - $::start_time}] s: $message"
+}
+
+# Load one corner and the extracted parasitics
+suppress_message STA 1212
+foreach file $liberty {
+  read_liberty $file
+}
+read_db $odb
+set divider /
+set stream [open $spef]
+for {set count 0} {$count < 50 && [gets $stream row] >= 0} {incr count} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $row -> divider]} {
+    break
+  }
+}
+close $stream
+sta::set_path_divider $divider
+read_spef $spef
+sta::set_path_divider /
+step "design and parasitics read"
+
+# Read the mode's constraints as sign-off does
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) $role
+read_constraints $sdc $mode_vars
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# A set_load in the SDC reaches nets only once the parasitics are read again.
+sta::set_path_divider $divider
+read_spef $spef
+sta::set_path_divider /
+step "constraints read"
+
+# Sum leakage and area by LEF class
+set block [ord::get_db_block]
+set figures {}
+if {$leakage} {
+  set scene [sta::cmd_scene]
+  set sums [dict create CORE 0.0 BLOCK 0.0 OTHER 0.0]
+  set counts [dict create CORE 0 BLOCK 0 OTHER 0]
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach instance [get_cells -hierarchical *] {
+    set inst [sta::sta_to_db_inst $instance]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set group BLOCK
+    } elseif {[$master getType] eq "CORE"} {
+      set group CORE
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    } else {
+      set group OTHER
+    }
+    set power [sta::instance_power $instance $scene]
+    dict set sums $group [expr {[dict get $sums $group] + [lindex $power 2]}]
+    dict incr counts $group
+  }
+  lappend figures \
+    "\"stdcell_leakage_pw\": [json_number [expr {[dict get $sums CORE] * 1e12}]]" \
+    "\"block_leakage_pw\": [json_number [expr {[dict get $sums BLOCK] * 1e12}]]" \
+    "\"other_leakage_pw\": [json_number [expr {[dict get $sums OTHER] * 1e12}]]" \
+    "\"stdcell_area_um2\": [json_number $area]" \
+    "\"stdcell_count\": [dict get $counts CORE]" \
+    "\"block_count\": [dict get $counts BLOCK]" \
+    "\"other_count\": [dict get $counts OTHER]"
+  step "leakage summed over [llength [$block getInsts]] instances"
+} else {
+  set setup_ws [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_ws [expr {[sta::worst_slack_cmd min] * 1e12}]
+  lappend figures \
+    "\"setup_ws_ps\": [json_number $setup_ws]" \
+    "\"setup_wns_ps\": [json_number [expr {min(0.0, $setup_ws)}]]" \
+    "\"setup_tns_ps\": [json_number [expr {[sta::total_negative_slack_cmd max] * 1e12}]]" \
+    "\"setup_failing\": [sta::endpoint_violation_count max]" \
+    "\"hold_ws_ps\": [json_number $hold_ws]" \
+    "\"hold_wns_ps\": [json_number [expr {min(0.0, $hold_ws)}]]" \
+    "\"hold_tns_ps\": [json_number [expr {[sta::total_negative_slack_cmd min] * 1e12}]]" \
+    "\"hold_violations\": [sta::endpoint_violation_count min]" \
+    "\"max_slew_violations\": [violators -max_slew]" \
+    "\"max_cap_violations\": [violators -max_capacitance]" \
+    "\"max_fanout_violations\": [violators -max_fanout]"
+  step "slack and electrical checks done"
+
+  # Write every endpoint's slack, worst of rise and fall
+  set stream [open $endpoints_tsv w]
+  puts $stream "pin\tsetup_slack\thold_slack"
+  set count 0
+  foreach pin [sta::endpoints] {
+    set row [db_pin_name $pin]
+    foreach property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e29} {
+        append row "\t-"
+      } else {
+        append row "\t[format %.3f [expr {[sta::time_ui_sta $slack] * 1e12}]]"
+      }
+    }
+    puts $stream $row
+    incr count
+  }
+  close $stream
+  lappend figures "\"endpoints\": $count"
+  step "$count endpoints written"
+}
+
+set stream [open $result_json w]
+puts $stream "\{\n  [join $figures ",\n  "]\n\}"
+close $stream

@@ -1,0 +1,86 @@
+# pwrec timer server
+
+set pwrec_dir [file dirname [file normalize [info script]]]
+source [file join $pwrec_dir common.tcl]
+source [file join $pwrec_dir export.tcl]
+
+proc pwrec::dispatch {words} {
+  set command [lindex $words 0]
+  set args [lrange $words 1 end]
+  set usage {
+    load 1 export 1 export_pins 2 cells 1 endpoints 1 apply 1 revert 1 revert_edit 1
+    removals 1 read_parasitics 1 wns_tns 0 check_types 0 leakage 0 slack 1 path_cells 2
+    write_db 1 ping 0 quit 0
+  }
+  if { ![dict exists $usage $command] } {
+    pwrec::fail "unknown command '$command'"
+  }
+  if { [llength $args] != [dict get $usage $command] } {
+    pwrec::fail "$command takes [dict get $usage $command] arguments, got [llength $args]"
+  }
+  switch -- $command {
+    load { return [pwrec::load {*}$args] }
+    export { return [pwrec::export {*}$args] }
+    export_pins { return [pwrec::export_pins {*}$args] }
+    cells { return [pwrec::export_cells {*}$args] }
+    endpoints { return [pwrec::write_endpoints {*}$args] }
+    apply {
+      pwrec::require_loaded
+      pwrec::invalidate_index
+      return [pwrec::apply_changes {*}$args]
+    }
+    revert - revert_edit {
+      pwrec::require_loaded
+      pwrec::invalidate_index
+      return [pwrec::revert_changes {*}$args]
+    }
+    removals { return [pwrec::write_removals {*}$args] }
+    read_parasitics {
+      pwrec::require_loaded
+      return [pwrec::read_parasitics {*}$args]
+    }
+    wns_tns { return [pwrec::wns_tns] }
+    check_types { return [pwrec::check_types] }
+    leakage { return [pwrec::leakage] }
+    slack { return [pwrec::slack {*}$args] }
+    path_cells { return [pwrec::path_cells {*}$args] }
+    write_db { return [pwrec::write_database {*}$args] }
+    ping { return [list scenario $pwrec::scenario] }
+    quit { return {} }
+  }
+}
+
+# Each request is one line, "SEQUENCE COMMAND ARGS...", as a Tcl list. The
+# reply is one line that begins with the sentinel; the log lines before it
+# are whatever the tools printed.
+fconfigure stdin -translation auto -encoding utf-8
+fconfigure stdout -encoding utf-8
+puts "@@pwrec ready"
+flush stdout
+
+while { [gets stdin line] >= 0 } {
+  if { [string trim $line] eq "" } {
+    continue
+  }
+  set started [clock milliseconds]
+  if { [catch {lrange $line 0 end} words] || [llength $words] < 2 } {
+    puts "@@pwrec - error [list "malformed request: $line"]"
+    flush stdout
+    continue
+  }
+  set sequence [lindex $words 0]
+  set status [catch {pwrec::dispatch [lrange $words 1 end]} result options]
+  set elapsed [expr { [clock milliseconds] - $started }]
+  if { $status == 0 } {
+    puts "@@pwrec $sequence ok $elapsed [list $result]"
+  } else {
+    puts stderr [dict get $options -errorinfo]
+    puts "@@pwrec $sequence error $elapsed [list [string map {"\n" " | "} $result]]"
+  }
+  flush stdout
+  flush stderr
+  if { [lindex $words 1] eq "quit" } {
+    break
+  }
+}
+exit 0

@@ -1,0 +1,3 @@
+# Configuration cases constraints
+
+create_clock -name clk -period 400 [get_ports clk]

@@ -1,0 +1,3 @@
+# Engine cases constraints
+
+create_clock -name clk -period 300 [get_ports clk]

@@ -1,0 +1,44 @@
+# pwrec unit tests
+
+The tests are written from the pwrec specification and its design review,
+and run with `make unit` (or `python3 -m pytest -q tests`). They need
+python3 with numpy and pytest, OpenROAD on the PATH and the ASAP7 platform
+under `$FLOW_HOME/platforms/asap7`. A missing tool or kit file fails the
+test that needs it, and nothing is skipped.
+
+The engine tests load the INVBUF, SIMPLE and SEQ Liberty files of the
+three flavors at the slow, typical and fast corners, with
+fakeram7_256x32. Set `PWREC_TEST_CACHE` to a folder to keep the parsed
+Liberty between runs. The whole suite takes well under two minutes on
+one core.
+
+| File | Covers |
+|---|---|
+| `test_config.py` | A valid configuration loads, with the brace pattern of the specification's example. An unknown key, a missing or repeated corner role, a Liberty pattern that matches nothing and an unset variable each raise ConfigError naming the file, and nothing is written. |
+| `test_changes.py` | Round trip of a change list, header first with the start SHA-256, the empty list, and refusal with file and line of a bad header, a wrong SHA-256, three fields, an unknown kind, a repeated instance, a removal before a swap and an edit before the header. |
+| `test_library.py` | Families of sizes and flavors of one function, candidates no wider than the start cell and never dont-use, equal width across flavors, leakage order SLVT over LVT over RVT, and fakeram7_256x32 as a macro of 128.9 uW that is never a candidate. |
+| `test_leakage_bar.py` | Finding 1. Two tiny databases (three inverters, then the same with tie, tap, decap, filler and SRAM instances) are judged in OpenROAD. The standard-cell sum counts CORE instances only, the SRAM leakage is reported beside it, and `compare` judges the bar without the SRAM. |
+| `test_removal_parasitics.py` | Finding 2. A NAND2x1 drives a buffer over 5 um and the buffer drives six flops over 150 um. The joined RC network keeps both wires, its Elmore delays match an independent tree walk, and the engine refuses the removal although the near wire alone would allow it. |
+| `test_side_load.py` | Finding 4. Downsizing X from NAND2x2_SL to NAND2x1_R speeds up its driver D at the fast corner, so flop F on D's other branch would fail hold. The move is refused with F named, and a forced move is reverted by recovery as a side load. |
+| `test_port_buffer.py` | Finding 5 and case 13. A buffer on a port net is never a removal candidate, cells on a dont-touch net are never edited, the empty change list is valid, and replay removes buffers by instance only. |
+| `test_ledger.py` | Finding 7. Path P at +6 ps through A and B, where each Vt step costs about 4 ps. Exactly one step is taken, and the refusal of the other names P, its mode, corner and slack. |
+| `test_hold_multiplier.py` | Finding 8. A BUFx2_L that misses hold by 2 ps moves to a higher Vt under the relaxation, never to SLVT. |
+| `test_reasons.py` | Every considered cell left unchanged has a reason row from the specification's list, with the policy reasons (dont_touch, clock, port, macro, fixed) on the matching cells and the refusing endpoint on a timing reason. |
+| `test_design.py` | The export folders load, and a `nets.tsv` without its `dont_touch` column is refused. |
+| `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
+
+The inputs are in `tests/cases`:
+
+| Folder | Content |
+|---|---|
+| `config` | Configurations, good and bad, with a one-line SDC. |
+| `changes` | Change lists, good and bad. |
+| `engine` | The configuration that the engine cases share. |
+| `removal`, `side_load`, `shared_slack`, `hold_cell`, `policy` | Export folders (`func_slow`, `func_fast` and `typical`) of hand-made netlists, and the SPEF of the removal case. |
+| `leakage` | Verilog of the two leakage databases, the script that builds them, their SDC, SPEF and configuration. |
+
+The export times were taken from the ASAP7 Liberty tables with the 5%
+derates, and each test first checks that its case still has the
+property it was built for (for example that the near wire alone would
+let the removal pass), so that a change in the libraries shows as a
+failure of the case and not as a silent pass.
