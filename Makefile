@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 PERIOD_FULL ?= 1000
-PERIOD_REDUCED ?= 400
+PERIOD_REDUCED ?= 500
 CORES ?= 7
 
 .PHONY: test unit ci imgpipe imgpipe-reduced baseline full

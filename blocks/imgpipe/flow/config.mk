@@ -30,7 +30,7 @@ ifeq ($(DESIGN_NAME),imgpipe_reduced)
 export DIE_AREA = 0 0 62 66
 export CORE_AREA = 1.08 1.08 61 65
 else
-export CORE_UTILIZATION ?= 55
+export CORE_UTILIZATION ?= 45
 endif
 export PLACE_DENSITY ?= 0.70
 export MACRO_PLACE_HALO = 4 2
@@ -38,6 +38,9 @@ export MACRO_PLACE_HALO = 4 2
 # clock tree, with timing repair after the tree against the port budgets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/flow/post_cts.tcl
+
+# global route, where the stock power recovery runs
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/flow/pre_global_route.tcl
 
 # repair
 export HOLD_SLACK_MARGIN ?= 15
