@@ -173,9 +173,11 @@ def run_pix_reset(script):
 def run_mem_reset(script):
     rng = script.rng
     script.commit(script.random_config(kernel="pass"))
+    # leave more words after each cut than a memory reset can lose
+    room = 4 * ((1 << script.params.fifo_log2) + 6)
     for _ in range(3):
-        cut = rng.randint(20, script.model.config.width * 5 - 10)
-        script.frame(5, hook=lambda index: script.mem_reset() if index == cut else None)
+        cut = rng.randint(20, max(21, script.model.config.width * 8 - room))
+        script.frame(8, hook=lambda index: script.mem_reset() if index == cut else None)
     script.commit(script.random_config())
     script.frame(4)
 

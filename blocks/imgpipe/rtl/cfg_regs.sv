@@ -37,7 +37,8 @@ module cfg_regs #(
   // holding registers stay still while a commit is in flight
   assign bus_ready = bus_rst_n && !(bus_write && busy);
 
-  logic accept;
+  logic        accept;
+  logic [15:0] read_word;
   assign accept = bus_valid && bus_ready;
 
   always_ff @(posedge bus_clk) begin
@@ -66,19 +67,27 @@ module cfg_regs #(
         req <= 1'b0;
 
       bus_rvalid <= accept && !bus_write;
-      if (accept && !bus_write) begin
-        bus_rdata <= '0;
-        if (bus_addr == 8'h00) bus_rdata <= {15'd0, busy};
-        if (bus_addr == 8'h01) bus_rdata <= {6'd0, hold_width};
-        for (int s = 0; s < STAGES; s++) begin
-          if (bus_addr == 8'(8'h04 + s))
-            bus_rdata <= {12'd0, hold_shift[s]};
-          for (int i = 0; i < TAPS * TAPS; i++)
-            if (bus_addr == 8'(8'h20 * (s + 1) + i))
-              bus_rdata <= 16'($signed(hold_coef[s*TAPS*TAPS + i]));
-        end
-      end
+      if (accept && !bus_write)
+        bus_rdata <= read_word;
     end
+  end
+
+  // register read, one indexed mux a field
+  logic [2:0]  read_stage;
+  logic [4:0]  read_tap;
+  assign read_stage = bus_addr[7:5];
+  assign read_tap   = bus_addr[4:0];
+
+  always_comb begin
+    read_word = '0;
+    if (bus_addr == 8'h00)
+      read_word = {15'd0, busy};
+    else if (bus_addr == 8'h01)
+      read_word = {6'd0, hold_width};
+    else if (bus_addr[7:2] == 6'd1 && bus_addr[1:0] < 2'(STAGES))
+      read_word = {12'd0, hold_shift[bus_addr[1:0]]};
+    else if (read_stage >= 3'd1 && read_stage <= 3'(STAGES) && read_tap < 5'(TAPS * TAPS))
+      read_word = 16'($signed(hold_coef[(read_stage - 3'd1) * (TAPS * TAPS) + read_tap]));
   end
 
   sync2 u_ack_sync (.clk(bus_clk), .rst_n(bus_rst_n), .d(ack_pix), .q(ack_bus));

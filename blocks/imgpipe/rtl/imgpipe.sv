@@ -65,10 +65,17 @@ module imgpipe #(
   logic [STAGES:0]         valid, ready, sof;
   logic [PIX-1:0]          pixel [STAGES+1];
 
-  assign valid[0] = in_valid;
-  assign in_ready = ready[0];
-  assign sof[0]   = in_sof;
-  assign pixel[0] = in_pixel;
+  // input slice
+  skid_buffer #(.WIDTH(PIX + 1)) u_in_slice (
+    .clk      (clk),
+    .rst_n    (pix_rst_n),
+    .in_valid (in_valid),
+    .in_ready (in_ready),
+    .in_data  ({in_sof, in_pixel}),
+    .out_valid(valid[0]),
+    .out_ready(ready[0]),
+    .out_data ({sof[0], pixel[0]})
+  );
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     filter_stage #(.TAPS(TAPS), .PIX(PIX), .COEF(COEF)) u_filter (
@@ -99,6 +106,8 @@ module imgpipe #(
   logic [1:0]       pack_count;
   logic [4*PIX-1:0] pack_word;
   logic             pack_full, fifo_ready;
+  logic             fifo_out_valid, fifo_out_ready;
+  logic [4*PIX-1:0] fifo_out_word;
 
   assign ready[STAGES] = pix_rst_n && (!pack_full || fifo_ready);
 
@@ -126,9 +135,21 @@ module imgpipe #(
     .wr_data (pack_word),
     .rd_clk  (mem_clk),
     .rd_rst_n(fifo_rd_rst_n),
-    .rd_valid(out_valid),
-    .rd_ready(out_ready),
-    .rd_data (out_word)
+    .rd_valid(fifo_out_valid),
+    .rd_ready(fifo_out_ready),
+    .rd_data (fifo_out_word)
+  );
+
+  // output slice
+  skid_buffer #(.WIDTH(4 * PIX)) u_out_slice (
+    .clk      (mem_clk),
+    .rst_n    (fifo_rd_rst_n),
+    .in_valid (fifo_out_valid),
+    .in_ready (fifo_out_ready),
+    .in_data  (fifo_out_word),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data (out_word)
   );
 
   logic unused;

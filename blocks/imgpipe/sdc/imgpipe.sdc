@@ -103,3 +103,8 @@ foreach {from to bound} [list \
   set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# Each reset also reaches a synchronizer on the other side of the FIFO. A
+# reset is held for four cycles, so one pixel period bounds that crossing.
+set_max_delay $pix_period -ignore_clock_latency -from [get_ports pix_rst_n] -to [get_clocks mem_clk]
+set_max_delay $pix_period -ignore_clock_latency -from [get_ports mem_rst_n] -to [get_clocks {pix_clk test_clk}]
