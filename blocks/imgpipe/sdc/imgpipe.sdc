@@ -15,8 +15,11 @@ create_clock -name test_clk -period $pix_period [get_ports test_clk]
 set_clock_uncertainty -setup 20 [get_clocks {pix_clk test_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {pix_clk test_clk}]
 
-# The mux passes one of the two clocks at a time.
-set_clock_groups -physically_exclusive -group pix_clk -group test_clk
+# The mux passes one of the two clocks at a time. In a sign-off mode the
+# case analysis already stops one of them.
+if {$mode eq "flow"} {
+  set_clock_groups -physically_exclusive -group pix_clk -group test_clk
+}
 
 # memory side
 create_clock -name mem_clk -period $mem_period [get_ports mem_clk]
@@ -51,15 +54,10 @@ set_timing_derate -late 1.05
 # The SRAM view is typical only, so it carries a wider derate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -cell_check -early 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_256x32]
 
 # port drivers and loads
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_name $port] ni {pix_clk test_clk mem_clk bus_clk}} { lappend data_inputs $port }
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 # pixel input port
