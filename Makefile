@@ -5,12 +5,25 @@ PERIOD_FULL ?= 1000
 PERIOD_REDUCED ?= 500
 CORES ?= 7
 
-.PHONY: test unit ci imgpipe imgpipe-reduced baseline full
+.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full
 
 test: unit
 
 unit:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
+
+# CI: unit tests, the reduced block through the stock flow and one pass, planted faults
+ci: unit
+	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores 14
+	$(MAKE) reduced-pass
+	$(MAKE) faults
+
+reduced-pass:
+	$(PYTHON) -m pwrec check blocks/imgpipe/pwrec/reduced.toml
+	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/reduced.toml
+
+faults:
+	$(PYTHON) tests/faults/faults.py run
 
 # stock flow, both baseline configurations of the full block
 imgpipe:
@@ -20,3 +33,7 @@ imgpipe:
 
 imgpipe-reduced:
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CORES)
+
+# one pass on the frozen full-size baseline
+full:
+	IMGPIPE_BASE=$(BASE) $(PYTHON) -m pwrec run blocks/imgpipe/pwrec/full.toml

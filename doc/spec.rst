@@ -406,8 +406,8 @@ other environment variables are expanded. An unknown key is an error.
    [optimize]
    max_iterations = 40
    timer_update_every = 8
-   touched_net_price_pw = 0.0      # leakage a size change or removal must save per net it touches
-   max_touched_nets = 0            # 0 means no cap
+   touched_net_price_pw = 30.0     # leakage a size change or removal must save per net it touches
+   max_touched_nets = 4000         # 0 means no cap
 
    [route]
    max_rounds = 2
@@ -445,8 +445,10 @@ Export files
 Every export file is tab-separated text with one header line naming the
 columns. Times are in ps, capacitance in fF, leakage in pW and lengths in um.
 A missing value is written as ``-`` and is an error wherever it is needed.
-Instance, pin and net names are written as OpenDB gives them, with no escape
-characters, and a pin is ``INSTANCE/PIN`` or a top-level port name.
+Instance, pin and net names are written exactly as OpenDB gives them, which
+keeps the backslash before a bracket of a flattened bus name
+(``ctrl.state.out\[1\]``), and a pin is ``INSTANCE/PIN`` or a top-level port
+name.
 
 ``pins.tsv`` (each scenario): one row for every instance pin and port.
 
@@ -458,9 +460,9 @@ net       Net connected to the pin.
 dir       ``in`` or ``out`` as seen from the instance (ports: as seen
           from inside the block, so an input port is ``out``).
 arr_max   Latest arrival, worst of rise and fall.
-req_max   Setup required time at that arrival's edge.
+req_max   ``arr_max`` plus the pin's worst setup slack over both edges.
 arr_min   Earliest arrival.
-req_min   Hold required time.
+req_min   ``arr_min`` minus the pin's worst hold slack over both edges.
 slew_max  Worst slew.
 cap       Pin capacitance from Liberty, inputs only.
 ========= ============================================================
@@ -485,7 +487,9 @@ delay from the driver pin to the sink pin at this corner).
 ``master``, ``class`` (LEF class, such as ``CORE`` or ``BLOCK``),
 ``leakage`` (pW, from OpenSTA's power analysis at the typical corner),
 ``dont_touch`` (0 or 1, from the database and the SDC), ``clock`` (1 if the
-instance drives or is driven by a clock-network net), ``port`` (1 if a net
+instance drives a clock-network net, or is a combinational cell with any pin
+on one, such as a clock buffer or a dummy load; a register that only takes
+the clock at its clock pin is not a clock cell), ``port`` (1 if a net
 on one of its pins reaches a top-level port), ``fixed`` (1 for placement
 status FIRM, LOCKED or COVER), ``x``, ``y`` and ``width``.
 
@@ -543,7 +547,7 @@ refused     The move that was refused, such as ``vt:R``,
             ``size:BUFx2_ASAP7_75t_R`` or ``remove``.
 reason      ``timing``, ``guard``, ``reverted``, ``dont_touch``,
             ``clock``, ``port``, ``macro``, ``fixed``, ``dont_use``,
-            ``no_candidate`` or ``price``.
+            ``no_candidate``, ``price`` or ``merged``.
 check       ``setup``, ``hold``, ``slew``, ``cap`` or ``fanout``
             (timing reasons only, else ``-``).
 endpoint    The endpoint or net that refused the move (else ``-``).
@@ -556,7 +560,10 @@ A cell that is not edited because one of its pins is on a dont-touch net
 has the reason ``dont_touch``, with that net in ``endpoint``. A size change
 or removal that does not save ``optimize.touched_net_price_pw`` for each net
 it touches, or that would pass ``optimize.max_touched_nets``, has the reason
-``price``.
+``price``. A buffer on a net that an accepted removal has already merged has
+the reason ``merged``, with that net in ``endpoint``. The extracted networks
+no longer describe a merged net, so one removal a net is taken in a pass and
+chains of hold buffers lose one cell a pass.
 
 Errors
 ------

@@ -78,11 +78,20 @@ def remove_buffers(session):
     limit = fanout_limit(session)
     price = session.settings.touched_net_price_pw
     cap = session.settings.max_touched_nets
-    removed = refused = priced = 0
+    removed = refused = priced = chained = 0
     order = list(session.removal_order)
+    merged = set()
     for gain, inst in candidates:
         buffer_in, buffer_out = timer.inst_arcs[inst][0]
         net_in, net_out = timer.pin_net[buffer_in], timer.pin_net[buffer_out]
+
+        # One removal a net in a pass: the extracted networks of a net that
+        # a removal has already merged no longer describe it.
+        if net_in in merged or net_out in merged:
+            session.book.refuse(inst, "-", Refusal("merged", "-", design.net_names[net_in],
+                                                   "-", "-", None))
+            chained += 1
+            continue
         fanout = len(timer.net_sinks[net_in]) - 1 + len(timer.net_sinks[net_out])
         if fanout > limit:
             session.book.refuse(inst, "-", Refusal("timing", "fanout", design.net_names[net_in],
@@ -100,8 +109,9 @@ def remove_buffers(session):
             refused += 1
             continue
         session.touched_nets.update(nets)
+        merged.update(nets)
         order.append(inst)
         removed += 1
     session.removal_order = order
     return {"candidates": len(candidates), "removed": removed, "refused": refused,
-            "priced_out": priced, "fanout_limit": limit}
+            "priced_out": priced, "chained": chained, "fanout_limit": limit}

@@ -42,8 +42,8 @@ class Corner:
 class Optimize:
     max_iterations: int = 40
     timer_update_every: int = 8
-    touched_net_price_pw: float = 0.0
-    max_touched_nets: int = 0
+    touched_net_price_pw: float = 30.0
+    max_touched_nets: int = 4000
 
 
 @dataclass

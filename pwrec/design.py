@@ -211,7 +211,7 @@ class Design:
 
     def _read_nets_structure(self, path):
         drivers, dont_touch = [], []
-        for number, row in read_table(path, ("net", "driver", "sinks")):
+        for number, row in read_table(path, ("net", "driver", "sinks", "dont_touch")):
             name = row["net"]
             if name in self.net_index:
                 raise ExportError(f"{path}:{number}: net {name} listed twice")
@@ -232,7 +232,9 @@ class Design:
                     raise ExportError(f"{path}:{number}: sink {sink} of net {name} is not in pins.tsv")
                 sinks.append(self.pin_index[sink])
             self.net_sinks.append(sinks)
-            dont_touch.append(row.get("dont_touch", "0") == "1")
+            if row["dont_touch"] not in ("0", "1"):
+                raise ExportError(f"{path}:{number}: dont_touch of net {name} is {row['dont_touch']!r}")
+            dont_touch.append(row["dont_touch"] == "1")
         self.net_driver = np.array(drivers, dtype=np.int32)
         self.net_dont_touch = np.array(dont_touch, dtype=bool)
 

@@ -221,7 +221,7 @@ def _record(work, figures):
 # Back-out and closure in the timers
 
 def _failures(comparison):
-    """Failing (scenario, pin, check) triples from a comparison."""
+    """Failing (scenario, pin, check) triples from a comparison, worst first."""
     failing = []
     for item in comparison.get("failing_endpoints", []):
         failing.append((item["scenario"], item["pin"], item["check"]))
@@ -232,41 +232,9 @@ def _timer_config(config, database):
     return dataclasses.replace(config, database=Path(database))
 
 
-def backout(config, edits, result_dir, comparison, work, clock):
-    """Revert edits one at a time in the timers on the fresh extraction until each failure passes."""
-    from pwrec.timer import TimerPool
-
-    failing = _failures(comparison)
-    if not failing:
-        return []
-    by_inst = {edit.inst: edit for edit in edits}
-    reverted = []
-    digest = sha256_file(result_dir / "result.odb")
-    guard = config.guard_band_ps
-    with clock.step("back-out"):
-        with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
-                       work / "backout_timers") as pool:
-            for scenario, pin, check_kind in failing:
-                candidates = pool.command("path_cells", pin, check_kind, names=[scenario])[scenario]
-                ranked = [by_inst[name] for name in candidates.get("cells", []) + candidates.get("side", [])
-                          if name in by_inst and by_inst[name] not in reverted]
-                ranked.sort(key=lambda edit: {"remove": 0, "size": 1, "vt": 2}[edit.kind])
-                for edit in ranked:
-                    slack = _endpoint_slack(pool, scenario, pin, check_kind)
-                    if slack >= 0.0:
-                        break
-                    one = work / f"revert_{len(reverted) + 1}.txt"
-                    write_changes(one, ChangeList(digest, str(result_dir / "result.odb"), config.name,
-                                                  [_replayed(edit)]))
-                    pool.command("revert_edit", str(one))
-                    reverted.append(edit)
-                    progress(f"reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
-    progress(f"back-out reverted {len(reverted)} edits")
-    return reverted
-
-
-def _replayed(edit):
-    return edit
+def _one_edit(path, database, config, edit):
+    write_changes(path, ChangeList(sha256_file(database), str(database), config.name, [edit]))
+    return path
 
 
 def _endpoint_slack(pool, scenario, pin, check_kind):
@@ -274,23 +242,106 @@ def _endpoint_slack(pool, scenario, pin, check_kind):
     return float(reply["setup" if check_kind == "setup" else "hold"])
 
 
-def vt_closure(config, database, spef, comparison, work, clock):
-    """Close what still fails by Vt changes alone, which move no wire."""
+def _path_cells(pool, scenario, pin, check_kind):
+    reply = pool.command("path_cells", pin, check_kind, names=[scenario])[scenario]
+    return list(reply.get("cells", [])), list(reply.get("side", []))
+
+
+def backout(config, edits, result_dir, comparison, work, clock):
+    """Choose reverts one at a time in the timers, on the fresh extraction, until each failure passes.
+
+    Swaps are reverted and re-timed in the timers. A removal cannot be
+    undone there, because the replayed database no longer holds the
+    buffer, so a removal on a failing path is reverted for the next round
+    without a timer check.
+    """
     from pwrec.timer import TimerPool
 
     failing = _failures(comparison)
     if not failing:
         return []
-    swaps = []
-    with clock.step("vt closure"):
-        with TimerPool(_timer_config(config, database), spef, work / "closure_timers") as pool:
+    by_inst = {edit.inst: edit for edit in edits}
+    reverted = []
+    work.mkdir(parents=True, exist_ok=True)
+    with clock.step("back-out"):
+        with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
+                       work / "timers") as pool:
             for scenario, pin, check_kind in failing:
-                reply = pool.command("vt_close", pin, check_kind, names=[scenario])[scenario]
-                swaps += reply.get("swaps", [])
+                if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                    continue
+                cells, side = _path_cells(pool, scenario, pin, check_kind)
+                ranked = [by_inst[name] for name in cells + side
+                          if name in by_inst and by_inst[name] not in reverted]
+                ranked.sort(key=lambda edit: {"remove": 0, "size": 1, "vt": 2}[edit.kind])
+                for edit in ranked:
+                    reverted.append(edit)
+                    if edit.kind != "remove":
+                        one = _one_edit(work / f"revert_{len(reverted)}.txt", result_dir / "result.odb",
+                                        config, edit)
+                        pool.revert(one)
+                    progress(f"back-out: reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
+                    if edit.kind != "remove" and _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                        break
+    progress(f"back-out reverted {len(reverted)} edits")
+    return reverted
+
+
+def _vt_neighbour(master, library, lower):
+    """The same cell one Vt step lower (faster) or higher (slower), or None."""
+    order = ["R", "L", "SL"]
+    try:
+        flavor = library.cell(master).flavor
+    except KeyError:
+        return None
+    if flavor not in order:
+        return None
+    index = order.index(flavor) + (1 if lower else -1)
+    if not 0 <= index < len(order):
+        return None
+    target = master[: -len(flavor)] + order[index]
+    try:
+        library.cell(target)
+    except KeyError:
+        return None
+    return target
+
+
+def vt_closure(config, result_dir, comparison, work, clock, library):
+    """Close what still fails with Vt changes alone, on edited and unedited cells of the failing paths.
+
+    A Vt change keeps the footprint and pin shapes and moves no wire, so the
+    timers on the current extraction predict sign-off for it. Returns the
+    swaps made and the path of the closed database, or ([], None).
+    """
+    from pwrec.timer import TimerPool
+
+    failing = _failures(comparison)
+    if not failing:
+        return [], None
+    database = result_dir / "result.odb"
+    swaps = []
+    work.mkdir(parents=True, exist_ok=True)
+    with clock.step("vt closure"):
+        with TimerPool(_timer_config(config, database), result_dir / "result.spef", work / "timers") as pool:
+            facts = {}
+            for scenario, pin, check_kind in failing:
+                cells, _ = _path_cells(pool, scenario, pin, check_kind)
+                for name in cells:
+                    if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                        break
+                    master = facts.get(name) or pool.command("master", name, names=[scenario])[scenario]["master"]
+                    target = _vt_neighbour(master, library, lower=(check_kind == "setup"))
+                    if target is None or config.is_dont_use(target):
+                        continue
+                    edit = Edit("vt", name, master, target)
+                    one = _one_edit(work / f"vt_{len(swaps) + 1}.txt", database, config, edit)
+                    pool.apply(one)
+                    facts[name] = target
+                    swaps.append(edit)
             if swaps:
                 pool.command("write_db", str(work / "closed.odb"), names=["typical"])
     progress(f"in-place closure made {len(swaps)} Vt changes")
-    return swaps
+    return swaps, (work / "closed.odb" if swaps else None)
 
 
 # Whole pass
@@ -301,7 +352,9 @@ def run_pass(config):
     work.mkdir(parents=True, exist_ok=True)
     clock = Clock()
     figures = {"command": "run", "design": config.name, "start": str(config.database),
-               "guard_band_ps": config.guard_band_ps}
+               "guard_band_ps": config.guard_band_ps,
+               "touched_net_price_pw": config.optimize.touched_net_price_pw,
+               "max_touched_nets": config.optimize.max_touched_nets}
 
     base_judge, digest = _baseline(config, work, clock)
     route_reference = work / "null" / "route.json"
@@ -316,8 +369,8 @@ def run_pass(config):
     figures["stats"] = _plain(result.stats)
     edits = list(result.edits)
 
-    delivered = None
-    comparison = None
+    # routed rounds, with back-out between them
+    delivered = comparison = None
     for round_number in range(1, config.route.max_rounds + 1):
         round_dir = work / f"round{round_number}"
         if round_dir.exists():
@@ -327,20 +380,42 @@ def run_pass(config):
         with clock.step(f"judge round {round_number}"):
             _judge(round_dir / "result.odb", round_dir / "result.spef", config, round_dir / "judge")
         comparison = _compare(base_judge, round_dir / "judge", route_reference)
-        figures[f"round{round_number}"] = _plain(comparison.get("summary", comparison.get("bars")))
+        _keep_comparison(comparison, round_dir)
+        figures[f"round{round_number}"] = _bar_summary(comparison)
         delivered = round_dir
-        if comparison.get("met"):
-            break
-        if round_number == config.route.max_rounds:
+        if comparison.get("met") or round_number == config.route.max_rounds:
             break
         reverted = backout(config, edits, round_dir, comparison, work / f"backout{round_number}", clock)
+        figures[f"reverted_round{round_number}"] = len(reverted)
         if not reverted:
             break
         edits = [edit for edit in edits if edit not in reverted]
         changes_path = _write_changes(work / f"changes_round{round_number + 1}.txt", config, digest, edits)
-        figures[f"reverted_round{round_number}"] = len(reverted)
 
-    # vt-only fallback when the rerouted result misses a bar
+    # in-place Vt closure after the last route
+    if not comparison.get("met"):
+        library = _library(config, cache_dir=work / "cache")
+        swaps, closed = vt_closure(config, delivered, comparison, work / "closure", clock, library)
+        figures["closure_swaps"] = len(swaps)
+        if closed is not None:
+            closed_dir = work / "closed"
+            if closed_dir.exists():
+                shutil.rmtree(closed_dir)
+            closed_dir.mkdir()
+            shutil.copy(closed, closed_dir / "result.odb")
+            shutil.copy(delivered / "result.def", closed_dir / "result.def")
+            with clock.step("judge closed"):
+                from pwrec.timer import extract_spef
+                extract_spef(_timer_config(config, closed_dir / "result.odb"), closed_dir / "result.spef",
+                             closed_dir / "logs")
+                _judge(closed_dir / "result.odb", closed_dir / "result.spef", config, closed_dir / "judge")
+            closed_comparison = _compare(base_judge, closed_dir / "judge", route_reference)
+            _keep_comparison(closed_comparison, closed_dir)
+            figures["closed"] = _bar_summary(closed_comparison)
+            if _failed_bars(closed_comparison) <= _failed_bars(comparison):
+                delivered, comparison = closed_dir, closed_comparison
+
+    # Vt-only list on the start layout when the rerouted result misses a bar
     if not comparison.get("met"):
         vt_dir = work / "vt_only"
         if vt_dir.exists():
@@ -349,7 +424,8 @@ def run_pass(config):
             _replay(vt_path, config.database, vt_dir, config)
             _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
         vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference)
-        figures["vt_only"] = _plain(vt_comparison.get("summary", vt_comparison.get("bars")))
+        _keep_comparison(vt_comparison, vt_dir)
+        figures["vt_only"] = _bar_summary(vt_comparison)
         if vt_comparison.get("met"):
             delivered, comparison = vt_dir, vt_comparison
 
@@ -360,9 +436,26 @@ def run_pass(config):
     figures["steps"] = clock.steps
     figures["wall_seconds"] = clock.total()
     _record(work, figures)
+    print(comparison["text"])
     progress(f"pass done in {figures['wall_seconds'] / 60:.1f} min, delivered {delivered.name}, "
              f"bars {'met' if figures['met'] else 'missed'}")
     return figures
+
+
+def _failed_bars(comparison):
+    return sum(1 for row in comparison.get("bars", []) if not row["met"])
+
+
+def _bar_summary(comparison):
+    return {"met": bool(comparison.get("met")),
+            "bars": [{key: row[key] for key in ("bar", "scenario", "base", "result", "met", "note")}
+                     for row in comparison.get("bars", [])]}
+
+
+def _keep_comparison(comparison, folder):
+    from pwrec.compare import write_tables
+    write_tables(comparison, folder / "compare")
+    (folder / "compare" / "report.txt").write_text(comparison["text"] + "\n")
 
 
 def replay_only(changes_path, start, out, config_path):

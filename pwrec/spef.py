@@ -85,7 +85,9 @@ class RCNetwork:
         equals the Elmore delay on a tree. A sink that no resistor path
         joins to the driver gets a delay of zero.
         """
-        sink_pin_caps = sink_pin_caps or {}
+        # Callers may pass OpenDB names, which keep the escapes.
+        asked = {unescape(pin): pin for pin in (sink_pin_caps or {})}
+        sink_pin_caps = {unescape(pin): cap for pin, cap in (sink_pin_caps or {}).items()}
         for pin in sink_pin_caps:
             if pin not in self.caps:
                 raise SpefError(f"net {self.name} has no sink {pin}")
@@ -127,6 +129,8 @@ class RCNetwork:
         result = ElmoreDelays()
         for sink in self.sinks:
             result[sink] = delays.get(index[sink], 0.0)
+            if sink in asked:
+                result[asked[sink]] = result[sink]
         result.total_cap = total
         return result
 
@@ -180,6 +184,7 @@ def join_at_buffer(input_net, output_net, buffer_in_pin, buffer_out_pin):
     capacitance is no longer counted. The joined net keeps the input net's
     name.
     """
+    buffer_in_pin, buffer_out_pin = unescape(buffer_in_pin), unescape(buffer_out_pin)
     if buffer_in_pin.rpartition("/")[0] != buffer_out_pin.rpartition("/")[0]:
         raise SpefError(f"{buffer_in_pin} and {buffer_out_pin} are not pins of one instance")
     if buffer_in_pin not in input_net.sinks:

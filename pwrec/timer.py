@@ -116,7 +116,7 @@ def parse_number(text):
     return text
 
 
-LIST_KEYS = {"cells", "side", "swaps"}
+LIST_KEYS = {"cells", "side"}
 
 
 def parse_result(text):
@@ -547,10 +547,6 @@ class TimerPool:
                        for name, value in settings.items()}
         self._request = itertools.count(1)
         self._spef_text = None
-
-    @property
-    def names(self):
-        return list(self.timers)
 
     def start(self):
         if not self.spef_path.is_file():

@@ -311,8 +311,10 @@ proc pwrec::export_timing {dir pins} {
     set wire_cap [pwrec::number [expr { [$net wire_capacitance $scene max] * 1e15 }]]
     set total_cap [pwrec::number [expr { [$net capacitance $scene max] * 1e15 }]]
     lassign [pwrec::net_limits $net] slew_limit cap_limit
+    set db_net [sta::sta_to_db_net $net]
+    set net_dont_touch [expr { $db_net ne "NULL" && [$db_net isDoNotTouch] ? 1 : 0 }]
     lappend net_rows [join [list $net_name $driver_name [join $sink_names " "] $wire_cap $total_cap \
-                              $slew_limit $cap_limit] "\t"]
+                              $slew_limit $cap_limit $net_dont_touch] "\t"]
 
     # Wire delay of each driver-to-sink connection
     foreach driver $drivers {
@@ -349,7 +351,7 @@ proc pwrec::export_timing {dir pins} {
 
   pwrec::write_lines $dir/pins.tsv {pin net dir arr_max req_max arr_min req_min slew_max cap} \
     [lsort $pin_rows]
-  pwrec::write_lines $dir/nets.tsv {net driver sinks wire_cap total_cap max_slew_limit max_cap_limit} \
+  pwrec::write_lines $dir/nets.tsv {net driver sinks wire_cap total_cap max_slew_limit max_cap_limit dont_touch} \
     [lsort $net_rows]
   pwrec::write_lines $dir/wires.tsv {net driver sink wire_delay} [lsort $wire_rows]
   pwrec::write_lines $dir/endpoints.tsv {pin clock setup_slack hold_slack} $endpoint_rows
@@ -456,7 +458,12 @@ proc pwrec::export_cells {dir} {
       }
       lassign [dict get $net_flags $net] net_dont_touch net_clock net_port
       set dont_touch [expr { $dont_touch | $net_dont_touch }]
-      set on_clock [expr { $on_clock | $net_clock }]
+
+      # A clock-network cell drives a clock net or passes it on; a register
+      # only takes one at its clock pin.
+      if { [$iterm isOutputSignal] || ![$master isSequential] } {
+        set on_clock [expr { $on_clock | $net_clock }]
+      }
       set on_port [expr { $on_port | $net_port }]
     }
     set fixed [expr { [$inst getPlacementStatus] in {FIRM LOCKED COVER} ? 1 : 0 }]

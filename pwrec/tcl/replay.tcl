@@ -168,8 +168,9 @@ foreach edit $edits {
   if {[$inst isDoNotTouch] || [matches_any $inst_name $dont_touch]} {
     refuse $line "instance $inst_name is dont-touch"
   }
+  # A register takes the clock at its clock pin and stays editable.
   foreach iterm [signal_iterms $inst] {
-    if {[dict exists $clock_iterms $iterm]} {
+    if {[dict exists $clock_iterms $iterm] && ([$iterm isOutputSignal] || ![$master isSequential])} {
       refuse $line "instance $inst_name is on the clock network (pin [[$iterm getMTerm] getName])"
     }
   }
@@ -178,7 +179,10 @@ foreach edit $edits {
     if {[$net isDoNotTouch]} {
       refuse $line "net [$net getName] on $inst_name is dont-touch"
     }
-    if {[$net getSigType] eq "CLOCK"} {
+  }
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal] || ![$master isSequential])} {
       refuse $line "net [$net getName] on $inst_name is a clock net"
     }
   }

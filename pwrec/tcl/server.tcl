@@ -10,7 +10,7 @@ proc pwrec::dispatch {words} {
   set usage {
     load 1 export 1 export_pins 2 cells 1 endpoints 1 apply 1 revert 1 revert_edit 1
     removals 1 read_parasitics 1 wns_tns 0 check_types 0 leakage 0 slack 1 path_cells 2
-    write_db 1 ping 0 quit 0
+    write_db 1 master 1 ping 0 quit 0
   }
   if { ![dict exists $usage $command] } {
     pwrec::fail "unknown command '$command'"
@@ -45,6 +45,11 @@ proc pwrec::dispatch {words} {
     slack { return [pwrec::slack {*}$args] }
     path_cells { return [pwrec::path_cells {*}$args] }
     write_db { return [pwrec::write_database {*}$args] }
+    master {
+      pwrec::require_loaded
+      set inst [pwrec::find_inst [lindex $args 0] "master"]
+      return [list master [[$inst getMaster] getName]]
+    }
     ping { return [list scenario $pwrec::scenario] }
     quit { return {} }
   }
