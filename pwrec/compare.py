@@ -71,6 +71,17 @@ def _router_violations(source, what):
     return value
 
 
+def _rerouted(result_dir):
+    """False when the replay kept every wire of the start, else True or None."""
+    for path in (Path(result_dir) / "route.json", Path(result_dir).parent / "route.json"):
+        if path.is_file():
+            try:
+                return json.loads(path.read_text()).get("rerouted")
+            except ValueError:
+                return None
+    return None
+
+
 def _finite(value):
     return value if isinstance(value, float) and math.isfinite(value) else None
 
@@ -186,8 +197,12 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
     # routing against the no-edit rerun
     try:
         reference = _router_violations(route_reference, "router reference")
-        violations = _router_violations(result_dir, "result route figures")
-        row("router violations within the no-edit rerun", "-", reference, violations, violations <= reference)
+        if _rerouted(result_dir) is False:
+            row("router violations within the no-edit rerun", "-", reference, "-", True,
+                "no wire changed since the start")
+        else:
+            violations = _router_violations(result_dir, "result route figures")
+            row("router violations within the no-edit rerun", "-", reference, violations, violations <= reference)
     except CompareError as error:
         row("router violations within the no-edit rerun", "-", "-", "-", False, str(error))
 

@@ -341,17 +341,19 @@ def recover(session, limit=None):
             suspects.add(owner)
         edited = [i for i in suspects
                   if i not in timer.removed and timer.masters[i] != session.start_masters[i]]
-        best = None
-        for inst in edited:
-            back = previous_step(session, inst)
-            trial = timer.evaluate(swaps={inst: back})
-            gained = -ledger.deficit_change(trial)
-            if gained <= 1e-6:
-                continue
-            lost = leakage(back) - leakage(timer.masters[inst])
-            score = max(lost, 0.0) / gained
-            if best is None or score < best[0]:
-                best = (score, inst, back, trial)
+        best = _best_revert(session, edited, slack)
+        if best is None:
+            # the worst path missed the cause, so look over the whole fan-in cone and its side loads
+            cone = set(timer.fanin_cone(pin))
+            for inst in list(cone):
+                for net_pin in timer.design.inst_pins[inst]:
+                    net = timer.pin_net[net_pin]
+                    if net >= 0 and timer.pin_is_output[net_pin]:
+                        cone.update(timer.pin_inst[sink] for sink in timer.net_sinks[net]
+                                    if timer.pin_inst[sink] >= 0)
+            edited = [i for i in cone
+                      if i not in timer.removed and timer.masters[i] != session.start_masters[i]]
+            best = _best_revert(session, edited, slack)
         if best is None:
             stuck.add((k, pin, check))
             continue
@@ -364,6 +366,23 @@ def recover(session, limit=None):
             timer.modes[k], timer.corners[k], refusal_slack))
         reverted += 1
     return reverted, len(stuck)
+
+
+def _best_revert(session, edited, slack):
+    """(score, inst, master, trial) of the revert with least leakage lost per ps recovered, or None."""
+    timer, ledger, leakage = session.timer, session.ledger, session.leakage
+    best = None
+    for inst in edited:
+        back = previous_step(session, inst)
+        trial = timer.evaluate(swaps={inst: back})
+        gained = -ledger.deficit_change(trial)
+        if gained <= 1e-6:
+            continue
+        lost = leakage(back) - leakage(timer.masters[inst])
+        score = max(lost, 0.0) / gained
+        if best is None or score < best[0]:
+            best = (score, inst, back, trial)
+    return best
 
 
 def previous_step(session, inst):

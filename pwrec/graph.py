@@ -765,6 +765,33 @@ class DeltaTimer:
     def slew_of(self, k, pin, trial=None):
         return self.value(self.S, trial.S if trial else None, k, pin)
 
+    def fanin_cone(self, endpoint, limit=4000):
+        """Instances in the combinational fan-in cone of an endpoint, up to its launching registers."""
+        insts, seen_pins, seen_insts = [], set(), set()
+        stack = [endpoint]
+        while stack and len(insts) < limit:
+            pin = stack.pop()
+            if pin in seen_pins:
+                continue
+            seen_pins.add(pin)
+            net = self.pin_net[pin]
+            if net < 0:
+                continue
+            driver = self.net_driver[net]
+            if driver < 0:
+                continue
+            owner = self.pin_inst[driver]
+            if owner < 0 or owner in seen_insts:
+                continue
+            seen_insts.add(owner)
+            insts.append(owner)
+            if self.is_sequential[owner]:
+                continue
+            for source, target in self.inst_arcs[owner]:
+                if target == driver:
+                    stack.append(source)
+        return insts
+
     def fanin_path(self, k, endpoint, check="setup"):
         """Instances and nets on the worst path into an endpoint, walking back from it."""
         insts, nets = [], []

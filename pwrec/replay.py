@@ -165,7 +165,7 @@ def _edit_lines(path):
     return numbers
 
 
-def replay(changes_path, start_odb, out_dir, config, timeout=None):
+def replay(changes_path, start_odb, out_dir, config, timeout=None, force_route=False):
     """Replay a change list on a copy of the start database and route it.
 
     Writes OUT/result.odb, result.def, result.spef, route.json and
@@ -214,6 +214,7 @@ def replay(changes_path, start_odb, out_dir, config, timeout=None):
             "set_rc": settings["set_rc"],
             "threads": settings["threads"],
             "route_layers": [SIGNAL_LAYERS, CLOCK_LAYERS],
+            "force_route": 1 if force_route else 0,
         })
         log_path = scratch / "replay.log"
         code = run_openroad("replay", TCL_DIR / "replay.tcl", settings_file, log_path,

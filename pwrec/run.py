@@ -133,9 +133,9 @@ def _judge(odb, spef, config, out_dir):
     return judge(odb, spef, config, out_dir)
 
 
-def _replay(changes_path, start, out_dir, config):
+def _replay(changes_path, start, out_dir, config, force_route=False):
     from pwrec.replay import replay
-    return replay(changes_path, start, out_dir, config)
+    return replay(changes_path, start, out_dir, config, force_route=force_route)
 
 
 def _compare(base_dir, result_dir, route_reference):
@@ -183,9 +183,23 @@ def optimize_step(config, work, clock):
         with clock.step("optimize"):
             spef = read_spef(spef_path)
             result = optimize(config, design, library, spef, pool)
+        neighbours = _removal_neighbours(design, result.edits)
+        result.stats["removal_neighbours"] = neighbours
+        with clock.step("timer check"):
+            reverted = timer_check(config, pool, result.edits, work / "timer_check", neighbours=neighbours,
+                                   cone=_cone_function(result.session))
+            result.edits = [edit for edit in result.edits if edit not in reverted]
+            result.stats["timer_check_reverted"] = len(reverted)
+
+        # the Vt-only list stands on its own, so it gets its own check
+        vt_edits = [edit for edit in result.edits if edit.kind == "vt"]
+        with clock.step("timer check vt-only"):
+            vt_reverted = timer_check(config, pool, vt_edits, work / "timer_check_vt",
+                                      cone=_cone_function(result.session))
+            vt_edits = [edit for edit in vt_edits if edit not in vt_reverted]
+            result.stats["timer_check_vt_reverted"] = len(vt_reverted)
 
     changes_path = _write_changes(work / "changes.txt", config, digest, result.edits)
-    vt_edits = [edit for edit in result.edits if edit.kind == "vt"]
     vt_path = _write_changes(work / "changes_vt.txt", config, digest, vt_edits)
     write_reasons(work / "reasons.tsv", result.reasons)
     counts = {kind: sum(edit.kind == kind for edit in result.edits) for kind in ("vt", "size", "remove")}
@@ -200,7 +214,7 @@ def run_optimize(config):
     clock = Clock()
     _, _, result, counts = optimize_step(config, work, clock)
     _record(work, {"command": "optimize", "edits": counts, "steps": clock.steps,
-                   "wall_seconds": clock.total(), "stats": _plain(result.stats)})
+                   "wall_seconds": clock.total(), "stats": _plain({key: value for key, value in result.stats.items() if key != "removal_neighbours"})})
     return result
 
 
@@ -220,11 +234,199 @@ def _record(work, figures):
 
 # Back-out and closure in the timers
 
-def _failures(comparison):
-    """Failing (scenario, pin, check) triples from a comparison, worst first."""
+CHECK_TOLERANCE_PS = 1.0
+
+
+def _floors(config, scenario, base):
+    """Setup and hold floors of one endpoint in the timer check.
+
+    The floor is the guard band, or the endpoint's own start slack where that
+    is lower, less a tolerance for the engine's own error; it never lets a
+    passing endpoint fail or a failing one get worse.
+    """
+    role = "fast" if scenario.endswith("_fast") else "slow"
+    guard = config.guard_band_ps[role]
+
+    def floor(start):
+        if start is None:
+            return None
+        return max(min(guard, start) - CHECK_TOLERANCE_PS, min(0.0, start))
+
+    setup, hold = base
+    return floor(setup), floor(hold)
+
+
+def _below_floor(config, base, now):
+    """(shortfall, scenario, pin, check) of every endpoint below its floor, worst first."""
+    failing = []
+    for scenario, pins in now.items():
+        for pin, (setup, hold) in pins.items():
+            if pin not in base[scenario]:
+                continue
+            floor_setup, floor_hold = _floors(config, scenario, base[scenario][pin])
+            if setup is not None and floor_setup is not None and setup < floor_setup - 1e-3:
+                failing.append((floor_setup - setup, scenario, pin, "setup"))
+            if hold is not None and floor_hold is not None and hold < floor_hold - 1e-3:
+                failing.append((floor_hold - hold, scenario, pin, "hold"))
+    failing.sort(reverse=True)
+    return failing
+
+
+def _removal_neighbours(design, edits):
+    """For each removed buffer, the instances that drive it or that it drove.
+
+    A removed buffer is gone from the timers' netlist, so it never shows on a
+    path; a failing path that passes through one of these neighbours names
+    the removal instead.
+    """
+    neighbours = {}
+    for edit in edits:
+        if edit.kind != "remove":
+            continue
+        inst = design.inst_of(edit.inst)
+        found = set()
+        for net in design.inst_nets(inst):
+            driver = design.net_driver[net]
+            pins = list(design.net_sinks[net]) + ([driver] if driver >= 0 else [])
+            for pin in pins:
+                owner = design.pin_inst[pin]
+                if owner >= 0 and owner != inst:
+                    found.add(design.inst_names[owner])
+        neighbours[edit.inst] = found
+    return neighbours
+
+
+def _suspects(by_inst, cells, side, neighbours, reverted):
+    """Edits to try reverting for one failing path, most disruptive kind first."""
+    on_path = set(cells) | set(side)
+    ranked = [by_inst[name] for name in cells + side if name in by_inst and by_inst[name] not in reverted]
+    for name, around in neighbours.items():
+        if name in by_inst and by_inst[name] not in reverted and by_inst[name] not in ranked and around & on_path:
+            ranked.append(by_inst[name])
+    ranked.sort(key=lambda edit: {"remove": 0, "size": 1, "vt": 2}[edit.kind])
+    return ranked
+
+
+def _cone_function(session):
+    """Names of the instances in an endpoint's fan-in cone and on its nets' other loads."""
+    timer, design = session.timer, session.design
+
+    def cone(pin_name):
+        pin = design.pin_index.get(pin_name)
+        if pin is None:
+            return set()
+        found = set(timer.fanin_cone(pin))
+        for inst in list(found):
+            for inst_pin in design.inst_pins[inst]:
+                net = timer.pin_net[inst_pin]
+                if net >= 0 and timer.pin_is_output[inst_pin]:
+                    found.update(timer.pin_inst[sink] for sink in timer.net_sinks[net] if timer.pin_inst[sink] >= 0)
+        return {design.inst_names[inst] for inst in found}
+
+    return cone
+
+
+def timer_check(config, pool, edits, work, rounds=4, neighbours=None, cone=None):
+    """Apply the edits in the timers on the start extraction and back out what breaks a floor.
+
+    The engine's delta timer approximates wire and slew effects; OpenSTA in
+    the scenario processes does not. Every endpoint that ends below its
+    floor has the edits on its worst path and on its nets' other loads
+    reverted one at a time, most disruptive kind first, until it holds.
+    The timers are left at the start design.
+    """
+    if not edits:
+        return []
+    work.mkdir(parents=True, exist_ok=True)
+    database = Path(pool.config.database)
+    digest = sha256_file(database)
+    base = pool.endpoints()
+    applied = work / "applied.txt"
+    write_changes(applied, ChangeList(digest, str(database), config.name, list(edits)))
+    pool.apply(applied)
+    by_inst = {edit.inst: edit for edit in edits}
+    reverted = []
+    for round_number in range(1, rounds + 1):
+        failing = _below_floor(config, base, pool.endpoints())
+        progress(f"timer check round {round_number}: {len(failing)} endpoints below their floor")
+        if not failing:
+            break
+        touched = 0
+        for shortfall, scenario, pin, check_kind in failing:
+            floor = _floors(config, scenario, base[scenario][pin])[0 if check_kind == "setup" else 1]
+            if _endpoint_slack(pool, scenario, pin, check_kind) >= floor - 1e-3:
+                continue
+            cells, side = _path_cells(pool, scenario, pin, check_kind)
+            ranked = _suspects(by_inst, cells, side, neighbours or {}, reverted)
+
+            # past the worst path, the cause lies elsewhere in the fan-in cone
+            if cone is not None:
+                wider = sorted(cone(pin) - set(cells) - set(side))
+                ranked += [edit for edit in _suspects(by_inst, wider, [], neighbours or {}, reverted)
+                           if edit not in ranked]
+            for edit in ranked:
+                one = work / f"revert_{len(reverted) + 1}.txt"
+                write_changes(one, ChangeList(digest, str(database), config.name, [edit]))
+                pool.revert(one)
+                reverted.append(edit)
+                touched += 1
+                if _endpoint_slack(pool, scenario, pin, check_kind) >= floor - 1e-3:
+                    break
+        if touched == 0:
+            break
+
+    # leave the timers at the start design
+    remaining = [edit for edit in edits if edit not in reverted]
+    if remaining:
+        left = work / "remaining.txt"
+        write_changes(left, ChangeList(digest, str(database), config.name, remaining))
+        pool.revert(left)
+    progress(f"timer check reverted {len(reverted)} of {len(edits)} edits")
+    return reverted
+
+
+def _judged_failures(config, base_dir, result_dir):
+    """(scenario, pin, check) of every judged endpoint that breaks a timing bar, worst first.
+
+    Setup: an endpoint below zero that is worse than in the base, which
+    covers a newly failing endpoint and any loss of WNS or TNS. Hold: any
+    endpoint below zero. Scenarios are named as the timers name them.
+    """
+    roles = {corner.name: corner.role for corner in config.corners}
+    failing = []
+    for path in sorted(Path(result_dir).glob("endpoints_*.tsv")):
+        name = path.stem.removeprefix("endpoints_")
+        mode, _, corner = name.rpartition("_")
+        scenario = f"{mode}_{roles.get(corner, corner)}"
+        base = _read_judged(Path(base_dir) / path.name)
+        for pin, (setup, hold) in _read_judged(path).items():
+            before = base.get(pin, (None, None))
+            if setup is not None and setup < 0 and (before[0] is None or setup < min(0.0, before[0]) - 1e-3):
+                failing.append((min(0.0, before[0] or 0.0) - setup, scenario, pin, "setup"))
+            if hold is not None and hold < 0:
+                failing.append((-hold, scenario, pin, "hold"))
+    failing.sort(reverse=True)
+    return [(scenario, pin, check) for _, scenario, pin, check in failing]
+
+
+def _read_judged(path):
+    values = {}
+    with open(path, encoding="utf-8") as stream:
+        stream.readline()
+        for line in stream:
+            pin, setup, hold = line.rstrip("\n").split("\t")
+            values[pin] = (None if setup == "-" else float(setup), None if hold == "-" else float(hold))
+    return values
+
+
+def _failures(comparison, config=None):
+    """Failing (scenario, pin, check) triples from a comparison, with scenarios named as the timers name them."""
+    roles = {corner.name: corner.role for corner in config.corners} if config else {}
     failing = []
     for item in comparison.get("failing_endpoints", []):
-        failing.append((item["scenario"], item["pin"], item["check"]))
+        mode, _, corner = item["scenario"].rpartition("_")
+        scenario = f"{mode}_{roles.get(corner, corner)}"
+        failing.append((scenario, item["pin"], item["check"]))
     return failing
 
 
@@ -247,7 +449,7 @@ def _path_cells(pool, scenario, pin, check_kind):
     return list(reply.get("cells", [])), list(reply.get("side", []))
 
 
-def backout(config, edits, result_dir, comparison, work, clock):
+def backout(config, edits, result_dir, comparison, work, clock, base_judge=None, neighbours=None):
     """Choose reverts one at a time in the timers, on the fresh extraction, until each failure passes.
 
     Swaps are reverted and re-timed in the timers. A removal cannot be
@@ -257,7 +459,8 @@ def backout(config, edits, result_dir, comparison, work, clock):
     """
     from pwrec.timer import TimerPool
 
-    failing = _failures(comparison)
+    failing = (_judged_failures(config, base_judge, result_dir / "judge") if base_judge
+               else _failures(comparison, config))
     if not failing:
         return []
     by_inst = {edit.inst: edit for edit in edits}
@@ -270,10 +473,7 @@ def backout(config, edits, result_dir, comparison, work, clock):
                 if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
                     continue
                 cells, side = _path_cells(pool, scenario, pin, check_kind)
-                ranked = [by_inst[name] for name in cells + side
-                          if name in by_inst and by_inst[name] not in reverted]
-                ranked.sort(key=lambda edit: {"remove": 0, "size": 1, "vt": 2}[edit.kind])
-                for edit in ranked:
+                for edit in _suspects(by_inst, cells, side, neighbours or {}, reverted):
                     reverted.append(edit)
                     if edit.kind != "remove":
                         one = _one_edit(work / f"revert_{len(reverted)}.txt", result_dir / "result.odb",
@@ -306,37 +506,64 @@ def _vt_neighbour(master, library, lower):
     return target
 
 
-def vt_closure(config, result_dir, comparison, work, clock, library):
+def _other_check_cost(pool, check_kind):
+    """Negative slack summed, over every scenario, on the check that a closure swap must not hurt."""
+    figures = pool.command("wns_tns", names=pool.scenarios)
+    key = "hold_tns" if check_kind == "setup" else "tns"
+    return sum(-min(0.0, float(values[key])) for values in figures.values())
+
+
+def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=None):
     """Close what still fails with Vt changes alone, on edited and unedited cells of the failing paths.
 
     A Vt change keeps the footprint and pin shapes and moves no wire, so the
-    timers on the current extraction predict sign-off for it. Returns the
-    swaps made and the path of the closed database, or ([], None).
+    timers on the current extraction predict sign-off for it. A setup
+    failure takes a lower Vt on its path cells, a hold failure a higher one;
+    a swap that raises the negative slack of the other check anywhere is
+    undone. Returns the swaps made and the path of the closed database, or
+    ([], None).
     """
     from pwrec.timer import TimerPool
 
-    failing = _failures(comparison)
+    failing = (_judged_failures(config, base_judge, result_dir / "judge") if base_judge
+               else _failures(comparison, config))
     if not failing:
         return [], None
     database = result_dir / "result.odb"
     swaps = []
     work.mkdir(parents=True, exist_ok=True)
+    base = {}
+    if base_judge:
+        roles = {corner.name: corner.role for corner in config.corners}
+        for path in Path(base_judge).glob("endpoints_*.tsv"):
+            mode, _, corner = path.stem.removeprefix("endpoints_").rpartition("_")
+            base[f"{mode}_{roles.get(corner, corner)}"] = _read_judged(path)
     with clock.step("vt closure"):
         with TimerPool(_timer_config(config, database), result_dir / "result.spef", work / "timers") as pool:
-            facts = {}
+            masters = {}
+            costs = {"setup": _other_check_cost(pool, "setup"), "hold": _other_check_cost(pool, "hold")}
             for scenario, pin, check_kind in failing:
+                start = base.get(scenario, {}).get(pin, (None, None))[0 if check_kind == "setup" else 1]
+                target_slack = 0.0 if start is None or check_kind == "hold" else min(0.0, start)
                 cells, _ = _path_cells(pool, scenario, pin, check_kind)
                 for name in cells:
-                    if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                    before = _endpoint_slack(pool, scenario, pin, check_kind)
+                    if before >= target_slack:
                         break
-                    master = facts.get(name) or pool.command("master", name, names=[scenario])[scenario]["master"]
+                    master = masters.get(name) or pool.command("master", name, names=[scenario])[scenario]["master"]
                     target = _vt_neighbour(master, library, lower=(check_kind == "setup"))
                     if target is None or config.is_dont_use(target):
                         continue
                     edit = Edit("vt", name, master, target)
                     one = _one_edit(work / f"vt_{len(swaps) + 1}.txt", database, config, edit)
                     pool.apply(one)
-                    facts[name] = target
+                    after = _endpoint_slack(pool, scenario, pin, check_kind)
+                    cost = _other_check_cost(pool, check_kind)
+                    if after <= before + 1e-3 or cost > costs[check_kind] + 1e-3:
+                        pool.revert(one)
+                        continue
+                    costs[check_kind] = cost
+                    masters[name] = target
                     swaps.append(edit)
             if swaps:
                 pool.command("write_db", str(work / "closed.odb"), names=["typical"])
@@ -361,12 +588,13 @@ def run_pass(config):
     if not route_reference.is_file():
         with clock.step("null replay"):
             null_path = _write_changes(work / "changes_null.txt", config, digest, [])
-            _replay(null_path, config.database, work / "null", config)
+            _replay(null_path, config.database, work / "null", config, force_route=True)
     figures["start_sha256"] = digest
 
     changes_path, vt_path, result, counts = optimize_step(config, work, clock)
     figures["edits"] = counts
-    figures["stats"] = _plain(result.stats)
+    figures["stats"] = _plain({key: value for key, value in result.stats.items()
+                               if key != "removal_neighbours"})
     edits = list(result.edits)
 
     # routed rounds, with back-out between them
@@ -385,7 +613,8 @@ def run_pass(config):
         delivered = round_dir
         if comparison.get("met") or round_number == config.route.max_rounds:
             break
-        reverted = backout(config, edits, round_dir, comparison, work / f"backout{round_number}", clock)
+        reverted = backout(config, edits, round_dir, comparison, work / f"backout{round_number}", clock,
+                           base_judge, result.stats.get("removal_neighbours"))
         figures[f"reverted_round{round_number}"] = len(reverted)
         if not reverted:
             break
@@ -395,7 +624,7 @@ def run_pass(config):
     # in-place Vt closure after the last route
     if not comparison.get("met"):
         library = _library(config, cache_dir=work / "cache")
-        swaps, closed = vt_closure(config, delivered, comparison, work / "closure", clock, library)
+        swaps, closed = vt_closure(config, delivered, comparison, work / "closure", clock, library, base_judge)
         figures["closure_swaps"] = len(swaps)
         if closed is not None:
             closed_dir = work / "closed"

@@ -371,6 +371,35 @@ if {[llength $fill_cells] > 0} {
 global_connect
 check_placement -verbose
 
+# Leave every wire as it is when no net was touched. A Vt swap keeps the
+# footprint and pin shapes, and a detailed route of an unchanged layout
+# still reroutes some nets, which moves slack for nothing.
+set reroute [expr {[dict size $touched] > 0 || $removed > 0 || $force_route}]
+if {!$reroute} {
+  global_route -end_incremental
+  step "no net touched, wires kept"
+  write_db $out_dir/result.odb
+  write_def $out_dir/result.def
+  source $set_rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $out_dir/result.spef
+  step "parasitics written"
+  set stream [open $out_dir/route.json w]
+  puts $stream "{"
+  puts $stream "  \"rerouted\": false,"
+  puts $stream "  \"router_violations\": 0,"
+  puts $stream "  \"touched_nets\": 0,"
+  puts $stream "  \"resized_cells\": 0,"
+  puts $stream "  \"moved_cells\": 0,"
+  puts $stream "  \"removed_buffers\": 0,"
+  puts $stream "  \"route_attempts\": 0,"
+  puts $stream "  \"seconds\": [expr {[clock seconds] - $start_time}]"
+  puts $stream "}"
+  close $stream
+  exit 0
+}
+
 # Route the touched nets
 global_route -end_incremental
 set destroyed 0
@@ -458,6 +487,7 @@ if {[file exists $drc_report]} {
 }
 set stream [open $out_dir/route.json w]
 puts $stream "{"
+puts $stream "  \"rerouted\": true,"
 puts $stream "  \"router_violations\": $violations,"
 puts $stream "  \"touched_nets\": [dict size $touched],"
 puts $stream "  \"resized_cells\": [llength $resized],"
