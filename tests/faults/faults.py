@@ -21,7 +21,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).resolve().parent / "table.tsv"
-COLUMNS = ("id", "file", "line", "operator", "before", "after", "check")
+COLUMNS = ("id", "file", "line", "operator", "before", "after", "check", "status")
 
 # files that may take a fault, each with the check that must catch it
 TARGETS = {
@@ -56,7 +56,9 @@ def read_table():
     rows = []
     for line in lines[1:]:
         if line.strip():
-            rows.append(dict(zip(COLUMNS, line.split("\t"))))
+            row = dict(zip(COLUMNS, line.split("\t")))
+            row.setdefault("status", "drawn")
+            rows.append(row)
     return rows
 
 
@@ -123,12 +125,14 @@ def _inside_string(code, position):
     return quotes % 2 == 1
 
 
-def draw(seed, count):
+def draw(seed, count, only=None):
     """Add count rows for every target file, so that the constraints always get one."""
     rows = read_table()
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
     generator = random.Random(seed)
     for relative in sorted(TARGETS):
+        if only and relative not in only:
+            continue
         path = ROOT / relative
         if path.suffix == ".py":
             lines = [item for item in code_lines(path) if mutations(path, *item)]
@@ -147,7 +151,7 @@ def draw(seed, count):
             taken.add(key)
             rows.append({"id": f"F{len(rows) + 1:02d}", "file": relative, "line": number,
                          "operator": operator, "before": line.strip(), "after": after.strip(),
-                         "check": TARGETS[relative]})
+                         "check": TARGETS[relative], "status": "drawn"})
             added += 1
             print(f"faults: drew F{len(rows):02d} {relative}:{number} {operator}")
     write_table(rows)
@@ -194,6 +198,12 @@ def run(only):
         return 1
     if only:
         rows = [row for row in rows if row["id"] in only]
+
+    # a fault shown to be equivalent stays listed and is not planted
+    for row in rows:
+        if row.get("status", "drawn").startswith("equivalent"):
+            print(f"faults: {row['id']} {row['file']}:{row['line']} {row['operator']}: {row['status']}")
+    rows = [row for row in rows if not row.get("status", "drawn").startswith("equivalent")]
     work = ROOT / "build" / "faults"
     work.mkdir(parents=True, exist_ok=True)
 
@@ -236,11 +246,12 @@ def main():
     command = commands.add_parser("draw")
     command.add_argument("--seed", type=int, required=True)
     command.add_argument("--count", type=int, required=True)
+    command.add_argument("--only", nargs="*", help="draw only in these target files")
     command = commands.add_parser("run")
     command.add_argument("--only", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
-        return draw(args.seed, args.count)
+        return draw(args.seed, args.count, args.only)
     return run(args.only)
 
 
