@@ -79,3 +79,15 @@ def test_bad_edit_is_never_written(tmp_path):
     with pytest.raises(ChangeListError):
         write_changes(tmp_path / "changes.txt", ChangeList(START, "6_final.odb", "imgpipe", edits))
     assert list(tmp_path.iterdir()) == []
+
+
+def test_edit_that_is_not_an_edit_names_its_line(tmp_path):
+    edits = [Edit("vt", "u_a", "NAND2x1_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_R"),
+             Edit("vt", "u_b", "NAND2x1_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_R"),
+             ("vt", "u_c", "NAND2x1_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_R")]
+    with pytest.raises(ChangeListError) as error:
+        write_changes(tmp_path / "changes.txt", ChangeList(START, "6_final.odb", "imgpipe", edits))
+
+    # a header of three lines puts the third edit on line 6
+    assert error.value.line == 6
+    assert "edit 3 is not an Edit" in str(error.value)

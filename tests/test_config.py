@@ -72,3 +72,12 @@ def test_repeated_corner_role_is_refused(cases):
         load(cases / "two_slow.toml")
     assert "exactly one corner of role" in str(error.value)
     assert "has 2" in str(error.value) or "has 0" in str(error.value)
+
+
+def test_mode_without_constraints_is_refused(cases):
+    text = (cases / "good.toml").read_text()
+    lines = [line for line in text.splitlines() if not line.strip().startswith("sdc")]
+    (cases / "mode_no_sdc.toml").write_text("\n".join(lines) + "\n")
+    with pytest.raises(ConfigError) as error:
+        load(cases / "mode_no_sdc.toml")
+    assert "needs name and sdc" in str(error.value)

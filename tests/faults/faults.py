@@ -31,7 +31,7 @@ TARGETS = {
     "pwrec/config.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_config.py",
     "pwrec/library.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_library.py",
     "blocks/imgpipe/sdc/imgpipe.sdc":
-        "signoff run signoff/imgpipe_reduced.toml --only sdc,slack --out build/faults/signoff",
+        "signoff run signoff/imgpipe_reduced.toml --only sdc,exceptions,constrained --out build/faults/signoff",
 }
 
 # operators, in a fixed order
@@ -210,6 +210,9 @@ def run(only):
     # each check passes on a clean copy first
     clean = work / "clean"
     copy_tree(clean)
+    # the check comes from the target list, so a row keeps its fault when a check is improved
+    for row in rows:
+        row["check"] = TARGETS[row["file"]]
     for command in sorted({row["check"] for row in rows}):
         status, seconds = run_check(clean, command, work / "clean.log")
         if status != 0:
