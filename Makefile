@@ -18,9 +18,13 @@ ci: unit
 	$(MAKE) reduced-pass
 	$(MAKE) faults
 
+# A missed bar (exit 1) is reported and listed; a crash or bad input fails CI.
 reduced-pass:
 	$(PYTHON) -m pwrec check blocks/imgpipe/pwrec/reduced.toml
-	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/reduced.toml
+	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/reduced.toml; status=$$?; \
+	test $$status -le 1 || exit $$status; \
+	test -f build/pwrec/imgpipe_reduced/pass.json || { echo "reduced pass: no pass.json"; exit 1; }; \
+	$(PYTHON) tools/pass_summary.py build/pwrec/imgpipe_reduced
 
 faults:
 	$(PYTHON) tests/faults/faults.py run

@@ -29,8 +29,8 @@ cover marked open has not landed yet.
      - The bar sums the instances of LEF class ``CORE`` in
        ``power/instances.tsv``, cross-checked by per-instance
        ``report_power``. SRAM leakage is reported beside it.
-     - Open: unit test of the sum on a small case with a macro, and the
-       full-size leakage figures.
+     - ``tests/test_leakage_bar.py`` (a judged case with tie, tap, fill,
+       decap and SRAM instances). Full-size figures: open.
    * - 2
      - A NAND2x1 drives a buffer over 5 um, and the buffer drives six sinks
        over 150 um. Timed with the output net's RC deleted, the removal
@@ -39,8 +39,7 @@ cover marked open has not landed yet.
      - high
      - Each removal is timed with both extracted networks joined at the
        buffer's pins, and stays provisional until fresh extraction.
-     - Open: removal of a buffer on a long net, checked against the
-       extracted load and delay.
+     - ``tests/test_removal_parasitics.py``.
    * - 3
      - An endpoint fails by 3 ps after the route. Reverting its downsizing
        by replay costs another 25-minute route, which moves other nets, so
@@ -50,8 +49,8 @@ cover marked open has not landed yet.
      - Reverts are chosen one at a time in the timers on the fresh
        extraction, go into one route per round, at most two rounds, and
        are followed only by in-place Vt changes.
-     - Open: reduced-block test with a forced failing endpoint, and the
-       pass time in the full-size run record.
+     - Open: the reduced-block pass exercises the back-out, but no test
+       forces a failing endpoint yet.
    * - 4
      - Downsizing X from NAND2x2_SL to NAND2x1_R takes 1.2 fF off its
        driver D, which speeds up by 1.7 ps at the fast corner, so flop F
@@ -62,8 +61,8 @@ cover marked open has not landed yet.
      - Reverts include edits on every sink of the path's nets. Failures
        with no edit are closed by in-place Vt changes. The guard band
        starts at 7 ps and is replaced by the spread on unedited endpoints.
-     - Open: test with the D, X, F case, and the guard band in the run
-       record.
+     - ``tests/test_side_load.py``. Guard band measured on unedited
+       endpoints: open.
    * - 5
      - A register-bus input buffer with 200 ps of slack is removed, although
        sign-off wants a buffer at each switching port. ``remove_buffers``
@@ -73,8 +72,8 @@ cover marked open has not landed yet.
      - Buffers on port nets are never candidates. Removals are applied by
        instance. Edits on nets named by electrical or DRC failures are
        reverted.
-     - Open: an empty change list replays to an unchanged netlist, and a
-       port buffer is never a candidate.
+     - ``tests/test_port_buffer.py``. The empty change list's replay to
+       an unchanged netlist is run in each pass (``null/``).
    * - 6
      - The five steps summed to exactly 60 minutes without the extraction
        after the back-out route or a DRT-1231 restart, with a 15-minute
@@ -92,14 +91,14 @@ cover marked open has not landed yet.
      - medium
      - A slack ledger per endpoint charges every accepted move and refuses
        one that overdraws.
-     - Open: unit test with the A, B, P case.
+     - ``tests/test_ledger.py``.
    * - 8
      - A hold buffer BUFx2_L misses hold by 2 ps. With its fast-corner delay
        added to the cost, a rising multiplier pushes it toward SLVT and hold
        gets worse.
      - medium
      - The hold term is subtracted: leakage + Σλ·d(slow) − Σμ·d(fast).
-     - Open: unit test in which a hold-critical cell moves to a higher Vt.
+     - ``tests/test_hold_multiplier.py``.
    * - 9
      - On an RVT-primary baseline the low-Vt cells may hold a quarter of the
        leakage and sit on critical paths, so three quarters of them must
@@ -107,7 +106,8 @@ cover marked open has not landed yet.
      - medium
      - The frozen baseline's record gives the bound (low-Vt leakage whose
        routed slack covers one step) before tuning. The bar stands.
-     - Open: the baseline run record.
+     - The bound in the baseline run record (81% of the standard-cell
+       leakage, against the 15% bar).
    * - 10
      - Two stock configurations of a 2,000 to 4,000-cell block, a pass, two
        sign-off runs and three planted-bug runs take 22 to 40 minutes

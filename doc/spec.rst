@@ -71,10 +71,12 @@ Code Meaning
 ==== ===================================================================
 0    Success. For ``run``, every bar that the pass judges is met, and for
      ``compare`` every bar.
-1    A bar is missed, or a check failed or could not run (a timer or
-     router crash, a time-out, a missing report section, a line that
-     does not parse). ``run`` still writes its result and reasons.
+1    A bar is missed. ``run`` still writes its result, ``pass.json`` and
+     the reasons.
 2    Bad input or configuration. Nothing has been written.
+3    A step failed or could not run (a timer or router crash, a time-out,
+     a missing report section, a line that does not parse). No result is
+     delivered.
 ==== ===================================================================
 
 ``replay`` copies the start database into ``OUT``, applies the edits, places

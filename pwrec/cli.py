@@ -11,6 +11,7 @@ from pwrec.config import ConfigError
 EXIT_OK = 0
 EXIT_MISSED = 1
 EXIT_INPUT = 2
+EXIT_FAILED = 3
 
 
 class InputError(Exception):
@@ -104,4 +105,4 @@ def main(argv=None):
     except Exception:
         traceback.print_exc()
         print(f"pwrec {args.command}: internal failure, see the trace above", file=sys.stderr)
-        return EXIT_MISSED
+        return EXIT_FAILED

@@ -185,17 +185,26 @@ def optimize_step(config, work, clock):
             result = optimize(config, design, library, spef, pool)
         neighbours = _removal_neighbours(design, result.edits)
         result.stats["removal_neighbours"] = neighbours
+        cone = _cone_function(result.session)
         with clock.step("timer check"):
+            start_base = pool.endpoints()
             reverted = timer_check(config, pool, result.edits, work / "timer_check", neighbours=neighbours,
-                                   cone=_cone_function(result.session))
-            result.edits = [edit for edit in result.edits if edit not in reverted]
+                                   cone=cone, keep=True, base=start_base)
+            edits = [edit for edit in result.edits if edit not in reverted]
             result.stats["timer_check_reverted"] = len(reverted)
+        with clock.step("timer sweep"):
+            edits = timer_sweep(config, pool, result.session, edits, work / "timer_sweep", start_base, cone=cone)
+            result.stats["timer_sweep_edits"] = len(edits)
+            result.edits = edits
 
-        # the Vt-only list stands on its own, so it gets its own check
-        vt_edits = [edit for edit in result.edits if edit.kind == "vt"]
+        # the Vt-only list stands on its own, so it gets its own check from the start
+        if edits:
+            everything = work / "timer_sweep" / "all.txt"
+            write_changes(everything, ChangeList(digest, str(config.database), config.name, edits))
+            pool.revert(everything)
+        vt_edits = [edit for edit in edits if edit.kind == "vt"]
         with clock.step("timer check vt-only"):
-            vt_reverted = timer_check(config, pool, vt_edits, work / "timer_check_vt",
-                                      cone=_cone_function(result.session))
+            vt_reverted = timer_check(config, pool, vt_edits, work / "timer_check_vt", cone=cone, base=start_base)
             vt_edits = [edit for edit in vt_edits if edit not in vt_reverted]
             result.stats["timer_check_vt_reverted"] = len(vt_reverted)
 
@@ -326,21 +335,23 @@ def _cone_function(session):
     return cone
 
 
-def timer_check(config, pool, edits, work, rounds=4, neighbours=None, cone=None):
+def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None, keep=False, base=None):
     """Apply the edits in the timers on the start extraction and back out what breaks a floor.
 
     The engine's delta timer approximates wire and slew effects; OpenSTA in
-    the scenario processes does not. Every endpoint that ends below its
-    floor has the edits on its worst path and on its nets' other loads
-    reverted one at a time, most disruptive kind first, until it holds.
-    The timers are left at the start design.
+    the scenario processes does not. Each round reverts, in one batch, the
+    edits that could explain every endpoint still below its floor: first
+    the edits on its worst path, then also its nets' other loads and the
+    removed buffers next to the path, and from the third round on its whole
+    fan-in cone. The timers are left at the start design.
     """
     if not edits:
         return []
     work.mkdir(parents=True, exist_ok=True)
     database = Path(pool.config.database)
     digest = sha256_file(database)
-    base = pool.endpoints()
+    if base is None:
+        base = pool.endpoints()
     applied = work / "applied.txt"
     write_changes(applied, ChangeList(digest, str(database), config.name, list(edits)))
     pool.apply(applied)
@@ -351,38 +362,149 @@ def timer_check(config, pool, edits, work, rounds=4, neighbours=None, cone=None)
         progress(f"timer check round {round_number}: {len(failing)} endpoints below their floor")
         if not failing:
             break
-        touched = 0
+        batch = []
+        chosen = set()
         for shortfall, scenario, pin, check_kind in failing:
-            floor = _floors(config, scenario, base[scenario][pin])[0 if check_kind == "setup" else 1]
-            if _endpoint_slack(pool, scenario, pin, check_kind) >= floor - 1e-3:
-                continue
             cells, side = _path_cells(pool, scenario, pin, check_kind)
-            ranked = _suspects(by_inst, cells, side, neighbours or {}, reverted)
-
-            # past the worst path, the cause lies elsewhere in the fan-in cone
-            if cone is not None:
-                wider = sorted(cone(pin) - set(cells) - set(side))
-                ranked += [edit for edit in _suspects(by_inst, wider, [], neighbours or {}, reverted)
-                           if edit not in ranked]
+            if round_number == 1:
+                names, around = cells, {}
+            else:
+                names, around = cells + side, neighbours or {}
+            ranked = _suspects(by_inst, names, [], around, reverted)
+            if round_number >= 3 and cone is not None:
+                wider = sorted(cone(pin) - set(names))
+                ranked += [edit for edit in _suspects(by_inst, wider, [], around, reverted) if edit not in ranked]
             for edit in ranked:
-                one = work / f"revert_{len(reverted) + 1}.txt"
-                write_changes(one, ChangeList(digest, str(database), config.name, [edit]))
-                pool.revert(one)
-                reverted.append(edit)
-                touched += 1
-                if _endpoint_slack(pool, scenario, pin, check_kind) >= floor - 1e-3:
-                    break
-        if touched == 0:
+                if edit.inst not in chosen:
+                    chosen.add(edit.inst)
+                    batch.append(edit)
+        if not batch:
+            progress(f"timer check: nothing left to revert for {len(failing)} endpoints")
             break
+        batch.sort(key=lambda edit: edit.kind == "remove")
+        revert = work / f"revert_{round_number}.txt"
+        write_changes(revert, ChangeList(digest, str(database), config.name, batch))
+        pool.revert(revert)
+        reverted += batch
 
-    # leave the timers at the start design
+    # leave the timers at the start design unless asked to keep the edits
     remaining = [edit for edit in edits if edit not in reverted]
-    if remaining:
+    if remaining and not keep:
         left = work / "remaining.txt"
         write_changes(left, ChangeList(digest, str(database), config.name, remaining))
         pool.revert(left)
     progress(f"timer check reverted {len(reverted)} of {len(edits)} edits")
     return reverted
+
+
+def _read_slacks(folder):
+    """Worst setup and hold slack of every pin in one scenario's pins.tsv."""
+    setup, hold = {}, {}
+    with open(Path(folder) / "pins.tsv", encoding="utf-8") as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        column = {name: index for index, name in enumerate(header)}
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            values = [fields[column[name]] for name in ("arr_max", "req_max", "arr_min", "req_min")]
+            if "-" in values:
+                continue
+            arr_max, req_max, arr_min, req_min = map(float, values)
+            setup[fields[column["pin"]]] = req_max - arr_max
+            hold[fields[column["pin"]]] = arr_min - req_min
+    return setup, hold
+
+
+def timer_sweep(config, pool, session, edits, work, base, rounds=4, cone=None):
+    """Raise the Vt of cells whose slack covers the step, in batches that OpenSTA checks.
+
+    Starts from the checked edits already applied in the timers. Each round
+    exports the slack of every candidate's pins, takes one Vt step up (SL to
+    L, L to R, same size) on every cell whose worst setup slack at its pins,
+    over the slow scenarios, covers the step's own delay increase with the
+    round's margin, checks the batch like the engine's list, and keeps what
+    holds. The margin halves each round. Returns the edits now applied.
+    """
+    design, timer, lib = session.design, session.timer, session.lib
+    database = Path(pool.config.database)
+    digest = sha256_file(database)
+    current = {edit.inst: edit for edit in edits}
+    guard = config.guard_band_ps["slow"]
+    slow = [name for name in pool.scenarios if name.endswith("_slow")]
+    margin = 4.0
+    work.mkdir(parents=True, exist_ok=True)
+    for round_number in range(1, rounds + 1):
+        # candidates one Vt step up from where they stand now
+        steps = {}
+        for inst in session.movable:
+            name = design.inst_names[inst]
+            edit = current.get(name)
+            if edit is not None and edit.kind == "remove":
+                continue
+            master = edit.to_master if edit is not None else design.masters[inst]
+            target = _vt_neighbour(master, lib, lower=False)
+            if target is None or target not in session.candidates.get(inst, ()) or config.is_dont_use(target):
+                continue
+            steps[inst] = (master, target)
+        if not steps:
+            break
+        pins = [design.pin_names[pin] for inst in steps for pin in design.inst_pins[inst]]
+        folders = pool.export_pins(pins, work / f"slack_{round_number}")
+        slack = {}
+        for name in slow:
+            setup, _ = _read_slacks(folders[name])
+            for pin, value in setup.items():
+                slack[pin] = min(slack.get(pin, value), value)
+
+        # the step's own cost at the slow corner
+        batch = []
+        k = timer.scenarios.index(slow[0]) if slow[0] in timer.scenarios else 0
+        for inst, (master, target) in steps.items():
+            worst = min((slack.get(design.pin_names[pin], -1e9) for pin in design.inst_pins[inst]),
+                        default=-1e9)
+            try:
+                cost = max(late for late, _, _ in timer.arc_values(
+                    k, inst, target, timer.S[k].__getitem__,
+                    lambda pin: timer.L[k][timer.pin_net[pin]] if timer.pin_net[pin] >= 0 else 0.0)) - \
+                    max(late for late, _, _ in timer.arc_values(
+                        k, inst, master, timer.S[k].__getitem__,
+                        lambda pin: timer.L[k][timer.pin_net[pin]] if timer.pin_net[pin] >= 0 else 0.0))
+            except (KeyError, LookupError, ValueError):
+                continue
+            if worst >= guard + margin + 1.05 * max(cost, 0.0) * 2.0:
+                batch.append(Edit("vt", design.inst_names[inst], master, target))
+        progress(f"timer sweep round {round_number}: {len(batch)} of {len(steps)} cells take a Vt step "
+                 f"(margin {margin:.1f} ps)")
+        if not batch:
+            margin /= 2
+            continue
+        step_path = work / f"step_{round_number}.txt"
+        write_changes(step_path, ChangeList(digest, str(database), config.name, batch))
+        reverted = timer_check(config, pool, batch, work / f"check_{round_number}", rounds=4,
+                               cone=cone, keep=True, base=base)
+
+        # a batch that leaves any endpoint below its floor is dropped whole
+        left = _below_floor(config, base, pool.endpoints())
+        if left:
+            kept = [edit for edit in batch if edit not in reverted]
+            if kept:
+                undo = work / f"undo_{round_number}.txt"
+                write_changes(undo, ChangeList(digest, str(database), config.name, kept))
+                pool.revert(undo)
+            reverted = list(batch)
+            still = _below_floor(config, base, pool.endpoints())
+            progress(f"timer sweep round {round_number}: batch dropped, {len(left)} endpoints were below "
+                     f"their floor, {len(still)} after the drop")
+            if still:
+                break
+        for edit in batch:
+            if edit in reverted:
+                continue
+            before = current.get(edit.inst)
+            start = before.from_master if before is not None else edit.from_master
+            kind = "vt" if before is None or before.kind == "vt" else before.kind
+            current[edit.inst] = Edit(kind, edit.inst, start, edit.to_master)
+        margin /= 2
+    return [current[name] for name in sorted(current, key=lambda name: current[name].kind == "remove")]
 
 
 def _judged_failures(config, base_dir, result_dir):
@@ -513,7 +635,7 @@ def _other_check_cost(pool, check_kind):
     return sum(-min(0.0, float(values[key])) for values in figures.values())
 
 
-def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=None):
+def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=None, frozen=()):
     """Close what still fails with Vt changes alone, on edited and unedited cells of the failing paths.
 
     A Vt change keeps the footprint and pin shapes and moves no wire, so the
@@ -547,6 +669,8 @@ def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=
                 target_slack = 0.0 if start is None or check_kind == "hold" else min(0.0, start)
                 cells, _ = _path_cells(pool, scenario, pin, check_kind)
                 for name in cells:
+                    if name in frozen:
+                        continue
                     before = _endpoint_slack(pool, scenario, pin, check_kind)
                     if before >= target_slack:
                         break
@@ -585,10 +709,6 @@ def run_pass(config):
 
     base_judge, digest = _baseline(config, work, clock)
     route_reference = work / "null" / "route.json"
-    if not route_reference.is_file():
-        with clock.step("null replay"):
-            null_path = _write_changes(work / "changes_null.txt", config, digest, [])
-            _replay(null_path, config.database, work / "null", config, force_route=True)
     figures["start_sha256"] = digest
 
     changes_path, vt_path, result, counts = optimize_step(config, work, clock)
@@ -596,6 +716,11 @@ def run_pass(config):
     figures["stats"] = _plain({key: value for key, value in result.stats.items()
                                if key != "removal_neighbours"})
     edits = list(result.edits)
+
+    # the empty change list through the same route, once per baseline
+    if not route_reference.is_file():
+        with clock.step("null replay"):
+            _null_reference(config, work, digest)
 
     # routed rounds, with back-out between them
     delivered = comparison = None
@@ -624,7 +749,10 @@ def run_pass(config):
     # in-place Vt closure after the last route
     if not comparison.get("met"):
         library = _library(config, cache_dir=work / "cache")
-        swaps, closed = vt_closure(config, delivered, comparison, work / "closure", clock, library, base_judge)
+        session = result.session
+        frozen = {session.design.inst_names[inst] for inst in set(session.book.policy) | set(session.ignored)}
+        swaps, closed = vt_closure(config, delivered, comparison, work / "closure", clock, library, base_judge,
+                                   frozen)
         figures["closure_swaps"] = len(swaps)
         if closed is not None:
             closed_dir = work / "closed"
@@ -669,6 +797,20 @@ def run_pass(config):
     progress(f"pass done in {figures['wall_seconds'] / 60:.1f} min, delivered {delivered.name}, "
              f"bars {'met' if figures['met'] else 'missed'}")
     return figures
+
+
+def _null_reference(config, work, digest, wait_minutes=60):
+    """Route the empty change list, or wait for a replay of it that is already under way."""
+    route_reference = work / "null" / "route.json"
+    if (work / "null_tmp").is_dir():
+        progress("waiting for the empty change list's replay under way in null_tmp")
+        deadline = time.monotonic() + wait_minutes * 60
+        while not route_reference.is_file() and time.monotonic() < deadline:
+            time.sleep(20)
+        if route_reference.is_file():
+            return
+    null_path = _write_changes(work / "changes_null.txt", config, digest, [])
+    _replay(null_path, config.database, work / "null", config, force_route=True)
 
 
 def _failed_bars(comparison):
