@@ -148,5 +148,30 @@ cover marked open has not landed yet.
      - A cell with a pin on a dont-touch net is never edited. The net's
        wires are kept out of the ECO route, and ``compare`` checks its
        connections and wires against the start.
-     - Open: unit test with the U1, n1, B case, and ``compare`` on the
-       reduced block.
+     - ``tests/test_port_buffer.py`` (cells on a dont-touch net are never
+       edited). Open: ``compare`` does not yet check the net's wires
+       against the start.
+   * - 14
+     - Found on the reduced block. The engine's delta timer let through a
+       downsized reset buffer (BUFx6f_L to BUFx2_R, 16 loads) that OpenSTA
+       on the same start parasitics puts 47 ps below a 1.9 ps endpoint.
+       264 to 402 endpoints ended below their floor.
+     - high
+     - Every list is applied in the scenario timers before routing, and
+       the edits on each failing endpoint's path, side loads, removed
+       neighbours and fan-in cone are reverted in batches until no
+       endpoint is below its floor. A Vt sweep then adds only what
+       OpenSTA accepts, and drops a batch whole if it cannot be repaired.
+     - The reduced pass in CI and the full-size run record.
+   * - 15
+     - Found on the reduced block. A replay that reroutes nothing still
+       judged 2.4 ps worse than the baseline. The baseline judgement had
+       been cached by the database's hash alone and predated a change to
+       the constraints.
+     - medium
+     - The cached baseline judgement is keyed by the database, the
+       constraints, the mode variables and the libraries, and the empty
+       change list's route by the database. A replay that touches no net
+       keeps every wire.
+     - The reduced pass in CI.
+

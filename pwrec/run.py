@@ -1,6 +1,7 @@
 # One recovery pass
 
 import dataclasses
+import hashlib
 import json
 import shutil
 import subprocess
@@ -148,7 +149,17 @@ def _baseline(config, work, clock):
     digest = sha256_file(config.database)
     base = work / "base"
     stamp = base / "start.sha256"
-    if stamp.is_file() and stamp.read_text().strip() == digest and (base / "judge" / "judge.json").is_file():
+
+    # the judgement depends on the constraints and libraries as much as on the layout
+    key = hashlib.sha256(digest.encode())
+    for mode in config.modes:
+        key.update(repr(sorted(mode.vars.items())).encode())
+        for path in mode.sdc:
+            key.update(Path(path).read_bytes())
+    for corner in config.corners:
+        key.update(repr([str(path) for path in corner.liberty + corner.macro_liberty]).encode())
+    key = key.hexdigest()
+    if stamp.is_file() and stamp.read_text().strip() == key and (base / "judge" / "judge.json").is_file():
         progress(f"baseline judgement is current ({digest[:12]})")
         return base / "judge", digest
     if base.exists():
@@ -158,7 +169,7 @@ def _baseline(config, work, clock):
         from pwrec.timer import extract_spef
         spef = extract_spef(config, base / "start.spef", base / "logs")
         _judge(config.database, spef, config, base / "judge")
-    stamp.write_text(digest + "\n")
+    stamp.write_text(key + "\n")
     return base / "judge", digest
 
 
@@ -186,10 +197,12 @@ def optimize_step(config, work, clock):
         neighbours = _removal_neighbours(design, result.edits)
         result.stats["removal_neighbours"] = neighbours
         cone = _cone_function(result.session)
+        registers = {design.inst_names[inst] for inst in range(len(design.inst_names))
+                     if result.session.timer.is_sequential[inst]}
         with clock.step("timer check"):
             start_base = pool.endpoints()
             reverted = timer_check(config, pool, result.edits, work / "timer_check", neighbours=neighbours,
-                                   cone=cone, keep=True, base=start_base)
+                                   cone=cone, keep=True, base=start_base, registers=registers)
             edits = [edit for edit in result.edits if edit not in reverted]
             result.stats["timer_check_reverted"] = len(reverted)
         with clock.step("timer sweep"):
@@ -204,7 +217,8 @@ def optimize_step(config, work, clock):
             pool.revert(everything)
         vt_edits = [edit for edit in edits if edit.kind == "vt"]
         with clock.step("timer check vt-only"):
-            vt_reverted = timer_check(config, pool, vt_edits, work / "timer_check_vt", cone=cone, base=start_base)
+            vt_reverted = timer_check(config, pool, vt_edits, work / "timer_check_vt", cone=cone, base=start_base,
+                                      registers=registers)
             vt_edits = [edit for edit in vt_edits if edit not in vt_reverted]
             result.stats["timer_check_vt_reverted"] = len(vt_reverted)
 
@@ -335,7 +349,8 @@ def _cone_function(session):
     return cone
 
 
-def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None, keep=False, base=None):
+def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None, keep=False, base=None,
+                registers=()):
     """Apply the edits in the timers on the start extraction and back out what breaks a floor.
 
     The engine's delta timer approximates wire and slew effects; OpenSTA in
@@ -376,6 +391,12 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
                 ranked += [edit for edit in _suspects(by_inst, wider, [], around, reverted) if edit not in ranked]
             for edit in ranked:
                 if edit.inst not in chosen:
+                    chosen.add(edit.inst)
+                    batch.append(edit)
+        # a register's Vt moves the clock tree's arrivals, which no data path shows
+        if round_number >= 2:
+            for edit in edits:
+                if edit.inst in registers and edit not in reverted and edit.inst not in chosen:
                     chosen.add(edit.inst)
                     batch.append(edit)
         if not batch:
@@ -436,6 +457,9 @@ def timer_sweep(config, pool, session, edits, work, base, rounds=4, cone=None):
         # candidates one Vt step up from where they stand now
         steps = {}
         for inst in session.movable:
+            # a register's Vt moves its clock pin load, and with it the tree's arrivals elsewhere
+            if timer.is_sequential[inst]:
+                continue
             name = design.inst_names[inst]
             edit = current.get(name)
             if edit is not None and edit.kind == "remove":
@@ -718,6 +742,8 @@ def run_pass(config):
     edits = list(result.edits)
 
     # the empty change list through the same route, once per baseline
+    if route_reference.is_file() and json.loads(route_reference.read_text()).get("start_sha256") != digest:
+        shutil.rmtree(work / "null")
     if not route_reference.is_file():
         with clock.step("null replay"):
             _null_reference(config, work, digest)

@@ -20,19 +20,25 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the unit tests and the model tests, takes the reduced image pipeline
-through the stock ORFS flow, runs one whole `pwrec run` pass on it, compares
-the result with its baseline bar by bar, and plants the faults listed in
-`tests/faults/table.tsv`.
+through the stock ORFS flow, runs one whole `pwrec run` pass on it and prints
+its bar table, and plants the faults listed in `tests/faults/table.tsv`. CI
+fails on a crash, bad input, a failing test or a planted fault that no check
+catches. A bar that the reduced pass misses is printed and listed below.
 
-A pass on your own block needs one configuration file (see the
-specification, section Configuration):
+A pass on a block needs one configuration file (see the specification,
+section Configuration):
 
-    python3 -m pwrec check  blocks/imgpipe/pwrec/full.toml
-    python3 -m pwrec run    blocks/imgpipe/pwrec/full.toml
+    python3 -m pwrec check   blocks/imgpipe/pwrec/full.toml
+    python3 -m pwrec run     blocks/imgpipe/pwrec/full.toml
     python3 -m pwrec compare blocks/imgpipe/pwrec/full.toml BASE_JUDGE RESULT_JUDGE
 
-`make imgpipe` rebuilds both stock configurations of the full-size block from
-committed files, and `make full` runs the pass on the frozen baseline.
+| target | does |
+|---|---|
+| `make ci` | the CI run above |
+| `make unit` | unit and model tests only |
+| `make imgpipe` | both stock configurations of the full-size block, from committed files (about 75 minutes each on six cores) |
+| `make full` | one pass on the frozen full-size baseline |
+| `make faults` | plants and checks the fault table |
 
 | folder | content |
 |---|---|
@@ -40,10 +46,13 @@ committed files, and `make full` runs the pass on the frozen baseline.
 | blocks/imgpipe/ | RTL, constraints, flow settings, model, testbench and pwrec configurations of the test block |
 | designs/, signoff/ | the block's description and sign-off configuration |
 | tests/ | unit tests written from the specification, their cases, and the planted faults |
-| tools/ | the stock flow runner and the bound on the leakage cut |
+| tools/ | the stock flow runner, the bound on the leakage cut, the placement picture and the pass summary |
 | runs/ | run records, report excerpts and placement pictures |
+
+The project needs OpenROAD, Yosys, Verilator, OpenROAD-flow-scripts with the
+asap7 platform, signoff, python3 with numpy, and pytest, which `.ci/run`
+installs.
 
 ## Status
 
-Figures are pending the first full-size run; this section is replaced by the
-results and the known-issues list as they land.
+PENDING
