@@ -435,7 +435,7 @@ def _read_slacks(folder):
     return setup, hold
 
 
-def timer_sweep(config, pool, session, edits, work, base, rounds=4, cone=None):
+def timer_sweep(config, pool, session, edits, work, base, rounds=3, cone=None):
     """Raise the Vt of cells whose slack covers the step, in batches that OpenSTA checks.
 
     Starts from the checked edits already applied in the timers. Each round
@@ -528,7 +528,9 @@ def timer_sweep(config, pool, session, edits, work, base, rounds=4, cone=None):
             kind = "vt" if before is None or before.kind == "vt" else before.kind
             current[edit.inst] = Edit(kind, edit.inst, start, edit.to_master)
         margin /= 2
-    return [current[name] for name in sorted(current, key=lambda name: current[name].kind == "remove")]
+    # a cell stepped back to its start master carries no edit
+    merged = [edit for edit in current.values() if edit.kind == "remove" or edit.to_master != edit.from_master]
+    return sorted(merged, key=lambda edit: edit.kind == "remove")
 
 
 def _judged_failures(config, base_dir, result_dir):
