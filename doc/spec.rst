@@ -305,9 +305,14 @@ Never judge the leakage bar on ``leakage_power_mw``.
 Leakage agreement
 ~~~~~~~~~~~~~~~~~
 
-The engine's per-instance leakage agrees with OpenSTA's ``report_power`` to
-within a figure that will be given here, with the run that measured it.
-It is not yet measured.
+The library's leakage of a cell agrees with OpenSTA's per-instance power
+analysis to 2e-6 of its value, for all 607 typical-corner standard cells of
+the three flavors and the SRAM, each instantiated once with its inputs at
+the default probability of 0.5 (measured in OpenROAD 26Q2 with
+``sta::instance_power``). Within a design the input probabilities differ,
+so the engine takes each cell's starting leakage from ``cells.tsv`` and the
+library figures only to rank candidates. The bar itself is always taken from
+OpenSTA.
 
 Guard band
 ----------
@@ -326,8 +331,9 @@ touched nets' wires were destroyed and routed again and slack stayed within
 value is replaced after the first full-size route. The new value for each
 corner is the largest slack change, in either direction, of any endpoint
 with no edit in its cone between the start extraction and the fresh one.
-The guard band used is recorded in ``pass.json`` with each run. For this
-block it is not yet measured.
+The guard band used is recorded in ``pass.json`` with each run. The
+replacement from measured spread is not built yet, so every pass so far has
+used the starting 7 ps.
 
 An empty change list touches no net, so a guard band measured on its rerun
 would be near zero. Never measure the guard band that way.

@@ -789,6 +789,9 @@ def run_pass(config):
             closed_dir.mkdir()
             shutil.copy(closed, closed_dir / "result.odb")
             shutil.copy(delivered / "result.def", closed_dir / "result.def")
+
+            # a Vt change moves no wire, so the route figures carry over
+            shutil.copy(delivered / "route.json", closed_dir / "route.json")
             with clock.step("judge closed"):
                 from pwrec.timer import extract_spef
                 extract_spef(_timer_config(config, closed_dir / "result.odb"), closed_dir / "result.spef",

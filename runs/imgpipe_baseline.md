@@ -54,7 +54,33 @@ and the GDS were finished with `PWR_NETS_VOLTAGES` and `GND_NETS_VOLTAGES`
 empty, which skips only that analysis; the flaw stays in the layout and is
 listed in the known issues.
 
-## Not yet run
+## Sign-off of the baseline
 
-signoff's own checks on the baseline and the bound on the gain are recorded
-in the pass record once run.
+`signoff run signoff/imgpipe.toml --only timing,placement,routing,equiv`
+(its own extraction, one OpenROAD session per mode and corner):
+
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 153 pins over; worst place2186/A 0.5888 ns (at most 0.32)
+            fail slew/func/TT: 71 pins over; worst place2186/A 0.387 ns (at most 0.32)
+            fail slew/func/FF: 32 pins over; worst _75040_/A2 0.3586 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  sdc          25 of 25 items passed
+    PASS  routing      4 of 4 items passed
+    figures: die_area_um2=24209 core_area_um2=23544 cell_area_um2=6457.8 setup_slack_ns=0.003444 hold_slack_ns=0.013845
+
+The baseline leaves 153 slew violations at the slow corner (the test mode
+gives the same), which the stock flow's repair did not clear. The bar is
+relative: a result may have no more of them. The drc, power, grid, ir and
+lvs checks were not run on the baseline.
+
+## Bound on the gain
+
+`tools/bound.py` on the pass's export of the baseline: of 6,039 LVT and SLVT
+cells, 6,019 have setup slack at their outputs, over the slow scenarios,
+that covers one Vt step plus the 7 ps guard band. They hold 70.8 uW of the
+78.5 uW standard-cell leakage (90%), and one step would save at most 63.8
+uW (81%), against the bar of 15%. Shared slack is ignored, so this bounds
+the gain from above and forecasts nothing.
