@@ -788,7 +788,7 @@ def run_pass(config):
                 shutil.rmtree(closed_dir)
             closed_dir.mkdir()
             shutil.copy(closed, closed_dir / "result.odb")
-            shutil.copy(delivered / "result.def", closed_dir / "result.def")
+            _write_def(closed_dir / "result.odb", closed_dir / "result.def")
 
             # a Vt change moves no wire, so the route figures carry over
             shutil.copy(delivered / "route.json", closed_dir / "route.json")
@@ -842,6 +842,15 @@ def _null_reference(config, work, digest, wait_minutes=60):
             return
     null_path = _write_changes(work / "changes_null.txt", config, digest, [])
     _replay(null_path, config.database, work / "null", config, force_route=True)
+
+
+def _write_def(odb, def_path):
+    """Write the DEF of a database in a fresh OpenROAD process."""
+    script = f"read_db {{{odb}}}\nwrite_def {{{def_path}}}\n"
+    completed = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit"], input=script, text=True,
+                               capture_output=True, timeout=1800)
+    if completed.returncode != 0 or not Path(def_path).is_file():
+        raise RuntimeError(f"writing {def_path} failed:\n{completed.stdout[-2000:]}{completed.stderr[-2000:]}")
 
 
 def _failed_bars(comparison):
