@@ -194,6 +194,18 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
             except CompareError as error:
                 row(f"{label} no more than base", name, "-", "-", False, str(error))
 
+    # parasitics: an open or unrouted net leaves its driver without them
+    for name in scenarios:
+        if name not in base["scenarios"] or name not in result["scenarios"]:
+            continue
+        before = base["scenarios"][name].get("unannotated_drivers")
+        after = result["scenarios"][name].get("unannotated_drivers")
+        if not isinstance(before, int) or not isinstance(after, int):
+            row("drivers without parasitics no more than base", name, "-", "-", False,
+                "no unannotated_drivers figure")
+        else:
+            row("drivers without parasitics no more than base", name, before, after, after <= before)
+
     # routing against the no-edit rerun
     try:
         reference = _router_violations(route_reference, "router reference")

@@ -126,6 +126,21 @@ if {$leakage} {
     "\"other_count\": [dict get $counts OTHER]"
   step "leakage summed over [llength [$block getInsts]] instances"
 } else {
+  # drivers left without parasitics mean open or unrouted nets
+  set unannotated 0
+  sta::redirect_string_begin
+  set status [catch {report_parasitic_annotation} message]
+  set annotation [sta::redirect_string_end]
+  if {$status} {
+    error "report_parasitic_annotation failed: $message"
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "report_parasitic_annotation gave no count of unannotated drivers"
+  }
+  set partial 0
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  lappend figures "\"unannotated_drivers\": [expr {$unannotated + $partial}]"
+
   set setup_ws [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold_ws [expr {[sta::worst_slack_cmd min] * 1e12}]
   lappend figures \

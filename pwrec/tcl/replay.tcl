@@ -266,6 +266,51 @@ foreach base $filler_bases {
 }
 step "fill cells: $fill_cells"
 
+# A list of Vt changes alone keeps every footprint and pin shape, so the
+# layout is left as it is: no fill, placement or routing step runs, because
+# an incremental global route clears wires that only a detailed route puts
+# back.
+set vt_only [expr {!$force_route}]
+foreach edit $edits {
+  if {[lindex $edit 1] ne "vt"} {
+    set vt_only 0
+  }
+}
+if {$vt_only} {
+  foreach edit $edits {
+    lassign $edit line kind inst_name from_name to_name
+    set inst [$block findInst $inst_name]
+    set to_master [$db findMaster $to_name]
+    if {[pin_shapes [$inst getMaster]] ne [pin_shapes $to_master]} {
+      fail "line $line: $to_name does not keep the pin shapes of $from_name"
+    }
+    if {![$inst swapMaster $to_master]} {
+      fail "line $line: swapMaster of $inst_name to $to_name failed"
+    }
+  }
+  step "[llength $edits] Vt changes, every wire kept"
+  write_db $out_dir/result.odb
+  write_def $out_dir/result.def
+  source $set_rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $out_dir/result.spef
+  step "parasitics written"
+  set stream [open $out_dir/route.json w]
+  puts $stream "{"
+  puts $stream "  \"rerouted\": false,"
+  puts $stream "  \"router_violations\": 0,"
+  puts $stream "  \"touched_nets\": 0,"
+  puts $stream "  \"resized_cells\": 0,"
+  puts $stream "  \"moved_cells\": 0,"
+  puts $stream "  \"removed_buffers\": 0,"
+  puts $stream "  \"route_attempts\": 0,"
+  puts $stream "  \"seconds\": [expr {[clock seconds] - $start_time}]"
+  puts $stream "}"
+  close $stream
+  exit 0
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -370,35 +415,6 @@ if {[llength $fill_cells] > 0} {
 }
 global_connect
 check_placement -verbose
-
-# Leave every wire as it is when no net was touched. A Vt swap keeps the
-# footprint and pin shapes, and a detailed route of an unchanged layout
-# still reroutes some nets, which moves slack for nothing.
-set reroute [expr {[dict size $touched] > 0 || $removed > 0 || $force_route}]
-if {!$reroute} {
-  global_route -end_incremental
-  step "no net touched, wires kept"
-  write_db $out_dir/result.odb
-  write_def $out_dir/result.def
-  source $set_rc
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $out_dir/result.spef
-  step "parasitics written"
-  set stream [open $out_dir/route.json w]
-  puts $stream "{"
-  puts $stream "  \"rerouted\": false,"
-  puts $stream "  \"router_violations\": 0,"
-  puts $stream "  \"touched_nets\": 0,"
-  puts $stream "  \"resized_cells\": 0,"
-  puts $stream "  \"moved_cells\": 0,"
-  puts $stream "  \"removed_buffers\": 0,"
-  puts $stream "  \"route_attempts\": 0,"
-  puts $stream "  \"seconds\": [expr {[clock seconds] - $start_time}]"
-  puts $stream "}"
-  close $stream
-  exit 0
-}
 
 # Route the touched nets
 global_route -end_incremental

@@ -1,0 +1,34 @@
+# imgpipe after one pwrec pass
+
+include = "signoff/imgpipe.limits.toml"
+design = "designs/imgpipe.json"
+name = "imgpipe-pwrec"
+
+[vars]
+BASE = "rvt"
+PASS = "build/pwrec/imgpipe"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["blocks/imgpipe/sdc/imgpipe.sdc"]
+vars = { PIX_PERIOD = "1000" }
+
+[[mode]]
+name = "test"
+sdc = ["blocks/imgpipe/sdc/imgpipe.sdc"]
+vars = { PIX_PERIOD = "1000" }
+
+[files]
+synth = "build/imgpipe/$BASE/results/asap7/imgpipe/base/1_2_yosys.v"
+odb = "$PASS/result.odb"
+
+# The pass changes only masters and removes buffers; ports, pin shapes and
+# the outline stay as the baseline has them.
+[frozen]
+start = "build/imgpipe/$BASE/results/asap7/imgpipe/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
+reason = "a leakage recovery pass swaps masters and removes buffers only"
