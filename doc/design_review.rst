@@ -30,7 +30,8 @@ cover marked open has not landed yet.
        ``power/instances.tsv``, cross-checked by per-instance
        ``report_power``. SRAM leakage is reported beside it.
      - ``tests/test_leakage_bar.py`` (a judged case with tie, tap, fill,
-       decap and SRAM instances). Full-size figures: open.
+       decap and SRAM instances), and the full-size figures in the first
+       imgpipe pass record.
    * - 2
      - A NAND2x1 drives a buffer over 5 um, and the buffer drives six sinks
        over 150 um. Timed with the output net's RC deleted, the removal
@@ -83,7 +84,7 @@ cover marked open has not landed yet.
      - Delta timing in the engine, with a timer update every 5 to 10
        iterations. The route is budgeted at 25 minutes and the pass at 55.
        The empty-list reference route belongs to the baseline.
-     - Open: step times in the full-size run record.
+     - The step times of the first imgpipe pass record (52.1 minutes).
    * - 7
      - Path P has +6 ps through A and B, and one Vt step of either costs
        about 4 ps. A batched sweep accepts both, P ends at -2 ps, one is
@@ -116,7 +117,8 @@ cover marked open has not landed yet.
      - One stock configuration of a 1,500 to 3,000-cell block at a committed
        period. Planted bugs are caught by unit tests and by ``check``,
        ``optimize`` and ``compare`` on the export.
-     - Open: the CI time recorded in the README.
+     - The CI time in the README (31 minutes on this machine, over the
+       aim; listed as a known issue).
    * - 11
      - The worst slow path is at -20 ps with every cell already SLVT, and
        falls to -22 ps after a neighbouring net is rerouted. It holds no
@@ -126,8 +128,9 @@ cover marked open has not landed yet.
      - A Vt-only change list, closed on the start layout and its
        extraction, is kept and delivered whenever the rerouted result
        cannot be closed, since it moves no wire.
-     - Open: reduced-block test with a path that cannot be closed, checking
-       that the Vt-only list is delivered.
+     - The first imgpipe pass delivered its Vt-only list after the routed
+       result missed the slew bar. Open: a reduced-block test with a path
+       that cannot be closed.
    * - 12
      - Halving an RVT INVx2 saves about 49 pW. A third of 48,000 cells
        resized so saves about 0.8 uW, as much as 86 SLVT-to-LVT swaps that
@@ -137,9 +140,9 @@ cover marked open has not landed yet.
      - Vt first. A size change or removal must save
        ``optimize.touched_net_price_pw`` for each net it touches, and
        touched nets are capped by ``optimize.max_touched_nets``.
-     - Open: unit test that an RVT downsizing below the price is refused
-       with reason ``price``, and the touched nets and route time in the
-       run record.
+     - The first imgpipe pass record (886 touched nets, 17.2-minute
+       route). Open: a unit test that an RVT downsizing below the price is
+       refused with reason ``price``.
    * - 13
      - Dont-touch net n1 runs from U1 to buffer B, and neither cell is
        marked. Removing B merges n1 with B's output net, and downsizing U1

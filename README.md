@@ -55,4 +55,90 @@ installs.
 
 ## Status
 
-PENDING
+The first release's bars are judged on the full-size image pipeline
+(imgpipe, 49,077 cells and twelve SRAMs) against its frozen RVT baseline.
+The figures come from the pass of `runs/imgpipe_pass1.md`, run with commit
+`c5a67e0` and redelivered with commit `8e1a773`, and from signoff in a fresh
+process on the delivered database (`signoff/imgpipe_pwrec.toml`).
+
+| bar | status | figure |
+|---|---|---|
+| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met | signoff, CORE class in `power/instances.tsv`: 64.24 to 19.95 uW, -68.9%; the pass's own judgement at default activity: 78.53 to 23.07 uW, -70.6%; SRAMs 1,546.8 uW, unchanged |
+| setup WNS and TNS no worse in any mode and corner | met | no negative slack before or after; worst setup slack +3.4 to +24.5 ps |
+| no endpoint that passed setup fails | met | 0 of 5,540 per scenario |
+| zero hold violations in every mode and corner | met | worst hold slack +1.5 ps at FF (was +13.8) |
+| slew, capacitance and fanout violations no more than the baseline's | met | signoff: 153, 71 and 32 slew violations at SS, TT and FF, as in the baseline; no cap or fanout violation |
+| routing violations within a rerun with no edits | met | no wire changed; the rerun itself had 0 |
+| standard-cell area no larger | met | 6,457.8 um2, unchanged |
+| legal placement, logic equal, frozen ports and outline | met | signoff placement, equiv, frozen and parasitics pass |
+| no new DRC marker | open | the DRC deck was not run on the baseline or the result; signoff's routing check finds no marker on either |
+| under one hour per pass at 48,000 cells | met | 52.1 minutes, plus 2 for the redelivery |
+| entropy coder and the second netlist drop of the pipeline | open | second release, not built |
+
+The reduced block in CI meets every bar but the leakage cut (8.5%, see
+`runs/imgpipe_reduced.md`). CI took 31 minutes on this machine, against an
+aim of twenty.
+
+## Known issues
+
+Each item is a missed target, a failing or missing test, a part not yet
+built, or a weakness found on the way, with its reason.
+
+1. **The routed list misses the slew bar, so a Vt-only list is delivered.**
+   On imgpipe the list with 61 downsizings and 772 buffer removals met every
+   bar after its route except slew (306 violations at SS against 153) and
+   cut leakage by 71.6%. The back-out reverts only edits on failing timing
+   paths, not on nets named by electrical failures, so it had nothing to
+   take. The pass fell back to the Vt-only list (70.6%). Buffer and
+   hold-cell removal therefore delivers nothing on this block yet.
+2. **The first full-size delivery was broken.** The Vt-only replay ran an
+   incremental global route and left 12,919 nets unrouted; the pass's own
+   judgement read the same incomplete parasitics and passed it. signoff's
+   parasitics check found it. Fixed in commit `8e1a773`, and the
+   judgement now holds the drivers without parasitics to the baseline's
+   count.
+3. **The engine's delta timer is inaccurate.** OpenSTA, on the same start
+   parasitics, reverted 1,515 of the engine's 6,636 edits on imgpipe and 589
+   of 849 on the reduced block. One cause was shown (a downsized reset
+   buffer that the ledger let through after the relaxation); the others
+   were not found. Every list is now checked in OpenSTA before routing, so
+   the inaccuracy costs leakage, not correctness.
+4. **Partial repairs of a sweep batch fail on the reduced block.** Twelve
+   endpoints stayed below their floor after every repair of a batch and
+   recovered only when the whole batch was dropped, so the reduced block
+   keeps none of its sweep steps and cuts only 8.5%, below the 15% bar. The
+   cause was not found.
+5. **The guard band is not re-measured.** Every pass used the starting
+   7 ps; the replacement from the spread on unedited endpoints is not built.
+6. **One buffer removal a net a pass.** A net merged by a removal is no
+   longer described by the extracted networks, so chains of hold buffers
+   lose one cell a pass. A removal cannot be undone in the timers after a
+   replay, so the back-out reverts removals next to a failing path for the
+   next round without timing them.
+7. **Dont-touch nets are half covered.** Cells on a dont-touch net are
+   never edited, but the net's wires are not held out of the ECO route and
+   `compare` does not check them against the start.
+8. **Tests not yet written:** a reduced-block test with a forced failing
+   endpoint (review finding 3), one with a path that cannot be closed
+   (finding 11), and one that an RVT downsizing below the price is refused
+   (finding 12). The full-size step times stand in for finding 6.
+9. **The baseline has flaws of its own.** It leaves 153 slew violations at
+   SS, 71 at TT and 32 at FF (signoff's electrical check fails on it), and
+   a few end caps at the right die edge have VSS off the grid (PSM-0069),
+   so the flow's IR-drop analysis is skipped in the final report.
+10. **signoff checks not run:** drc, lvs, grid, ir and antenna on the
+   baseline and the result, and coverage, mutants and gatesim on the
+   block's bench. The flow's `make lvs` fails as installed.
+11. **The stock flow needed two workarounds.** Its power recovery called
+   `report_power` without a scene and stopped with STA-0103 under CORNERS
+   (a global-route hook names the first scene), and dont-touch on the
+   synchronizers stopped the tree builder (ODB-0370) and hold repair
+   (RSZ-3009), so the owner's dont-touch set binds sign-off and pwrec only.
+12. **Block figures.** The reduced block has about 3,700 cells, above the
+   plan's 1,500 to 3,000. A commit taken just before a pixel reset is lost;
+   the block's specification tells software to commit again after a pixel
+   reset rather than the RTL holding the request.
+13. **CI takes 31 minutes** on this machine, over its aim of twenty; the
+   reduced flow takes 14 and the pass 15.
+14. **The second release is not built:** the entropy coder and the second
+   netlist drop of the pipeline.
