@@ -76,6 +76,18 @@ gives the same), which the stock flow's repair did not clear. The bar is
 relative: a result may have no more of them. The drc, power, grid, ir and
 lvs checks were not run on the baseline.
 
+## Empty change list through the ECO route
+
+The baseline replayed with an empty change list and a forced detailed route
+(`pwrec replay`, the reference for the routing bar) took 12.1 minutes on 14
+threads and left no router violation. Judged afresh, it meets every timing,
+electrical and routing bar. Over the 5,294 timed endpoints, setup slack
+moved by -1.44 to +0.19 ps at SS and -0.88 to +0.75 ps at FF, and hold slack
+by -0.42 to +0.60 ps. A full reroute of an unchanged layout therefore moves
+slack by under 1.5 ps here, well inside the 7 ps guard band. This is not
+the guard band's own measurement, which must come from unedited endpoints
+after an edited route, and which is not built yet.
+
 ## Bound on the gain
 
 `tools/bound.py` on the pass's export of the baseline: of 6,039 LVT and SLVT
