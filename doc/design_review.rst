@@ -140,9 +140,8 @@ cover marked open has not landed yet.
      - Vt first. A size change or removal must save
        ``optimize.touched_net_price_pw`` for each net it touches, and
        touched nets are capped by ``optimize.max_touched_nets``.
-     - The first imgpipe pass record (886 touched nets, 17.2-minute
-       route). Open: a unit test that an RVT downsizing below the price is
-       refused with reason ``price``.
+     - ``tests/test_routing_cost.py``, and the first imgpipe pass record
+       (886 touched nets, 17.2-minute route).
    * - 13
      - Dont-touch net n1 runs from U1 to buffer B, and neither cell is
        marked. Removing B merges n1 with B's output net, and downsizing U1

@@ -119,9 +119,8 @@ built, or a weakness found on the way, with its reason.
    never edited, but the net's wires are not held out of the ECO route and
    `compare` does not check them against the start.
 8. **Tests not yet written:** a reduced-block test with a forced failing
-   endpoint (review finding 3), one with a path that cannot be closed
-   (finding 11), and one that an RVT downsizing below the price is refused
-   (finding 12). The full-size step times stand in for finding 6.
+   endpoint (review finding 3) and one with a path that cannot be closed
+   (finding 11). The full-size step times stand in for finding 6.
 9. **The baseline has flaws of its own.** It leaves 153 slew violations at
    SS, 71 at TT and 32 at FF (signoff's electrical check fails on it), and
    a few end caps at the right die edge have VSS off the grid (PSM-0069),
