@@ -1,11 +1,12 @@
 # pwrec top-level targets
 
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
 PERIOD_FULL ?= 1000
 PERIOD_REDUCED ?= 500
 CORES ?= 7
 
-.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full
+.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full full-gds
 
 test: unit
 
@@ -41,3 +42,20 @@ imgpipe-reduced:
 # one pass on the frozen full-size baseline
 full:
 	IMGPIPE_BASE=$(BASE) $(PYTHON) -m pwrec run blocks/imgpipe/pwrec/full.toml
+
+# GDS of the delivered full-size result, for the DRC deck
+PLATFORM_ASAP7 = $(FLOW_HOME)/platforms/asap7
+BASE_OBJECTS = build/imgpipe/rvt/objects/asap7/imgpipe/base
+full-gds:
+	mkdir -p build/pwrec/imgpipe/gds
+	cp build/pwrec/imgpipe/result.def build/pwrec/imgpipe/gds/result.def
+	/opt/eda/bin/python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_ASAP7)/KLayout/asap7.lyt \
+	  --output build/pwrec/imgpipe/gds/klayout.lyt --reference-dir $(abspath build/pwrec/imgpipe/gds) --map-files \
+	  --lef-files $(abspath $(BASE_OBJECTS))/klayout_tech.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(PLATFORM_ASAP7)/lef/fakeram7_256x32.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+	cd build/pwrec/imgpipe/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=imgpipe \
+	  -rd in_def=$$PWD/result.def -rd seal_file= -rd layer_map= -rd out_file=$$PWD/result.gds \
+	  -rd tech_file=$$PWD/klayout.lyt -rd in_files="$(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
+	  $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -r $(FLOW_HOME)/util/def2stream.py

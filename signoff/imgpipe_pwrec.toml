@@ -25,6 +25,7 @@ vars = { PIX_PERIOD = "1000" }
 [files]
 synth = "build/imgpipe/$BASE/results/asap7/imgpipe/base/1_2_yosys.v"
 odb = "$PASS/result.odb"
+gds = "$PASS/gds/result.gds"
 
 # The pass changes only masters and removes buffers; ports, pin shapes and
 # the outline stay as the baseline has them.

@@ -73,8 +73,11 @@ listed in the known issues.
 
 The baseline leaves 153 slew violations at the slow corner (the test mode
 gives the same), which the stock flow's repair did not clear. The bar is
-relative: a result may have no more of them. The drc, power, grid, ir and
-lvs checks were not run on the baseline.
+relative: a result may have no more of them. signoff's power check passed
+(47.37 mW under the bench's workload, of which the CORE-class instances
+leak 64.24 uW and the SRAMs 1,546.8 uW) and its drc check passed on 52 of
+256 windows, with 15,012 unjudged markers in 12 rules that stock blocks
+break. The grid, ir, antenna and lvs checks were not run.
 
 ## Empty change list through the ECO route
 

@@ -96,7 +96,10 @@ on the redelivered database:
     PASS  routing      4 of 4 items passed
 
 The electrical check fails on exactly the baseline's 153, 71 and 32 slew
-violations, which the bar allows. `tools/signoff_leakage.py` sums the
+violations, which the bar allows. `make full-gds` streamed the delivered
+DEF, and `signoff run ... --only drc` passed on it as on the baseline's GDS
+(52 of 256 windows, the same seed), with the same 15,012 markers in 12
+rules that stock blocks break and that are not judged. `tools/signoff_leakage.py` sums the
 CORE-class instances of `power/instances.tsv`, whose activity comes from
 the bench's workload:
 
