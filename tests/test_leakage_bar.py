@@ -81,3 +81,25 @@ def test_compare_judges_bar_without_sram(judged):
     values = [beside[0]["base"], beside[0]["result"]]
     assert any(isinstance(value, (int, float)) and value == pytest.approx(SRAM_PW, rel=1e-3)
                for value in values)
+
+
+def _routing_row(outcome):
+    rows = [row for row in outcome["bars"] if row["bar"].startswith("router violations")]
+    assert len(rows) == 1
+    return rows[0]
+
+
+def test_routing_bar_for_a_result_that_kept_every_wire(judged, tmp_path):
+    import shutil
+    result = tmp_path / "judge"
+    shutil.copytree(judged["block"], result)
+
+    # a replay that rerouted nothing is held to no marker count of its own
+    (result / "route.json").write_text(json.dumps({"rerouted": False, "router_violations": 5}))
+    row = _routing_row(compare(judged["block"], result, route_reference=0))
+    assert row["met"] and "no wire changed" in row["note"]
+
+    # a rerouted result is held to the empty list's count
+    (result / "route.json").write_text(json.dumps({"rerouted": True, "router_violations": 5}))
+    row = _routing_row(compare(judged["block"], result, route_reference=0))
+    assert not row["met"] and row["result"] == 5
