@@ -14,11 +14,45 @@ from pwrec.judge import judge
 CASE = CASES / "leakage"
 SRAM_PW = 128.9e6
 
+# three inverters, one a flavor, and the same with tie, tap, decap, fill and an SRAM
+NETLISTS = {
+    "core": """module leak (a, y);
+  input a;
+  output y;
+  wire n1;
+  wire n2;
+
+  INVx2_ASAP7_75t_R u_rvt (.A(a), .Y(n1));
+  INVx2_ASAP7_75t_L u_lvt (.A(n1), .Y(n2));
+  INVx2_ASAP7_75t_SL u_slvt (.A(n2), .Y(y));
+endmodule
+""",
+    "block": """module leak (a, y);
+  input a;
+  output y;
+  wire n1;
+  wire n2;
+  wire high;
+
+  INVx2_ASAP7_75t_R u_rvt (.A(a), .Y(n1));
+  INVx2_ASAP7_75t_L u_lvt (.A(n1), .Y(n2));
+  INVx2_ASAP7_75t_SL u_slvt (.A(n2), .Y(y));
+  TIEHIx1_ASAP7_75t_SL u_tie (.H(high));
+  TAPCELL_ASAP7_75t_R u_tap ();
+  DECAPx2_ASAP7_75t_R u_decap ();
+  FILLER_ASAP7_75t_R u_fill ();
+  fakeram7_256x32 u_ram (.clk(a), .ce_in(high), .we_in(high));
+endmodule
+""",
+}
+
 
 def build_database(netlist, folder):
     database = folder / f"{netlist}.odb"
+    source = folder / f"{netlist}.v"
+    source.write_text(NETLISTS[netlist])
     environment = dict(os.environ, PLATFORM_DIR=str(require(PLATFORM)),
-                       PWREC_NETLIST=str(require(CASE / f"{netlist}.v")), PWREC_DATABASE=str(database))
+                       PWREC_NETLIST=str(source), PWREC_DATABASE=str(database))
     completed = subprocess.run([openroad_binary(), "-no_init", "-no_splash", "-exit",
                                 str(require(CASE / "database.tcl"))],
                                env=environment, capture_output=True, text=True, timeout=20)

@@ -76,7 +76,7 @@ process on the delivered database (`signoff/imgpipe_pwrec.toml`).
 | entropy coder and the second netlist drop of the pipeline | open | second release, not built |
 
 The reduced block in CI meets every bar but the leakage cut (8.5%, see
-`runs/imgpipe_reduced.md`). CI took 31 minutes on this machine, against an
+`runs/imgpipe_reduced.md`). CI took 29 to 31 minutes on this machine, against an
 aim of twenty.
 
 ## Known issues
@@ -138,7 +138,7 @@ built, or a weakness found on the way, with its reason.
    plan's 1,500 to 3,000. A commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI takes 31 minutes** on this machine, over its aim of twenty; the
+13. **CI takes 29 to 31 minutes** on this machine, over its aim of twenty; the
    reduced flow takes 14 and the pass 15.
 14. **The second release is not built:** the entropy coder and the second
    netlist drop of the pipeline.

@@ -37,7 +37,7 @@ The inputs are in `tests/cases`:
 | `changes` | Change lists, good and bad. |
 | `engine` | The configuration that the engine cases share. |
 | `removal`, `side_load`, `shared_slack`, `hold_cell`, `policy` | Export folders (`func_slow`, `func_fast` and `typical`) of hand-made netlists, and the SPEF of the removal case. |
-| `leakage` | Verilog of the two leakage databases, the script that builds them, their SDC, SPEF and configuration. |
+| `leakage` | The script that builds the two leakage databases (their netlists are written by the test itself), their SDC, SPEF and configuration. |
 
 The export times were taken from the ASAP7 Liberty tables with the 5%
 derates, and each test first checks that its case still has the
