@@ -64,9 +64,9 @@ process on the delivered database (`signoff/imgpipe_pwrec.toml`).
 | bar | status | figure |
 |---|---|---|
 | TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met | signoff, CORE class in `power/instances.tsv`: 64.24 to 19.95 uW, -68.9%; the pass's own judgement at default activity: 78.53 to 23.07 uW, -70.6%; SRAMs 1,546.8 uW, unchanged |
-| setup WNS and TNS no worse in any mode and corner | met | no negative slack before or after; worst setup slack +3.4 to +24.5 ps |
+| setup WNS and TNS no worse in any mode and corner | met | no negative slack before or after in signoff or the pass's judgement; worst setup slack +3.4 to +24.5 ps (pass judgement) |
 | no endpoint that passed setup fails | met | 0 of 5,540 per scenario |
-| zero hold violations in every mode and corner | met | worst hold slack +1.5 ps at FF (was +13.8) |
+| zero hold violations in every mode and corner | met | signoff's slack check passes 36 of 36 items; the pass's own judgement puts the worst hold slack at +1.5 ps at FF (was +13.8), a thin margin |
 | slew, capacitance and fanout violations no more than the baseline's | met | signoff: 153, 71 and 32 slew violations at SS, TT and FF, as in the baseline; no cap or fanout violation |
 | routing violations within a rerun with no edits | met | no wire changed; the rerun itself had 0 |
 | standard-cell area no larger | met | 6,457.8 um2, unchanged |
