@@ -41,7 +41,7 @@ imgpipe-reduced:
 
 # one pass on the frozen full-size baseline
 full:
-	IMGPIPE_BASE=$(BASE) $(PYTHON) -m pwrec run blocks/imgpipe/pwrec/full.toml
+	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/full.toml
 
 # GDS of the delivered full-size result, for the DRC deck
 PLATFORM_ASAP7 = $(FLOW_HOME)/platforms/asap7
