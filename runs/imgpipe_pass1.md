@@ -1,7 +1,8 @@
 # imgpipe pass 1
 
 One `pwrec run blocks/imgpipe/pwrec/full.toml` on the frozen RVT baseline,
-with the code of commit `c5a67e0`, 14 threads, guard band 7 ps at both
+with the code of commit `c5a67e0` and the configuration as committed in
+`0805f10`, 14 threads, guard band 7 ps at both
 corners, two relaxation iterations, a price of 30 pW per touched net and a
 cap of 4,000 touched nets. The empty change list had been routed before the
 pass, in 12.1 minutes with no router violation, as the reference for the
