@@ -18,7 +18,7 @@ Parameter  Full   Reduced Meaning
 ========== ====== ======= =============================================
 STAGES     3      1       filter stages in cascade
 TAPS       5      3       window size, TAPS x TAPS
-PIX        8      4       pixel width in bits, unsigned
+PIX        8      2       pixel width in bits, unsigned
 COEF       6      3       coefficient width in bits, signed
 FIFO_LOG2  3      2       FIFO depth is 2^FIFO_LOG2 words
 ========== ====== ======= =============================================

@@ -29,7 +29,7 @@ class Params:
 
 
 FULL = Params(stages=3, taps=5, pix=8, coef=6, fifo_log2=3)
-REDUCED = Params(stages=1, taps=3, pix=4, coef=3, fifo_log2=2)
+REDUCED = Params(stages=1, taps=3, pix=2, coef=3, fifo_log2=2)
 
 # register map
 CTRL = 0x00

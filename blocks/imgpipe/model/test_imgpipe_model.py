@@ -68,11 +68,11 @@ def test_sof_away_from_column_zero_is_ignored():
     model = Pipeline(params)
     width = 8
     model.commit(single_tap(params, 3, width=width))  # one line back
-    model.frame([5] * width)
+    model.frame([1] * width)
     out = []
     for index in range(width):
-        out += model.push(7, sof=index == 3)
-    assert unpack(out, params) == [5] * width
+        out += model.push(params.pixel_max, sof=index == 3)
+    assert unpack(out, params) == [1] * width
 
 
 def test_clamp_and_arithmetic_shift():

@@ -8,12 +8,12 @@ module imgpipe_reduced (
   input  logic        in_valid,
   output logic        in_ready,
   input  logic        in_sof,
-  input  logic [3:0]  in_pixel,
+  input  logic [1:0]  in_pixel,
   input  logic        mem_clk,
   input  logic        mem_rst_n,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [15:0] out_word,
+  output logic [7:0]  out_word,
   input  logic        bus_clk,
   input  logic        bus_rst_n,
   input  logic        bus_valid,
@@ -25,6 +25,6 @@ module imgpipe_reduced (
   output logic [15:0] bus_rdata
 );
 
-  imgpipe #(.STAGES(1), .TAPS(3), .PIX(4), .COEF(3), .FIFO_LOG2(2)) u_core (.*);
+  imgpipe #(.STAGES(1), .TAPS(3), .PIX(2), .COEF(3), .FIFO_LOG2(2)) u_core (.*);
 
 endmodule

@@ -5,7 +5,7 @@
 module imgpipe_tb;
 
 `ifdef IMGPIPE_REDUCED
-  localparam int STAGES = 1, TAPS = 3, PIX = 4, COEF = 3, FIFO_LOG2 = 2;
+  localparam int STAGES = 1, TAPS = 3, PIX = 2, COEF = 3, FIFO_LOG2 = 2;
   localparam string VARIANT = "reduced";
   localparam real DEFAULT_PIX_PERIOD = 0.4;
 `else
