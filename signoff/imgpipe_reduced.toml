@@ -3,8 +3,11 @@
 include = "signoff/imgpipe_reduced.limits.toml"
 design = "designs/imgpipe_reduced.json"
 
+# ODB is the stock flow's result; CI judges the pass's result with
+# -D ODB=build/pwrec/imgpipe_reduced/result.odb.
 [vars]
-BASE = "rvt"
+FLOW = "build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base"
+ODB = "build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base/6_final.odb"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -21,6 +24,13 @@ sdc = ["blocks/imgpipe/sdc/imgpipe.sdc"]
 vars = { PIX_PERIOD = "500" }
 
 [files]
-synth = "build/imgpipe_reduced/$BASE/results/asap7/imgpipe_reduced/base/1_2_yosys.v"
-odb = "build/imgpipe_reduced/$BASE/results/asap7/imgpipe_reduced/base/6_final.odb"
-gds = "build/imgpipe_reduced/$BASE/results/asap7/imgpipe_reduced/base/6_final.gds"
+synth = "$FLOW/1_2_yosys.v"
+odb = "$ODB"
+gds = "$FLOW/6_final.gds"
+
+# A pass changes only masters and removes buffers; ports, pin shapes and
+# the outline stay as the stock flow left them.
+[frozen]
+start = "$FLOW/6_final.odb"
+keep = ["logic", "pins", "outline"]
+reason = "a leakage recovery pass swaps masters and removes buffers only"
