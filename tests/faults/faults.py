@@ -3,14 +3,18 @@
 
 """Draw faults into copies of the tool and the constraints, and check that each is caught.
 
-  faults.py draw --seed N --count K    add K rows to table.tsv (rows are never removed here)
-  faults.py run [--only ID ...]        plant each row in a fresh copy and run its check
+  faults.py draw --seed N --count K [--only FILE ...]   add K rows a target file to table.tsv
+  faults.py run [--only ID ...] [--jobs J]              plant each row in a fresh copy and run its check
 
-A row is caught when its check fails on the planted copy. The check must
-pass on a clean copy first, or the run fails.
+A row's line is found by its text, nearest the line where it was drawn. A
+row leaves the table only when that text is gone from the file or the
+planted copy does not build, and its status then says why. A row is caught
+when its check fails on the planted copy; the check must pass on a clean
+copy first. A row that no check catches stays in as a listed miss.
 """
 
 import argparse
+import concurrent.futures
 import random
 import re
 import shutil
@@ -23,16 +27,33 @@ ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).resolve().parent / "table.tsv"
 COLUMNS = ("id", "file", "line", "operator", "before", "after", "check", "status")
 
-# files that may take a fault, each with the check that must catch it
+# files that may take a fault, each with the check that must catch it and,
+# where only part of a file is drawn from, the functions or procs drawn in
+ENGINE_TESTS = ("python3 -m pytest -q -x -p no:cacheprovider tests/test_hold_multiplier.py tests/test_side_load.py "
+                "tests/test_ledger.py tests/test_reasons.py tests/test_routing_cost.py "
+                "tests/test_removal_parasitics.py tests/test_port_buffer.py")
 TARGETS = {
     "pwrec/ledger.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_ledger.py tests/test_side_load.py",
     "pwrec/compare.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_leakage_bar.py tests/test_cli.py",
     "pwrec/changes.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_changes.py",
     "pwrec/config.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_config.py",
     "pwrec/library.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_library.py",
+    "pwrec/relax.py": ENGINE_TESTS,
+    "pwrec/engine.py": ENGINE_TESTS,
+    "pwrec/buffers.py": ENGINE_TESTS,
+    "pwrec/graph.py": ENGINE_TESTS,
+    "pwrec/tcl/common.tcl": "python3 -m pytest -q -x -p no:cacheprovider tests/test_leakage_bar.py",
+    "pwrec/tcl/judge.tcl": "python3 -m pytest -q -x -p no:cacheprovider tests/test_leakage_bar.py",
+    "pwrec/tcl/check.tcl": "python3 -m pwrec check blocks/imgpipe/pwrec/reduced.toml",
     "blocks/imgpipe/sdc/imgpipe.sdc":
         "signoff run signoff/imgpipe_reduced.toml --only sdc,exceptions,constrained --out build/faults/signoff",
 }
+SCOPES = {
+    "pwrec/engine.py": ("recover", "_best_revert", "previous_step"),
+}
+
+# files whose faults stand for the constraints and flow settings
+SETTINGS = ("blocks/imgpipe/sdc/", "blocks/imgpipe/flow/")
 
 # operators, in a fixed order
 PYTHON_OPERATORS = [
@@ -47,18 +68,31 @@ SDC_OPERATORS = [
     ("number_scale", r"(?<![\w.])(\d+\.\d+|\d+)(?![\w.])", None),
     ("drop_command", r"^(\s*)(set_\w+.*)$", None),
 ]
+# Tcl operators apply only on lines that hold a condition or an expression
+TCL_OPERATORS = [
+    ("compare_flip", r"(?<![<>=!])(<=|>=|<|>)(?![<>=])",
+     {"<": ">=", ">=": "<", ">": "<=", "<=": ">"}),
+    ("equal_flip", r"(==|!=|\beq\b|\bne\b)", {"==": "!=", "!=": "==", "eq": "ne", "ne": "eq"}),
+    ("logic_swap", r"(&&|\|\|)", {"&&": "||", "||": "&&"}),
+]
+TCL_CONDITION = re.compile(r"\b(if|elseif|expr|while)\b")
+
 
 
 def read_table():
     if not TABLE.exists():
         return []
     lines = TABLE.read_text().splitlines()
+    if not lines or lines[0].split("\t") != list(COLUMNS):
+        raise SystemExit(f"faults: {TABLE} has no header of {' '.join(COLUMNS)}")
     rows = []
-    for line in lines[1:]:
-        if line.strip():
-            row = dict(zip(COLUMNS, line.split("\t")))
-            row.setdefault("status", "drawn")
-            rows.append(row)
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise SystemExit(f"faults: {TABLE}:{number} has {len(fields)} fields, not {len(COLUMNS)}")
+        rows.append(dict(zip(COLUMNS, fields)))
     return rows
 
 
@@ -69,14 +103,18 @@ def write_table(rows):
             stream.write("\t".join(str(row[column]) for column in COLUMNS) + "\n")
 
 
+def kind(path):
+    return "python" if path.suffix == ".py" else "tcl" if path.suffix == ".tcl" else "sdc"
+
+
 def code_lines(path):
-    """Line numbers that hold code, not comments, docstrings or blank lines."""
+    """(number, line) of every line that holds code, not comments, docstrings or blank lines."""
     lines = path.read_text().splitlines()
     in_doc = False
     result = []
     for number, line in enumerate(lines, start=1):
         stripped = line.strip()
-        if stripped.count('"""') == 1:
+        if kind(path) == "python" and stripped.count('"""') == 1:
             in_doc = not in_doc
             continue
         if in_doc or not stripped or stripped.startswith("#") or stripped.startswith('"""'):
@@ -85,36 +123,28 @@ def code_lines(path):
     return result
 
 
-def mutations(path, number, line):
-    found = []
-    if path.suffix == ".py":
-        code = line.split("#")[0]
-        if re.search(r"""(['"]).*\1""", code) and not re.search(r"[<>=!]=|[<>]", code.replace("->", "")):
-            pass
-        for name, pattern, table in PYTHON_OPERATORS:
-            for match in re.finditer(pattern, code):
-                if _inside_string(code, match.start()):
-                    continue
-                replaced = table[match.group(1)]
-                after = line[:match.start(1)] + replaced + line[match.end(1):]
-                found.append((name, after))
-    else:
-        for name, pattern, _ in SDC_OPERATORS:
-            if name == "number_scale":
-                if line.lstrip().startswith("#"):
-                    continue
-                for match in re.finditer(pattern, line):
-                    value = float(match.group(1))
-                    if value == 0:
-                        continue
-                    scaled = value * 0.5 if value < 10 else round(value * 0.5)
-                    text = f"{scaled:g}"
-                    found.append((name, line[:match.start(1)] + text + line[match.end(1):]))
-            else:
-                match = re.match(pattern, line)
-                if match:
-                    found.append((name, f"{match.group(1)}# {match.group(2)}"))
-    return found
+def scoped(path, lines, names):
+    """Only the lines inside the named functions or procs."""
+    if not names:
+        return lines
+    text = path.read_text().splitlines()
+    keep = set()
+    opening = re.compile(r"^(\s*)(?:def|proc)\s+(?:\w+::)?(\w+)\b")
+    number = 0
+    while number < len(text):
+        match = opening.match(text[number])
+        if not match or match.group(2) not in names:
+            number += 1
+            continue
+        indent = len(match.group(1))
+        number += 1
+        while number < len(text):
+            line = text[number]
+            if line.strip() and not line.lstrip().startswith("#") and len(line) - len(line.lstrip()) <= indent:
+                break
+            keep.add(number + 1)
+            number += 1
+    return [(number, line) for number, line in lines if number in keep]
 
 
 def _inside_string(code, position):
@@ -125,27 +155,61 @@ def _inside_string(code, position):
     return quotes % 2 == 1
 
 
+def mutations(path, line):
+    """(operator, mutated line) for every operator that applies to the line."""
+    found = []
+    if kind(path) in ("python", "tcl"):
+        code = line.split("#")[0] if kind(path) == "python" else line
+        operators = PYTHON_OPERATORS
+        if kind(path) == "tcl":
+            if line.lstrip().startswith("#") or not TCL_CONDITION.search(code):
+                return []
+            operators = TCL_OPERATORS
+        for name, pattern, table in operators:
+            for match in re.finditer(pattern, code):
+                if _inside_string(code, match.start()):
+                    continue
+                replaced = table[match.group(1)]
+                found.append((name, line[:match.start(1)] + replaced + line[match.end(1):]))
+        return found
+    if line.lstrip().startswith("#"):
+        return []
+    for name, pattern, _ in SDC_OPERATORS:
+        if name == "number_scale":
+            for match in re.finditer(pattern, line):
+                value = float(match.group(1))
+                if value == 0:
+                    continue
+                scaled = value * 0.5 if value < 10 else round(value * 0.5)
+                found.append((name, line[:match.start(1)] + f"{scaled:g}" + line[match.end(1):]))
+        else:
+            match = re.match(pattern, line)
+            if match:
+                found.append((name, f"{match.group(1)}# {match.group(2)}"))
+    return found
+
+
 def draw(seed, count, only=None):
-    """Add count rows for every target file, so that the constraints always get one."""
+    """Add count rows for every target file; a line whose text repeats in its file is never drawn."""
     rows = read_table()
-    taken = {(row["file"], row["line"], row["operator"]) for row in rows}
+    taken = {(row["file"], row["before"], row["operator"]) for row in rows}
     generator = random.Random(seed)
     for relative in sorted(TARGETS):
         if only and relative not in only:
             continue
         path = ROOT / relative
-        if path.suffix == ".py":
-            lines = [item for item in code_lines(path) if mutations(path, *item)]
-        else:
-            lines = [(number, line) for number, line in enumerate(path.read_text().splitlines(), start=1)
-                     if mutations(path, number, line)]
+        lines = scoped(path, code_lines(path), SCOPES.get(relative))
+        counts = {}
+        for _, line in enumerate(path.read_text().splitlines()):
+            counts[line.strip()] = counts.get(line.strip(), 0) + 1
+        lines = [(number, line) for number, line in lines if counts[line.strip()] == 1 and mutations(path, line)]
         added = 0
         for _ in range(1000):
             if added == count or not lines:
                 break
             number, line = generator.choice(lines)
-            operator, after = generator.choice(mutations(path, number, line))
-            key = (relative, str(number), operator)
+            operator, after = generator.choice(mutations(path, line))
+            key = (relative, line.strip(), operator)
             if key in taken:
                 continue
             taken.add(key)
@@ -163,7 +227,8 @@ def copy_tree(target):
         shutil.rmtree(target)
     ignore = shutil.ignore_patterns("build", ".git", "__pycache__", ".pytest_cache")
     shutil.copytree(ROOT, target, ignore=ignore, symlinks=True)
-    # the signoff check reads the routed reduced block from the build folder
+
+    # the signoff and check rows read the routed reduced block from the build folder
     build = target / "build"
     build.mkdir()
     source = ROOT / "build" / "imgpipe_reduced"
@@ -171,76 +236,137 @@ def copy_tree(target):
         (build / "imgpipe_reduced").symlink_to(source.resolve())
 
 
-def plant(copy, row):
+def locate(path, row):
+    """Line number of the row's text in the file, nearest the line it was drawn on, or None."""
+    numbers = [number for number, line in enumerate(path.read_text().splitlines(), start=1)
+               if line.strip() == row["before"]]
+    if not numbers:
+        return None
+    return min(numbers, key=lambda number: abs(number - int(row["line"])))
+
+
+def builds(path):
+    """None if the planted file still parses, else the reason."""
+    text = path.read_text()
+    if kind(path) == "python":
+        try:
+            compile(text, str(path), "exec")
+        except SyntaxError as error:
+            return f"{error.msg} at line {error.lineno}"
+        return None
+    script = "set stream [open [lindex $argv 0]]\nexit [expr {[info complete [read $stream]] ? 0 : 1}]\n"
+    completed = subprocess.run(["tclsh", "/dev/stdin", str(path)], input=script, text=True,
+                               capture_output=True, timeout=60)
+    return None if completed.returncode == 0 else "unbalanced Tcl"
+
+
+def plant(copy, row, number):
     path = copy / row["file"]
     lines = path.read_text().splitlines(keepends=True)
-    number = int(row["line"])
-    if number > len(lines) or lines[number - 1].strip() != row["before"]:
-        return False
-    indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
+    line = lines[number - 1]
+    indent = line[: len(line) - len(line.lstrip())]
     lines[number - 1] = indent + row["after"] + "\n"
     path.write_text("".join(lines))
-    return True
+    return builds(path)
 
 
 def run_check(copy, command, log):
     started = time.monotonic()
     with open(log, "w") as stream:
-        status = subprocess.run(command, shell=True, cwd=copy, stdout=stream, stderr=subprocess.STDOUT,
-                                timeout=1200).returncode
+        try:
+            status = subprocess.run(command, shell=True, cwd=copy, stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=1200).returncode
+        except subprocess.TimeoutExpired:
+            stream.write("\nfaults: the check timed out\n")
+            status = 124
     return status, time.monotonic() - started
 
 
-def run(only):
+def try_row(row, work):
+    """(verdict, seconds, note) of one row planted in its own copy."""
+    copy = work / row["id"]
+    copy_tree(copy)
+    try:
+        number = locate(copy / row["file"], row)
+        if number is None:
+            return "left", 0.0, f"left: the text is gone from {row['file']}"
+        problem = plant(copy, row, number)
+        if problem:
+            return "left", 0.0, f"left: the planted copy does not build ({problem})"
+        status, seconds = run_check(copy, row["check"], work / f"{row['id']}.log")
+        return ("caught" if status != 0 else "missed"), seconds, f"line {number}"
+    finally:
+        shutil.rmtree(copy, ignore_errors=True)
+
+
+def run(only, jobs):
     rows = read_table()
     if not rows:
         print("faults: table.tsv has no rows")
         return 1
-    if only:
-        rows = [row for row in rows if row["id"] in only]
+    chosen = [row for row in rows if not only or row["id"] in only]
 
-    # a fault shown to be equivalent stays listed and is not planted
-    for row in rows:
-        if row.get("status", "drawn").startswith("equivalent"):
+    # equivalent rows and rows that left stay listed and are not planted
+    active = []
+    for row in chosen:
+        if row["status"].startswith(("equivalent", "left")):
             print(f"faults: {row['id']} {row['file']}:{row['line']} {row['operator']}: {row['status']}")
-    rows = [row for row in rows if not row.get("status", "drawn").startswith("equivalent")]
+        else:
+            active.append(row)
     work = ROOT / "build" / "faults"
     work.mkdir(parents=True, exist_ok=True)
+
+    # the check comes from the target list, so a row keeps its fault when a check is improved
+    for row in active:
+        row["check"] = TARGETS[row["file"]]
 
     # each check passes on a clean copy first
     clean = work / "clean"
     copy_tree(clean)
-    # the check comes from the target list, so a row keeps its fault when a check is improved
-    for row in rows:
-        row["check"] = TARGETS[row["file"]]
-    for command in sorted({row["check"] for row in rows}):
+    for command in sorted({row["check"] for row in active}):
         status, seconds = run_check(clean, command, work / "clean.log")
         if status != 0:
-            print(f"faults: FAIL, the check passes no clean copy: {command} (see {work / 'clean.log'})")
+            print(f"faults: FAIL, the check fails on a clean copy: {command} (see {work / 'clean.log'})")
             return 1
-        print(f"faults: clean copy passes {command.split()[0]} ... in {seconds:.0f} s", flush=True)
+        print(f"faults: clean copy passes {' '.join(command.split()[:4])} ... in {seconds:.0f} s", flush=True)
+    shutil.rmtree(clean, ignore_errors=True)
 
-    caught = missed = gone = 0
-    for row in rows:
-        copy = work / row["id"]
-        copy_tree(copy)
-        if not plant(copy, row):
-            print(f"faults: {row['id']} line is gone from {row['file']}:{row['line']}; the row leaves the table")
-            gone += 1
-            shutil.rmtree(copy)
-            continue
-        status, seconds = run_check(copy, row["check"], work / f"{row['id']}.log")
-        verdict = "caught" if status != 0 else "MISSED"
-        caught += status != 0
-        missed += status == 0
-        print(f"faults: {row['id']} {row['file']}:{row['line']} {row['operator']}: {verdict} ({seconds:.0f} s)",
-              flush=True)
-        shutil.rmtree(copy)
-    if caught < 3 and not only:
-        print(f"faults: only {caught} faults were planted and caught; at least three are needed")
-        missed += 1
-    print(f"{caught} passed, {missed} failed")
-    return 0 if missed == 0 else 1
+    caught, missed, listed, left = [], [], [], []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {pool.submit(try_row, row, work): row for row in active}
+        for future in concurrent.futures.as_completed(futures):
+            row = futures[future]
+            verdict, seconds, note = future.result()
+            where = f"{row['id']} {row['file']}:{row['line']} {row['operator']}"
+            if verdict == "left":
+                row["status"] = note
+                left.append(row)
+                print(f"faults: {where}: {note}; the row leaves the table", flush=True)
+            elif verdict == "caught":
+                caught.append(row)
+                print(f"faults: {where}: caught at {note} ({seconds:.0f} s)", flush=True)
+            elif row["status"].startswith("listed miss"):
+                listed.append(row)
+                print(f"faults: {where}: missed at {note}, {row['status']} ({seconds:.0f} s)", flush=True)
+            else:
+                missed.append(row)
+                print(f"faults: {where}: MISSED at {note} ({seconds:.0f} s)", flush=True)
+
+    # a row that left keeps its reason in the table
+    if left:
+        write_table(rows)
+        print(f"faults: {len(left)} rows left the table; {TABLE} now says why")
+    problems = len(missed)
+    if not only:
+        if len(caught) < 3:
+            print(f"faults: only {len(caught)} faults were caught; at least three are needed")
+            problems += 1
+        if not any(row["file"].startswith(SETTINGS) for row in caught):
+            print("faults: no fault in the constraints or flow settings was caught")
+            problems += 1
+    print(f"faults: {len(caught)} caught, {len(missed)} missed, {len(listed)} listed misses, "
+          f"{len(left)} left the table")
+    return 0 if problems == 0 else 1
 
 
 def main():
@@ -252,10 +378,11 @@ def main():
     command.add_argument("--only", nargs="*", help="draw only in these target files")
     command = commands.add_parser("run")
     command.add_argument("--only", nargs="*")
+    command.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     if args.command == "draw":
         return draw(args.seed, args.count, args.only)
-    return run(args.only)
+    return run(args.only, args.jobs)
 
 
 if __name__ == "__main__":
