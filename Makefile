@@ -5,6 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PERIOD_FULL ?= 1000
 PERIOD_REDUCED ?= 500
 CORES ?= 7
+CI_CORES ?= 6
+REDUCED_FLOW = build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base
+REDUCED_PASS = build/pwrec/imgpipe_reduced
 
 .PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full full-gds
 
@@ -13,19 +16,26 @@ test: unit
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
-# CI: unit tests, the reduced block through the stock flow and one pass, planted faults
-ci: unit
-	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores 14
-	$(MAKE) reduced-pass
-	$(MAKE) faults
+# CI: unit tests beside the reduced block's stock flow, then one pass and the planted faults
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory unit > build/unit.log 2>&1 & unit=$$!; \
+	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CI_CORES); flow=$$?; \
+	wait $$unit; unit=$$?; tail -3 build/unit.log; \
+	test $$unit -eq 0 || { cat build/unit.log; echo "ci: unit tests failed"; exit 1; }; \
+	test $$flow -eq 0
+	$(MAKE) --no-print-directory reduced-pass
+	$(MAKE) --no-print-directory faults
 
-# A missed bar (exit 1) is reported and listed; a crash or bad input fails CI.
+# The pass exits 1 when a bar is missed; the gate then decides. Only the
+# leakage cut may be a listed miss on this block.
 reduced-pass:
 	$(PYTHON) -m pwrec check blocks/imgpipe/pwrec/reduced.toml
-	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/reduced.toml; status=$$?; \
-	test $$status -le 1 || exit $$status; \
-	test -f build/pwrec/imgpipe_reduced/pass.json || { echo "reduced pass: no pass.json"; exit 1; }; \
-	$(PYTHON) tools/pass_summary.py build/pwrec/imgpipe_reduced
+	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/reduced.toml; status=$$?; test $$status -le 1
+	$(PYTHON) tools/pass_summary.py $(REDUCED_PASS) --gate --allow-miss "standard-cell leakage" \
+	  --start-def $(REDUCED_FLOW)/6_final.def
+	signoff run signoff/imgpipe_reduced.toml -D ODB=$(REDUCED_PASS)/result.odb --only equiv,frozen \
+	  --out build/signoff/imgpipe_reduced_pass
 
 faults:
 	$(PYTHON) tests/faults/faults.py run

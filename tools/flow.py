@@ -74,8 +74,12 @@ def main():
     command += [f"{key}={value}" for key, value in settings.items()]
     print(f"flow: {args.design} {args.variant} at {args.period} ps in {work}", flush=True)
     start = time.time()
+    # keep a calling make's flags (-n, -j, command-line variables) out of the flow's make
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
     with open(work / "flow.log", "w") as log:
-        status = subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(command, cwd=work, env=environment, stdout=log,
+                                stderr=subprocess.STDOUT).returncode
     minutes = (time.time() - start) / 60
     if status != 0:
         print(f"flow: FAILED after {minutes:.1f} min, see {work / 'flow.log'}")
