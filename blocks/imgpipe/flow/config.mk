@@ -26,9 +26,11 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # floorplan and placement
+# The 42 um tall SRAMs set the reduced die; at 44 um square they no longer
+# fit the core (IFP-0002).
 ifeq ($(DESIGN_NAME),imgpipe_reduced)
-export DIE_AREA = 0 0 62 66
-export CORE_AREA = 1.08 1.08 61 65
+export DIE_AREA = 0 0 50 50
+export CORE_AREA = 1.08 1.08 49 49
 else
 export CORE_UTILIZATION ?= 45
 endif

@@ -27,6 +27,7 @@ one core.
 | `test_design.py` | The export folders load, and a `nets.tsv` without its `dont_touch` column is refused. |
 | `test_routing_cost.py` | Review case 12. A downsizing that saves less than the price of the nets it touches is refused with the reason `price`, a Vt change pays nothing, and the cap on touched nets holds. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
+| `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
 
 The inputs are in `tests/cases`:
@@ -37,6 +38,7 @@ The inputs are in `tests/cases`:
 | `changes` | Change lists, good and bad. |
 | `engine` | The configuration that the engine cases share. |
 | `removal`, `side_load`, `shared_slack`, `hold_cell`, `policy` | Export folders (`func_slow`, `func_fast` and `typical`) of hand-made netlists, and the SPEF of the removal case. |
+| `ci_gate` | A bar table of the reduced pass, a start DEF and the dont-touch column of its export. |
 | `leakage` | The script that builds the two leakage databases (their netlists are written by the test itself), their SDC, SPEF and configuration. |
 
 The export times were taken from the ASAP7 Liberty tables with the 5%
