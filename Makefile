@@ -8,6 +8,8 @@ CORES ?= 7
 CI_CORES ?= 6
 REDUCED_FLOW = build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base
 REDUCED_PASS = build/pwrec/imgpipe_reduced
+REDUCED_CONFIG = blocks/imgpipe/pwrec/reduced.toml
+FAULT_JOBS ?= 3
 
 .PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full full-gds
 
@@ -16,7 +18,8 @@ test: unit
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
-# CI: unit tests beside the reduced block's stock flow, then one pass and the planted faults
+# CI: unit tests beside the reduced block's stock flow, then the planted
+# faults beside one pass
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory unit > build/unit.log 2>&1 & unit=$$!; \
@@ -24,21 +27,28 @@ ci:
 	wait $$unit; unit=$$?; tail -3 build/unit.log; \
 	test $$unit -eq 0 || { cat build/unit.log; echo "ci: unit tests failed"; exit 1; }; \
 	test $$flow -eq 0
-	$(MAKE) --no-print-directory reduced-pass
-	$(MAKE) --no-print-directory faults
+	$(MAKE) --no-print-directory faults FAULT_JOBS=1 > build/faults.log 2>&1 & faults=$$!; \
+	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
+	wait $$faults; faults=$$?; cat build/faults.log; \
+	test $$pass -eq 0 || { echo "ci: the reduced pass failed"; exit 1; }; \
+	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
 
-# The pass exits 1 when a bar is missed; the gate then decides. Only the
-# leakage cut may be a listed miss on this block.
+# The empty change list's route runs beside the pass's export and
+# optimization, which wait for it. The pass exits 1 when a bar is missed;
+# the gate then decides, and only the leakage cut may be a listed miss.
 reduced-pass:
-	$(PYTHON) -m pwrec check blocks/imgpipe/pwrec/reduced.toml
-	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/reduced.toml; status=$$?; test $$status -le 1
+	$(PYTHON) -m pwrec check $(REDUCED_CONFIG)
+	$(PYTHON) tools/null_route.py $(REDUCED_CONFIG) --threads 3 & null=$$!; \
+	$(PYTHON) -m pwrec run $(REDUCED_CONFIG) & pass=$$!; \
+	wait $$null || { echo "reduced-pass: the empty change list's route failed"; kill $$pass; exit 1; }; \
+	wait $$pass; status=$$?; test $$status -le 1
 	$(PYTHON) tools/pass_summary.py $(REDUCED_PASS) --gate --allow-miss "standard-cell leakage" \
 	  --start-def $(REDUCED_FLOW)/6_final.def
 	signoff run signoff/imgpipe_reduced.toml -D ODB=$(REDUCED_PASS)/result.odb --only equiv,frozen \
 	  --out build/signoff/imgpipe_reduced_pass
 
 faults:
-	$(PYTHON) tests/faults/faults.py run
+	$(PYTHON) tests/faults/faults.py run --jobs $(FAULT_JOBS)
 
 # stock flow, both baseline configurations of the full block
 imgpipe:
