@@ -33,12 +33,12 @@ ci:
 	test $$pass -eq 0 || { echo "ci: the reduced pass failed"; exit 1; }; \
 	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
 
-# The empty change list's route runs beside the pass's export and
-# optimization, which wait for it. The pass exits 1 when a bar is missed;
-# the gate then decides, and only the leakage cut may be a listed miss.
+# The empty change list's route runs beside the pass's judgement, export
+# and optimization, which wait for it. The pass checks its inputs first and
+# exits 1 when a bar is missed; the gate then decides, and only the leakage
+# cut may be a listed miss.
 reduced-pass:
-	$(PYTHON) -m pwrec check $(REDUCED_CONFIG)
-	$(PYTHON) tools/null_route.py $(REDUCED_CONFIG) --threads 3 & null=$$!; \
+	$(PYTHON) tools/null_route.py $(REDUCED_CONFIG) --threads 4 & null=$$!; \
 	$(PYTHON) -m pwrec run $(REDUCED_CONFIG) & pass=$$!; \
 	wait $$null || { echo "reduced-pass: the empty change list's route failed"; kill $$pass; exit 1; }; \
 	wait $$pass; status=$$?; test $$status -le 1
