@@ -763,6 +763,7 @@ def run_pass(config):
         comparison = _compare(base_judge, round_dir / "judge", route_reference)
         _keep_comparison(comparison, round_dir)
         figures[f"round{round_number}"] = _bar_summary(comparison)
+        figures[f"guard_band_round{round_number}"] = _measure_guard(config, base_judge, round_dir, edits, result)
         delivered = round_dir
         if comparison.get("met") or round_number == config.route.max_rounds:
             break
@@ -873,3 +874,16 @@ def replay_only(changes_path, start, out, config_path):
     from pwrec import config as config_module
     config = config_module.load(config_path)
     return _replay(changes_path, start, out, config)
+
+
+def _measure_guard(config, base_judge, round_dir, edits, result):
+    """Record the reroute spread on untouched endpoints; it is the guard band of the next round."""
+    from pwrec import guard
+    session = result.session
+    touched = guard.edited_endpoints(session.design, session.timer.is_sequential, {edit.inst for edit in edits})
+    figures = guard.measure(config, base_judge, round_dir / "judge", touched)
+    guard.write(round_dir / "guard_band.json", figures, f"{round_dir.name}: {len(edits)} edits")
+    for role, values in figures.items():
+        progress(f"guard band {role}: {values['spread_ps']} ps spread over {values['endpoints']} untouched "
+                 f"endpoint checks (was {config.guard_band_ps[role]} ps)")
+    return figures
