@@ -99,3 +99,97 @@ that covers one Vt step plus the 7 ps guard band. They hold 70.8 uW of the
 78.5 uW standard-cell leakage (90%), and one step would save at most 63.8
 uW (81%), against the bar of 15%. Shared slack is ignored, so this bounds
 the gain from above and forecasts nothing.
+
+## Why the stock power recovery stopped
+
+The stock recovery is `repair_timing -recover_power 100`, run once in the
+global-route stage after that stage's own repair_design and repair_timing. It
+times the block on global-route estimates, and the stage keeps an incremental
+global route open around it, so each cell it changes has its nets re-routed
+and re-estimated. No repair runs after it, so what it leaves goes to the
+router as it is. ORFS gives it no margin, and repair_timing runs only the
+recovery when -recover_power is given, ignoring -setup_margin and
+-hold_margin. The project's SETUP_SLACK_MARGIN (0) and HOLD_SLACK_MARGIN (15
+ps) therefore reach the two timing repairs only, and hold is never checked by
+the recovery.
+
+The method is OpenROAD's resizer code. Its documentation (Gate Resizer, Repair
+Timing) only says that the option gives the percent of paths with positive
+slack to work on. An endpoint is a candidate when its setup slack exceeds a
+fixed 10 ps (5,155 of 5,539 here), and RECOVER_POWER 100 visits every
+candidate, in one pass from the largest slack down. Slack is the worst over
+both scenes and both pixel clocks, so in practice each endpoint's path is at
+the slow corner. On that path the recovery changes at most one cell. It takes
+the first driver, in order of load-dependent delay, that has a cell of the
+same function and no greater width, with a higher drive resistance, whose
+added delay times 1.5 fits that endpoint's own slack, and it takes the weakest
+such cell. Vt and size can change in one move (BUFx12_SL to BUFx2_R), the
+dont-use sizes (xp, x1p) are excluded, and leakage is never consulted. A move
+is kept when the worst slack of the block is unchanged or stays above half its
+starting value, which was +0.712 ps. TNS and hold are not looked at. The
+recovery ends after 500 rejected moves in a row.
+
+A replay of the global-route stage from the baseline's `4_cts.odb` with the
+recovery traced (`make do-5_1_grt` with the project's settings on two cores,
+the project's hook plus `set_debug_level RSZ recover_power 3`, run folder
+`build/grt_replay`, kept outside the repository) gave the same repair, the
+same 560 and a netlist identical to the baseline's. The first move came at
+endpoint 55, since the 54 paths with the most slack hold only a DFFHQx4_R and
+BUFx2_R hold buffers, which have nothing weaker to become. Up to endpoint 690
+the recovery tried 59 moves and kept 41. Most of the 18 it rejected cut a
+buffer of fanout 20 to 79 (several on the pix_rst_n tree) to BUFx2_R, which
+fits the endpoint's own slack but breaks the paths it shares. At endpoint 697
+it tried place2029 (fanout 35 on that tree) and undid the move, but the undo
+left the estimate of the tree worse than before, and prod[2][34] behind it
+fell to -8.3 ps:
+
+    [DEBUG RSZ-recover_power] resize place2029/Y BUFx4_ASAP7_75t_SL -> BUFx2_ASAP7_75t_R
+    [DEBUG RSZ-recover_power] 697/5155 Undo resize for power Slack change 0.712 -> -89.918
+          700 |     -0.0% |       61 |   -8.320 | g_stage[1].u_filter.prod[2][34]$_DFFE_PP_/D
+    [INFO RSZ-0142] 500 successive tries yielded negative slack. Ending power recovery
+        final |     -0.0% |      560 |   -8.480 | g_stage[1].u_filter.prod[2][34]$_DFFE_PP_/D
+    [INFO RSZ-0141] Resized 560 instances.
+
+From there every move failed the test against the +0.712 ps start, and 413 of
+the last 501 left the worst slack at -8.48 ps, so they never touched the worst
+path. The violation was not in the netlist. On a fresh global route of the
+netlist that the recovery left, prod[2][34] has +0.49 ps and the block -1.07
+ps, against -0.86 ps with the recovery's moves put back. Note that 560 counts
+tries, not cells. The 41 kept moves and the last rejected one, which the stop
+leaves in place, change 42 cells (29 BUFx2_L to BUFx2_R, nine larger buffers
+and one inverter cut to the smallest size, three SLVT to RVT swaps), so
+"resized 560 cells" above should read 42. The TT leakage below is from the
+platform's Liberty with pwrec's own leakage model.
+
+| endpoints | moves tried | kept | TT leakage of the moves tried (uW) |
+|---|---|---|---|
+| 1 to 691 | 59 | 41 | 0.26, of which the kept moves 0.04 |
+| 692 to 2,885 | 501 | 1, left by the stop | 2.21, of which the 413 off the worst path 1.87 |
+| 2,886 to 5,155 | not reached | | |
+
+The project's call does not cause this. pre_global_route.tcl only names the
+scene (slow) in the report_power calls printed around the recovery, which
+never calls report_power itself. Without the wrapper the stage stops before
+the recovery (`[ERROR STA-0103] -scene keyword required with multi-scene
+analysis.`, checked on `4_cts.odb`). SKIP_CTS_REPAIR_TIMING with post_cts.tcl
+moves the clock-tree repair behind a reread of the constraints, with the same
+margins, and leaves the global-route stage stock. CORNERS slow fast is what
+the recovery times. The limit is the stock recovery itself: one pass, one cell
+per endpoint chosen without regard to leakage or shared paths, a test against
+a start of +0.7 ps, and an undo that does not restore the estimate. The
+maintainers have noted related behaviour. Their pull request "Recover power"
+says that many moves that each test neutral degrade WNS and TNS, for reasons
+not understood, and "rsz: call incremental groute for repair_timing
+-recover_power" is the change that makes each move re-route its nets.
+
+No change to config.mk or the hooks is needed, and the baseline stands. Even
+with an exact undo the gain would be small. All 560 tries together are worth
+2.5 uW, and reaching the 2,270 endpoints left at the same rate might roughly
+double that to about 5 uW, under 7% of the 78.5 uW, where the bound is 63.8
+uW. A setup margin was considered and not run. A 9 ps disturbance passes the
+50% test only from a start above 18 ps, which the repair would buy with lower
+Vt and larger cells on every endpoint below it. The reduced block was not run.
+In its existing stock run the worst slack at global route sits at -26 ps on
+the dont-touch synchronizer flop u_core.u_pix_rst_sync.meta, which turns the
+test into "worst slack unchanged" and so cannot show this. The cause inside
+OpenROAD's undo was not traced further than the figures above.
