@@ -30,7 +30,8 @@ The RVT baseline holds 43,038 RVT, 1,516 LVT and 4,523 SLVT cells and the
 twelve SRAMs (see `imgpipe_rvt_placement.png`, cells colored by flavor: RVT
 blue, LVT green, SLVT red, SRAM grey). Cells and SRAMs fill 64% of the core.
 The flow inserted 979 hold buffers after the tree and one after global
-routing; power recovery resized 560 cells.
+routing; power recovery changed 42 cells (its log reports 560 resizes,
+which count tries; see below).
 
 ## What went wrong on the way
 
@@ -157,8 +158,7 @@ netlist that the recovery left, prod[2][34] has +0.49 ps and the block -1.07
 ps, against -0.86 ps with the recovery's moves put back. Note that 560 counts
 tries, not cells. The 41 kept moves and the last rejected one, which the stop
 leaves in place, change 42 cells (29 BUFx2_L to BUFx2_R, nine larger buffers
-and one inverter cut to the smallest size, three SLVT to RVT swaps), so
-"resized 560 cells" above should read 42. The TT leakage below is from the
+and one inverter cut to the smallest size, three SLVT to RVT swaps). The TT leakage below is from the
 platform's Liberty with pwrec's own leakage model.
 
 | endpoints | moves tried | kept | TT leakage of the moves tried (uW) |
