@@ -6,7 +6,7 @@ PERIOD_FULL ?= 1000
 PERIOD_REDUCED ?= 500
 CORES ?= 7
 
-.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full full-gds
+.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults review-cases full full-gds
 
 test: unit
 
@@ -29,6 +29,10 @@ reduced-pass:
 
 faults:
 	$(PYTHON) tests/faults/faults.py run
+
+# forced back-out and unclosable-path passes on the reduced block, outside CI
+review-cases:
+	$(PYTHON) -m pytest -q -s -p no:cacheprovider -m review_cases tests/test_review_cases.py
 
 # stock flow, both baseline configurations of the full block
 imgpipe:

@@ -19,7 +19,8 @@ TOP_KEYS = {"name", "database", "work", "rc_rules", "set_rc", "dont_use", "dont_
             "threads", "guard_band_ps", "mode", "corner", "optimize", "route"}
 MODE_KEYS = {"name", "sdc", "vars"}
 CORNER_KEYS = {"name", "role", "liberty", "macro_liberty"}
-OPTIMIZE_KEYS = {"max_iterations", "timer_update_every", "touched_net_price_pw", "max_touched_nets"}
+OPTIMIZE_KEYS = {"max_iterations", "timer_update_every", "touched_net_price_pw", "max_touched_nets",
+                 "forced_edits"}
 ROUTE_KEYS = {"max_rounds"}
 
 
@@ -44,6 +45,7 @@ class Optimize:
     timer_update_every: int = 8
     touched_net_price_pw: float = 30.0
     max_touched_nets: int = 4000
+    forced_edits: list = field(default_factory=list)
 
 
 @dataclass
@@ -214,7 +216,30 @@ def _load(path):
         raise ConfigError(f"{path}: route.max_rounds must be 1 or 2")
     if config.optimize.timer_update_every < 1:
         raise ConfigError(f"{path}: optimize.timer_update_every must be at least 1")
+    config.optimize.forced_edits = _forced_edits(config.optimize.forced_edits, path)
     return config
+
+
+def _forced_edits(lines, path):
+    """Parse optimize.forced_edits, each a change-list line with its fields split by white space."""
+    from pwrec.changes import ChangeListError, Edit, _check_edit
+
+    if not isinstance(lines, list):
+        raise ConfigError(f"{path}: optimize.forced_edits must be a list of edit lines")
+    edits = []
+    seen = {}
+    for number, line in enumerate(lines, start=1):
+        fields = str(line).split()
+        if len(fields) != 4:
+            raise ConfigError(f"{path}: optimize.forced_edits entry {number}: expected kind, instance, "
+                              f"from-master and to-master, got {line!r}")
+        edit = Edit(*fields)
+        try:
+            _check_edit(edit, {"removals": False, "seen": seen}, None, number)
+        except ChangeListError as error:
+            raise ConfigError(f"{path}: optimize.forced_edits entry {number}: {error.reason}") from None
+        edits.append(edit)
+    return edits
 
 
 def check_files(config):

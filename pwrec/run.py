@@ -222,6 +222,15 @@ def optimize_step(config, work, clock):
             vt_edits = [edit for edit in vt_edits if edit not in vt_reverted]
             result.stats["timer_check_vt_reverted"] = len(vt_reverted)
 
+    # add forced edits unchecked, a test aid that makes a result fail after the route
+    forced = {edit.inst: edit for edit in config.optimize.forced_edits}
+    if forced:
+        result.edits = sorted([edit for edit in result.edits if edit.inst not in forced] + list(forced.values()),
+                              key=lambda edit: edit.kind == "remove")
+        neighbours.update(_removal_neighbours(design, forced.values()))
+        result.stats["forced_edits"] = [edit.line() for edit in forced.values()]
+        progress(f"forced edits added after the check: {', '.join(sorted(forced))}")
+
     changes_path = _write_changes(work / "changes.txt", config, digest, result.edits)
     vt_path = _write_changes(work / "changes_vt.txt", config, digest, vt_edits)
     write_reasons(work / "reasons.tsv", result.reasons)

@@ -114,3 +114,19 @@ def make_session(asap7_library):
         parasitics = read_spef(require(CASES / case / spef)) if spef else None
         return Session(design, asap7_library, parasitics, settings, log=lambda message: None)
     return make
+
+
+# Routed review cases
+
+def pytest_configure(config):
+    config.addinivalue_line("markers", "review_cases: whole routed passes on the reduced block (make review-cases)")
+
+
+def pytest_collection_modifyitems(config, items):
+    # leave the routed passes to make review-cases, since each takes a quarter of an hour or more
+    if "review_cases" in (config.getoption("markexpr") or ""):
+        return
+    routed = [item for item in items if item.get_closest_marker("review_cases")]
+    if routed:
+        config.hook.pytest_deselected(items=routed)
+        items[:] = [item for item in items if item not in routed]

@@ -1,0 +1,212 @@
+# Back-out and unclosable-path passes on the reduced block
+
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import pytest
+
+from conftest import CASES, ROOT, openroad_binary, require
+
+REVIEW = CASES / "review"
+PASS_TIMEOUT = 2 * 3600
+LEAKAGE_BAR = "standard-cell leakage"
+
+
+def report(message):
+    print(f"review cases: {message}", flush=True)
+
+
+def load_config(name):
+    from pwrec import config as config_module
+    return config_module.load(require(REVIEW / f"{name}.toml"))
+
+
+def run_pass(name):
+    """Run one whole pass on a case configuration and return its config, work folder, pass.json and log."""
+    config = load_config(name)
+    require(config.database)
+    work = config.work
+
+    # keep only the baseline judgement and the empty list's route, both keyed by their inputs
+    if work.exists():
+        for path in work.iterdir():
+            if path.name not in ("base", "null", "cache"):
+                shutil.rmtree(path) if path.is_dir() else path.unlink()
+    work.mkdir(parents=True, exist_ok=True)
+    for sibling in sorted(work.parent.iterdir()):
+        for kept in ("base", "null"):
+            if sibling != work and (sibling / kept).is_dir() and not (work / kept).exists():
+                shutil.copytree(sibling / kept, work / kept)
+
+    log_path = work.parent / f"{name}.log"
+    environment = dict(os.environ)
+    environment["PYTHONPATH"] = str(ROOT) + os.pathsep + environment.get("PYTHONPATH", "")
+    report(f"{name}: pwrec run {config.path}, log in {log_path}")
+    started = time.monotonic()
+    with open(log_path, "w", encoding="utf-8") as log:
+        process = subprocess.Popen([sys.executable, "-m", "pwrec", "run", str(config.path)], cwd=ROOT,
+                                   env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            log.write(line)
+            if line.startswith("pwrec: ") or "back-out" in line:
+                report(f"{name}: {line.rstrip()}")
+        status = process.wait(timeout=PASS_TIMEOUT)
+    minutes = (time.monotonic() - started) / 60
+    report(f"{name}: pass ended with code {status} after {minutes:.1f} min")
+    assert status in (0, 1), f"pwrec run failed with code {status}, see {log_path}"
+    figures = json.loads(require(work / "pass.json").read_text())
+    return config, work, figures, log_path.read_text()
+
+
+def masters(database, names):
+    """Master of each named instance in a database, or None for one that is gone."""
+    script = f"read_db {{{database}}}\n" + "".join(
+        f"set inst [[ord::get_db_block] findInst {{{name}}}]\n"
+        f"if {{$inst eq \"NULL\"}} {{ puts \"master {name} -\" }} "
+        f"else {{ puts \"master {name} [[$inst getMaster] getName]\" }}\n" for name in names)
+    completed = subprocess.run([openroad_binary(), "-no_init", "-no_splash", "-exit"], input=script, text=True,
+                               capture_output=True, timeout=600)
+    found = dict(re.findall(r"^master (\S+) (\S+)$", completed.stdout, re.M))
+    assert set(found) == set(names), f"could not read masters from {database}:\n{completed.stdout[-2000:]}"
+    return {name: None if master == "-" else master for name, master in found.items()}
+
+
+def list_instances(path):
+    from pwrec.changes import read_changes
+    return {edit.inst: edit for edit in read_changes(require(path)).edits}
+
+
+def missed(summary, leakage=True):
+    return [f"{row['bar']} ({row['scenario']})" for row in summary["bars"]
+            if not row["met"] and (leakage or not row["bar"].startswith(LEAKAGE_BAR))]
+
+
+def setup_missed_at_slow(summary):
+    return [row for row in summary["bars"] if not row["met"] and "setup" in row["bar"]
+            and row["scenario"].endswith("_SS")]
+
+
+def with_forced(folder, entries):
+    path = folder / "forced.toml"
+    text = (folder / "good.toml").read_text()
+    path.write_text(text.replace("[optimize]\n", f"[optimize]\nforced_edits = {json.dumps(entries)}\n"))
+    return path
+
+
+def show_rounds(figures):
+    for key in ("round1", "round2", "closed", "vt_only"):
+        if key in figures:
+            report(f"{key}: missed {missed(figures[key]) or 'nothing'}")
+    report(f"delivered {figures.get('delivered')}, steps {figures.get('steps')}")
+
+
+# Forced-edit key, checked in the unit suite
+
+def test_forced_edits_load_as_edits(case_copy):
+    from pwrec.changes import Edit
+    from pwrec.config import load
+
+    report("forced edits load in the order given")
+    folder = case_copy("config")
+    config = load(with_forced(folder, ["remove buf7 BUFx2_ASAP7_75t_R -",
+                                       "size  u_a/_12_   NAND2x2_ASAP7_75t_SL  NAND2x1_ASAP7_75t_SL"]))
+    assert config.optimize.forced_edits == [Edit("remove", "buf7", "BUFx2_ASAP7_75t_R", "-"),
+                                            Edit("size", "u_a/_12_", "NAND2x2_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_SL")]
+    assert load(folder / "good.toml").optimize.forced_edits == []
+
+
+@pytest.mark.parametrize("entries, words", [
+    (["size _12_ NAND2x2_ASAP7_75t_SL"], ["entry 1", "expected kind"]),
+    (["swap _12_ NAND2x2_ASAP7_75t_SL NAND2x1_ASAP7_75t_SL"], ["entry 1", "unknown edit kind"]),
+    (["remove buf7 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L"], ["entry 1", "'-'"]),
+    (["vt _12_ NAND2x2_ASAP7_75t_SL NAND2x1_ASAP7_75t_R"], ["entry 1", "changes more than the flavor"]),
+    (["vt _12_ NAND2x2_ASAP7_75t_SL NAND2x2_ASAP7_75t_R", "remove _12_ NAND2x2_ASAP7_75t_SL -"],
+     ["entry 2", "already edited"]),
+    ("size _12_ NAND2x2_ASAP7_75t_SL NAND2x1_ASAP7_75t_SL", ["must be a list"]),
+])
+def test_bad_forced_edit_is_refused(case_copy, entries, words):
+    from pwrec.config import ConfigError, load
+
+    report(f"bad forced edit {entries!r}")
+    folder = case_copy("config")
+    with pytest.raises(ConfigError) as error:
+        load(with_forced(folder, entries))
+    for word in words:
+        assert word in str(error.value)
+
+
+# Review finding 3. The downsizing of _4370_ is added after the OpenSTA check, so
+# it reaches the route unchecked and every cur_word endpoint fails setup by about
+# 14 ps. The back-out must name it on the first round's extraction and drop it
+# from the second route, and the pass must stop there with the timing bars met.
+# The leakage cut is left out of the assertion because the reduced block misses
+# it with no forcing at all.
+@pytest.mark.review_cases
+def test_backout_reverts_forced_downsizing_within_two_rounds():
+    config, work, figures, log = run_pass("backout")
+    forced = config.optimize.forced_edits[0]
+    show_rounds(figures)
+
+    # the forced edit was routed and broke setup after the route
+    assert list_instances(work / "changes.txt").get(forced.inst) == forced
+    assert figures["stats"]["forced_edits"] == [forced.line()]
+    assert setup_missed_at_slow(figures["round1"]), f"round 1 met setup: {missed(figures['round1'])}"
+
+    # the back-out named it, and no later list holds it
+    named = [line for line in log.splitlines() if re.search(r"back-?out", line) and forced.inst in line.split()]
+    assert named, "the back-out never named the forced edit"
+    report(f"back-out named it: {named[0].strip()}")
+    later = sorted(work.glob("changes_round*.txt"))
+    assert later, "no change list was written for a second round"
+    for path in later:
+        assert forced.inst not in list_instances(path), f"{path.name} still holds {forced.inst}"
+
+    # two routed rounds at most
+    rounds = sorted(path.name for path in work.glob("round*") if path.is_dir())
+    assert rounds == ["round1", "round2"], rounds
+    assert not any(key.startswith("round") and key not in ("round1", "round2") for key in figures)
+
+    # the delivered result keeps the start master and meets every bar but the leakage cut
+    delivered = figures["delivered"]
+    assert delivered in ("round2", "closed", "vt_only"), delivered
+    assert masters(work / "result.odb", [forced.inst])[forced.inst] == forced.from_master
+    assert missed(figures[delivered], leakage=False) == [], missed(figures[delivered])
+
+
+# Review finding 11. rebuffer677 splits the load of _4370_, which feeds every
+# cur_word register over a path that is SLVT from the launching register on.
+# Removed, it puts its fan-out back on _4370_, and those endpoints fail setup by
+# more than 20 ps. With one routed round the removal cannot be undone: the timers
+# on the routed result no longer hold the buffer and no route is left. The only
+# Vt steps on those paths are the capture registers' (RVT), worth a few ps
+# each, so the in-place closure cannot close it either, and the pass must deliver
+# the Vt-only list on the start layout.
+@pytest.mark.review_cases
+def test_unclosable_path_delivers_vt_only_list():
+    config, work, figures, log = run_pass("unclosable")
+    forced = config.optimize.forced_edits[0]
+    show_rounds(figures)
+
+    # the forced removal was routed, kept out of the Vt-only list, and broke setup
+    assert list_instances(work / "changes.txt").get(forced.inst) == forced
+    assert forced.inst not in list_instances(work / "changes_vt.txt")
+    assert config.route.max_rounds == 1 and "round2" not in figures
+    assert setup_missed_at_slow(figures["round1"]), f"round 1 met setup: {missed(figures['round1'])}"
+
+    # the closure left a setup failure, and pass.json shows it
+    assert "closure_swaps" in figures
+    if "closed" in figures:
+        assert setup_missed_at_slow(figures["closed"]), "the closure closed the forced failure"
+
+    # the Vt-only list was delivered, with the buffer in place and the timing bars met
+    assert "vt_only" in figures, "the Vt-only list was never judged"
+    assert missed(figures["vt_only"], leakage=False) == [], missed(figures["vt_only"])
+    assert figures["delivered"] == "vt_only", (
+        f"delivered {figures['delivered']}, which missed {missed(figures[figures['delivered']])}")
+    assert masters(work / "result.odb", [forced.inst])[forced.inst] == forced.from_master
