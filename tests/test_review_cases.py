@@ -54,6 +54,7 @@ def run_pass(name):
                                    env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
+            log.flush()
             if line.startswith("pwrec: ") or "back-out" in line:
                 report(f"{name}: {line.rstrip()}")
         status = process.wait(timeout=PASS_TIMEOUT)
@@ -142,11 +143,11 @@ def test_bad_forced_edit_is_refused(case_copy, entries, words):
 
 
 # Review finding 3. The downsizing of _4370_ is added after the OpenSTA check, so
-# it reaches the route unchecked and every cur_word endpoint fails setup by about
-# 14 ps. The back-out must name it on the first round's extraction and drop it
-# from the second route, and the pass must stop there with the timing bars met.
-# The leakage cut is left out of the assertion because the reduced block misses
-# it with no forcing at all.
+# it reaches the route unchecked, and the cur_word endpoints behind it fail setup
+# by up to 17 ps after the route. The back-out must name it on the first round's
+# extraction and drop it from the second route, and the pass must stop there
+# with the timing bars met. The leakage cut is left out of the assertion because
+# the reduced block misses it with no forcing at all.
 @pytest.mark.review_cases
 def test_backout_reverts_forced_downsizing_within_two_rounds():
     config, work, figures, log = run_pass("backout")
@@ -182,11 +183,11 @@ def test_backout_reverts_forced_downsizing_within_two_rounds():
 # Review finding 11. rebuffer677 splits the load of _4370_, which feeds every
 # cur_word register over a path that is SLVT from the launching register on.
 # Removed, it puts its fan-out back on _4370_, and those endpoints fail setup by
-# more than 20 ps. With one routed round the removal cannot be undone: the timers
-# on the routed result no longer hold the buffer and no route is left. The only
-# Vt steps on those paths are the capture registers' (RVT), worth a few ps
-# each, so the in-place closure cannot close it either, and the pass must deliver
-# the Vt-only list on the start layout.
+# more than 20 ps. With one routed round the removal cannot be undone, since the
+# timers on the routed result no longer hold the buffer and no route is left.
+# The Vt steps left on those paths, mostly the capture registers' (RVT), are
+# worth a few ps each, so the in-place closure cannot close it either, and the
+# pass must deliver the Vt-only list on the start layout.
 @pytest.mark.review_cases
 def test_unclosable_path_delivers_vt_only_list():
     config, work, figures, log = run_pass("unclosable")
