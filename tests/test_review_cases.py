@@ -159,13 +159,13 @@ def test_backout_reverts_forced_downsizing_within_two_rounds():
     assert figures["stats"]["forced_edits"] == [forced.line()]
     assert setup_missed_at_slow(figures["round1"]), f"round 1 met setup: {missed(figures['round1'])}"
 
-    # the back-out named it, and no later list holds it
-    named = [line for line in log.splitlines() if re.search(r"back-?out", line) and forced.inst in line.split()]
+    # the back-out named it, and the second route left it out
+    name = re.compile(r"(^|[\s'\"(])" + re.escape(forced.inst) + r"($|[\s'\",):])")
+    named = [line for line in log.splitlines() if re.search(r"back-?out", line) and name.search(line)]
     assert named, "the back-out never named the forced edit"
     report(f"back-out named it: {named[0].strip()}")
-    later = sorted(work.glob("changes_round*.txt"))
-    assert later, "no change list was written for a second round"
-    for path in later:
+    assert masters(require(work / "round2" / "result.odb"), [forced.inst])[forced.inst] == forced.from_master
+    for path in sorted(work.glob("changes_round*.txt")):
         assert forced.inst not in list_instances(path), f"{path.name} still holds {forced.inst}"
 
     # two routed rounds at most
