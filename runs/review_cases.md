@@ -86,6 +86,13 @@ specification's section on the Vt-only change list delivers it whenever
 the routed result cannot be closed. The test stays in and fails until the
 rule follows the specification.
 
+To check the test itself, the case was run once more on a scratch copy of
+the code in which the Vt-only list is also taken when it misses fewer bars
+than the routed result. That change was not committed. The pass took 18.1
+minutes, repeated every figure of the table above to the last digit, and
+delivered the Vt-only list with `rebuffer677` in place, and the test
+passed.
+
 ## Not checked
 
 The cases were run once each, at four threads. Sign-off's own run
