@@ -85,13 +85,8 @@ def remove_buffers(session):
         buffer_in, buffer_out = timer.inst_arcs[inst][0]
         net_in, net_out = timer.pin_net[buffer_in], timer.pin_net[buffer_out]
 
-        # One removal a net in a pass: the extracted networks of a net that
-        # a removal has already merged no longer describe it.
-        if net_in in merged or net_out in merged:
-            session.book.refuse(inst, "-", Refusal("merged", "-", design.net_names[net_in],
-                                                   "-", "-", None))
-            chained += 1
-            continue
+        # A net that an earlier removal merged is timed on its joined network
+        on_merged = net_in in merged or net_out in merged
         fanout = len(timer.net_sinks[net_in]) - 1 + len(timer.net_sinks[net_out])
         if fanout > limit:
             session.book.refuse(inst, "-", Refusal("timing", "fanout", design.net_names[net_in],
@@ -109,9 +104,10 @@ def remove_buffers(session):
             refused += 1
             continue
         session.touched_nets.update(nets)
-        merged.update(nets)
+        merged.add(net_in)
         order.append(inst)
         removed += 1
+        chained += on_merged
     session.removal_order = order
     return {"candidates": len(candidates), "removed": removed, "refused": refused,
             "priced_out": priced, "chained": chained, "fanout_limit": limit}

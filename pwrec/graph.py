@@ -20,6 +20,10 @@ class TimerSettings:
     epsilon_ps: float = 0.005
     slew_margin: float = 0.0
     default_slew_ps: float = 10.0
+    # The router rebuilds a merged net from scratch. On the first full-size
+    # route its sinks came out up to 1.32 times the slew predicted here, so
+    # pins on merged nets are held a quarter below their limit.
+    merged_slew_margin: float = 0.25
 
 
 class DelayCache:
@@ -102,6 +106,8 @@ class Trial:
     moved_slew: list = None
     dirty: set = field(default_factory=set)
     arc_cache: list = None
+    networks: dict = field(default_factory=dict)
+    merged: set = field(default_factory=set)
 
 
 class DeltaTimer:
@@ -129,6 +135,8 @@ class DeltaTimer:
         self.net_sinks = [list(sinks) for sinks in design.net_sinks]
         self.masters = list(design.masters)
         self.removed = set()
+        self.networks = {}
+        self.merged_nets = set()
         self._build_arcs()
         self._levelize()
         self._endpoint_tables()
@@ -413,6 +421,7 @@ class DeltaTimer:
         for pin in sinks_out:
             trial.pin_net[pin] = net_in
         trial.nets.add(net_in)
+        trial.merged.add(net_in)
         delays = self.joined_wire_delays(inst, net_in, net_out, buffer_in, buffer_out,
                                          sinks_in, sinks_out, trial)
         for k, corner in enumerate(self.corners):
@@ -422,7 +431,7 @@ class DeltaTimer:
             for pin in sinks_in + sinks_out:
                 trial.WD[k][pin] = delays[k][pin]
         for k in range(len(self.corners)):
-            through = self.woff_slew[k].get(buffer_in, 0.0)
+            through = trial.moved_slew[k].get(buffer_in, self.woff_slew[k].get(buffer_in, 0.0))
             for pin in sinks_out:
                 trial.moved_slew[k][pin] = through + self.woff_slew[k].get(pin, 0.0)
         driver_inst = self.pin_inst[driver]
@@ -447,12 +456,14 @@ class DeltaTimer:
         result = []
         joined = near = far = None
         if self.spef is not None:
-            near = self.spef.net(names[net_in])
-            far = self.spef.net(names[net_out])
+            near = self.network(net_in, trial)
+            far = self.network(net_out, trial)
             joiner = getattr(self.spef, "join_at_buffer", None)
             if joiner is None:
                 from .spef import join_at_buffer as joiner
             joined = joiner(near, far, pins[buffer_in], pins[buffer_out])
+            if trial is not None:
+                trial.networks[net_in] = joined
         for k, corner in enumerate(self.corners):
             delays = {}
             if joined is None:
@@ -484,6 +495,14 @@ class DeltaTimer:
                 delays[pin] = merged[pins[pin]] * ratio_far
             result.append(delays)
         return result
+
+    def network(self, net, trial=None):
+        """The RC network of a net, joined across every buffer already removed on it."""
+        if trial is not None and net in trial.networks:
+            return trial.networks[net]
+        if net in self.networks:
+            return self.networks[net]
+        return self.spef.net(self.design.net_names[net])
 
     def _wire_ratio(self, k, sinks, elmore, trial):
         names = self.design.pin_names
@@ -684,21 +703,37 @@ class DeltaTimer:
         return setup or 0.0, hold or 0.0
 
     def _electrical(self, trial):
+        """Record every pin or net that the trial takes over its slew or capacitance limit.
+
+        A pin on a net with a removed buffer is held to its limit less the
+        merged-net margin, under the tighter of its own start net's limit
+        and the merged net's. Only a pin that the trial makes worse counts,
+        so a pin that already failed at the start may not get worse either.
+        """
         margin = 1.0 - self.settings.slew_margin
+        merged_margin = 1.0 - max(self.settings.merged_slew_margin, self.settings.slew_margin)
         epsilon = self.settings.epsilon_ps
+        start_net = self.design.pin_net
         for k in range(len(self.scenarios)):
             limits, base = self.net_max_slew[k], self.S0[k]
             for pin, value in trial.S[k].items():
                 net = self.net_of(pin, trial)
                 if net < 0:
                     continue
-                limit = limits[net] * margin
-                if value > limit and value > max(base[pin], self.S[k][pin]) + epsilon:
-                    trial.electrical.append((k, "slew", pin, net, value, limits[net]))
+                limit = limits[net]
+                own = int(start_net[pin])
+                if own >= 0 and own != net:
+                    limit = min(limit, limits[own])
+                merged = net in trial.merged or net in self.merged_nets
+                allowed = limit * (merged_margin if merged else margin)
+                if value > allowed and value > max(base[pin], self.S[k][pin]) + epsilon:
+                    trial.electrical.append((k, "slew", pin, net, value, limit))
             cap_limits = self.net_max_cap[k]
             for net, value in trial.L[k].items():
                 limit = cap_limits[net]
-                if value > limit and value > max(self.L0[k][net], self.L[k][net]) + 1e-6:
+                merged = net in trial.merged or net in self.merged_nets
+                allowed = limit * (merged_margin if merged else 1.0)
+                if value > allowed and value > max(self.L0[k][net], self.L[k][net]) + 1e-6:
                     trial.electrical.append((k, "cap", -1, net, value, limit))
 
     # commit
@@ -708,6 +743,8 @@ class DeltaTimer:
             self.masters[inst] = master
         for inst in trial.removed:
             self.removed.add(inst)
+        self.networks.update(trial.networks)
+        self.merged_nets.update(trial.merged)
         # a moved sink now hangs on the driver's net with both wires' slew degradation
         for pin, net in trial.pin_net.items():
             self.pin_net[pin] = net

@@ -431,10 +431,11 @@ class SpefText:
 
 def merged_net_section(spef, root_net, member_nets, buffers):
     """Join the extracted networks of a surviving net and the output nets of
-    its removed buffers. buffers lists (inst, input_pin, output_pin)."""
+    its removed buffers. buffers lists (inst, input_pin, output_pin).
+
+    Each removed buffer's input and output pins become one junction node of
+    its own, so a chain of removed buffers keeps every wire between them."""
     root = spef.index(root_net)
-    shorted = {f"*{spef.index(inst)}:{pin}" for inst, input_pin, output_pin in buffers
-               for pin in (input_pin, output_pin)}
     sections = [spef.section(root_net)] + [spef.section(net) for net in member_nets]
 
     # Number new nodes above every node the root net already uses
@@ -444,14 +445,19 @@ def merged_net_section(spef, root_net, member_nets, buffers):
             match = _NODE.match(token)
             if match and match.group(2) and match.group(2).isdigit():
                 highest = max(highest, int(match.group(2)))
-    junction = f"*{root}:{highest + 1}"
-    next_node = highest + 2
+    next_node = highest + 1
+    shorted = {}
+    for inst, input_pin, output_pin in buffers:
+        junction = f"*{root}:{next_node}"
+        next_node += 1
+        for pin in (input_pin, output_pin):
+            shorted[f"*{spef.index(inst)}:{pin}"] = junction
     renamed = {}
 
     def rename(token, own):
         nonlocal next_node
         if token in shorted:
-            return junction
+            return shorted[token]
         match = _NODE.match(token)
         if match and match.group(1) in own and match.group(1) != root and match.group(2):
             if token not in renamed:
@@ -680,6 +686,15 @@ class TimerPool:
         self._gather(sequences)
         return {name: read_endpoints(folder / f"{name}.tsv") for name in self.scenarios}
 
+    def violators(self):
+        """{scenario: {(check, pin): (net, limit, value, slack)}} of every slew, capacitance and fanout violator."""
+        folder = self.work_dir / f"violators.{next(self._request)}"
+        folder.mkdir(parents=True, exist_ok=True)
+        sequences = {name: self.timers[name].send("violators", str(folder / f"{name}.tsv"))
+                     for name in self.scenarios}
+        self._gather(sequences)
+        return {name: read_violators(folder / f"{name}.tsv") for name in self.scenarios}
+
     def summary(self):
         timing = self.command("wns_tns", names=self.scenarios)
         checks = self.command("check_types", names=self.scenarios)
@@ -717,3 +732,28 @@ def read_endpoints(path):
             setup, hold = (None if value == "-" else float(value) for value in fields[2:])
             endpoints[fields[0]] = (setup, hold)
     return endpoints
+
+
+VIOLATOR_HEADER = ["check", "pin", "net", "limit", "value", "slack"]
+
+
+def read_violators(path):
+    """{(check, pin): (net, limit, value, slack)} from a violator table of a timer or a judgement."""
+    path = Path(path)
+    violators = {}
+    with open(path, encoding="utf-8") as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != VIOLATOR_HEADER:
+            raise TimerError(path.stem, f"{path}: unexpected header {header}")
+        for number, line in enumerate(stream, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6 or fields[0] not in ("slew", "cap", "fanout"):
+                raise TimerError(path.stem, f"{path}:{number}: unreadable violator row {line.strip()!r}")
+            try:
+                limit, value, slack = (float(field) for field in fields[3:])
+            except ValueError:
+                raise TimerError(path.stem, f"{path}:{number}: unreadable number in {line.strip()!r}") from None
+            key = (fields[0], fields[1])
+            if key not in violators or slack < violators[key][3]:
+                violators[key] = (fields[2], limit, value, slack)
+    return violators

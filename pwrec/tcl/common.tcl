@@ -290,6 +290,51 @@ proc pwrec::remove_buffer {inst where} {
   odb::dbNet_destroy $out_net
 }
 
+proc pwrec::live_net {name where through_name} {
+  # A later removal may have merged the net away; its buffer's input net
+  # now carries what the net did.
+  variable removed
+  upvar 1 $through_name through
+  set block [pwrec::block]
+  set seen {}
+  while { [set net [$block findNet $name]] eq "NULL" } {
+    set next ""
+    foreach other [array names removed] {
+      if { [dict get $removed($other) out_net] eq $name } {
+        set next [dict get $removed($other) in_net]
+        lappend through $other
+        break
+      }
+    }
+    if { $next eq "" || [lsearch -exact $seen $name] >= 0 } {
+      pwrec::fail "$where: net $name is gone"
+    }
+    lappend seen $name
+    set name $next
+  }
+  return $net
+}
+
+proc pwrec::live_sinks {sinks new_net chain_name} {
+  # A sink that is the input of another removed buffer stands for that
+  # buffer's own sinks, which now hang on the same net.
+  variable removed
+  upvar 1 $chain_name chain
+  set pins {}
+  foreach sink $sinks {
+    lassign $sink sink_inst sink_pin
+    if { [info exists removed($sink_inst)]
+         && [dict get $removed($sink_inst) input_pin] eq $sink_pin } {
+      lappend chain $sink_inst
+      dict set removed($sink_inst) in_net [$new_net getName]
+      set pins [concat $pins [pwrec::live_sinks [dict get $removed($sink_inst) sinks] $new_net chain]]
+    } else {
+      lappend pins $sink
+    }
+  }
+  return $pins
+}
+
 proc pwrec::restore_buffer {name where} {
   variable removed
   if { ![info exists removed($name)] } {
@@ -300,10 +345,8 @@ proc pwrec::restore_buffer {name where} {
   if { [$block findInst $name] ne "NULL" } {
     pwrec::fail "$where: instance $name already exists"
   }
-  set in_net [$block findNet [dict get $record in_net]]
-  if { $in_net eq "NULL" } {
-    pwrec::fail "$where: input net [dict get $record in_net] of $name is gone"
-  }
+  set through {}
+  set in_net [pwrec::live_net [dict get $record in_net] $where through]
 
   set master [pwrec::find_master [dict get $record master] $where]
   set inst [odb::dbInst_create $block $master $name]
@@ -324,13 +367,34 @@ proc pwrec::restore_buffer {name where} {
   $out_net setSigType [dict get $record out_sig_type]
   [$inst findITerm [dict get $record input_pin]] connect $in_net
   [$inst findITerm [dict get $record output_pin]] connect $out_net
-  foreach sink [dict get $record sinks] {
+  set chain {}
+  set sinks [pwrec::live_sinks [dict get $record sinks] $out_net chain]
+  foreach sink $sinks {
     lassign $sink sink_inst sink_pin
     set iterm [[pwrec::find_inst $sink_inst $where] findITerm $sink_pin]
     $iterm disconnect
     $iterm connect $out_net
   }
   unset removed($name)
+
+  # A buffer removed after this one, which took these sinks over, now
+  # drives this buffer's input instead.
+  set input [list $name [dict get $record input_pin]]
+  foreach other $through {
+    set kept {}
+    set taken 0
+    foreach sink [dict get $removed($other) sinks] {
+      if { [lsearch -exact $sinks $sink] >= 0 } {
+        set taken 1
+      } else {
+        lappend kept $sink
+      }
+    }
+    if { $taken } {
+      lappend kept $input
+      dict set removed($other) sinks $kept
+    }
+  }
 }
 
 proc pwrec::write_removals {path} {

@@ -15,6 +15,51 @@ proc violators {check} {
   return [regexp -all {\(VIOLATED\)} $text]
 }
 
+# Write every pin over a slew, capacitance or fanout limit with its net, so
+# that a back-out can find the edits on that net.
+proc write_violators {path} {
+  set stream [open $path w]
+  puts $stream "check\tpin\tnet\tlimit\tvalue\tslack"
+  foreach {check option} {slew -max_slew cap -max_capacitance fanout -max_fanout} {
+    tee -quiet -variable text \
+      [list report_check_types $option -violators -max_count 100000000 -no_line_splits -digits 6]
+    foreach line [split $text "\n"] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words end] ne "(VIOLATED)"} {
+        continue
+      }
+      set name [lindex $words 0]
+      set numbers [lrange $words end-3 end-1]
+      if {[llength $words] == 4} {
+        set numbers [concat [lrange $words 1 2] [expr {[lindex $words 1] - [lindex $words 2]}]]
+      }
+      foreach number $numbers {
+        if {![string is double -strict $number]} {
+          close $stream
+          error "cannot read the $check violator line: $line"
+        }
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        close $stream
+        error "$check violator $name is not a pin"
+      }
+      set net "-"
+      if {[$pin is_top_level_port]} {
+        set db_net [[sta::sta_to_db_port [$pin port]] getNet]
+      } else {
+        set db_net [[sta::sta_to_db_pin $pin] getNet]
+      }
+      if {$db_net ne "NULL" && $db_net ne ""} {
+        set net [$db_net getName]
+      }
+      set name [db_pin_name $pin]
+      puts $stream [join [concat $check [list $name $net] $numbers] "\t"]
+    }
+  }
+  close $stream
+}
+
 # Constraint files run at global level and may set names that this
 # script also uses (mode, block ...), so every global scalar is restored
 # after they are read.
@@ -155,6 +200,7 @@ if {$leakage} {
     "\"max_slew_violations\": [violators -max_slew]" \
     "\"max_cap_violations\": [violators -max_capacitance]" \
     "\"max_fanout_violations\": [violators -max_fanout]"
+  write_violators [file join [file dirname $endpoints_tsv] electrical_${mode}_${corner}.tsv]
   step "slack and electrical checks done"
 
   # Write every endpoint's slack, worst of rise and fall
