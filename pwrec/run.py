@@ -159,7 +159,8 @@ def _baseline(config, work, clock):
     for corner in config.corners:
         key.update(repr([str(path) for path in corner.liberty + corner.macro_liberty]).encode())
     key = key.hexdigest()
-    if stamp.is_file() and stamp.read_text().strip() == key and (base / "judge" / "judge.json").is_file():
+    if stamp.is_file() and stamp.read_text().strip() == key and (base / "judge" / "judge.json").is_file() \
+            and any((base / "judge").glob("electrical_*.tsv")):
         progress(f"baseline judgement is current ({digest[:12]})")
         return base / "judge", digest
     if base.exists():
@@ -597,41 +598,243 @@ def _path_cells(pool, scenario, pin, check_kind):
     return list(reply.get("cells", [])), list(reply.get("side", []))
 
 
-def backout(config, edits, result_dir, comparison, work, clock, base_judge=None, neighbours=None):
+# Electrical failures and the nets behind them
+
+class StartNets:
+    """Driver and load instances of every net of the start design, read from an export.
+
+    A removal joins the nets on both sides of its buffer, and the joined net
+    keeps the input net's name, so a net named in a later report stands for
+    its whole group.
+    """
+
+    def __init__(self, export_dir):
+        folders = sorted(path for path in Path(export_dir).iterdir() if (path / "nets.tsv").is_file())
+        if not folders:
+            raise RuntimeError(f"{export_dir}: no scenario folder with nets.tsv")
+        self.pins = {}
+        self.drivers = {}
+        self.inst_nets = {}
+        self.input_nets = {}
+        with open(folders[0] / "nets.tsv", encoding="utf-8") as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            if header[:3] != ["net", "driver", "sinks"]:
+                raise RuntimeError(f"{folders[0] / 'nets.tsv'}: unexpected header {header}")
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                net, driver = fields[0], fields[1]
+                sinks = fields[2].split(" ") if fields[2] else []
+                self.pins[net] = ([driver] if driver != "-" else []) + sinks
+                self.drivers[net] = _owner(driver) if driver != "-" else None
+                for pin in self.pins[net]:
+                    owner = _owner(pin)
+                    if owner is not None:
+                        self.inst_nets.setdefault(owner, set()).add(net)
+                for pin in sinks:
+                    owner = _owner(pin)
+                    if owner is not None:
+                        self.input_nets.setdefault(owner, set()).add(net)
+        self.parent = {}
+
+    def join(self, removed):
+        """Group the nets that the removed buffers join."""
+        self.parent = {}
+        for inst in removed:
+            nets = sorted(self.inst_nets.get(inst, ()))
+            for net in nets[1:]:
+                first, other = self.root(nets[0]), self.root(net)
+                if first != other:
+                    self.parent[other] = first
+        self.members = {}
+        for net in self.parent:
+            self.members.setdefault(self.root(net), set()).add(net)
+        return self
+
+    def root(self, net):
+        while self.parent.get(net, net) != net:
+            net = self.parent[net]
+        return net
+
+    def group(self, net):
+        root = self.root(net)
+        return {root} | self.members.get(root, set())
+
+    def instances(self, net):
+        """Every instance with a pin on the net or on a net joined with it, removed buffers included."""
+        found = set()
+        for member in self.group(net):
+            for pin in self.pins.get(member, ()):
+                owner = _owner(pin)
+                if owner is not None:
+                    found.add(owner)
+        return found
+
+    def fanin_nets(self, net):
+        """Input nets of the drivers of a net's group."""
+        found = set()
+        for member in self.group(net):
+            driver = self.drivers.get(member)
+            if driver is not None:
+                found.update(self.input_nets.get(driver, ()))
+        return found - self.group(net)
+
+
+def _owner(pin):
+    inst, slash, _ = pin.rpartition("/")
+    return inst if slash else None
+
+
+def new_violators(base, now):
+    """[(scenario, check, pin, net)] of the violators in now that base does not list."""
+    found = []
+    for scenario, pins in now.items():
+        if scenario not in base:
+            raise RuntimeError(f"no start electrical figures for scenario {scenario}")
+        for (check, pin), (net, limit, value, slack) in sorted(pins.items(), key=lambda item: item[1][3]):
+            if (check, pin) not in base[scenario]:
+                found.append((scenario, check, pin, net))
+    return found
+
+
+def electrical_suspects(edits, failures, nets, reverted=(), depth=3):
+    """Edits on the driver and loads of every net named by a new electrical failure.
+
+    A net with no edit of its own is traced back through its driver's
+    input nets, up to depth levels, because a slower input slew passes
+    through the driver to its output.
+    """
+    by_inst = {edit.inst: edit for edit in edits}
+    skip = set(reverted)
+    chosen = []
+    for _, _, _, net in dict.fromkeys(failures):
+        if net == "-":
+            continue
+        frontier = {net}
+        for _ in range(depth):
+            found = [by_inst[inst] for member in sorted(frontier) for inst in sorted(nets.instances(member))
+                     if inst in by_inst]
+            if found:
+                for edit in found:
+                    if edit not in skip:
+                        skip.add(edit)
+                        chosen.append(edit)
+                break
+            frontier = set().union(*(nets.fanin_nets(member) for member in frontier)) if frontier else set()
+    return chosen
+
+
+def judged_violators(judge_dir, config):
+    """{scenario: violators} of a judgement's electrical tables, scenarios named as the timers name them."""
+    from pwrec.timer import read_violators
+    roles = {corner.name: corner.role for corner in config.corners}
+    found = {}
+    for path in sorted(Path(judge_dir).glob("electrical_*.tsv")):
+        mode, _, corner = path.stem.removeprefix("electrical_").rpartition("_")
+        found[f"{mode}_{roles.get(corner, corner)}"] = read_violators(path)
+    expected = {f"{mode.name}_{role}" for mode in config.modes for role in ("slow", "fast")}
+    if set(found) != expected:
+        raise RuntimeError(f"{judge_dir}: electrical tables for {sorted(found)}, expected {sorted(expected)}")
+    return found
+
+
+def electrical_check(config, pool, edits, work, base, nets, rounds=4):
+    """List slew, capacitance and fanout violators in the timers and back out what made new ones.
+
+    The timers hold the edits. Each round reverts, in one batch, the edits
+    on the driver and loads of every net with a violator that the start
+    did not have. Returns the reverted edits, with the timers left at the
+    remaining ones.
+    """
+    if not edits:
+        return []
+    work.mkdir(parents=True, exist_ok=True)
+    database = Path(pool.config.database)
+    digest = sha256_file(database)
+    reverted = []
+    for round_number in range(1, rounds + 1):
+        failures = new_violators(base, pool.violators())
+        progress(f"electrical check round {round_number}: {len(failures)} new violators")
+        if not failures:
+            break
+        nets.join([edit.inst for edit in edits if edit.kind == "remove" and edit not in reverted])
+        batch = electrical_suspects(edits, failures, nets, reverted)
+        if not batch:
+            progress(f"electrical check: nothing left to revert for {len(failures)} violators")
+            break
+        batch.sort(key=lambda edit: edit.kind == "remove")
+        revert = work / f"revert_{round_number}.txt"
+        write_changes(revert, ChangeList(digest, str(database), config.name, batch))
+        pool.revert(revert)
+        reverted += batch
+    progress(f"electrical check reverted {len(reverted)} of {len(edits)} edits")
+    return reverted
+
+
+def backout(config, edits, result_dir, comparison, work, clock, base_judge=None, neighbours=None,
+            export_dir=None):
     """Choose reverts one at a time in the timers, on the fresh extraction, until each failure passes.
 
     Swaps are reverted and re-timed in the timers. A removal cannot be
     undone there, because the replayed database no longer holds the
     buffer, so a removal on a failing path is reverted for the next round
-    without a timer check.
+    without a timer check. Each net with a slew, capacitance or fanout
+    violator that the base does not have loses the edits on its driver and
+    loads, removed buffers included, also without a timer check.
     """
     from pwrec.timer import TimerPool
 
     failing = (_judged_failures(config, base_judge, result_dir / "judge") if base_judge
                else _failures(comparison, config))
-    if not failing:
+    if base_judge:
+        electrical = new_violators(judged_violators(base_judge, config),
+                                   judged_violators(result_dir / "judge", config))
+    elif any(not row["met"] and "violations" in row["bar"] and "hold" not in row["bar"]
+             for row in comparison.get("bars", [])):
+        raise RuntimeError("an electrical bar failed, and the back-out needs the judged base to find its pins")
+    else:
+        electrical = []
+    if not failing and not electrical:
         return []
     by_inst = {edit.inst: edit for edit in edits}
     reverted = []
     work.mkdir(parents=True, exist_ok=True)
     with clock.step("back-out"):
-        with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
-                       work / "timers") as pool:
-            for scenario, pin, check_kind in failing:
-                if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
-                    continue
-                cells, side = _path_cells(pool, scenario, pin, check_kind)
-                for edit in _suspects(by_inst, cells, side, neighbours or {}, reverted):
-                    reverted.append(edit)
-                    if edit.kind != "remove":
-                        one = _one_edit(work / f"revert_{len(reverted)}.txt", result_dir / "result.odb",
-                                        config, edit)
-                        pool.revert(one)
-                    progress(f"back-out: reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
-                    if edit.kind != "remove" and _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
-                        break
+        if failing:
+            with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
+                           work / "timers") as pool:
+                for scenario, pin, check_kind in failing:
+                    if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                        continue
+                    cells, side = _path_cells(pool, scenario, pin, check_kind)
+                    for edit in _suspects(by_inst, cells, side, neighbours or {}, reverted):
+                        reverted.append(edit)
+                        if edit.kind != "remove":
+                            one = _one_edit(work / f"revert_{len(reverted)}.txt", result_dir / "result.odb",
+                                            config, edit)
+                            pool.revert(one)
+                        progress(f"back-out: reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
+                        if edit.kind != "remove" and _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                            break
+
+        # edits on the nets of new electrical violators
+        if electrical:
+            nets = StartNets(export_dir or config.work / "export")
+            nets.join([edit.inst for edit in edits if edit.kind == "remove"])
+            names = sorted({net for _, _, _, net in electrical})
+            progress(f"back-out: {len(electrical)} new electrical violators on {len(names)} nets")
+            for edit in electrical_suspects(edits, electrical, nets, reverted):
+                reverted.append(edit)
+                progress(f"back-out: reverted {edit.kind} {edit.inst} for a new electrical violator")
+            _write_electrical(work / "electrical.tsv", electrical)
     progress(f"back-out reverted {len(reverted)} edits")
     return reverted
+
+
+def _write_electrical(path, failures):
+    with open(path, "w", encoding="utf-8") as stream:
+        stream.write("scenario\tcheck\tpin\tnet\n")
+        for row in failures:
+            stream.write("\t".join(row) + "\n")
 
 
 def _vt_neighbour(master, library, lower):
