@@ -200,15 +200,31 @@ def optimize_step(config, work, clock):
         cone = _cone_function(result.session)
         registers = {design.inst_names[inst] for inst in range(len(design.inst_names))
                      if result.session.timer.is_sequential[inst]}
+        causes = {}
         with clock.step("timer check"):
             start_base = pool.endpoints()
+            start_electrical = pool.violators()
             reverted = timer_check(config, pool, result.edits, work / "timer_check", neighbours=neighbours,
                                    cone=cone, keep=True, base=start_base, registers=registers)
             edits = [edit for edit in result.edits if edit not in reverted]
             result.stats["timer_check_reverted"] = len(reverted)
+            causes.update((edit, ("timing", "-")) for edit in reverted)
+
+        # slew, capacitance and fanout in OpenSTA, before and after the sweep
+        nets = StartNets(work / "export")
+        with clock.step("electrical check"):
+            dropped = electrical_check(config, pool, edits, work / "electrical_check", start_electrical, nets,
+                                       causes=causes)
+            edits = [edit for edit in edits if edit not in dropped]
+            result.stats["electrical_check_reverted"] = len(dropped)
         with clock.step("timer sweep"):
             edits = timer_sweep(config, pool, result.session, edits, work / "timer_sweep", start_base, cone=cone)
             result.stats["timer_sweep_edits"] = len(edits)
+        with clock.step("electrical check"):
+            dropped = electrical_check(config, pool, edits, work / "electrical_check_sweep", start_electrical,
+                                       nets, causes=causes)
+            edits = [edit for edit in edits if edit not in dropped]
+            result.stats["electrical_check_sweep_reverted"] = len(dropped)
             result.edits = edits
 
         # the Vt-only list stands on its own, so it gets its own check from the start
@@ -222,9 +238,20 @@ def optimize_step(config, work, clock):
                                       registers=registers)
             vt_edits = [edit for edit in vt_edits if edit not in vt_reverted]
             result.stats["timer_check_vt_reverted"] = len(vt_reverted)
+        if vt_edits:
+            with clock.step("electrical check vt-only"):
+                applied = work / "electrical_check_vt" / "applied.txt"
+                applied.parent.mkdir(parents=True, exist_ok=True)
+                write_changes(applied, ChangeList(digest, str(config.database), config.name, vt_edits))
+                pool.apply(applied)
+                dropped = electrical_check(config, pool, vt_edits, work / "electrical_check_vt", start_electrical,
+                                           nets)
+                vt_edits = [edit for edit in vt_edits if edit not in dropped]
+                result.stats["electrical_check_vt_reverted"] = len(dropped)
 
     changes_path = _write_changes(work / "changes.txt", config, digest, result.edits)
     vt_path = _write_changes(work / "changes_vt.txt", config, digest, vt_edits)
+    result.reasons = reverted_reasons(result.reasons, causes, result.edits)
     write_reasons(work / "reasons.tsv", result.reasons)
     counts = {kind: sum(edit.kind == kind for edit in result.edits) for kind in ("vt", "size", "remove")}
     progress(f"change list: {counts['vt']} vt, {counts['size']} size, {counts['remove']} remove")
@@ -737,7 +764,7 @@ def judged_violators(judge_dir, config):
     return found
 
 
-def electrical_check(config, pool, edits, work, base, nets, rounds=4):
+def electrical_check(config, pool, edits, work, base, nets, rounds=4, causes=None):
     """List slew, capacitance and fanout violators in the timers and back out what made new ones.
 
     The timers hold the edits. Each round reverts, in one batch, the edits
@@ -766,6 +793,13 @@ def electrical_check(config, pool, edits, work, base, nets, rounds=4):
         write_changes(revert, ChangeList(digest, str(database), config.name, batch))
         pool.revert(revert)
         reverted += batch
+        if causes is not None:
+            first = {}
+            for _, check_kind, _, net in failures:
+                first.setdefault(net, check_kind)
+            for edit in batch:
+                near = [net for net in first if edit.inst in nets.instances(net)]
+                causes[edit] = (first[near[0]], near[0]) if near else (failures[0][1], failures[0][3])
     progress(f"electrical check reverted {len(reverted)} of {len(edits)} edits")
     return reverted
 
@@ -828,6 +862,19 @@ def backout(config, edits, result_dir, comparison, work, clock, base_judge=None,
             _write_electrical(work / "electrical.tsv", electrical)
     progress(f"back-out reverted {len(reverted)} edits")
     return reverted
+
+
+def reverted_reasons(rows, causes, kept):
+    """The reason rows with one row for each edit that the OpenSTA checks reverted."""
+    from pwrec.reasons import ReasonRow, move_label
+    held = {edit.inst for edit in kept}
+    dropped = {edit.inst: edit for edit in causes if edit.inst not in held}
+    result = [row for row in rows if row.inst not in dropped]
+    for inst, edit in sorted(dropped.items()):
+        check, subject = causes[edit]
+        result.append(ReasonRow(inst, edit.from_master, edit.from_master,
+                                move_label(edit.from_master, edit.to_master), "reverted", check, subject))
+    return result
 
 
 def _write_electrical(path, failures):
@@ -1006,19 +1053,23 @@ def run_pass(config):
             if _failed_bars(closed_comparison) <= _failed_bars(comparison):
                 delivered, comparison = closed_dir, closed_comparison
 
-    # Vt-only list on the start layout when the rerouted result misses a bar
-    if not comparison.get("met"):
-        vt_dir = work / "vt_only"
-        if vt_dir.exists():
-            shutil.rmtree(vt_dir)
-        with clock.step("vt-only replay"):
-            _replay(vt_path, config.database, vt_dir, config)
-            _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
-        vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference)
-        _keep_comparison(vt_comparison, vt_dir)
-        figures["vt_only"] = _bar_summary(vt_comparison)
-        if vt_comparison.get("met"):
-            delivered, comparison = vt_dir, vt_comparison
+    # Vt-only list on the start layout, which keeps every wire, judged every pass
+    vt_dir = work / "vt_only"
+    if vt_dir.exists():
+        shutil.rmtree(vt_dir)
+    with clock.step("vt-only replay"):
+        _replay(vt_path, config.database, vt_dir, config)
+        _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
+    vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference)
+    _keep_comparison(vt_comparison, vt_dir)
+    figures["vt_only"] = _bar_summary(vt_comparison)
+
+    delivery = choose_delivery({delivered.name: (delivered, comparison), vt_dir.name: (vt_dir, vt_comparison)},
+                               routed=delivered.name)
+    figures["delivery"] = delivery
+    delivered, comparison = (delivered, comparison) if delivery["delivered"] == delivered.name \
+        else (vt_dir, vt_comparison)
+    progress(f"delivery: {delivery['why']}")
 
     shutil.copy(delivered / "result.odb", work / "result.odb")
     shutil.copy(delivered / "result.def", work / "result.def")
@@ -1031,6 +1082,36 @@ def run_pass(config):
     progress(f"pass done in {figures['wall_seconds'] / 60:.1f} min, delivered {delivered.name}, "
              f"bars {'met' if figures['met'] else 'missed'}")
     return figures
+
+
+DELIVERY_RULE = ("the routed result if it meets every bar and its standard-cell leakage at the typical corner "
+                 "is below the Vt-only list's; the Vt-only list if it meets every bar and the routed result does "
+                 "not, or leaks less; with neither meeting every bar, the one with fewer failed bars, the routed "
+                 "result on a tie")
+
+
+def choose_delivery(candidates, routed):
+    """Pick the result to deliver from {name: (folder, comparison)}; return the record for pass.json."""
+    table = {}
+    for name, (folder, comparison) in candidates.items():
+        judged = json.loads((Path(folder) / "judge" / "judge.json").read_text())
+        leakage = judged["leakage"].get("stdcell_leakage_pw")
+        if leakage is None:
+            raise RuntimeError(f"{folder}: the judgement gives no standard-cell leakage")
+        table[name] = {"met": bool(comparison.get("met")), "failed_bars": _failed_bars(comparison),
+                       "stdcell_leakage_pw": float(leakage)}
+    meeting = [name for name in table if table[name]["met"]]
+    if meeting:
+        chosen = min(meeting, key=lambda name: (table[name]["stdcell_leakage_pw"], name != routed))
+        why = f"{chosen} meets every bar with {table[chosen]['stdcell_leakage_pw'] / 1e6:.3f} uW"
+        others = [name for name in table if name != chosen]
+        for name in others:
+            state = "meets every bar" if table[name]["met"] else f"misses {table[name]['failed_bars']} bars"
+            why += f"; {name} {state} with {table[name]['stdcell_leakage_pw'] / 1e6:.3f} uW"
+    else:
+        chosen = min(table, key=lambda name: (table[name]["failed_bars"], name != routed))
+        why = f"no result meets every bar; {chosen} misses the fewest ({table[chosen]['failed_bars']})"
+    return {"rule": DELIVERY_RULE, "candidates": table, "delivered": chosen, "why": why}
 
 
 def _null_reference(config, work, digest, wait_minutes=60):
