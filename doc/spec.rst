@@ -122,22 +122,37 @@ that is judged on fresh extraction. It runs in seven steps.
    output nets joined at the buffer's pins, because the merged net keeps
    both wires after routing. A removal is kept only if every scenario keeps
    setup, hold, slew, capacitance and fanout within the guard band. It stays
-   provisional until fresh extraction.
+   provisional until fresh extraction. A net that a removal has merged is
+   timed from then on with its joined network, so a further removal on it,
+   such as the next buffer of a chain of hold buffers, joins its networks
+   onto that one. A pin on a merged net is held to 0.75 of its slew and
+   capacitance limit, the tighter of its own start net's and the merged
+   net's, because the router rebuilds the merged net. On the first
+   full-size route the sinks of merged nets came out up to 1.32 times the
+   slew that the engine had predicted for them.
 4. Recovery and sweep. Violations left by the relaxation are repaired by
    reverting edits on the violating paths and on the side loads of their
    nets, cheapest in leakage per picosecond first. A greedy sweep then
    spends the slack that is left. Both keep a slack ledger per endpoint.
    Every accepted move is charged to each endpoint whose setup or hold it
    changes, and a move that would take any of them below the guard band is
-   refused. Two moves can therefore never spend the same slack.
+   refused. Two moves can therefore never spend the same slack. The list
+   is then applied in the timers on the start extraction, with the joined
+   networks of merged nets, and OpenSTA lists the slew, capacitance and
+   fanout violators of every scenario after the timer check, after the
+   sweep and for the Vt-only list. Every net with a violator that the start
+   does not have loses the edits on its driver and loads.
 5. Physical apply. The change list is replayed on a fresh copy of the start
    database, and the touched nets are routed as ``pwrec replay`` does.
 6. Judge and back out. The result is extracted afresh and timed in fresh
    processes. For every endpoint that breaks a bar, the edits on its path
    cells and on every sink of its path's nets are ranked by their estimated
    share of the damage and reverted one at a time in the timers, on the new
-   extraction, until the endpoint passes. Edits on nets named by electrical
-   or DRC failures are reverted the same way. The reverts of a round go into
+   extraction, until the endpoint passes. Every net with a slew,
+   capacitance or fanout violator that the base does not have loses the
+   edits on its driver and its loads, removed buffers included. A net with
+   no edit is traced back through its driver's input nets, up to three
+   levels. The reverts of a round go into
    one replay and route, and a pass has at most ``route.max_rounds`` routed
    rounds (two at most).
 7. In-place closure. After the last route, whatever still fails is closed
@@ -160,8 +175,13 @@ To cover that case, ``optimize`` also writes ``changes_vt.txt``, a change
 list of ``vt`` edits only, closed on the start layout and its extraction.
 It moves no wire, so its timing on the start extraction is final. If the
 routed result cannot be closed, the pass replays ``changes_vt.txt`` on the
-start database instead, judges it the same way, and delivers it.
-``pass.json`` records which list was delivered. Reverting a Vt edit moves no
+start database and judges it the same way in every pass. The routed result
+is delivered if it meets every bar and its standard-cell leakage at the
+typical corner is below the Vt-only list's. The Vt-only list is delivered if
+it meets every bar and the routed result does not, or leaks less. If
+neither meets every bar, the one with fewer failed bars is delivered, the
+routed result on a tie. ``pass.json`` records the rule, both results'
+figures and the choice under ``delivery``. Reverting a Vt edit moves no
 wire either, and reverting all of them gives back the start, so the
 fallback can always be closed to a result that keeps the start's timing.
 
@@ -555,7 +575,7 @@ refused     The move that was refused, such as ``vt:R``,
             ``size:BUFx2_ASAP7_75t_R`` or ``remove``.
 reason      ``timing``, ``guard``, ``reverted``, ``dont_touch``,
             ``clock``, ``port``, ``macro``, ``fixed``, ``dont_use``,
-            ``no_candidate``, ``price`` or ``merged``.
+            ``no_candidate`` or ``price``.
 check       ``setup``, ``hold``, ``slew``, ``cap`` or ``fanout``
             (timing reasons only, else ``-``).
 endpoint    The endpoint or net that refused the move (else ``-``).
@@ -568,10 +588,9 @@ A cell that is not edited because one of its pins is on a dont-touch net
 has the reason ``dont_touch``, with that net in ``endpoint``. A size change
 or removal that does not save ``optimize.touched_net_price_pw`` for each net
 it touches, or that would pass ``optimize.max_touched_nets``, has the reason
-``price``. A buffer on a net that an accepted removal has already merged has
-the reason ``merged``, with that net in ``endpoint``. The extracted networks
-no longer describe a merged net, so one removal a net is taken in a pass and
-chains of hold buffers lose one cell a pass.
+``price``. An edit that the OpenSTA checks before routing revert has the
+reason ``reverted``, with ``timing`` in ``check`` for the timer check, or
+the violated check and the net for the electrical check.
 
 Errors
 ------

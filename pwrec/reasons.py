@@ -9,7 +9,7 @@ from pathlib import Path
 COLUMNS = ("inst", "master", "final", "refused", "reason", "check", "endpoint", "mode",
            "corner", "slack")
 POLICY_REASONS = ("dont_touch", "clock", "port", "macro", "fixed", "dont_use", "no_candidate")
-REASONS = ("timing", "guard", "reverted", "price", "merged") + POLICY_REASONS
+REASONS = ("timing", "guard", "reverted", "price") + POLICY_REASONS
 
 
 @dataclass
