@@ -84,13 +84,17 @@ aim of twenty.
 Each item is a missed target, a failing or missing test, a part not yet
 built, or a weakness found on the way, with its reason.
 
-1. **The routed list misses the slew bar, so a Vt-only list is delivered.**
-   On imgpipe the list with 61 downsizings and 772 buffer removals met every
-   bar after its route except slew (306 violations at SS against 153) and
-   cut leakage by 71.6%. The back-out reverts only edits on failing timing
-   paths, not on nets named by electrical failures, so it had nothing to
-   take. The pass fell back to the Vt-only list (70.6%). Buffer and
-   hold-cell removal therefore delivers nothing on this block yet.
+1. **Pass 1 delivered a Vt-only list.** On imgpipe the list with 61
+   downsizings and 772 buffer removals met every bar after its route except
+   slew (306 violators at SS against 153), because the engine held merged
+   nets to their full slew limit and the back-out took only edits on failing
+   timing paths. The back-out now also reverts the edits on every net with a
+   new electrical violator. Applied to that routed round, it reverted 19
+   edits, and the second route met every bar with 148 slew violators and
+   762 removals kept, at -71.6% leakage against the Vt-only list's -70.6%.
+   A whole pass with the new engine margin and OpenSTA electrical check has
+   not been run, and 21 of the 148 violators are new pins moved by the
+   second route.
 2. **The first full-size delivery was broken.** The Vt-only replay ran an
    incremental global route and left 12,919 nets unrouted; the pass's own
    judgement read the same incomplete parasitics and passed it. signoff's
@@ -110,11 +114,10 @@ built, or a weakness found on the way, with its reason.
    cause was not found.
 5. **The guard band is not re-measured.** Every pass used the starting
    7 ps; the replacement from the spread on unedited endpoints is not built.
-6. **One buffer removal a net a pass.** A net merged by a removal is no
-   longer described by the extracted networks, so chains of hold buffers
-   lose one cell a pass. A removal cannot be undone in the timers after a
-   replay, so the back-out reverts removals next to a failing path for the
-   next round without timing them.
+6. **Removals are not undone in the timers after a replay.** The replayed
+   database no longer holds a removed buffer, so the back-out reverts
+   removals next to a failing path or on a net with a new electrical
+   violator for the next round without timing them.
 7. **Dont-touch nets are half covered.** Cells on a dont-touch net are
    never edited, but the net's wires are not held out of the ECO route and
    `compare` does not check them against the start.
