@@ -39,6 +39,15 @@ merged nets to the full limit. Nothing after the engine looked at slew: the
 OpenSTA timer check and sweep compare endpoint slack only, and the back-out
 reverted only edits on failing timing paths.
 
+The timers would have seen part of it. With the pass 1 list applied in a
+TimerPool on the start extraction, where each merged net carries both
+extracted wires joined at the buffer's pins, OpenSTA's violator list grows
+from 153 to 438 pins at func SS (285 new) and from 32 to 110 at func FF.
+Of the 169 pins that the route made new, 70 are among those 285. On the
+169, the routed slew is 0.90 to 1.20 times the timers' (median 1.06): the
+joined wires are a detour through the buffer's place that the router does
+not keep, so the timers err both ways.
+
 ## Back-out and second route
 
 The back-out found 338 new violators (169 pins in each of the two SS
