@@ -298,3 +298,32 @@ def test_violator_table_is_read_strictly(tmp_path):
     path.write_text("pin\tlimit\n")
     with pytest.raises(TimerError):
         read_violators(path)
+
+
+# Delivery between the routed result and the Vt-only list
+
+def judged_folder(folder, leakage_pw):
+    (folder / "judge").mkdir(parents=True)
+    (folder / "judge" / "judge.json").write_text(f'{{"leakage": {{"stdcell_leakage_pw": {leakage_pw}}}}}')
+    return folder
+
+
+def test_delivery_prefers_the_result_that_meets_every_bar_and_leaks_less(tmp_path):
+    from pwrec.run import choose_delivery
+    print("routed result against the Vt-only list")
+    routed = judged_folder(tmp_path / "round2", 22.3e6)
+    vt_only = judged_folder(tmp_path / "vt_only", 23.1e6)
+    met = {"met": True, "bars": [{"met": True}]}
+    missed = {"met": False, "bars": [{"met": False}, {"met": True}]}
+
+    assert choose_delivery({"round2": (routed, met), "vt_only": (vt_only, met)}, "round2")["delivered"] == "round2"
+    assert choose_delivery({"round2": (routed, missed), "vt_only": (vt_only, met)}, "round2")["delivered"] == "vt_only"
+
+    # a routed result that leaks more than the Vt-only list is not delivered
+    heavy = judged_folder(tmp_path / "round1", 24.0e6)
+    record = choose_delivery({"round1": (heavy, met), "vt_only": (vt_only, met)}, "round1")
+    assert record["delivered"] == "vt_only"
+    assert record["candidates"]["round1"]["stdcell_leakage_pw"] == 24.0e6
+
+    # with neither meeting every bar, the fewer failed bars, the routed result on a tie
+    assert choose_delivery({"round2": (routed, missed), "vt_only": (vt_only, missed)}, "round2")["delivered"] == "round2"

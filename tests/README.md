@@ -19,7 +19,7 @@ one core.
 | `test_library.py` | Families of sizes and flavors of one function, candidates no wider than the start cell and never dont-use, equal width across flavors, leakage order SLVT over LVT over RVT, and fakeram7_256x32 as a macro of 128.9 uW that is never a candidate. |
 | `test_leakage_bar.py` | Finding 1. Two tiny databases (three inverters, then the same with tie, tap, decap, filler and SRAM instances) are judged in OpenROAD. The standard-cell sum counts CORE instances only, the SRAM leakage is reported beside it, and `compare` judges the bar without the SRAM. |
 | `test_removal_parasitics.py` | Finding 2. A NAND2x1 drives a buffer over 5 um and the buffer drives six flops over 150 um. The joined RC network keeps both wires, its Elmore delays match an independent tree walk, and the engine refuses the removal although the near wire alone would allow it. |
-| `test_electrical.py` | A removal that would take a passing sink over its slew limit is refused. A pin on a merged net is held a quarter below its limit, under the tighter of its own net's limit and the merged net's, and a later Vt step on the merged net's driver keeps that margin. The back-out takes the edits on the driver and loads of a net with a new violator, removed buffers included, and walks back through a driver whose net has no edit. The violator table is read strictly. The cases are written by the test from the ASAP7 tables. |
+| `test_electrical.py` | A removal that would take a passing sink over its slew limit is refused. A pin on a merged net is held a quarter below its limit, under the tighter of its own net's limit and the merged net's, and a later Vt step on the merged net's driver keeps that margin. The back-out takes the edits on the driver and loads of a net with a new violator, removed buffers included, and walks back through a driver whose net has no edit. The violator table is read strictly. The routed result is delivered only if it meets every bar and leaks less than the Vt-only list. The cases are written by the test from the ASAP7 tables. |
 | `test_hold_chain.py` | Three BUFx2 hold buffers in a row are removed in one pass, each timed on the network already joined across the buffers before it, and with less hold slack each buffer left names the hold check that kept it. The timers' joined SPEF keeps every wire of the chain in series, and the timers restore the middle buffer of a removed chain alone, in either removal order. |
 | `test_side_load.py` | Finding 4. Downsizing X from NAND2x2_SL to NAND2x1_R speeds up its driver D at the fast corner, so flop F on D's other branch would fail hold. The move is refused with F named, and a forced move is reverted by recovery as a side load. |
 | `test_port_buffer.py` | Finding 5 and case 13. A buffer on a port net is never a removal candidate, cells on a dont-touch net are never edited, the empty change list is valid, and replay removes buffers by instance only. |
