@@ -594,6 +594,26 @@ def _judged_failures(config, base_dir, result_dir):
     return [(scenario, pin, check) for _, scenario, pin, check in failing]
 
 
+def _judged_by_scenario(config, judge_dir):
+    """{scenario: {pin: (setup, hold)}} of a judgement, with scenarios named as the timers name them."""
+    roles = {corner.name: corner.role for corner in config.corners}
+    tables = {}
+    for path in Path(judge_dir).glob("endpoints_*.tsv"):
+        mode, _, corner = path.stem.removeprefix("endpoints_").rpartition("_")
+        tables[f"{mode}_{roles.get(corner, corner)}"] = _read_judged(path)
+    return tables
+
+
+def _backout_target(scenario, pin, check_kind, base, guard):
+    """Slack that the back-out takes a failing endpoint back to."""
+    if not guard:
+        return 0.0
+    role = "fast" if scenario.endswith("_fast") else "slow"
+    start = base.get(scenario, {}).get(pin, (None, None))[0 if check_kind == "setup" else 1]
+    margin = float(guard.get(role, {}).get("spread_ps", 0.0))
+    return max(0.0, min(margin, start)) if start is not None else 0.0
+
+
 def _read_judged(path):
     values = {}
     with open(path, encoding="utf-8") as stream:
@@ -814,7 +834,7 @@ def electrical_check(config, pool, edits, work, base, nets, rounds=4, causes=Non
 
 
 def backout(config, edits, result_dir, comparison, work, clock, base_judge=None, neighbours=None,
-            export_dir=None):
+            export_dir=None, guard=None):
     """Choose reverts one at a time in the timers, on the fresh extraction, until each failure passes.
 
     Swaps are reverted and re-timed in the timers. A removal cannot be
@@ -823,6 +843,10 @@ def backout(config, edits, result_dir, comparison, work, clock, base_judge=None,
     without a timer check. Each net with a slew, capacitance or fanout
     violator that the base does not have loses the edits on its driver and
     loads, removed buffers included, also without a timer check.
+
+    With a measured guard band ({role: ps}), a failing endpoint is taken
+    back to that much slack, or to its start slack where that is lower, so
+    that the next route's spread does not fail it again.
     """
     from pwrec.timer import TimerPool
 
@@ -845,8 +869,10 @@ def backout(config, edits, result_dir, comparison, work, clock, base_judge=None,
         if failing:
             with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
                            work / "timers") as pool:
+                base = _judged_by_scenario(config, base_judge) if base_judge else {}
                 for scenario, pin, check_kind in failing:
-                    if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                    target = _backout_target(scenario, pin, check_kind, base, guard)
+                    if _endpoint_slack(pool, scenario, pin, check_kind) >= target:
                         continue
                     cells, side = _path_cells(pool, scenario, pin, check_kind)
                     for edit in _suspects(by_inst, cells, side, neighbours or {}, reverted):
@@ -856,7 +882,7 @@ def backout(config, edits, result_dir, comparison, work, clock, base_judge=None,
                                             config, edit)
                             pool.revert(one)
                         progress(f"back-out: reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
-                        if edit.kind != "remove" and _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
+                        if edit.kind != "remove" and _endpoint_slack(pool, scenario, pin, check_kind) >= target:
                             break
 
         # edits on the nets of new electrical violators
@@ -1027,7 +1053,8 @@ def run_pass(config):
         if comparison.get("met") or round_number == config.route.max_rounds:
             break
         reverted = backout(config, edits, round_dir, comparison, work / f"backout{round_number}", clock,
-                           base_judge, result.stats.get("removal_neighbours"))
+                           base_judge, result.stats.get("removal_neighbours"),
+                           guard=figures[f"guard_band_round{round_number}"])
         figures[f"reverted_round{round_number}"] = len(reverted)
         if not reverted:
             break
@@ -1094,14 +1121,27 @@ def run_pass(config):
     return figures
 
 
-DELIVERY_RULE = ("the routed result if it meets every bar and its standard-cell leakage at the typical corner "
-                 "is below the Vt-only list's; the Vt-only list if it meets every bar and the routed result does "
-                 "not, or leaks less; with neither meeting every bar, the one with fewer failed bars, the routed "
-                 "result on a tie")
+DELIVERY_RULE = ("of the results that meet every bar but the leakage cut, the one with the lowest standard-cell "
+                 "leakage at the typical corner, the routed result on a tie; with none, the one with fewer failed "
+                 "bars, the routed result on a tie")
+
+
+def _is_leakage_bar(row):
+    return row["bar"].startswith("standard-cell leakage")
+
+
+def _failed_safety_bars(comparison):
+    return sum(1 for row in comparison.get("bars", []) if not row["met"] and not _is_leakage_bar(row))
 
 
 def choose_delivery(candidates, routed):
-    """Pick the result to deliver from {name: (folder, comparison)}; return the record for pass.json."""
+    """Pick the result to deliver from {name: (folder, comparison)}; return the record for pass.json.
+
+    The leakage cut is the goal, not a safety bar: a result that holds every
+    other bar is deliverable even where its cut falls short, and a result
+    that breaks timing, hold, electrical, routing or area never is while a
+    safe one exists.
+    """
     table = {}
     for name, (folder, comparison) in candidates.items():
         judged = json.loads((Path(folder) / "judge" / "judge.json").read_text())
@@ -1109,18 +1149,24 @@ def choose_delivery(candidates, routed):
         if leakage is None:
             raise RuntimeError(f"{folder}: the judgement gives no standard-cell leakage")
         table[name] = {"met": bool(comparison.get("met")), "failed_bars": _failed_bars(comparison),
+                       "failed_safety_bars": _failed_safety_bars(comparison),
                        "stdcell_leakage_pw": float(leakage)}
-    meeting = [name for name in table if table[name]["met"]]
-    if meeting:
-        chosen = min(meeting, key=lambda name: (table[name]["stdcell_leakage_pw"], name != routed))
-        why = f"{chosen} meets every bar with {table[chosen]['stdcell_leakage_pw'] / 1e6:.3f} uW"
-        others = [name for name in table if name != chosen]
-        for name in others:
-            state = "meets every bar" if table[name]["met"] else f"misses {table[name]['failed_bars']} bars"
-            why += f"; {name} {state} with {table[name]['stdcell_leakage_pw'] / 1e6:.3f} uW"
+    safe = [name for name in table if table[name]["failed_safety_bars"] == 0]
+    if safe:
+        chosen = min(safe, key=lambda name: (table[name]["stdcell_leakage_pw"], name != routed))
+        state = "meets every bar" if table[chosen]["met"] else "meets every bar but the leakage cut"
+        why = f"{chosen} {state} with {table[chosen]['stdcell_leakage_pw'] / 1e6:.3f} uW"
+        for name in table:
+            if name == chosen:
+                continue
+            if table[name]["failed_safety_bars"]:
+                other = f"misses {table[name]['failed_safety_bars']} safety bars"
+            else:
+                other = "meets every bar" if table[name]["met"] else "meets every bar but the leakage cut"
+            why += f"; {name} {other} with {table[name]['stdcell_leakage_pw'] / 1e6:.3f} uW"
     else:
         chosen = min(table, key=lambda name: (table[name]["failed_bars"], name != routed))
-        why = f"no result meets every bar; {chosen} misses the fewest ({table[chosen]['failed_bars']})"
+        why = f"no result holds every safety bar; {chosen} misses the fewest bars ({table[chosen]['failed_bars']})"
     return {"rule": DELIVERY_RULE, "candidates": table, "delivered": chosen, "why": why}
 
 

@@ -313,8 +313,9 @@ def test_delivery_prefers_the_result_that_meets_every_bar_and_leaks_less(tmp_pat
     print("routed result against the Vt-only list")
     routed = judged_folder(tmp_path / "round2", 22.3e6)
     vt_only = judged_folder(tmp_path / "vt_only", 23.1e6)
-    met = {"met": True, "bars": [{"met": True}]}
-    missed = {"met": False, "bars": [{"met": False}, {"met": True}]}
+    met = {"met": True, "bars": [{"bar": "setup WNS no worse", "met": True}]}
+    missed = {"met": False, "bars": [{"bar": "setup WNS no worse", "met": False},
+                                     {"bar": "standard-cell leakage at least 15% below base", "met": True}]}
 
     assert choose_delivery({"round2": (routed, met), "vt_only": (vt_only, met)}, "round2")["delivered"] == "round2"
     assert choose_delivery({"round2": (routed, missed), "vt_only": (vt_only, met)}, "round2")["delivered"] == "vt_only"
@@ -327,3 +328,17 @@ def test_delivery_prefers_the_result_that_meets_every_bar_and_leaks_less(tmp_pat
 
     # with neither meeting every bar, the fewer failed bars, the routed result on a tie
     assert choose_delivery({"round2": (routed, missed), "vt_only": (vt_only, missed)}, "round2")["delivered"] == "round2"
+
+
+def test_delivery_takes_the_safe_result_when_both_miss_the_leakage_cut(tmp_path):
+    from pwrec.run import choose_delivery
+    print("leakage cut missed by both, setup missed by the routed result only")
+    routed = judged_folder(tmp_path / "closed", 20.0e6)
+    vt_only = judged_folder(tmp_path / "vt_only", 21.0e6)
+    short = {"bar": "standard-cell leakage at least 15% below base", "met": False}
+    unsafe = {"met": False, "bars": [short, {"bar": "no passing endpoint fails setup", "met": False}]}
+    safe = {"met": False, "bars": [short, {"bar": "no passing endpoint fails setup", "met": True}]}
+    record = choose_delivery({"closed": (routed, unsafe), "vt_only": (vt_only, safe)}, "closed")
+    assert record["delivered"] == "vt_only"
+    assert record["candidates"]["closed"]["failed_safety_bars"] == 1
+    assert choose_delivery({"closed": (routed, safe), "vt_only": (vt_only, safe)}, "closed")["delivered"] == "closed"

@@ -70,3 +70,15 @@ def test_missing_result_table_fails(tmp_path):
         guard.measure(_config(), base, result, set())
     with pytest.raises(ValueError):
         guard.measure(_config(), result, result, set())
+
+
+def test_backout_target_uses_the_measured_spread():
+    from pwrec.run import _backout_target
+    print("back-out target: the spread, capped by the start slack, never below zero")
+    base = {"func_slow": {"ff1/D": (3.0, 20.0), "ff3/D": (12.0, 20.0)}, "func_fast": {"ff1/D": (50.0, -1.0)}}
+    guard_band = {"slow": {"spread_ps": 5.3}, "fast": {"spread_ps": 4.0}}
+    assert _backout_target("func_slow", "ff3/D", "setup", base, guard_band) == 5.3
+    assert _backout_target("func_slow", "ff1/D", "setup", base, guard_band) == 3.0
+    assert _backout_target("func_fast", "ff1/D", "hold", base, guard_band) == 0.0
+    assert _backout_target("func_slow", "ff9/D", "setup", base, guard_band) == 0.0
+    assert _backout_target("func_slow", "ff3/D", "setup", base, None) == 0.0
