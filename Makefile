@@ -11,7 +11,7 @@ REDUCED_PASS = build/pwrec/imgpipe_reduced
 REDUCED_CONFIG = blocks/imgpipe/pwrec/reduced.toml
 FAULT_JOBS ?= 3
 
-.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full full-gds
+.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults review-cases full full-gds
 
 test: unit
 
@@ -49,6 +49,10 @@ reduced-pass:
 
 faults:
 	$(PYTHON) tests/faults/faults.py run --jobs $(FAULT_JOBS)
+
+# forced back-out and unclosable-path passes on the reduced block, outside CI
+review-cases:
+	$(PYTHON) -m pytest -q -s -p no:cacheprovider -m review_cases tests/test_review_cases.py
 
 # stock flow, both baseline configurations of the full block
 imgpipe:

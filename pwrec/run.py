@@ -159,7 +159,8 @@ def _baseline(config, work, clock):
     for corner in config.corners:
         key.update(repr([str(path) for path in corner.liberty + corner.macro_liberty]).encode())
     key = key.hexdigest()
-    if stamp.is_file() and stamp.read_text().strip() == key and (base / "judge" / "judge.json").is_file():
+    if stamp.is_file() and stamp.read_text().strip() == key and (base / "judge" / "judge.json").is_file() \
+            and any((base / "judge").glob("electrical_*.tsv")):
         progress(f"baseline judgement is current ({digest[:12]})")
         return base / "judge", digest
     if base.exists():
@@ -199,15 +200,31 @@ def optimize_step(config, work, clock):
         cone = _cone_function(result.session)
         registers = {design.inst_names[inst] for inst in range(len(design.inst_names))
                      if result.session.timer.is_sequential[inst]}
+        causes = {}
         with clock.step("timer check"):
             start_base = pool.endpoints()
+            start_electrical = pool.violators()
             reverted = timer_check(config, pool, result.edits, work / "timer_check", neighbours=neighbours,
                                    cone=cone, keep=True, base=start_base, registers=registers)
             edits = [edit for edit in result.edits if edit not in reverted]
             result.stats["timer_check_reverted"] = len(reverted)
+            causes.update((edit, ("timing", "-")) for edit in reverted)
+
+        # slew, capacitance and fanout in OpenSTA, before and after the sweep
+        nets = StartNets(work / "export")
+        with clock.step("electrical check"):
+            dropped = electrical_check(config, pool, edits, work / "electrical_check", start_electrical, nets,
+                                       causes=causes)
+            edits = [edit for edit in edits if edit not in dropped]
+            result.stats["electrical_check_reverted"] = len(dropped)
         with clock.step("timer sweep"):
             edits = timer_sweep(config, pool, result.session, edits, work / "timer_sweep", start_base, cone=cone)
             result.stats["timer_sweep_edits"] = len(edits)
+        with clock.step("electrical check"):
+            dropped = electrical_check(config, pool, edits, work / "electrical_check_sweep", start_electrical,
+                                       nets, causes=causes)
+            edits = [edit for edit in edits if edit not in dropped]
+            result.stats["electrical_check_sweep_reverted"] = len(dropped)
             result.edits = edits
 
         # the Vt-only list stands on its own, so it gets its own check from the start
@@ -221,9 +238,29 @@ def optimize_step(config, work, clock):
                                       registers=registers)
             vt_edits = [edit for edit in vt_edits if edit not in vt_reverted]
             result.stats["timer_check_vt_reverted"] = len(vt_reverted)
+        if vt_edits:
+            with clock.step("electrical check vt-only"):
+                applied = work / "electrical_check_vt" / "applied.txt"
+                applied.parent.mkdir(parents=True, exist_ok=True)
+                write_changes(applied, ChangeList(digest, str(config.database), config.name, vt_edits))
+                pool.apply(applied)
+                dropped = electrical_check(config, pool, vt_edits, work / "electrical_check_vt", start_electrical,
+                                           nets)
+                vt_edits = [edit for edit in vt_edits if edit not in dropped]
+                result.stats["electrical_check_vt_reverted"] = len(dropped)
+
+    # add forced edits unchecked, a test aid that makes a result fail after the route
+    forced = {edit.inst: edit for edit in config.optimize.forced_edits}
+    if forced:
+        result.edits = sorted([edit for edit in result.edits if edit.inst not in forced] + list(forced.values()),
+                              key=lambda edit: edit.kind == "remove")
+        neighbours.update(_removal_neighbours(design, forced.values()))
+        result.stats["forced_edits"] = [edit.line() for edit in forced.values()]
+        progress(f"forced edits added after the check: {', '.join(sorted(forced))}")
 
     changes_path = _write_changes(work / "changes.txt", config, digest, result.edits)
     vt_path = _write_changes(work / "changes_vt.txt", config, digest, vt_edits)
+    result.reasons = reverted_reasons(result.reasons, causes, result.edits)
     write_reasons(work / "reasons.tsv", result.reasons)
     counts = {kind: sum(edit.kind == kind for edit in result.edits) for kind in ("vt", "size", "remove")}
     progress(f"change list: {counts['vt']} vt, {counts['size']} size, {counts['remove']} remove")
@@ -557,6 +594,26 @@ def _judged_failures(config, base_dir, result_dir):
     return [(scenario, pin, check) for _, scenario, pin, check in failing]
 
 
+def _judged_by_scenario(config, judge_dir):
+    """{scenario: {pin: (setup, hold)}} of a judgement, with scenarios named as the timers name them."""
+    roles = {corner.name: corner.role for corner in config.corners}
+    tables = {}
+    for path in Path(judge_dir).glob("endpoints_*.tsv"):
+        mode, _, corner = path.stem.removeprefix("endpoints_").rpartition("_")
+        tables[f"{mode}_{roles.get(corner, corner)}"] = _read_judged(path)
+    return tables
+
+
+def _backout_target(scenario, pin, check_kind, base, guard):
+    """Slack that the back-out takes a failing endpoint back to."""
+    if not guard:
+        return 0.0
+    role = "fast" if scenario.endswith("_fast") else "slow"
+    start = base.get(scenario, {}).get(pin, (None, None))[0 if check_kind == "setup" else 1]
+    margin = float(guard.get(role, {}).get("spread_ps", 0.0))
+    return max(0.0, min(margin, start)) if start is not None else 0.0
+
+
 def _read_judged(path):
     values = {}
     with open(path, encoding="utf-8") as stream:
@@ -597,41 +654,269 @@ def _path_cells(pool, scenario, pin, check_kind):
     return list(reply.get("cells", [])), list(reply.get("side", []))
 
 
-def backout(config, edits, result_dir, comparison, work, clock, base_judge=None, neighbours=None):
+# Electrical failures and the nets behind them
+
+class StartNets:
+    """Driver and load instances of every net of the start design, read from an export.
+
+    A removal joins the nets on both sides of its buffer, and the joined net
+    keeps the input net's name, so a net named in a later report stands for
+    its whole group.
+    """
+
+    def __init__(self, export_dir):
+        folders = sorted(path for path in Path(export_dir).iterdir() if (path / "nets.tsv").is_file())
+        if not folders:
+            raise RuntimeError(f"{export_dir}: no scenario folder with nets.tsv")
+        self.pins = {}
+        self.drivers = {}
+        self.inst_nets = {}
+        self.input_nets = {}
+        with open(folders[0] / "nets.tsv", encoding="utf-8") as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            if header[:3] != ["net", "driver", "sinks"]:
+                raise RuntimeError(f"{folders[0] / 'nets.tsv'}: unexpected header {header}")
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                net, driver = fields[0], fields[1]
+                sinks = fields[2].split(" ") if fields[2] else []
+                self.pins[net] = ([driver] if driver != "-" else []) + sinks
+                self.drivers[net] = _owner(driver) if driver != "-" else None
+                for pin in self.pins[net]:
+                    owner = _owner(pin)
+                    if owner is not None:
+                        self.inst_nets.setdefault(owner, set()).add(net)
+                for pin in sinks:
+                    owner = _owner(pin)
+                    if owner is not None:
+                        self.input_nets.setdefault(owner, set()).add(net)
+        self.parent = {}
+
+    def join(self, removed):
+        """Group the nets that the removed buffers join."""
+        self.parent = {}
+        for inst in removed:
+            nets = sorted(self.inst_nets.get(inst, ()))
+            for net in nets[1:]:
+                first, other = self.root(nets[0]), self.root(net)
+                if first != other:
+                    self.parent[other] = first
+        self.members = {}
+        for net in self.parent:
+            self.members.setdefault(self.root(net), set()).add(net)
+        return self
+
+    def root(self, net):
+        while self.parent.get(net, net) != net:
+            net = self.parent[net]
+        return net
+
+    def group(self, net):
+        root = self.root(net)
+        return {root} | self.members.get(root, set())
+
+    def instances(self, net):
+        """Every instance with a pin on the net or on a net joined with it, removed buffers included."""
+        found = set()
+        for member in self.group(net):
+            for pin in self.pins.get(member, ()):
+                owner = _owner(pin)
+                if owner is not None:
+                    found.add(owner)
+        return found
+
+    def fanin_nets(self, net):
+        """Input nets of the drivers of a net's group."""
+        found = set()
+        for member in self.group(net):
+            driver = self.drivers.get(member)
+            if driver is not None:
+                found.update(self.input_nets.get(driver, ()))
+        return found - self.group(net)
+
+
+def _owner(pin):
+    inst, slash, _ = pin.rpartition("/")
+    return inst if slash else None
+
+
+def new_violators(base, now):
+    """[(scenario, check, pin, net)] of the violators in now that base does not list."""
+    found = []
+    for scenario, pins in now.items():
+        if scenario not in base:
+            raise RuntimeError(f"no start electrical figures for scenario {scenario}")
+        for (check, pin), (net, limit, value, slack) in sorted(pins.items(), key=lambda item: item[1][3]):
+            if (check, pin) not in base[scenario]:
+                found.append((scenario, check, pin, net))
+    return found
+
+
+def electrical_suspects(edits, failures, nets, reverted=(), depth=3):
+    """Edits on the driver and loads of every net named by a new electrical failure.
+
+    A net with no edit of its own is traced back through its driver's
+    input nets, up to depth levels, because a slower input slew passes
+    through the driver to its output.
+    """
+    by_inst = {edit.inst: edit for edit in edits}
+    skip = set(reverted)
+    chosen = []
+    for _, _, _, net in dict.fromkeys(failures):
+        if net == "-":
+            continue
+        frontier = {net}
+        for _ in range(depth):
+            found = [by_inst[inst] for member in sorted(frontier) for inst in sorted(nets.instances(member))
+                     if inst in by_inst]
+            if found:
+                for edit in found:
+                    if edit not in skip:
+                        skip.add(edit)
+                        chosen.append(edit)
+                break
+            frontier = set().union(*(nets.fanin_nets(member) for member in frontier)) if frontier else set()
+    return chosen
+
+
+def judged_violators(judge_dir, config):
+    """{scenario: violators} of a judgement's electrical tables, scenarios named as the timers name them."""
+    from pwrec.timer import read_violators
+    roles = {corner.name: corner.role for corner in config.corners}
+    found = {}
+    for path in sorted(Path(judge_dir).glob("electrical_*.tsv")):
+        mode, _, corner = path.stem.removeprefix("electrical_").rpartition("_")
+        found[f"{mode}_{roles.get(corner, corner)}"] = read_violators(path)
+    expected = {f"{mode.name}_{role}" for mode in config.modes for role in ("slow", "fast")}
+    if set(found) != expected:
+        raise RuntimeError(f"{judge_dir}: electrical tables for {sorted(found)}, expected {sorted(expected)}")
+    return found
+
+
+def electrical_check(config, pool, edits, work, base, nets, rounds=4, causes=None):
+    """List slew, capacitance and fanout violators in the timers and back out what made new ones.
+
+    The timers hold the edits. Each round reverts, in one batch, the edits
+    on the driver and loads of every net with a violator that the start
+    did not have. Returns the reverted edits, with the timers left at the
+    remaining ones.
+    """
+    if not edits:
+        return []
+    work.mkdir(parents=True, exist_ok=True)
+    database = Path(pool.config.database)
+    digest = sha256_file(database)
+    reverted = []
+    for round_number in range(1, rounds + 1):
+        failures = new_violators(base, pool.violators())
+        progress(f"electrical check round {round_number}: {len(failures)} new violators")
+        if not failures:
+            break
+        nets.join([edit.inst for edit in edits if edit.kind == "remove" and edit not in reverted])
+        batch = electrical_suspects(edits, failures, nets, reverted)
+        if not batch:
+            progress(f"electrical check: nothing left to revert for {len(failures)} violators")
+            break
+        batch.sort(key=lambda edit: edit.kind == "remove")
+        revert = work / f"revert_{round_number}.txt"
+        write_changes(revert, ChangeList(digest, str(database), config.name, batch))
+        pool.revert(revert)
+        reverted += batch
+        if causes is not None:
+            first = {}
+            for _, check_kind, _, net in failures:
+                first.setdefault(net, check_kind)
+            for edit in batch:
+                near = [net for net in first if edit.inst in nets.instances(net)]
+                causes[edit] = (first[near[0]], near[0]) if near else (failures[0][1], failures[0][3])
+    progress(f"electrical check reverted {len(reverted)} of {len(edits)} edits")
+    return reverted
+
+
+def backout(config, edits, result_dir, comparison, work, clock, base_judge=None, neighbours=None,
+            export_dir=None, guard=None):
     """Choose reverts one at a time in the timers, on the fresh extraction, until each failure passes.
 
     Swaps are reverted and re-timed in the timers. A removal cannot be
     undone there, because the replayed database no longer holds the
     buffer, so a removal on a failing path is reverted for the next round
-    without a timer check.
+    without a timer check. Each net with a slew, capacitance or fanout
+    violator that the base does not have loses the edits on its driver and
+    loads, removed buffers included, also without a timer check.
+
+    With a measured guard band ({role: ps}), a failing endpoint is taken
+    back to that much slack, or to its start slack where that is lower, so
+    that the next route's spread does not fail it again.
     """
     from pwrec.timer import TimerPool
 
     failing = (_judged_failures(config, base_judge, result_dir / "judge") if base_judge
                else _failures(comparison, config))
-    if not failing:
+    if base_judge:
+        electrical = new_violators(judged_violators(base_judge, config),
+                                   judged_violators(result_dir / "judge", config))
+    elif any(not row["met"] and "violations" in row["bar"] and "hold" not in row["bar"]
+             for row in comparison.get("bars", [])):
+        raise RuntimeError("an electrical bar failed, and the back-out needs the judged base to find its pins")
+    else:
+        electrical = []
+    if not failing and not electrical:
         return []
     by_inst = {edit.inst: edit for edit in edits}
     reverted = []
     work.mkdir(parents=True, exist_ok=True)
     with clock.step("back-out"):
-        with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
-                       work / "timers") as pool:
-            for scenario, pin, check_kind in failing:
-                if _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
-                    continue
-                cells, side = _path_cells(pool, scenario, pin, check_kind)
-                for edit in _suspects(by_inst, cells, side, neighbours or {}, reverted):
-                    reverted.append(edit)
-                    if edit.kind != "remove":
-                        one = _one_edit(work / f"revert_{len(reverted)}.txt", result_dir / "result.odb",
-                                        config, edit)
-                        pool.revert(one)
-                    progress(f"back-out: reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
-                    if edit.kind != "remove" and _endpoint_slack(pool, scenario, pin, check_kind) >= 0.0:
-                        break
+        if failing:
+            with TimerPool(_timer_config(config, result_dir / "result.odb"), result_dir / "result.spef",
+                           work / "timers") as pool:
+                base = _judged_by_scenario(config, base_judge) if base_judge else {}
+                for scenario, pin, check_kind in failing:
+                    target = _backout_target(scenario, pin, check_kind, base, guard)
+                    if _endpoint_slack(pool, scenario, pin, check_kind) >= target:
+                        continue
+                    cells, side = _path_cells(pool, scenario, pin, check_kind)
+                    for edit in _suspects(by_inst, cells, side, neighbours or {}, reverted):
+                        reverted.append(edit)
+                        if edit.kind != "remove":
+                            one = _one_edit(work / f"revert_{len(reverted)}.txt", result_dir / "result.odb",
+                                            config, edit)
+                            pool.revert(one)
+                        progress(f"back-out: reverted {edit.kind} {edit.inst} for {pin} ({scenario} {check_kind})")
+                        if edit.kind != "remove" and _endpoint_slack(pool, scenario, pin, check_kind) >= target:
+                            break
+
+        # edits on the nets of new electrical violators
+        if electrical:
+            nets = StartNets(export_dir or config.work / "export")
+            nets.join([edit.inst for edit in edits if edit.kind == "remove"])
+            names = sorted({net for _, _, _, net in electrical})
+            progress(f"back-out: {len(electrical)} new electrical violators on {len(names)} nets")
+            for edit in electrical_suspects(edits, electrical, nets, reverted):
+                reverted.append(edit)
+                progress(f"back-out: reverted {edit.kind} {edit.inst} for a new electrical violator")
+            _write_electrical(work / "electrical.tsv", electrical)
     progress(f"back-out reverted {len(reverted)} edits")
     return reverted
+
+
+def reverted_reasons(rows, causes, kept):
+    """The reason rows with one row for each edit that the OpenSTA checks reverted."""
+    from pwrec.reasons import ReasonRow, move_label
+    held = {edit.inst for edit in kept}
+    dropped = {edit.inst: edit for edit in causes if edit.inst not in held}
+    result = [row for row in rows if row.inst not in dropped]
+    for inst, edit in sorted(dropped.items()):
+        check, subject = causes[edit]
+        result.append(ReasonRow(inst, edit.from_master, edit.from_master,
+                                move_label(edit.from_master, edit.to_master), "reverted", check, subject))
+    return result
+
+
+def _write_electrical(path, failures):
+    with open(path, "w", encoding="utf-8") as stream:
+        stream.write("scenario\tcheck\tpin\tnet\n")
+        for row in failures:
+            stream.write("\t".join(row) + "\n")
 
 
 def _vt_neighbour(master, library, lower):
@@ -763,11 +1048,13 @@ def run_pass(config):
         comparison = _compare(base_judge, round_dir / "judge", route_reference)
         _keep_comparison(comparison, round_dir)
         figures[f"round{round_number}"] = _bar_summary(comparison)
+        figures[f"guard_band_round{round_number}"] = _measure_guard(config, base_judge, round_dir, edits, result)
         delivered = round_dir
         if comparison.get("met") or round_number == config.route.max_rounds:
             break
         reverted = backout(config, edits, round_dir, comparison, work / f"backout{round_number}", clock,
-                           base_judge, result.stats.get("removal_neighbours"))
+                           base_judge, result.stats.get("removal_neighbours"),
+                           guard=figures[f"guard_band_round{round_number}"])
         figures[f"reverted_round{round_number}"] = len(reverted)
         if not reverted:
             break
@@ -803,19 +1090,23 @@ def run_pass(config):
             if _failed_bars(closed_comparison) <= _failed_bars(comparison):
                 delivered, comparison = closed_dir, closed_comparison
 
-    # Vt-only list on the start layout when the rerouted result misses a bar
-    if not comparison.get("met"):
-        vt_dir = work / "vt_only"
-        if vt_dir.exists():
-            shutil.rmtree(vt_dir)
-        with clock.step("vt-only replay"):
-            _replay(vt_path, config.database, vt_dir, config)
-            _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
-        vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference)
-        _keep_comparison(vt_comparison, vt_dir)
-        figures["vt_only"] = _bar_summary(vt_comparison)
-        if vt_comparison.get("met"):
-            delivered, comparison = vt_dir, vt_comparison
+    # Vt-only list on the start layout, which keeps every wire, judged every pass
+    vt_dir = work / "vt_only"
+    if vt_dir.exists():
+        shutil.rmtree(vt_dir)
+    with clock.step("vt-only replay"):
+        _replay(vt_path, config.database, vt_dir, config)
+        _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
+    vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference)
+    _keep_comparison(vt_comparison, vt_dir)
+    figures["vt_only"] = _bar_summary(vt_comparison)
+
+    delivery = choose_delivery({delivered.name: (delivered, comparison), vt_dir.name: (vt_dir, vt_comparison)},
+                               routed=delivered.name)
+    figures["delivery"] = delivery
+    delivered, comparison = (delivered, comparison) if delivery["delivered"] == delivered.name \
+        else (vt_dir, vt_comparison)
+    progress(f"delivery: {delivery['why']}")
 
     shutil.copy(delivered / "result.odb", work / "result.odb")
     shutil.copy(delivered / "result.def", work / "result.def")
@@ -828,6 +1119,55 @@ def run_pass(config):
     progress(f"pass done in {figures['wall_seconds'] / 60:.1f} min, delivered {delivered.name}, "
              f"bars {'met' if figures['met'] else 'missed'}")
     return figures
+
+
+DELIVERY_RULE = ("of the results that meet every bar but the leakage cut, the one with the lowest standard-cell "
+                 "leakage at the typical corner, the routed result on a tie; with none, the one with fewer failed "
+                 "bars, the routed result on a tie")
+
+
+def _is_leakage_bar(row):
+    return row["bar"].startswith("standard-cell leakage")
+
+
+def _failed_safety_bars(comparison):
+    return sum(1 for row in comparison.get("bars", []) if not row["met"] and not _is_leakage_bar(row))
+
+
+def choose_delivery(candidates, routed):
+    """Pick the result to deliver from {name: (folder, comparison)}; return the record for pass.json.
+
+    The leakage cut is the goal, not a safety bar: a result that holds every
+    other bar is deliverable even where its cut falls short, and a result
+    that breaks timing, hold, electrical, routing or area never is while a
+    safe one exists.
+    """
+    table = {}
+    for name, (folder, comparison) in candidates.items():
+        judged = json.loads((Path(folder) / "judge" / "judge.json").read_text())
+        leakage = judged["leakage"].get("stdcell_leakage_pw")
+        if leakage is None:
+            raise RuntimeError(f"{folder}: the judgement gives no standard-cell leakage")
+        table[name] = {"met": bool(comparison.get("met")), "failed_bars": _failed_bars(comparison),
+                       "failed_safety_bars": _failed_safety_bars(comparison),
+                       "stdcell_leakage_pw": float(leakage)}
+    safe = [name for name in table if table[name]["failed_safety_bars"] == 0]
+    if safe:
+        chosen = min(safe, key=lambda name: (table[name]["stdcell_leakage_pw"], name != routed))
+        state = "meets every bar" if table[chosen]["met"] else "meets every bar but the leakage cut"
+        why = f"{chosen} {state} with {table[chosen]['stdcell_leakage_pw'] / 1e6:.3f} uW"
+        for name in table:
+            if name == chosen:
+                continue
+            if table[name]["failed_safety_bars"]:
+                other = f"misses {table[name]['failed_safety_bars']} safety bars"
+            else:
+                other = "meets every bar" if table[name]["met"] else "meets every bar but the leakage cut"
+            why += f"; {name} {other} with {table[name]['stdcell_leakage_pw'] / 1e6:.3f} uW"
+    else:
+        chosen = min(table, key=lambda name: (table[name]["failed_bars"], name != routed))
+        why = f"no result holds every safety bar; {chosen} misses the fewest bars ({table[chosen]['failed_bars']})"
+    return {"rule": DELIVERY_RULE, "candidates": table, "delivered": chosen, "why": why}
 
 
 def _null_reference(config, work, digest, wait_minutes=60):
@@ -873,3 +1213,16 @@ def replay_only(changes_path, start, out, config_path):
     from pwrec import config as config_module
     config = config_module.load(config_path)
     return _replay(changes_path, start, out, config)
+
+
+def _measure_guard(config, base_judge, round_dir, edits, result):
+    """Record the reroute spread on untouched endpoints; it is the guard band of the next round."""
+    from pwrec import guard
+    session = result.session
+    touched = guard.edited_endpoints(session.design, session.timer.is_sequential, {edit.inst for edit in edits})
+    figures = guard.measure(config, base_judge, round_dir / "judge", touched)
+    guard.write(round_dir / "guard_band.json", figures, f"{round_dir.name}: {len(edits)} edits")
+    for role, values in figures.items():
+        progress(f"guard band {role}: {values['spread_ps']} ps spread over {values['endpoints']} untouched "
+                 f"endpoint checks (was {config.guard_band_ps[role]} ps)")
+    return figures
