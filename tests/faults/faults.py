@@ -31,7 +31,8 @@ COLUMNS = ("id", "file", "line", "operator", "before", "after", "check", "status
 # where only part of a file is drawn from, the functions or procs drawn in
 ENGINE_TESTS = ("python3 -m pytest -q -x -p no:cacheprovider tests/test_hold_multiplier.py tests/test_side_load.py "
                 "tests/test_ledger.py tests/test_reasons.py tests/test_routing_cost.py "
-                "tests/test_removal_parasitics.py tests/test_port_buffer.py")
+                "tests/test_removal_parasitics.py tests/test_port_buffer.py tests/test_electrical.py "
+                "tests/test_hold_chain.py tests/test_guard_band.py")
 TARGETS = {
     "pwrec/ledger.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_ledger.py tests/test_side_load.py",
     "pwrec/compare.py": "python3 -m pytest -q -x -p no:cacheprovider tests/test_leakage_bar.py tests/test_cli.py",
@@ -42,7 +43,8 @@ TARGETS = {
     "pwrec/engine.py": ENGINE_TESTS,
     "pwrec/buffers.py": ENGINE_TESTS,
     "pwrec/graph.py": ENGINE_TESTS,
-    "pwrec/tcl/common.tcl": "python3 -m pytest -q -x -p no:cacheprovider tests/test_leakage_bar.py",
+    "pwrec/tcl/common.tcl":
+        "python3 -m pytest -q -x -p no:cacheprovider tests/test_leakage_bar.py tests/test_hold_chain.py",
     "pwrec/tcl/judge.tcl": "python3 -m pytest -q -x -p no:cacheprovider tests/test_leakage_bar.py",
     "pwrec/tcl/check.tcl": "python3 -m pwrec check blocks/imgpipe/pwrec/reduced.toml",
     "blocks/imgpipe/sdc/imgpipe.sdc":

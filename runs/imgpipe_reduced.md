@@ -1,48 +1,118 @@
 # imgpipe_reduced pass
 
-The reduced block (one 3x3 stage, two SRAMs, 4-bit pixels) went through the
-stock flow at 500 ps with RVT first, three cores, in 15 minutes, and then
-through one `pwrec run` with the code of commit `c5a67e0`. CI repeats both
-from a clean checkout on fourteen cores.
+The reduced block is imgpipe with STAGES=1, TAPS=3, PIX=2, COEF=3 and
+FIFO_LOG2=2: one 3x3 filter stage, two fakeram7_256x32 line buffers and
+2-bit pixels. It replaces the block with 4-bit pixels (3,742 cells), which
+was above the plan's 1,500 to 3,000 cells and kept CI at 29 to 31 minutes.
+
+## Parameters
+
+Cells were counted after synthesis (`synth_stat.txt` of the stock flow's
+synthesis step), before any layout was run.
+
+| PIX | FIFO_LOG2 | cells after synthesis | flip-flops |
+|---|---|---|---|
+| 4 | 2 | 3,816 | 541 |
+| 3 | 2 | 3,124 | 465 |
+| 2 | 2 | 2,510 | 389 |
+
+FIFO_LOG2=1 does not elaborate in the slang front end. TAPS and COEF stay,
+because the model's tests use a 3x3 window and a 3-bit coefficient. The
+reduced bench vectors were regenerated from the model, one model test now
+uses pixel values that fit any width, and signoff's design and bench checks
+pass on the new RTL (12 of 12 bench runs).
 
 ## Baseline
 
+The stock flow ran with RVT first on a 50 um square die; at 44 um the SRAMs
+do not fit the core (IFP-0002). At 450 ps the timing repair after the clock
+tree stopped at -22.3 ps on an SRAM address pin, while 500 and 540 ps met
+there, so the period stays at 500 ps. The figures below are the pass's own
+judgement of the start on fresh extraction.
+
 | figure | value |
 |---|---|
-| standard cells | 3,742 |
-| setup WS, func SS | -1.47 ps (period 500 ps) |
-| hold violations | 0 |
-| TT standard-cell leakage | 14.90 uW |
-| SRAM leakage | 257.8 uW, excluded |
+| standard cells (CORE class) | 2,629 |
+| standard-cell area | 360.4 um2 |
+| setup worst slack, SS, both modes | +10.1 ps (2.0% of the period) |
+| hold worst slack, FF, both modes | +14.0 ps, no violation |
+| TT standard-cell leakage | 5.583 uW |
+| SRAM leakage, excluded | 257.8 uW |
 
 ## Pass
 
-The engine proposed 652 Vt changes, 25 downsizings and 172 removals. The
-OpenSTA check on the start parasitics reverted 589 of those 849 edits, which
-left 197 Vt changes, 4 downsizings and 59 removals. Each of the three sweep
-rounds (337 to 387 Vt steps) left twelve endpoints below their floor after
-its repairs, so each batch was dropped whole, which restored every
-endpoint. The list touched 70 nets, and the ECO route took 3.2 minutes
-with no router violation.
+The pass ran with the pwrec code of commit `3ea7f1a` and
+`blocks/imgpipe/pwrec/reduced.toml` of commit `601b4c9` (16 relaxation
+iterations, six threads). Each CI run below repeated it from a clean clone
+with the same figures.
 
-| result | TT std-cell leakage (uW) | cut | setup WNS func SS (ps) | hold violations | bars missed |
+The engine proposed 316 Vt changes, 3 downsizings and 89 removals. The
+OpenSTA check on the start parasitics reverted 229 of those 408 edits. All
+three sweep batches (103, 116 and 122 Vt steps) left four endpoints below
+their floor after their repairs and were dropped whole. The delivered list
+of 141 Vt changes and 38 removals was routed once with no router violation
+and met every bar.
+
+| result | TT std-cell leakage (uW) | cut | area (um2) | setup WS, SS (ps) | hold WS, FF (ps) | bars missed |
+|---|---|---|---|---|---|---|
+| baseline | 5.583 | | 360.4 | +10.1 | +14.0 | |
+| round 1, routed (delivered) | 4.638 | 16.9% | 357.6 | +5.6 | +5.8 | none of 36 |
+
+signoff's equiv and frozen checks pass on the delivered database, and the
+22 dont-touch cells of the start keep their masters and places.
+
+The relaxation took 45 s of the engine's 73 s. Timing recovery took 12 s,
+against 275 s on the earlier block, which started below zero slack. The
+two routes dominate the pass.
+
+| step | alone, six threads (min) | in CI run 1 (min) |
+|---|---|---|
+| baseline judgement | 0.5 | 1.1 |
+| extraction, library, export | 0.6 | 0.9 |
+| optimize | 1.2 | 1.5 |
+| OpenSTA check and sweep | 0.3 | 0.4 |
+| empty change list's route | 4.7 | 2.3 (waiting for it) |
+| route of round 1 | 4.9 | 3.2 |
+| judgement of round 1 | 0.3 | 0.2 |
+| whole pass | 12.9 | 10.3 |
+
+In CI the empty change list is routed beside the pass's judgement, export
+and optimization (`tools/null_route.py`), and the pass waits for it.
+
+## CI time
+
+Each run is `.ci/run` in a fresh clone of the branch with an empty HOME and
+no build folder. Run 1 routed the empty change list on three threads and
+checked the inputs twice; commit `28cae5c` gave that route four threads and
+left the input check to the pass.
+
+| run | commit | load average | flow (min) | pass (min) | whole CI |
 |---|---|---|---|---|---|
-| baseline | 14.90 | | -1.47 | 0 | |
-| round 1, routed (delivered) | 13.64 | 8.5% | -1.31 | 0 | leakage |
-| round 1 after Vt closure | 13.64 | 8.5% | -1.14 | 0 | leakage, routing (route figures missing) |
-| Vt-only list, no reroute | 13.72 | 8.0% | -0.77 | 0 | leakage |
+| 1 | `f5e8192` | 25 to 35 | 11.9 | 10.3 | 23.3 min |
+| 2 | `28cae5c` | 11 to 19 | 12.1 | 6.9 | 19.7 min |
+| 3 | `28cae5c` | 10 to 13 | 10.3 | 7.6 | 18.6 min |
 
-Every timing, electrical, area and routing bar was met by the delivered
-result; only the leakage cut missed its 15%. The closed result was judged
-without its route figures, a fault fixed in commit `d410038`. The whole
-pass took 15.0 minutes, of which 6.8 went to the engine and 2.3 to the
-empty change list's route.
+Runs 2 and 3 meet the aim of twenty minutes with little margin, and run 1
+shows how far a busy machine moves it. The flow's detailed route (3.6 min
+in run 1) and global route with power recovery (2.2 min) are its largest
+steps, and its sixteen other steps take 4.7 minutes together. The unit and
+model tests run beside the flow, and the planted faults beside the pass.
 
-## Cause of the small cut
+## Gate on a bad input
 
-The engine's own list loses most of its edits in the OpenSTA check on this
-block, and the sweep's batches could not be repaired in part. The twelve
-endpoints that stayed below their floor had no reverted edit on their
-worst path, their nets' other loads or their fan-in cone, yet dropping the
-rest of the batch restored them. The cause was not found. On the
-full-size block the same sweep kept most of its steps.
+The 27 hold buffers that the engine had refused to remove for hold were
+removed in a change list, replayed and routed on the start database, and
+judged like a pass result. The result had 8 hold violations at FF in both
+modes (worst -7.9 ps), and the gate failed with exit 1:
+
+    gate: listed miss: standard-cell leakage at least 15% below base (typical): 5582684.060 -> 5579091.457 cut 0.06%
+    gate: FAIL: no hold violation (func_FF): 0 -> 8
+    gate: FAIL: no hold violation (test_FF): 0 -> 8
+
+`tests/test_ci_gate.py` keeps the same judgement on hand-made tables.
+
+## Not checked
+
+signoff's slack, electrical, routing, drc and other layout checks were not
+run on the reduced baseline or its result. The block fills only about a
+quarter of its core outside the SRAMs, well below the plan's 65%.
