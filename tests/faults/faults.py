@@ -202,7 +202,7 @@ def draw(seed, count, only=None):
         path = ROOT / relative
         lines = scoped(path, code_lines(path), SCOPES.get(relative))
         counts = {}
-        for _, line in enumerate(path.read_text().splitlines()):
+        for line in path.read_text().splitlines():
             counts[line.strip()] = counts.get(line.strip(), 0) + 1
         lines = [(number, line) for number, line in lines if counts[line.strip()] == 1 and mutations(path, line)]
         added = 0
