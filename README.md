@@ -83,11 +83,13 @@ process on the delivered database (`signoff/imgpipe_pwrec.toml`).
 | under one hour per pass at 48,000 cells | met | 52.1 minutes, plus 2 for the redelivery |
 | entropy coder and the second netlist drop of the pipeline | open | second release, not built |
 
-The reduced block in CI (2,629 cells at 500 ps) meets every bar, the
-leakage cut included (16.9%, see `runs/imgpipe_reduced.md`). Two timed CI
-runs of commit `28cae5c` from a clean clone took 19.7 and 18.6 minutes on
-this machine, against an aim of twenty; an earlier commit took 23.3 minutes
-while the machine's load average stood near 30 instead of about 12.
+The reduced block in CI (2,629 cells at 500 ps) meets every bar but the
+leakage cut, which is 14.7% with the current code and was 16.9% with the
+code of commit `3ea7f1a` (see `runs/imgpipe_reduced.md`). Two
+timed CI runs of commit `28cae5c` from a clean clone took 19.7 and 18.6
+minutes on this machine, and one of commit `93dd1c4` took 17.3, against an
+aim of twenty; an earlier commit took 23.3 minutes while the machine's load
+average stood near 30 instead of about 12.
 
 ## Known issues
 
@@ -120,9 +122,9 @@ built, or a weakness found on the way, with its reason.
 4. **Partial repairs of a sweep batch fail on the reduced block.** Four
    endpoints stayed below their floor after every repair of a batch and
    recovered only when the whole batch was dropped, so the reduced block
-   keeps none of its sweep steps. Its 16.9% cut comes from the engine's list
-   alone; the earlier 3,742-cell block cut only 8.5% the same way. The cause
-   was not found.
+   keeps none of its sweep steps. Its cut of 14.7% (16.9% with the code of
+   commit `3ea7f1a`) comes from the engine's list alone, and the earlier
+   3,742-cell block cut only 8.5% the same way. The cause was not found.
 5. **The guard band is not re-measured.** Every pass used the starting
    7 ps; the replacement from the spread on unedited endpoints is not built.
 6. **Removals are not undone in the timers after a replay.** The replayed
@@ -156,10 +158,10 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI has little margin on its twenty minutes.** The two timed runs
-   took 19.7 and 18.6 minutes, of which the reduced block's stock flow took
-   12.1 and 10.3 and the pass 6.9 and 7.6. With the machine's load average
-   near 30 a run took 23.3 minutes. The two detailed routes of the pass
+13. **CI has little margin on its twenty minutes.** The timed runs took
+   19.7, 18.6 and 17.3 minutes, of which the reduced block's stock flow took
+   12.1, 10.3 and 9.8 and the pass 6.9, 7.6 and 6.9. With the machine's load
+   average near 30 a run took 23.3 minutes. The two detailed routes of the pass
    (the empty change list's, beside the pass, and round 1) and the flow's
    own route are the largest steps.
 14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and

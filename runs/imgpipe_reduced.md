@@ -43,8 +43,8 @@ judgement of the start on fresh extraction.
 
 The pass ran with the pwrec code of commit `3ea7f1a` and
 `blocks/imgpipe/pwrec/reduced.toml` of commit `601b4c9` (16 relaxation
-iterations, six threads). Each CI run below repeated it from a clean clone
-with the same figures.
+iterations, six threads). CI runs 1 to 3 below repeated it from a clean
+clone with the same figures.
 
 The engine proposed 316 Vt changes, 3 downsizings and 89 removals. The
 OpenSTA check on the start parasitics reverted 229 of those 408 edits. All
@@ -56,10 +56,21 @@ and met every bar.
 | result | TT std-cell leakage (uW) | cut | area (um2) | setup WS, SS (ps) | hold WS, FF (ps) | bars missed |
 |---|---|---|---|---|---|---|
 | baseline | 5.583 | | 360.4 | +10.1 | +14.0 | |
-| round 1, routed (delivered) | 4.638 | 16.9% | 357.6 | +5.6 | +5.8 | none of 36 |
+| round 1 delivered, code of `3ea7f1a` | 4.638 | 16.9% | 357.6 | +5.6 | +5.8 | none of 36 |
+| round 1 delivered, code of `93dd1c4` | 4.762 | 14.7% | 357.8 | +6.1 | +5.8 | leakage |
 
-signoff's equiv and frozen checks pass on the delivered database, and the
-22 dont-touch cells of the start keep their masters and places.
+In every CI run signoff's equiv and frozen checks pass on the delivered
+database, and the 22 dont-touch cells of the start keep their masters and
+places.
+
+With the code of commit `93dd1c4` (CI run 4), which adds the merged-net
+slew margin, the OpenSTA electrical check and the new delivery rule, the
+list held 124 Vt changes and 35 removals after the OpenSTA checks. The
+three sweep batches were again dropped, each for four endpoints. The routed round met every bar but the
+leakage cut, 5.583 to 4.762 uW (14.7%), and was delivered ahead of the
+Vt-only list (4.777 uW), which missed the cut as well. Setup worst slack
+ended at +6.1 ps (SS) and hold at +5.8 ps (FF), with 357.8 um2 of cell
+area. The gate lists the leakage cut as a miss and passes.
 
 The relaxation took 45 s of the engine's 73 s. Timing recovery took 12 s,
 against 275 s on the earlier block, which started below zero slack. The
@@ -91,9 +102,11 @@ left the input check to the pass.
 | 1 | `f5e8192` | 25 to 35 | 11.9 | 10.3 | 23.3 min |
 | 2 | `28cae5c` | 11 to 19 | 12.1 | 6.9 | 19.7 min |
 | 3 | `28cae5c` | 10 to 13 | 10.3 | 7.6 | 18.6 min |
+| 4 | `93dd1c4` | 5 to 7 | 9.8 | 6.9 | 17.3 min |
 
-Runs 2 and 3 meet the aim of twenty minutes with little margin, and run 1
-shows how far a busy machine moves it. The flow's detailed route (3.6 min
+Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
+shows how far a busy machine moves it. Run 4 ran the latest pass code
+(see Pass). The flow's detailed route (3.6 min
 in run 1) and global route with power recovery (2.2 min) are its largest
 steps, and its sixteen other steps take 4.7 minutes together. The unit and
 model tests run beside the flow, and the planted faults beside the pass.
