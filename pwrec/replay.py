@@ -244,7 +244,8 @@ def replay(changes_path, start_odb, out_dir, config, timeout=None, force_route=F
     with open(out_dir / "route.json", "w", encoding="utf-8") as stream:
         json.dump(figures, stream, indent=2)
         stream.write("\n")
-    log("replay", f"done in {figures['wall_seconds']} s, {figures['router_violations']} router violations")
+    log("replay", f"done in {figures['wall_seconds']} s, {figures['router_violations']} router violations, "
+                  f"{figures.get('held_nets', 0)} dont-touch nets held")
     return figures
 
 

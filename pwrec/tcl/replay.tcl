@@ -1,5 +1,7 @@
 # Change list replay and ECO route
 
+source [file join [file dirname [info script]] dont_touch.tcl]
+
 proc refuse {line message} {
   puts "pwrec replay: refused: line $line: $message"
   exit 3
@@ -142,6 +144,13 @@ foreach mode $modes {
   }
 }
 step "[dict size $clock_iterms] clock-network pins"
+
+# Record dont-touch nets as the start has them
+set held_shapes [dict create]
+foreach net [dont_touch::nets $block] {
+  dict set held_shapes [$net getName] [dont_touch::shapes $net]
+}
+step "[dict size $held_shapes] dont-touch nets"
 
 # Check every edit before anything changes
 set seen [dict create]
@@ -305,6 +314,7 @@ if {$vt_only} {
   puts $stream "  \"moved_cells\": 0,"
   puts $stream "  \"removed_buffers\": 0,"
   puts $stream "  \"route_attempts\": 0,"
+  puts $stream "  \"held_nets\": [dict size $held_shapes],"
   puts $stream "  \"seconds\": [expr {[clock seconds] - $start_time}]"
   puts $stream "}"
   close $stream
@@ -432,6 +442,21 @@ foreach name [dict keys $touched] {
 }
 step "[dict size $touched] touched nets, $destroyed still had wires and were cleared"
 
+# Hold dont-touch nets out of the route
+set held_start [clock milliseconds]
+dict for {name shapes} $held_shapes {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name]} {
+    fail "dont-touch net $name was edited"
+  }
+  if {[dont_touch::shapes $net] ne $shapes} {
+    fail "dont-touch net $name lost its wires before the route"
+  }
+  dont_touch::hold $net
+}
+set held_ms [expr {[clock milliseconds] - $held_start}]
+step "[dict size $held_shapes] dont-touch nets held as special nets"
+
 set drc_report $out_dir/route_drc.rpt
 set route_log $out_dir/detailed_route.log
 set route_args [list -output_drc $drc_report -verbose 1]
@@ -455,6 +480,9 @@ if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]}
       continue
     }
     set net [$iterm getNet]
+    if {[dict exists $held_shapes [$net getName]]} {
+      fail "detailed_route found no access to pin $pin_name of dont-touch net [$net getName]"
+    }
     if {$net ni $stuck} {
       lappend stuck $net
     }
@@ -476,6 +504,29 @@ if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]}
   }
 }
 step "detailed_route done"
+
+# Give the held nets back their own wires
+set held_start [clock milliseconds]
+dict for {name shapes} $held_shapes {
+  set net [$block findNet $name]
+  dont_touch::release $net
+  set now [dont_touch::shapes $net]
+  if {$now ne $shapes} {
+    foreach shape $shapes {
+      if {$shape ni $now} {
+        puts "pwrec replay: $name lost $shape"
+      }
+    }
+    foreach shape $now {
+      if {$shape ni $shapes} {
+        puts "pwrec replay: $name gained $shape"
+      }
+    }
+    fail "dont-touch net $name changed in the route"
+  }
+}
+incr held_ms [expr {[clock milliseconds] - $held_start}]
+step "[dict size $held_shapes] dont-touch nets kept exactly, hold and release took $held_ms ms"
 
 # Write the layout before extraction, which drops the router's patches
 write_db $out_dir/result.odb
@@ -510,6 +561,7 @@ puts $stream "  \"resized_cells\": [llength $resized],"
 puts $stream "  \"moved_cells\": $moved,"
 puts $stream "  \"removed_buffers\": $removed,"
 puts $stream "  \"route_attempts\": $attempts,"
+puts $stream "  \"held_nets\": [dict size $held_shapes],"
 puts $stream "  \"seconds\": [expr {[clock seconds] - $start_time}]"
 puts $stream "}"
 close $stream
