@@ -188,9 +188,25 @@ list-driven buffer removal command, because OpenROAD's ``remove_buffers``
 with an empty list strips every buffer in the block, the clock tree
 included.
 
-The wires of dont-touch nets are kept out of the ECO route, and
-``compare`` checks that every dont-touch net keeps the connections and
-wires it had in the start database.
+A net is dont-touch when its database flag is set, in the start database
+or by ``set_dont_touch`` on the net in the SDC of a mode. A dont-touch cell
+does not make its nets dont-touch. The router moves untouched neighbours
+and clock trunks in an ECO route, and it honours neither the dont-touch
+flag nor wires of type FIXED, so the replay holds every dont-touch net out
+of the route itself. Just before detailed routing it copies the net's wire
+into special wires, marks the net special and sets its route guides aside.
+The router then takes the net's shapes as fixed and routes its neighbours
+around them. After the route the special wires are removed and the guides
+restored, and the replay fails unless every held net has exactly the
+shapes it had in the start database. ``route.json`` gives their number as
+``held_nets``. ``compare`` reads both databases afresh in OpenROAD, with the
+constraints of every mode that the judgement used, and lists the driver and
+sink pins and the routed shapes of every dont-touch net and the master and
+place of every dont-touch cell in ``dont_touch/base.tsv`` and
+``dont_touch/result.tsv`` under the result. The dont-touch bar fails if any
+of them differs, or if an object is dont-touch on one side only. Note that
+the imgpipe SDC makes only cells dont-touch (the synchronizers and the
+clock mux), so imgpipe has no dont-touch net unless one is added.
 
 Cost function
 ~~~~~~~~~~~~~

@@ -218,6 +218,13 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
     except CompareError as error:
         row("router violations within the no-edit rerun", "-", "-", "-", False, str(error))
 
+    # dont-touch nets and cells, read afresh from both databases
+    from pwrec import dont_touch
+    try:
+        row(dont_touch.BAR, "-", *dont_touch.check(base_dir, result_dir))
+    except (dont_touch.DontTouchError, OSError) as error:
+        row(dont_touch.BAR, "-", "-", "-", False, str(error))
+
     return _finish(rows, new_failures, failing_endpoints)
 
 
