@@ -191,14 +191,16 @@ included.
 A net is dont-touch when its database flag is set, in the start database
 or by ``set_dont_touch`` on the net in the SDC of a mode. A dont-touch cell
 does not make its nets dont-touch. The router moves untouched neighbours
-and clock trunks in an ECO route, and it honours neither the dont-touch
-flag nor wires of type FIXED, so the replay holds every dont-touch net out
-of the route itself. Just before detailed routing it copies the net's wire
-into special wires, marks the net special and sets its route guides aside.
-The router then takes the net's shapes as fixed and routes its neighbours
-around them. After the route the special wires are removed and the guides
-restored, and the replay fails unless every held net has exactly the
-shapes it had in the start database. ``route.json`` gives their number as
+and clock trunks in an ECO route. It ignores the dont-touch flag, and wires
+of type FIXED stall it, so the replay holds every dont-touch net out of the
+route itself. Just before detailed routing it copies the net's wire
+into special wires, marks the net special and sets its wire and route
+guides aside. The router then takes the net's shapes as fixed and routes
+its neighbours around them. After the route the special wires are removed
+and the wire and guides restored, and the replay fails unless every held
+net has exactly the shapes it had in the start database. The pins of a
+held net lose their stored access points, which the router computes again
+when it next runs. ``route.json`` gives the number of held nets as
 ``held_nets``. ``compare`` reads both databases afresh in OpenROAD, with the
 constraints of every mode that the judgement used, and lists the driver and
 sink pins and the routed shapes of every dont-touch net and the master and

@@ -22,7 +22,10 @@ SDC = ROOT / "blocks" / "imgpipe" / "sdc" / "imgpipe.sdc"
 NET = "bus_clk"
 MODES = {"func": {"SIGNOFF_MODE": "func", "PIX_PERIOD": "500", "clock_tree_built": "1"},
          "test": {"SIGNOFF_MODE": "test", "PIX_PERIOD": "500", "clock_tree_built": "1"}}
-THREADS = int(os.environ.get("PWREC_TEST_THREADS", "3"))
+
+# The route takes the whole die whatever the edit, so CI, which has the
+# machine to itself, gives it every core. Elsewhere it takes three.
+THREADS = int(os.environ.get("PWREC_TEST_THREADS") or (min(14, os.cpu_count() or 1) if os.environ.get("CI") else 3))
 
 
 def progress(message):

@@ -77,7 +77,10 @@ proc dont_touch::nets {block} {
 # keep a shape type other than NONE, which the router reads without
 # line-end extension. The router destroys the regular wire of a special net
 # and stops on its route guides (DRT-0218), so both are set aside until the
-# net is released. A net that is special already is left as it is.
+# net is released. It also computes no access for the pins of a special net
+# and then stops (DRT-0300) or crashes on writing back their old access
+# points, so those are cleared and the router's pin access of the start is
+# not kept for these pins. A net that is special already is left as it is.
 proc dont_touch::hold {net} {
   variable guides
   variable wires
@@ -91,6 +94,9 @@ proc dont_touch::hold {net} {
   }
   set guides([$net getName]) $kept
   $net clearGuides
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
 
   set swire [odb::dbSWire_create $net ROUTED]
   set wire [$net getWire]
