@@ -140,3 +140,37 @@ def test_planted_wire_change_fails_the_bar(replayed):
     assert not row["met"]
     assert f"net {NET} wires differ" in row["note"]
     assert not outcome["met"]
+
+
+def write_rows(path, rows):
+    path.write_text("kind\tname\titem\n" + "".join("\t".join(row) + "\n" for row in rows))
+    return path
+
+
+def test_table_differences_name_each_change(tmp_path):
+    base_rows = [("net", "n1", "pin u1/Y:OUTPUT"), ("net", "n1", "pin u2/A:INPUT"),
+                 ("net", "n1", "shape wire M2 0 0 100 18"), ("net", "n2", "pin u3/Y:OUTPUT"),
+                 ("inst", "u9", "master DFFHQx4_ASAP7_75t_R"), ("inst", "u9", "place 100 200 R0 PLACED")]
+    base = dont_touch.read_table(write_rows(tmp_path / "base.tsv", base_rows))
+    assert dont_touch.differences(base, base) == []
+
+    # a lost sink, a moved segment, a new master, a net no longer flagged, a net flagged anew
+    result_rows = [("net", "n1", "pin u1/Y:OUTPUT"), ("net", "n1", "shape wire M2 0 36 100 54"),
+                   ("inst", "u9", "master DFFHQNx2_ASAP7_75t_R"), ("inst", "u9", "place 100 200 R0 PLACED"),
+                   ("net", "n3", "pin u4/Y:OUTPUT")]
+    result = dont_touch.read_table(write_rows(tmp_path / "result.tsv", result_rows))
+    found = dont_touch.differences(base, result)
+    progress(f"{len(found)} differences: {found}")
+    assert any(line.startswith("net n1 pins differ (lost u2/A:INPUT") for line in found)
+    assert any(line.startswith("net n1 wires differ") for line in found)
+    assert "cell u9 master DFFHQx4_ASAP7_75t_R became DFFHQNx2_ASAP7_75t_R" in found
+    assert "net n2 is gone or no longer dont-touch" in found
+    assert "net n3 is dont-touch in the result only" in found
+    assert len(found) == 5
+
+
+def test_unparsed_table_row_is_an_error(tmp_path):
+    with pytest.raises(dont_touch.DontTouchError):
+        dont_touch.read_table(write_rows(tmp_path / "bad.tsv", [("net", "n1", "wire M2 0 0 1 1")]))
+    with pytest.raises(dont_touch.DontTouchError):
+        dont_touch.read_table(write_rows(tmp_path / "short.tsv", [("net", "n1")]))

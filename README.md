@@ -19,9 +19,10 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the unit tests and the model tests, takes the reduced image pipeline
-through the stock ORFS flow, runs one whole `pwrec run` pass on it and prints
-its bar table, and plants the faults listed in `tests/faults/table.tsv`. CI
+It takes the reduced image pipeline through the stock ORFS flow, runs the
+unit tests and the model tests (one of them replays the routed reduced
+block), runs one whole `pwrec run` pass on it and prints its bar table, and
+plants the faults listed in `tests/faults/table.tsv`. CI
 fails on a crash, bad input, a failing test or a planted fault that no check
 catches. A bar that the reduced pass misses is printed and listed below.
 
