@@ -187,9 +187,24 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
         except CompareError as error:
             row("no hold violation", name, "-", "-", False, str(error))
 
+    # electrical, per mode and corner, typical included
+    electrical = {}
+    for side, judgement in (("base", base), ("result", result)):
+        electrical[side] = dict(judgement["scenarios"])
+        if isinstance(judgement.get("typical"), dict):
+            electrical[side].update(judgement["typical"])
+        else:
+            row("electrical limits judged at the typical corner", "-", "-", "-", False,
+                f"the {side} judgement has no typical section")
+    for name in sorted(set(electrical["base"]) | set(electrical["result"])):
         for key, label in ELECTRICAL:
+            if name not in electrical["base"] or name not in electrical["result"]:
+                side = "result" if name in electrical["base"] else "base"
+                row(f"{label} no more than base", name, "-", "-", False, f"missing from the {side}")
+                continue
             try:
-                old, new = _number(before, key, f"base {name}"), _number(after, key, f"result {name}")
+                old = _number(electrical["base"][name], key, f"base {name}")
+                new = _number(electrical["result"][name], key, f"result {name}")
                 row(f"{label} no more than base", name, old, new, new <= old)
             except CompareError as error:
                 row(f"{label} no more than base", name, "-", "-", False, str(error))

@@ -17,10 +17,13 @@ class JudgeError(RuntimeError):
     pass
 
 
-def _scenario(name, settings_dir, odb, spef, corner, mode, out_dir, leakage, timeout):
+def _scenario(name, settings_dir, odb, spef, corner, mode, out_dir, timing, leakage, timeout):
     settings_file = settings_dir / f"{name}.tcl"
     result_json = settings_dir / f"{name}.json"
+    leakage_json = settings_dir / f"{name}_leakage.json"
     endpoints = out_dir / f"endpoints_{name}.tsv"
+    for stale in (result_json, leakage_json, endpoints):
+        stale.unlink(missing_ok=True)
     write_tcl_settings(settings_file, {
         "odb": str(odb),
         "spef": str(spef),
@@ -31,7 +34,9 @@ def _scenario(name, settings_dir, odb, spef, corner, mode, out_dir, leakage, tim
         "sdc": mode["sdc"],
         "mode_vars": [item for pair in mode["vars"].items() for item in pair],
         "result_json": str(result_json),
+        "leakage_json": str(leakage_json),
         "endpoints_tsv": str(endpoints),
+        "timing": 1 if timing else 0,
         "leakage": 1 if leakage else 0,
     })
     log_path = out_dir / f"judge_{name}.log"
@@ -42,23 +47,27 @@ def _scenario(name, settings_dir, odb, spef, corner, mode, out_dir, leakage, tim
         raise JudgeError(f"scenario {name} failed (exit {code}), see {log_path}:\n{tail}")
     try:
         figures = json.loads(result_json.read_text())
+        leakage_figures = json.loads(leakage_json.read_text()) if leakage else None
     except (OSError, ValueError) as error:
         raise JudgeError(f"scenario {name} wrote no readable figures: {error}") from None
-    if not leakage and not endpoints.is_file():
+    if timing and not endpoints.is_file():
         raise JudgeError(f"scenario {name} wrote no endpoint file")
-    figures["mode"] = mode["name"]
-    figures["corner"] = corner["name"]
-    figures["seconds"] = round(time.monotonic() - started, 1)
-    if not leakage:
+    seconds = round(time.monotonic() - started, 1)
+    figures.update(mode=mode["name"], corner=corner["name"], seconds=seconds)
+    if timing:
         figures["endpoint_file"] = endpoints.name
-    return figures
+    if leakage:
+        leakage_figures.update(mode=mode["name"], corner=corner["name"], seconds=seconds)
+    return figures, leakage_figures
 
 
 def judge(odb, spef, config, out_dir, jobs=None, timeout=None):
     """Time a routed database on its parasitics, one OpenROAD process per scenario.
 
     Writes out_dir/judge.json and endpoints_MODE_CORNER.tsv for every
-    timing scenario, and returns the figures.
+    timing scenario, and returns the figures. judge.json holds the slow
+    and fast scenarios under "scenarios", the electrical checks of each
+    mode at the typical corner under "typical", and the leakage.
     """
     started = time.monotonic()
     odb = Path(odb).resolve()
@@ -76,13 +85,15 @@ def judge(odb, spef, config, out_dir, jobs=None, timeout=None):
     if stale.exists():
         stale.unlink()
 
-    # one timing process per mode and corner, one typical process
+    # Time each mode at the slow and fast corners, and check its electrical
+    # limits at the typical corner as sign-off does. The first mode's typical
+    # process also sums the leakage.
     work = []
-    for mode in settings["modes"]:
-        for role in TIMING_ROLES:
+    for index, mode in enumerate(settings["modes"]):
+        for role in TIMING_ROLES + ("typical",):
             corner = settings["corners"][role]
-            work.append((f"{mode['name']}_{corner['name']}", corner, mode, False))
-    work.append(("typical", settings["corners"]["typical"], settings["modes"][0], True))
+            work.append((f"{mode['name']}_{corner['name']}", corner, mode, role != "typical",
+                         role == "typical" and index == 0))
     log("judge", f"{len(work)} processes on {odb.name} with {spef.name}")
 
     settings_dir = out_dir / "settings"
@@ -90,9 +101,9 @@ def judge(odb, spef, config, out_dir, jobs=None, timeout=None):
     results = {}
     errors = []
     with ThreadPoolExecutor(max_workers=jobs or len(work)) as pool:
-        futures = {name: pool.submit(_scenario, name, settings_dir, odb, spef, corner, mode, out_dir, leakage,
-                                     timeout)
-                   for name, corner, mode, leakage in work}
+        futures = {name: pool.submit(_scenario, name, settings_dir, odb, spef, corner, mode, out_dir, timing,
+                                     leakage, timeout)
+                   for name, corner, mode, timing, leakage in work}
         for name, future in futures.items():
             try:
                 results[name] = future.result()
@@ -101,22 +112,27 @@ def judge(odb, spef, config, out_dir, jobs=None, timeout=None):
     if errors:
         raise JudgeError("\n".join(errors))
 
-    typical = results.pop("typical")
+    timed = {name for name, _, _, timing, _ in work if timing}
+    leakage = next(figures for _, figures in results.values() if figures is not None)
     figures = {
         "odb": str(odb),
         "spef": str(spef),
-        "scenarios": results,
-        "leakage": typical,
+        "scenarios": {name: result for name, (result, _) in results.items() if name in timed},
+        "typical": {name: result for name, (result, _) in results.items() if name not in timed},
+        "leakage": leakage,
         "seconds": round(time.monotonic() - started, 1),
     }
     with open(out_dir / "judge.json", "w", encoding="utf-8") as stream:
         json.dump(figures, stream, indent=2)
         stream.write("\n")
-    log("judge", f"standard-cell leakage {typical.get('stdcell_leakage_pw')} pW, "
-                 f"SRAM leakage {typical.get('block_leakage_pw')} pW, in {figures['seconds']} s")
-    for name, scenario in results.items():
+    log("judge", f"standard-cell leakage {leakage.get('stdcell_leakage_pw')} pW, "
+                 f"SRAM leakage {leakage.get('block_leakage_pw')} pW, in {figures['seconds']} s")
+    for name, scenario in figures["scenarios"].items():
         log("judge", f"{name}: setup WNS {scenario.get('setup_wns_ps')} ps TNS {scenario.get('setup_tns_ps')} ps, "
                      f"hold WNS {scenario.get('hold_wns_ps')} ps, {scenario.get('hold_violations')} hold violations")
+    for name, scenario in {**figures["scenarios"], **figures["typical"]}.items():
+        log("judge", f"{name}: {scenario.get('max_slew_violations')} slew, {scenario.get('max_cap_violations')} "
+                     f"capacitance and {scenario.get('max_fanout_violations')} fanout violations")
     return figures
 
 

@@ -150,7 +150,7 @@ def _baseline(config, work, clock):
     base = work / "base"
     stamp = base / "start.sha256"
 
-    # the judgement depends on the constraints and libraries as much as on the layout
+    # the judgement depends on the constraints, libraries and judge scripts as much as on the layout
     key = hashlib.sha256(digest.encode())
     for mode in config.modes:
         key.update(repr(sorted(mode.vars.items())).encode())
@@ -158,6 +158,8 @@ def _baseline(config, work, clock):
             key.update(Path(path).read_bytes())
     for corner in config.corners:
         key.update(repr([str(path) for path in corner.liberty + corner.macro_liberty]).encode())
+    for path in (TCL_DIR / "extract.tcl", TCL_DIR / "judge.tcl", Path(__file__).resolve().parent / "judge.py"):
+        key.update(path.read_bytes())
     key = key.hexdigest()
     if stamp.is_file() and stamp.read_text().strip() == key and (base / "judge" / "judge.json").is_file():
         progress(f"baseline judgement is current ({digest[:12]})")

@@ -10,9 +10,40 @@ proc json_number {value} {
   return [format %.4f $value]
 }
 
-proc violators {check} {
-  tee -quiet -variable text [list report_check_types $check -violators -max_count 100000000]
-  return [regexp -all {\(VIOLATED\)} $text]
+proc json_string {text} {
+  return "\"[string map [list \\ \\\\ \" \\\"] $text]\""
+}
+
+# Read one limit check as sign-off reads it: the worst pin from the plain
+# report, and every pin over its limit from the violator report, each
+# pin counted once. A row that cannot be read stops the judgement.
+proc limit_rows {text check} {
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+).*?\s(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*\((MET|VIOLATED)\)\s*$} $line \
+           -> pin limit value slack status]} {
+      lappend rows [list $pin $limit $value $status]
+    } elseif {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin limit value status]} {
+      lappend rows [list $pin $limit $value $status]
+    } elseif {[regexp {\d|MET|VIOLATED} $line]} {
+      error "cannot read report_check_types $check: $line"
+    }
+  }
+  return $rows
+}
+
+proc limit_check {check} {
+  set options [list $check -digits 6 -no_line_splits]
+  tee -quiet -variable text [list report_check_types {*}$options]
+  set worst [lindex [limit_rows $text $check] 0]
+  tee -quiet -variable text [list report_check_types {*}$options -violators -max_count 100000000]
+  set over [dict create]
+  foreach row [limit_rows $text $check] {
+    if {[lindex $row 3] eq "VIOLATED"} {
+      dict set over [lindex $row 0] 1
+    }
+  }
+  return [list [dict size $over] {*}[lrange $worst 0 2]]
 }
 
 # Constraint files run at global level and may set names that this
@@ -92,9 +123,14 @@ read_spef $spef
 sta::set_path_divider /
 step "constraints read"
 
+proc write_json {path figures} {
+  set stream [open $path w]
+  puts $stream "\{\n  [join $figures ",\n  "]\n\}"
+  close $stream
+}
+
 # Sum leakage and area by LEF class
 set block [ord::get_db_block]
-set figures {}
 if {$leakage} {
   set scene [sta::cmd_scene]
   set sums [dict create CORE 0.0 BLOCK 0.0 OTHER 0.0]
@@ -116,31 +152,34 @@ if {$leakage} {
     dict set sums $group [expr {[dict get $sums $group] + [lindex $power 2]}]
     dict incr counts $group
   }
-  lappend figures \
+  write_json $leakage_json [list \
     "\"stdcell_leakage_pw\": [json_number [expr {[dict get $sums CORE] * 1e12}]]" \
     "\"block_leakage_pw\": [json_number [expr {[dict get $sums BLOCK] * 1e12}]]" \
     "\"other_leakage_pw\": [json_number [expr {[dict get $sums OTHER] * 1e12}]]" \
     "\"stdcell_area_um2\": [json_number $area]" \
     "\"stdcell_count\": [dict get $counts CORE]" \
     "\"block_count\": [dict get $counts BLOCK]" \
-    "\"other_count\": [dict get $counts OTHER]"
+    "\"other_count\": [dict get $counts OTHER]"]
   step "leakage summed over [llength [$block getInsts]] instances"
-} else {
-  # drivers left without parasitics mean open or unrouted nets
-  set unannotated 0
-  sta::redirect_string_begin
-  set status [catch {report_parasitic_annotation} message]
-  set annotation [sta::redirect_string_end]
-  if {$status} {
-    error "report_parasitic_annotation failed: $message"
-  }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "report_parasitic_annotation gave no count of unannotated drivers"
-  }
-  set partial 0
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  lappend figures "\"unannotated_drivers\": [expr {$unannotated + $partial}]"
+}
 
+# Count drivers left without parasitics, which mean open or unrouted nets
+set figures {}
+set unannotated 0
+sta::redirect_string_begin
+set status [catch {report_parasitic_annotation} message]
+set annotation [sta::redirect_string_end]
+if {$status} {
+  error "report_parasitic_annotation failed: $message"
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "report_parasitic_annotation gave no count of unannotated drivers"
+}
+set partial 0
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+lappend figures "\"unannotated_drivers\": [expr {$unannotated + $partial}]"
+
+if {$timing} {
   set setup_ws [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold_ws [expr {[sta::worst_slack_cmd min] * 1e12}]
   lappend figures \
@@ -151,11 +190,8 @@ if {$leakage} {
     "\"hold_ws_ps\": [json_number $hold_ws]" \
     "\"hold_wns_ps\": [json_number [expr {min(0.0, $hold_ws)}]]" \
     "\"hold_tns_ps\": [json_number [expr {[sta::total_negative_slack_cmd min] * 1e12}]]" \
-    "\"hold_violations\": [sta::endpoint_violation_count min]" \
-    "\"max_slew_violations\": [violators -max_slew]" \
-    "\"max_cap_violations\": [violators -max_capacitance]" \
-    "\"max_fanout_violations\": [violators -max_fanout]"
-  step "slack and electrical checks done"
+    "\"hold_violations\": [sta::endpoint_violation_count min]"
+  step "slack done"
 
   # Write every endpoint's slack, worst of rise and fall
   set stream [open $endpoints_tsv w]
@@ -179,6 +215,16 @@ if {$leakage} {
   step "$count endpoints written"
 }
 
-set stream [open $result_json w]
-puts $stream "\{\n  [join $figures ",\n  "]\n\}"
-close $stream
+# Check slew, capacitance and fanout against Liberty's and the SDC's limits
+set_cmd_units -time ps -capacitance fF
+foreach {check key unit} {-max_slew max_slew _ps -max_capacitance max_cap _ff -max_fanout max_fanout ""} {
+  lassign [limit_check $check] over pin limit value
+  lappend figures \
+    "\"${key}_violations\": $over" \
+    "\"${key}_worst_pin\": [expr {$pin eq "" ? "null" : [json_string $pin]}]" \
+    "\"${key}_worst$unit\": [json_number $value]" \
+    "\"${key}_limit$unit\": [json_number $limit]"
+}
+step "electrical checks done"
+
+write_json $result_json $figures
