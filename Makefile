@@ -13,9 +13,11 @@ test: unit
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
-# CI: unit tests, the reduced block through the stock flow and one pass, planted faults
-ci: unit
+# CI: the reduced block through the stock flow, unit tests, one pass, planted faults
+# The unit tests come after the flow because one of them judges its routed database.
+ci:
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores 14
+	$(MAKE) unit
 	$(MAKE) reduced-pass
 	$(MAKE) faults
 

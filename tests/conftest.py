@@ -22,6 +22,10 @@ if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
 
+def pytest_configure(config):
+    config.addinivalue_line("markers", "signoff: runs signoff on the reduced block's routed database")
+
+
 def require(path):
     """Return path, or fail the test when it does not exist."""
     path = Path(path)
