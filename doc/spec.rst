@@ -314,6 +314,25 @@ so the engine takes each cell's starting leakage from ``cells.tsv`` and the
 library figures only to rank candidates. The bar itself is always taken from
 OpenSTA.
 
+The leakage bar's figure is the sum of ``leakage_w`` over the CORE-class
+instances of sign-off's ``power/instances.tsv``, which is 64.24 uW on the
+baseline (run record imgpipe pass 1, section Redelivery and sign-off).
+Sign-off's power step first annotates the activity and duty of every pin
+from a simulation of the bench's workload on the final netlist, and then
+calls ``sta::instance_power`` at the typical corner. The pass's own
+judgement calls the same function at the same corner with no annotation, so
+OpenSTA propagates its default input probability of 0.5 and gives 78.53 uW
+on the same database. The two differ because ASAP7 leakage depends on the
+input state. Each cell's Liberty gives one leakage for each state (a
+NAND2x1_ASAP7_75t_R leaks 54 pW with both inputs low and 101 to 109 pW in
+the other three states), and OpenSTA weights each state by its probability.
+The workload's probabilities favour the cheaper states. In one OpenROAD 26Q2
+session on the baseline database with the typical libraries, the CORE sum
+was 78.54 uW at default activity and 64.23 uW after the session read
+sign-off's activity file, so the annotation alone accounts for the
+difference. Judge the bar on sign-off's figure, and use the pass's figure
+only to follow a pass.
+
 Guard band
 ----------
 
