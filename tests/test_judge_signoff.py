@@ -65,6 +65,11 @@ def judged(tmp_path_factory):
     return config, figures, check, folder / "judge"
 
 
+def spef_body(path):
+    """A SPEF's lines without its date, which is all that two runs of one extraction may differ in."""
+    return [line for line in require(path).read_text().splitlines() if not line.startswith("*DATE")]
+
+
 def judged_figures(figures, name):
     found = figures["scenarios"].get(name) or figures["typical"].get(name)
     if found is None:
@@ -89,6 +94,14 @@ def signoff_items(check):
 
 def every_scenario(config):
     return [(mode.name, corner.name) for mode in config.modes for corner in config.corners]
+
+
+def test_extraction_matches_signoff(judged):
+    _, figures, _, _ = judged
+    for corner in ("SS", "TT", "FF"):
+        assert spef_body(figures["spef"]) == spef_body(SIGNOFF_OUT / "parasitics" / f"{corner}.spef"), \
+            f"the timers' extraction differs from sign-off's at {corner}"
+    progress("the timers' SPEF equals sign-off's at every corner")
 
 
 def test_every_mode_and_corner_is_judged(judged):
