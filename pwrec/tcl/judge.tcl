@@ -14,6 +14,12 @@ proc json_string {text} {
   return "\"[string map [list \\ \\\\ \" \\\"] $text]\""
 }
 
+proc write_json {path figures} {
+  set stream [open $path w]
+  puts $stream "\{\n  [join $figures ",\n  "]\n\}"
+  close $stream
+}
+
 # Read one limit check as sign-off reads it: the worst pin from the plain
 # report, and every pin over its limit from the violator report, each
 # pin counted once. A row that cannot be read stops the judgement.
@@ -122,12 +128,6 @@ sta::set_path_divider $divider
 read_spef $spef
 sta::set_path_divider /
 step "constraints read"
-
-proc write_json {path figures} {
-  set stream [open $path w]
-  puts $stream "\{\n  [join $figures ",\n  "]\n\}"
-  close $stream
-}
 
 # Sum leakage and area by LEF class
 set block [ord::get_db_block]
