@@ -13,7 +13,8 @@ test: unit
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
-# CI: the reduced block through the stock flow, unit tests (one replays the routed block), one pass, planted faults
+# CI: the reduced block through the stock flow, unit tests (some judge or replay its routed
+# database, so they come after the flow), one pass, planted faults
 ci:
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores 14
 	$(MAKE) unit
