@@ -11,27 +11,38 @@ REDUCED_PASS = build/pwrec/imgpipe_reduced
 REDUCED_CONFIG = blocks/imgpipe/pwrec/reduced.toml
 FAULT_JOBS ?= 3
 
-.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults review-cases full full-gds
+.PHONY: test unit unit-early unit-routed ci imgpipe imgpipe-reduced reduced-pass faults review-cases full full-gds
 
 test: unit
 
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
-# CI: unit tests beside the reduced block's stock flow, then the planted
-# faults beside one pass
+# CI: the unit and model tests that need no layout beside the reduced
+# block's stock flow, then the tests on its routed database, then the
+# planted faults beside one pass
 ci:
 	mkdir -p build
-	$(MAKE) --no-print-directory unit > build/unit.log 2>&1 & unit=$$!; \
+	$(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CI_CORES); flow=$$?; \
 	wait $$unit; unit=$$?; tail -3 build/unit.log; \
 	test $$unit -eq 0 || { cat build/unit.log; echo "ci: unit tests failed"; exit 1; }; \
 	test $$flow -eq 0
+	$(MAKE) --no-print-directory unit-routed
 	$(MAKE) --no-print-directory faults FAULT_JOBS=1 > build/faults.log 2>&1 & faults=$$!; \
 	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
 	wait $$faults; faults=$$?; cat build/faults.log; \
 	test $$pass -eq 0 || { echo "ci: the reduced pass failed"; exit 1; }; \
 	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
+
+# tests that judge or replay the reduced block's routed database
+UNIT_ROUTED = tests/test_judge_signoff.py tests/test_dont_touch_nets.py
+
+unit-early:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model $(UNIT_ROUTED:%=--ignore=%)
+
+unit-routed:
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(UNIT_ROUTED)
 
 # The empty change list's route runs beside the pass's judgement, export
 # and optimization, which wait for it. The pass checks its inputs first and

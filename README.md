@@ -19,17 +19,17 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the unit tests and the model tests beside the reduced image
-pipeline's stock ORFS flow, runs one whole `pwrec run` pass on the routed
-block and prints its bar table, and plants the faults listed in
-`tests/faults/table.tsv` beside the pass. `.ci/run` installs numpy and
-pytest first and runs it on six cores. CI fails on a crash, bad input, a
-failing test, a planted fault that no check catches and that is not listed
-as a miss, and on any bar of the reduced pass except the leakage cut, which
-may be missed and is then listed below. The gate in `tools/pass_summary.py`
-reads the delivered result's `compare/bars.tsv` and checks the owner's
-dont-touch cells in its layout, and signoff's equiv and frozen checks judge
-the delivered database.
+It runs the unit and model tests that need no layout beside the reduced
+image pipeline's stock ORFS flow, then the tests that judge or replay the
+routed block, then one whole `pwrec run` pass on it, printing its bar
+table, with the faults listed in `tests/faults/table.tsv` planted beside
+the pass. `.ci/run` installs numpy and pytest first and runs it on six
+cores. CI fails on a crash, bad input, a failing test, a planted fault that
+no check catches and that is not listed as a miss, and on any bar of the
+reduced pass except the leakage cut, which may be missed and is then listed
+below. The gate in `tools/pass_summary.py` reads the delivered result's
+`compare/bars.tsv` and checks the owner's dont-touch cells in its layout,
+and signoff's equiv and frozen checks judge the delivered database.
 
 A pass on a block needs one configuration file (see the specification,
 section Configuration):
