@@ -85,11 +85,10 @@ process on the delivered database (`signoff/imgpipe_pwrec.toml`).
 
 The reduced block in CI (2,629 cells at 500 ps) meets every bar but the
 leakage cut, which is 14.7% with the current code and was 16.9% with the
-code of commit `3ea7f1a` (see `runs/imgpipe_reduced.md`). Two
-timed CI runs of commit `28cae5c` from a clean clone took 19.7 and 18.6
-minutes on this machine, and one of commit `93dd1c4` took 17.3, against an
-aim of twenty; an earlier commit took 23.3 minutes while the machine's load
-average stood near 30 instead of about 12.
+code of commit `3ea7f1a` (see `runs/imgpipe_reduced.md`). Two timed CI
+runs of commit `28cae5c` from a clean clone took 19.7 and 18.6 minutes on
+this machine, against an aim of twenty. With the tests on the routed
+reduced block added since, a run of commit `3c69076` took 22.8 minutes.
 
 ## Known issues
 
@@ -158,12 +157,14 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI has little margin on its twenty minutes.** The timed runs took
-   19.7, 18.6 and 17.3 minutes, of which the reduced block's stock flow took
-   12.1, 10.3 and 9.8 and the pass 6.9, 7.6 and 6.9. With the machine's load
-   average near 30 a run took 23.3 minutes. The two detailed routes of the pass
-   (the empty change list's, beside the pass, and round 1) and the flow's
-   own route are the largest steps.
+13. **CI takes 22.8 minutes, over its aim of twenty.** The timed runs of
+   commit `28cae5c` took 19.7 and 18.6 minutes (flow 12.1 and 10.3, pass
+   6.9 and 7.6). The tests that judge and replay the routed reduced block
+   (`test_judge_signoff.py`, `test_dont_touch_nets.py`) need the flow's
+   result, and their 5.1 minutes after it brought the run of commit
+   `3c69076` to 22.8. While the machine's load average stood near 30 a run
+   took 23.3 minutes. The detailed routes of the flow, of the pass and of
+   the dont-touch replay test are the largest steps.
 14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the

@@ -103,10 +103,14 @@ left the input check to the pass.
 | 2 | `28cae5c` | 11 to 19 | 12.1 | 6.9 | 19.7 min |
 | 3 | `28cae5c` | 10 to 13 | 10.3 | 7.6 | 18.6 min |
 | 4 | `93dd1c4` | 5 to 7 | 9.8 | 6.9 | 17.3 min |
+| 5 | `3c69076` | 3 to 7 | 9.9 | 7.1 | 22.8 min |
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
-(see Pass). The flow's detailed route (3.6 min
+(see Pass). Run 5 adds the tests that judge and replay the routed reduced
+block, which need the flow's result and took 5.1 minutes after it, so it
+misses the aim; its pass again cut 14.7% and met every other bar (43 rows,
+dont-touch nets and cells included). The flow's detailed route (3.6 min
 in run 1) and global route with power recovery (2.2 min) are its largest
 steps, and its sixteen other steps take 4.7 minutes together. The unit and
 model tests run beside the flow, and the planted faults beside the pass.
