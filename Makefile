@@ -19,7 +19,7 @@ unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
 # CI: the unit and model tests that need no layout beside the reduced
-# block's stock flow, then the tests on its routed database, then the
+# block's stock flow, then the tests on its routed database and the
 # planted faults beside one pass
 ci:
 	mkdir -p build
@@ -28,10 +28,12 @@ ci:
 	wait $$unit; unit=$$?; tail -3 build/unit.log; \
 	test $$unit -eq 0 || { cat build/unit.log; echo "ci: unit tests failed"; exit 1; }; \
 	test $$flow -eq 0
-	$(MAKE) --no-print-directory unit-routed
+	PWREC_TEST_THREADS=4 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
 	$(MAKE) --no-print-directory faults FAULT_JOBS=1 > build/faults.log 2>&1 & faults=$$!; \
 	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
+	wait $$routed; routed=$$?; cat build/unit_routed.log; \
 	wait $$faults; faults=$$?; cat build/faults.log; \
+	test $$routed -eq 0 || { echo "ci: a test on the routed reduced block failed"; exit 1; }; \
 	test $$pass -eq 0 || { echo "ci: the reduced pass failed"; exit 1; }; \
 	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
 
