@@ -83,15 +83,16 @@ full:
 # GDS of the delivered full-size result, for the DRC deck
 PLATFORM_ASAP7 = $(FLOW_HOME)/platforms/asap7
 BASE_OBJECTS = build/imgpipe/rvt/objects/asap7/imgpipe/base
+PASS ?= build/pwrec/imgpipe
 full-gds:
-	mkdir -p build/pwrec/imgpipe/gds
-	cp build/pwrec/imgpipe/result.def build/pwrec/imgpipe/gds/result.def
+	mkdir -p $(PASS)/gds
+	cp $(PASS)/result.def $(PASS)/gds/result.def
 	/opt/eda/bin/python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_ASAP7)/KLayout/asap7.lyt \
-	  --output build/pwrec/imgpipe/gds/klayout.lyt --reference-dir $(abspath build/pwrec/imgpipe/gds) --map-files \
+	  --output $(PASS)/gds/klayout.lyt --reference-dir $(abspath $(PASS)/gds) --map-files \
 	  --lef-files $(abspath $(BASE_OBJECTS))/klayout_tech.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_ASAP7)/lef/fakeram7_256x32.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-	cd build/pwrec/imgpipe/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=imgpipe \
+	cd $(PASS)/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=imgpipe \
 	  -rd in_def=$$PWD/result.def -rd seal_file= -rd layer_map= -rd out_file=$$PWD/result.gds \
 	  -rd tech_file=$$PWD/klayout.lyt -rd in_files="$(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
 	  $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
