@@ -1,0 +1,583 @@
+pwrec user guide
+================
+
+pwrec cuts standard-cell leakage on a block that the stock ORFS flow has
+already routed on the ASAP7 kit. It raises the Vt of cells whose routed slack
+allows it, downsizes low-Vt cells, removes buffers and hold cells that the
+routed timing no longer needs, and writes every edit to a change list. The
+list is replayed on a fresh copy of your routed database, the router finishes
+the touched nets, and the result is judged on fresh extraction against your
+database as it was. Your database is never written. This guide takes you
+through one pass on your own block. The method, the bars and every file
+format are set out in the pwrec specification, which the sections below
+point to.
+
+What you need
+-------------
+
+Every input is named in one configuration file. ``pwrec check`` reads all of
+them before a pass starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Input
+     - Requirement
+   * - Routed database
+     - The ``6_final.odb`` of the stock flow. At least 90%
+       of its signal nets must carry wires, and every master in it must have
+       a Liberty cell in the configured libraries (fill, tap and other
+       physical-only cells aside). It is the start of the pass and the
+       baseline that the bars are measured against.
+   * - SDC of each mode
+     - One or more SDC files per mode, plus the variables that the SDC
+       expects. The variables are set as Tcl globals and environment
+       variables before the SDC is read. The derates are taken from the SDC,
+       which may also mark cells or nets dont-touch.
+   * - Liberty at SS, TT and FF
+     - The standard-cell Liberty files of the three Vt flavors (RVT, LVT and
+       SLVT) at each corner. A file of the slow corner must have ``_SS_`` in
+       its name, of the typical corner ``_TT_`` and of the fast corner
+       ``_FF_``.
+   * - Macro views
+     - The Liberty file of each macro (``fakeram7_256x32.lib`` on imgpipe).
+       It is loaded at every corner, because the SRAM abstracts carry one
+       view. The macro LEF comes with the database.
+   * - Dont-use set
+     - Glob patterns of masters that pwrec must never choose.
+   * - Dont-touch set
+     - Glob patterns of instance names that pwrec must never edit. They add
+       to the dont-touch flags of the database and of the SDC.
+   * - Kit files
+     - OpenROAD on the path, and the platform's RC rules and ``setRC.tcl``,
+       found through ``$PLATFORM_DIR`` or ``$FLOW_HOME`` (default
+       ``/opt/orfs/flow``).
+
+The cells that pwrec never edits, whatever the configuration says, are listed
+in the specification, section `Edit policy <spec.rst#edit-policy>`_.
+They include the clock network, macros, fixed cells and buffers on port nets.
+
+Writing the configuration
+-------------------------
+
+Start from ``blocks/imgpipe/pwrec/reduced.toml`` or ``full.toml``. Relative
+paths are taken from the folder of the configuration file, and environment
+variables such as ``$PLATFORM_DIR`` are expanded. An unknown key is an error.
+The whole format is given in the specification, section
+`Configuration <spec.rst#configuration>`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``name``
+     - required
+     - Design name, written into the header of each change list.
+   * - ``database``
+     - required
+     - The routed start database.
+   * - ``work``
+     - required
+     - Folder for every output of the pass. It must not be the folder of the
+       start database.
+   * - ``rc_rules``, ``set_rc``
+     - the platform's
+     - RC rules for extraction and the layer RC settings.
+   * - ``dont_use``
+     - none
+     - Master patterns that are never chosen.
+   * - ``dont_touch``
+     - none
+     - Instance patterns (Tcl ``string match``) that are never edited.
+   * - ``threads``
+     - 8
+     - Threads of the router in each replay. The timer processes share them
+       out among themselves.
+   * - ``guard_band_ps.slow``, ``.fast``
+     - 7.0
+     - Slack in ps that every accepted move must leave on each endpoint it
+       changes.
+   * - ``[[mode]]`` ``name``, ``sdc``, ``vars``
+     - required
+     - One table per mode. The name must be letters and digits.
+   * - ``[[corner]]`` ``name``, ``role``, ``liberty``, ``macro_liberty``
+     - required
+     - Exactly one corner of each role ``slow``, ``typical`` and ``fast``.
+       Every pattern must match a file, and ``{a,b}`` alternatives are
+       allowed.
+   * - ``optimize.max_iterations``
+     - 40
+     - Relaxation iterations.
+   * - ``optimize.timer_update_every``
+     - 8
+     - Iterations between updates of the OpenSTA timers.
+   * - ``optimize.touched_net_price_pw``
+     - 30.0
+     - Leakage that a size change or a removal must save for each net it
+       touches.
+   * - ``optimize.max_touched_nets``
+     - 4000
+     - Cap on the nets that a pass may touch (0 for no cap).
+   * - ``route.max_rounds``
+     - 2
+     - Routed rounds of a pass, 1 or 2.
+
+``optimize.forced_edits`` exists for the routed test cases only, and your
+configuration must leave it out.
+
+The two values that decide how much is rerouted are the touched-net price
+and cap. A Vt change touches no net, while every size change and removal
+reroutes the nets on the cell's pins. Keep the price above the gain of an
+RVT downsizing, so that only low-Vt cells are resized, and keep the cap at or
+below the number of nets touched in the route on which the guard band was
+measured. The reasoning is in the specification, section
+`Routing cost <spec.rst#routing-cost>`_.
+
+Checking the inputs
+-------------------
+
+Run ``check`` on every new or edited configuration:
+
+.. code-block:: text
+
+   python3 -m pwrec check CONFIG
+
+It loads the configuration, matches every Liberty pattern, checks that each
+library file belongs to its corner, reads the libraries and reads the
+database in OpenROAD. It writes nothing and prints one line when every input
+is usable. The first fault it finds is printed with its file and ends the
+command with exit code 2, for example:
+
+.. code-block:: text
+
+   pwrec check: .../reduced.toml: optimize: unknown key 'max_iteration'
+   pwrec check: .../reduced.toml: needs exactly one corner of role slow, has 2
+
+Given a change list as a second argument, ``check`` reads its header and
+edits, and refuses a list made for another database (its SHA-256 differs),
+an edit whose fields are inconsistent, an instance that the database lacks,
+and an instance that the database flags dont-touch. Note that it does not
+check the from-master, the clock network or the dont-touch marks of the SDC.
+``pwrec replay`` does, before it writes anything, so use a replay to test a
+list fully (see `Replaying a list by hand`_).
+
+Running a pass
+--------------
+
+One command runs the whole pass:
+
+.. code-block:: text
+
+   python3 -m pwrec run CONFIG > pass.log 2>&1; echo "exit $?"
+
+The pass prints its progress to standard output and writes no log of its
+own, so keep the output in a file as above. It checks the inputs again,
+judges the start database, extracts and exports it in five OpenSTA processes,
+optimizes, checks the list in OpenSTA, replays and routes it, judges the
+result, backs out what fails, and replays and judges the Vt-only list. The
+steps are described in the specification, section
+`Method <spec.rst#method>`_. The result that is delivered is copied to
+``WORK/result.odb`` and ``result.def``.
+
+Two parts of the work are kept for the next pass on the same start database.
+The judgement of the start (``base/``) is reused while the database, the SDC,
+the libraries and the judge scripts are unchanged, and the route of the empty
+change list (``null/``), which gives the routing-violation reference, is
+reused while the database is unchanged. The first pass on a new start routes
+the empty list itself, which adds one detailed route to its time. You can
+route it beforehand, or beside the pass, with
+``python3 tools/null_route.py CONFIG --threads N`` as ``make reduced-pass``
+does.
+
+``pwrec optimize CONFIG`` runs the export and optimization alone and writes
+``changes.txt``, ``changes_vt.txt`` and ``reasons.tsv`` without routing
+anything. Note that it also writes ``pass.json``, so give it its own work
+folder to avoid overwriting the record of a pass. On the reduced block of
+the example below, ``optimize`` took 2.0 minutes in the work folder
+``build/pwrec/optimize_only`` and gave the same list as the pass. The
+commands are listed in
+the specification, section `Commands <spec.rst#commands>`_.
+
+Reading the outputs
+-------------------
+
+Every output lies under the work folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``changes.txt``
+     - The change list of the first routed round, one edit a line (``vt``,
+       ``size`` or ``remove``). Format in the specification, section
+       `Change list <spec.rst#change-list>`_.
+   * - ``changes_round2.txt``
+     - The list of the second round, after the back-out, when there is one.
+   * - ``changes_vt.txt``
+     - The Vt-only list, closed on the start layout.
+   * - ``reasons.tsv``
+     - One row for every cell that was considered and left short of its
+       cheapest candidate, with the move refused and why. Columns in the
+       specification, section `Reason record <spec.rst#reason-record>`_.
+   * - ``roundN/``
+     - Replayed database, DEF, SPEF, ``route.json``, the router's logs and
+       ``guard_band.json`` of each routed round. ``judge/`` holds its
+       judgement and ``compare/`` its comparison with the start.
+   * - ``roundN/compare/bars.tsv``
+     - One row per bar and scenario, with the start's figure, the result's,
+       ``yes`` or ``no`` and a note. The delivered folder's table is the one
+       that counts.
+   * - ``roundN/compare/endpoint_changes.tsv``
+     - Every endpoint that passed setup at the start and fails in the result,
+       with both slacks. It is empty when no endpoint newly fails setup.
+       Hold failures are counted in the ``no hold violation`` rows of
+       ``bars.tsv`` only.
+   * - ``vt_only/``
+     - The Vt-only list replayed and judged, in the same layout as a round.
+   * - ``backoutN/``, ``closure/``, ``closed/``
+     - The reverts chosen after round N (``electrical.tsv`` lists the new
+       electrical violators), the in-place Vt changes after the last route,
+       and the database that they give.
+   * - ``pass.json``
+     - The record of the pass (below).
+   * - ``timers/``, ``logs/``
+     - The logs of the OpenSTA processes (one per scenario) and of
+       extraction.
+
+``pass.json`` holds these entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Key
+     - Content
+   * - ``start``, ``start_sha256``
+     - The start database and its SHA-256.
+   * - ``edits``
+     - Edits by kind in ``changes.txt``.
+   * - ``stats``
+     - The engine's figures, among them the list before the OpenSTA checks
+       (``stats.edits``), what each check reverted, and the touched nets.
+   * - ``guard_band_ps``
+     - The guard band that the engine used, from the configuration.
+   * - ``guard_band_roundN``
+     - The slack spread measured on endpoints with no edit in their cone
+       after round N, for each corner. The back-out uses it as its target.
+       The engine does not take it up, so set ``guard_band_ps`` yourself if
+       you want to use it (see the specification, section
+       `Guard band <spec.rst#guard-band>`_).
+   * - ``touched_net_price_pw``, ``max_touched_nets``
+     - The routing-cost settings used.
+   * - ``roundN``, ``vt_only``, ``closed``
+     - Each result's bar table, as in ``bars.tsv``.
+   * - ``reverted_roundN``, ``closure_swaps``
+     - Edits reverted by the back-out, and Vt changes made by in-place
+       closure.
+   * - ``delivery``
+     - The rule, every candidate's failed bars and leakage, the folder
+       delivered and why.
+   * - ``delivered``, ``met``
+     - The folder whose database is ``result.odb``, and whether it meets
+       every bar.
+   * - ``steps``, ``wall_seconds``
+     - Seconds per step, and the whole pass.
+
+The per-step times let you see where a slow pass spent its time. The budget
+of each step at 48,000 cells is in the specification, section
+`Pass time and memory <spec.rst#pass-time-and-memory>`_.
+
+Example on the reduced block
+----------------------------
+
+The figures in this section come from one pass of commit ``9058ea0`` on the
+reduced imgpipe block (2,629 standard cells, 500 ps pixel clock), work folder
+``build/pwrec/imgpipe_reduced``, start database SHA-256 ``7d5c01d1...``.
+
+The configuration is a copy of ``blocks/imgpipe/pwrec/reduced.toml`` placed
+in the build folder, with absolute paths for the database, the work folder
+and the SDC, and four router threads:
+
+.. code-block:: toml
+
+   name = "imgpipe_reduced"
+   database = "/.../build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base/6_final.odb"
+   work = "/.../build/pwrec/imgpipe_reduced"
+   threads = 4
+
+   [[mode]]
+   name = "func"
+   sdc = ["/.../blocks/imgpipe/sdc/imgpipe.sdc"]
+   vars = { SIGNOFF_MODE = "func", PIX_PERIOD = "500", clock_tree_built = "1" }
+
+The rest (the test mode, the three corners, the dont-use patterns and the
+optimize settings) is as in ``reduced.toml``. The block's SDC marks the 22
+synchronizer and clock-mux cells dont-touch itself, so ``dont_touch`` stays
+empty. The commands were:
+
+.. code-block:: text
+
+   python3 -m pwrec check build/reduced.toml
+   python3 -m pwrec run build/reduced.toml > build/logs/run.out 2>&1
+   python3 -m pwrec compare build/reduced.toml \
+       build/pwrec/imgpipe_reduced/base/judge build/pwrec/imgpipe_reduced/round1/judge
+
+``check`` took 13 s and ``run`` 9.8 minutes, and ``run`` ended with exit
+code 1 because one bar was missed. The engine's list held 311 Vt changes,
+3 size changes and 96 removals. The OpenSTA timer check reverted 251 of
+them, and the OpenSTA sweep that follows dropped each of its three batches,
+so ``changes.txt`` holds 124 Vt changes and 35 removals. These lines of the
+pass log show it, and the outcome:
+
+.. code-block:: text
+
+   pwrec: timer check reverted 251 of 410 edits
+   pwrec: timer sweep round 1: batch dropped, 4 endpoints were below their floor, 0 after the drop
+   pwrec: change list: 124 vt, 0 size, 35 remove
+   pwrec: guard band slow: 0.36 ps spread over 172 untouched endpoint checks (was 7.0 ps)
+   pwrec: delivery: round1 meets every bar but the leakage cut with 4.762 uW; vt_only meets every bar
+          but the leakage cut with 4.777 uW
+   pwrec: pass done in 9.8 min, delivered round1, bars missed
+
+Round 1 met every bar but the leakage cut, so there was no back-out and no
+second round. The lines of ``round1/compare/bars.tsv`` that matter most
+were:
+
+.. code-block:: text
+
+   bar                                            scenario  base         result       met  note
+   standard-cell leakage at least 15% below base  typical   5582684.060  4761822.141  no   cut 14.70%
+   standard-cell area no larger                   typical   360.447      357.822      yes
+   no passing endpoint fails setup                func_SS   521 pass     0 fail       yes
+   no hold violation                              func_FF   0            0            yes
+   slew violations no more than base              func_SS   0            0            yes
+   router violations within the no-edit rerun     -         0            0            yes
+   dont-touch nets and cells as in the base       -         0 nets, 22 cells  0 differ  yes
+
+Leakage is in pW and area in um2. The setup WNS and TNS rows give the worst
+negative slack, so they read 0 on a block with none. ``compare`` on the two
+judgements printed the same table and exited with code 1. Three kinds of
+row from ``reasons.tsv``, with the long endpoint names shortened, were:
+
+.. code-block:: text
+
+   inst       master               final                refused                 reason  check  endpoint                 mode  corner  slack
+   _2266_     AND2x2_ASAP7_75t_L   AND2x2_ASAP7_75t_SL  vt:L                    guard   setup  u_out_slice...\[7\]/D    test  slow    6.82
+   _2135_     OR4x1_ASAP7_75t_SL   OR4x1_ASAP7_75t_SL   vt:L                    timing  setup  u_filter.col\[4\]/D      func  slow    -0.29
+   place289   BUFx3_ASAP7_75t_L    BUFx3_ASAP7_75t_R    size:BUFx2_ASAP7_75t_R  price   -      -                        -     -       -
+
+The first cell was taken to SLVT, and a step back to LVT would have left
+6.82 ps on a test-mode endpoint, less than the 7 ps guard band. The second
+kept SLVT because LVT would fail a setup endpoint by 0.29 ps. The third
+took RVT but was not downsized, because the saving did not pay for the nets
+that a size change reroutes. Of the 665 rows, 251 are ``reverted`` (the
+timer check), 180 ``guard``, 81 ``timing``, 57 ``port``, 53 ``clock``,
+22 ``dont_touch``, 19 ``macro`` and 2 ``price``. From ``pass.json``:
+
+.. code-block:: text
+
+   "edits": {"vt": 124, "size": 0, "remove": 35},
+   "guard_band_ps": {"slow": 7.0, "fast": 7.0},
+   "guard_band_round1": {"fast": {"spread_ps": 0.25, "endpoints": 172},
+                         "slow": {"spread_ps": 0.36, "endpoints": 172}},
+   "delivery": {"candidates": {
+       "round1":  {"failed_bars": 1, "failed_safety_bars": 0, "stdcell_leakage_pw": 4761822.1409},
+       "vt_only": {"failed_bars": 1, "failed_safety_bars": 0, "stdcell_leakage_pw": 4776586.8466}},
+     "delivered": "round1"},
+   "steps": {"baseline judgement": 17.7, "optimize": 59.8, "null replay": 186.4,
+             "replay round 1": 213.5, "judge round 1": 12.9, "vt-only replay": 23.5},
+   "wall_seconds": 589.7
+
+Both candidates held every safety bar, so the one that leaks less was
+delivered. The route of the 35 touched nets moved the slack of untouched
+endpoints by at most 0.36 ps. The route of the empty list took 3.1 of the
+9.8 minutes and will not recur while the start is unchanged.
+
+The pass's figure of 14.70% is taken with OpenSTA's default input
+probabilities. The bar is judged on sign-off's figure (next section), which
+was 4.960 uW at the start and 4.203 uW on the delivered database, a cut of
+15.25% that meets the bar. The delivered database also passed sign-off's
+electrical (13 of 13 items), equiv (6 of 6) and frozen (3 of 3) checks.
+Sign-off's other checks were not run on it.
+
+Judging a result
+----------------
+
+The pass's own judgement steers the back-out. It signs nothing off. A result
+counts as meeting its bars only when sign-off, run in a fresh process on the
+delivered database, agrees, as the specification, section
+`Bars <spec.rst#bars>`_, sets out. Your block needs a sign-off
+configuration of its own (``signoff/imgpipe_reduced.toml`` is the reduced
+block's), whose ``[frozen]`` table names the start database. ``signoff help``
+and ``signoff help checks`` describe it. Give every sign-off run its own
+``--out`` folder, because a run empties its folder first.
+
+.. code-block:: text
+
+   signoff run signoff/imgpipe_reduced.toml -D ODB=build/pwrec/imgpipe_reduced/result.odb \
+       --only electrical --out build/signoff/guide_electrical
+   signoff run signoff/imgpipe_reduced.toml -D ODB=build/pwrec/imgpipe_reduced/result.odb \
+       --only equiv,frozen --out build/signoff/guide_equiv
+
+On the example these took 17 s and 24 s and ended ``SIGNOFF PARTIAL``,
+which is what a run with ``--only`` gives when every check it ran passed.
+A release needs the whole set, on the start database and the result.
+
+The leakage bar is the sum of ``leakage_w`` over the CORE-class instances of
+sign-off's ``power/instances.tsv``, never ``leakage_power_mw``, which
+includes the SRAMs. Run ``--only power`` on the start and on the result,
+each into its own folder, and sum each table by class:
+
+.. code-block:: text
+
+   python3 tools/signoff_leakage.py build/signoff/guide_power/power/instances.tsv \
+       build/pwrec/imgpipe_reduced/result.odb
+   signoff_leakage: CORE     2594 instances      4.203 uW
+   signoff_leakage: BLOCK       2 instances    257.800 uW
+
+The reason why sign-off's figure differs from the pass's is given in the
+specification, section `Leakage agreement <spec.rst#leakage-agreement>`_.
+
+``compare`` repeats the bar table from two of pwrec's own judgements:
+
+.. code-block:: text
+
+   python3 -m pwrec compare CONFIG BASE_JUDGE RESULT_JUDGE [--route-reference ROUTE_JSON]
+
+``BASE_JUDGE`` and ``RESULT_JUDGE`` are judgement folders holding
+``judge.json`` (``WORK/base/judge`` and ``WORK/roundN/judge``, for
+example), not sign-off folders. The result's ``route.json`` is looked for
+in the judgement folder and in its parent. The routing reference is
+``WORK/null/route.json`` of the configuration unless you name another.
+``compare`` writes ``compare/bars.tsv`` and ``endpoint_changes.tsv`` inside
+``RESULT_JUDGE`` and exits with code 1 when a bar is missed.
+
+Note that the dont-touch row covers the dont-touch marks of the database
+and the SDC only, not the ``dont_touch`` patterns of the configuration.
+To check that the cells of your own patterns kept their master and place,
+run the pass summary with the start DEF:
+
+.. code-block:: text
+
+   python3 tools/pass_summary.py WORK --start-def START_DIR/6_final.def
+
+It prints the step times and the delivered bar table, then the number of
+dont-touch instances checked and changed (22 and 0 on the example).
+
+Replaying a list by hand
+------------------------
+
+You can edit a change list (drop the lines you distrust, or take the
+Vt-only list) and replay it yourself. Replay, judge and compare it in three
+commands:
+
+.. code-block:: text
+
+   python3 -m pwrec replay CONFIG LIST START OUT
+   python3 -m pwrec.judge CONFIG OUT/result.odb OUT/result.spef OUT/judge
+   python3 -m pwrec compare CONFIG WORK/base/judge OUT/judge
+
+``START`` must be the database whose SHA-256 the list's header gives, and
+``OUT`` must be a new folder outside the start's. Replay refuses a list that
+does not fit the start, such as an edit on a clock or dont-touch cell or a
+from-master that differs, names the line, writes nothing and exits with
+code 2:
+
+.. code-block:: text
+
+   pwrec replay: .../clock.txt:4: instance clkbuf_0_bus_clk is on the clock network (pin A)
+
+Keep the judgement in ``OUT/judge`` so that ``compare`` finds ``route.json``
+one folder up. On the example, replaying ``changes.txt`` took 3.96 minutes
+with 0 router violations, the judgement 12 s, and ``compare`` gave the same
+table as the pass, with the same standard-cell leakage of 4,761,822 pW.
+``pwrec.judge`` has no entry in the ``pwrec`` command and exits with code 1
+on a failure.
+
+When a bar is missed or a pass stops
+------------------------------------
+
+Every command ends with one of four exit codes.
+
+==== ========================================================================
+Code What to do
+==== ========================================================================
+0    Every bar that the pass judges is met. Judge the result with sign-off.
+1    A bar is missed. A result is still delivered, with ``pass.json`` and the
+     reasons. Read the delivered folder's ``bars.tsv``.
+2    Bad input. Nothing was written. Fix the file that the message names.
+3    A step failed (a timer or router crash, a time-out, a file that does
+     not parse). A trace ends the output. Nothing is delivered, but the work
+     folder keeps what was written and the start database is unchanged.
+==== ========================================================================
+
+After exit code 3, read the log of the step that failed. The step is the
+last ``pwrec: step`` line of your pass log, and its log is one of
+``timers/SCENARIO.log``, ``roundN/replay.log``,
+``roundN/detailed_route.log`` or ``roundN/judge/judge_SCENARIO.log``. Once
+the cause is fixed, run the pass again. The judged start and the empty
+list's route are reused.
+
+After exit code 1, look first at which bars are missed in the delivered
+folder (``pass.json`` ``delivered``) and whether any is a safety bar, that
+is, any bar but the leakage cut. The pass has already tried three things by
+then. Between routed rounds the back-out reverted the edits behind each
+failing endpoint and each new electrical violator (``backoutN/``,
+``reverted_roundN``). After the last route, in-place closure tried Vt
+changes alone on the failing paths (``closure_swaps``, ``closed/``). Then the
+Vt-only list, which moves no wire, was replayed and judged, and the delivery
+rule chose between it and the routed result. The rule in
+``pass.json`` ``delivery`` prefers any result that holds every safety bar,
+and among those the one with the lowest standard-cell leakage.
+
+* If only the leakage cut is missed, the result is safe to keep. Judge the
+  cut on sign-off's figure before deciding, because the two differ
+  (14.70% in the pass and 15.25% in sign-off on the example).
+* If a safety bar is missed in the delivered result, do not sign it off.
+  ``endpoint_changes.tsv`` names the failing setup endpoints, and
+  ``backoutN/electrical.tsv`` the new electrical violators. Replay
+  ``changes_vt.txt`` by hand, or a list from which you have removed the
+  edits on the failing paths, and judge it as above.
+* If routing moved untouched endpoints more than the guard band, the
+  ``guard_band_roundN`` spread shows it. Raise ``guard_band_ps``, or lower
+  ``max_touched_nets`` or raise ``touched_net_price_pw`` so that fewer nets
+  are rerouted, and run the pass again.
+* To keep particular cells out of the pass, add their instance patterns to
+  ``dont_touch``.
+
+Note that a result closed in place (``closed/``) is written straight from
+the timer, and no change list from the start gives it. Its swaps are kept
+only as one-edit lists (``closure/vt_N.txt``) against the round's database.
+
+Limits and known issues
+-----------------------
+
+The open issues of the current release, with their reasons, are listed in
+the README under Known issues. Read them before you trust a figure. The ones
+that matter most when you run a pass are the inaccuracy of the engine's delta
+timer, which the OpenSTA check covers at a cost in leakage, the guard band,
+whose measured spread the engine does not take up, and the sweep steps that
+the reduced block does not keep.
+
+The following points of the specification are not yet what the tool does.
+
+* ``compare`` takes pwrec's own judgement folders and reads their figures.
+  It does not time the databases again and does not check its leakage sum
+  against sign-off's.
+* ``endpoint_changes.tsv`` lists new setup failures only.
+* ``check`` with a change list tests its header and instance names, not
+  every refusal of replay.
+* A step that fails later in a pass ends with exit code 3, not 1.
+* The delivery rule counts the leakage cut apart from the safety bars, as
+  described above, which the specification, section Vt-only change list,
+  does not.
+* The time of the empty list's route counts in ``wall_seconds`` when the
+  pass has to make it.
+* The dont-touch row of ``compare`` does not cover the ``dont_touch``
+  patterns of the configuration.
