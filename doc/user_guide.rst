@@ -126,8 +126,11 @@ The whole format is given in the specification, section
      - 2
      - Routed rounds of a pass, 1 or 2.
 
-``optimize.forced_edits`` exists for the routed test cases only, and your
-configuration must leave it out.
+Instance names keep the backslash that OpenDB puts before the brackets of a
+bus index (``u_core.g_stage\[0\].u_filter``), and Tcl reads brackets in a
+pattern as a set of characters. Use ``*`` in their place in a ``dont_touch``
+pattern. ``optimize.forced_edits`` exists for the routed test cases only, and
+your configuration must leave it out.
 
 The two values that decide how much is rerouted are the touched-net price
 and cap. A Vt change touches no net, while every size change and removal
@@ -436,6 +439,9 @@ each into its own folder, and sum each table by class:
 
 .. code-block:: text
 
+   signoff run signoff/imgpipe_reduced.toml --only power --out build/signoff/guide_power_base
+   signoff run signoff/imgpipe_reduced.toml -D ODB=build/pwrec/imgpipe_reduced/result.odb \
+       --only power --out build/signoff/guide_power
    python3 tools/signoff_leakage.py build/signoff/guide_power/power/instances.tsv \
        build/pwrec/imgpipe_reduced/result.odb
    signoff_leakage: CORE     2594 instances      4.203 uW
