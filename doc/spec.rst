@@ -64,7 +64,7 @@ they take its configuration too.
      - ``RESULT/compare/bars.tsv`` and ``endpoint_changes.tsv``, and a
        summary on standard output.
 
-Every command ends with one of three exit codes.
+Every command ends with one of four exit codes.
 
 ==== ===================================================================
 Code Meaning
@@ -176,11 +176,12 @@ list of ``vt`` edits only, closed on the start layout and its extraction.
 It moves no wire, so its timing on the start extraction is final. If the
 routed result cannot be closed, the pass replays ``changes_vt.txt`` on the
 start database and judges it the same way in every pass. The routed result
-is delivered if it meets every bar and its standard-cell leakage at the
-typical corner is below the Vt-only list's. The Vt-only list is delivered if
-it meets every bar and the routed result does not, or leaks less. If
-neither meets every bar, the one with fewer failed bars is delivered, the
-routed result on a tie. ``pass.json`` records the rule, both results'
+and the Vt-only list are then weighed on their safety bars, which are every
+bar but the leakage cut. Of those that meet every safety bar, the one with
+the lower standard-cell leakage at the typical corner is delivered, the
+routed result on a tie, whether or not it reaches the cut. A result that
+breaks a safety bar is delivered only if both do, and then the one with
+fewer failed bars, the routed result on a tie. ``pass.json`` records the rule, both results'
 figures and the choice under ``delivery``. Reverting a Vt edit moves no
 wire either, and reverting all of them gives back the start, so the
 fallback can always be closed to a result that keeps the start's timing.
@@ -388,9 +389,14 @@ touched nets' wires were destroyed and routed again and slack stayed within
 value is replaced after the first full-size route. The new value for each
 corner is the largest slack change, in either direction, of any endpoint
 with no edit in its cone between the start extraction and the fresh one.
-The guard band used is recorded in ``pass.json`` with each run. The
-replacement from measured spread is not built yet, so every pass so far has
-used the starting 7 ps.
+After each routed round the pass measures that spread on the endpoints
+that no edit reaches (``pwrec/guard.py``: the search runs forward from every
+net of an edited cell) and records it, per corner role, in the round's
+``guard_band.json`` and under ``guard_band_roundN`` in ``pass.json``. The
+back-out takes each failing endpoint back to that spread, or to its start
+slack where that is lower, so that the next round's route does not fail it
+again. The optimizer of the next pass reads the guard band from the
+configuration, which is updated by hand from the recorded figure.
 
 An empty change list touches no net, so a guard band measured on its rerun
 would be near zero. Never measure the guard band that way.
@@ -671,6 +677,6 @@ Edit on a dont-touch object                    ``pwrec check: changes.txt:15: ne
 
 The same checks run at the start of ``run``, ``optimize`` and ``replay``,
 with that command's name in the message. A failure later in a pass, such as
-a timer or router crash or a time-out, gives exit code 1 and names the log
+a timer or router crash or a time-out, gives exit code 3 and names the log
 of the failing process. The work folder then keeps what was written up to
 that point, and the start database is unchanged.
