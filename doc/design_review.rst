@@ -7,6 +7,9 @@ illegal or over-budget result. Findings 1 to 10 came from the review, and
 findings 11 to 13 were found afterwards by reading the plan again. The plan
 was fixed for all of them, and the fixes are set out in the pwrec
 specification, sections Method, Bars, Guard band and Pass time and memory.
+Findings 14 to 23 were found later, on the reduced block, in the full-size
+passes, by the timer correlation or by reading what had been built. Each
+names where it was found.
 
 A finding is high when a pass could deliver a result that breaks a bar or a
 requirement, and medium when it wastes a pass or leaves a bar unshown. A
@@ -50,8 +53,10 @@ cover marked open has not landed yet.
      - Reverts are chosen one at a time in the timers on the fresh
        extraction, go into one route per round, at most two rounds, and
        are followed only by in-place Vt changes.
-     - Open: the reduced-block pass exercises the back-out, but no test
-       forces a failing endpoint yet.
+     - ``tests/test_review_cases.py`` (``make review-cases``): a downsizing
+       forced onto a reduced-block trunk fails setup after the first route,
+       the back-out names and reverts it, and the second round meets every
+       bar but the leakage cut (``runs/review_cases.md``).
    * - 4
      - Downsizing X from NAND2x2_SL to NAND2x1_R takes 1.2 fF off its
        driver D, which speeds up by 1.7 ps at the fast corner, so flop F
@@ -62,8 +67,8 @@ cover marked open has not landed yet.
      - Reverts include edits on every sink of the path's nets. Failures
        with no edit are closed by in-place Vt changes. The guard band
        starts at 7 ps and is replaced by the spread on unedited endpoints.
-     - ``tests/test_side_load.py``. Guard band measured on unedited
-       endpoints: open.
+     - ``tests/test_side_load.py``, ``tests/test_guard_band.py``, and the
+       spread measured after each route of the second imgpipe pass.
    * - 5
      - A register-bus input buffer with 200 ps of slack is removed, although
        sign-off wants a buffer at each switching port. ``remove_buffers``
@@ -128,9 +133,9 @@ cover marked open has not landed yet.
      - A Vt-only change list, closed on the start layout and its
        extraction, is kept and delivered whenever the rerouted result
        cannot be closed, since it moves no wire.
-     - The first imgpipe pass delivered its Vt-only list after the routed
-       result missed the slew bar. Open: a reduced-block test with a path
-       that cannot be closed.
+     - ``tests/test_review_cases.py`` (``make review-cases``): a removal
+       forced onto a reduced-block trunk with one routed round cannot be
+       closed, and the Vt-only list is delivered.
    * - 12
      - Halving an RVT INVx2 saves about 49 pW. A third of 48,000 cells
        resized so saves about 0.8 uW, as much as 86 SLVT-to-LVT swaps that
@@ -151,8 +156,9 @@ cover marked open has not landed yet.
        wires are kept out of the ECO route, and ``compare`` checks its
        connections and wires against the start.
      - ``tests/test_port_buffer.py`` (cells on a dont-touch net are never
-       edited). Open: ``compare`` does not yet check the net's wires
-       against the start.
+       edited) and ``tests/test_dont_touch_nets.py`` (a net held through a
+       reduced-block replay beside an edited cell, and a planted wire change
+       that fails the comparison).
    * - 14
      - Found on the reduced block. The engine's delta timer let through a
        downsized reset buffer (BUFx6f_L to BUFx2_R, 16 loads) that OpenSTA
@@ -176,4 +182,88 @@ cover marked open has not landed yet.
        change list's route by the database. A replay that touches no net
        keeps every wire.
      - The reduced pass in CI.
-
+   * - 16
+     - Found in the first imgpipe pass. Buffers in front of wide fanouts
+       were removed. The engine put the worst sink of each merged net at
+       246 to 311 ps, and the route gave 320 to 362 ps against the 320 ps
+       limit, so slew violations at SS went from 153 to 306. The back-out
+       looked only at timing paths and had nothing to take.
+     - high
+     - Pins on a merged net are held to 0.75 of their slew and capacitance
+       limit. An OpenSTA electrical check follows the timer check, and the
+       back-out reverts the edits on the driver and loads of every net with
+       a new violator.
+     - ``tests/test_electrical.py``, the back-out from the first pass's
+       routed round (``runs/imgpipe_pass1_backout.md``) and the second
+       imgpipe pass (196 to 127 slew violations at SS between its rounds).
+   * - 17
+     - Found in the first imgpipe pass. One removal a net a pass left chains
+       of hold buffers nearly whole, and 516 were refused as merged.
+     - medium
+     - A removal on a net that a removal has already merged is timed with
+       the networks joined across every removed buffer, in the engine and
+       in the timers.
+     - ``tests/test_hold_chain.py``, and the second imgpipe pass (1,053 of
+       1,616 hold buffers removed).
+   * - 18
+     - Found by the timer correlation. On the reduced block a buffer slowed
+       a mem_clk path by 48 ps while the pin's worst arrival came from a
+       pixel-clock path under a 500 ps bound, so the engine kept
+       ``out_data[15]`` at +42.2 ps where OpenSTA had -19.4 ps. Folded rise
+       and fall, the total load on a merged net's driver and the first path
+       group's path did the same on other endpoints.
+     - high
+     - Data pins carry slack per edge, arcs follow their timing sense, a
+       merged net's driver sees an effective capacitance, and the timer
+       check reverts only edits that move the failing check the right way.
+     - ``tests/test_correlation.py``, ``make reduced-correlation`` in CI and
+       ``runs/imgpipe_correlation.md``. Open: imgpipe's check still reverts
+       14.7% of the engine's edits, against a target of 5%.
+   * - 19
+     - Found on the reduced block. A sweep step on a cell driving a side
+       input slowed the output slew of a path cell, twelve endpoints ended
+       0.5 ps below their floor, the check stopped before the fan-in cone,
+       and every batch was dropped.
+     - medium
+     - The check widens to the cone instead of stopping, and a batch is
+       judged against the state before it.
+     - The reduced pass before and after (``runs/imgpipe_correlation.md``).
+   * - 20
+     - The pass counted 127 and 0 slew violations at SS and FF where
+       sign-off counted 153, 71 and 32 at SS, TT and FF. The first count was
+       taken on a delivery with 12,919 unrouted nets, and TT was not judged.
+     - medium
+     - Each mode gets a typical process that checks slew, capacitance and
+       fanout, and violators are counted once per pin as sign-off counts
+       them.
+     - ``tests/test_judge_signoff.py``.
+   * - 21
+     - Found on the reduced block. The Vt-only list was delivered only if it
+       met every bar, leakage included. Where both results missed the cut,
+       the pass delivered a closed result with 33 newly failing endpoints.
+     - high
+     - The leakage cut is a goal and the other bars are safety bars. The
+       result with the lowest leakage of those that hold every safety bar is
+       delivered.
+     - ``tests/test_review_cases.py`` (the unclosable case) and
+       ``tests/test_electrical.py``.
+   * - 22
+     - CI accepted a missed bar of any kind on the reduced pass as a listed
+       miss, so a hold-breaking list would have passed.
+     - high
+     - Only the leakage cut may be a listed miss. The gate reads the
+       delivered result's bars and fails on any other miss or an unread
+       line, and sign-off's equiv and frozen checks run on the result.
+     - ``tests/test_ci_gate.py``, and a reduced pass with 27 hold buffers
+       forced out, which the gate failed on 8 hold violations.
+   * - 23
+     - Found in the second imgpipe pass. Removing the buffers of a fanout
+       tree in front of 130 line-store registers passed OpenSTA with the
+       joined networks, but after the route 52 endpoints failed setup by up
+       to 37 ps.
+     - high
+     - None in the engine yet. The back-out reverted the tree's removals
+       and resizes (47 edits) and the second round met every bar. A
+       high-fanout merged net is rebuilt by the router, which the joined
+       network does not model.
+     - ``runs/imgpipe_pass2.md``. Open in the engine.
