@@ -130,7 +130,12 @@ caps and fill in the 2 um row segments between the right SRAM column and
 the core edge (x from 152.55 to 154.55 um), whose VSS rails the stock
 grid leaves unconnected. Why pdngen leaves them so was not traced.
 
-DRC: LEAVE FILLED FROM THE RUN.
+DRC passed on the result's GDS as on the baseline's, on the same 52 of the
+die's 256 windows (the default seed), with 15,008 markers in the 12 rules
+that stock blocks break and that are not judged (15,012 on the baseline):
+
+    PASS  drc          3 of 3 items passed, 706 s
+            note: the deck ran on 52 of the die's 256 windows; --seed draws others
 
 ## Time
 
