@@ -67,22 +67,26 @@ pytest, which `.ci/run` installs.
 
 The first release's bars are judged on the full-size image pipeline
 (imgpipe, 49,077 cells and twelve SRAMs) against its frozen RVT baseline.
-The figures come from the pass of `runs/imgpipe_pass1.md`, run with commit
-`c5a67e0` and redelivered with commit `8e1a773`, and from signoff in a fresh
-process on the delivered database (`signoff/imgpipe_pwrec.toml`).
+The figures come from the pass of `runs/imgpipe_pass2.md`, run with the
+pwrec code of commit `5c58123` (work folder `build/pwrec/imgpipe_pre`), and
+from signoff 1.6d in fresh processes on the delivered database and its GDS
+(`signoff/imgpipe_pwrec.toml -D PASS=build/pwrec/imgpipe_pre`). The
+delivered list holds 5,141 Vt changes, 51 downsizings and 1,089 buffer
+removals, 1,053 of them hold buffers.
 
 | bar | status | figure |
 |---|---|---|
-| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met | signoff, CORE class in `power/instances.tsv`: 64.24 to 19.95 uW, -68.9%; the pass's own judgement at default activity: 78.53 to 23.07 uW, -70.6%; SRAMs 1,546.8 uW, unchanged |
-| setup WNS and TNS no worse in any mode and corner | met | no negative slack before or after in signoff or the pass's judgement; worst setup slack +3.4 to +24.5 ps (pass judgement) |
+| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met | signoff, CORE class in `power/instances.tsv`: 64.24 to 18.93 uW, -70.5%; the pass's own judgement at default activity: 78.53 to 21.88 uW, -72.1%; SRAMs 1,546.8 uW, unchanged |
+| setup WNS and TNS no worse in any mode and corner | met | signoff's slack check passes 36 of 36 items; worst setup slack +0.26 ps at SS (baseline +3.44) |
 | no endpoint that passed setup fails | met | 0 of 5,540 per scenario |
-| zero hold violations in every mode and corner | met | signoff's slack check passes 36 of 36 items; the pass's own judgement puts the worst hold slack at +1.5 ps at FF (was +13.8), a thin margin |
-| slew, capacitance and fanout violations no more than the baseline's | met | signoff: 153, 71 and 32 slew violations at SS, TT and FF, as in the baseline; no cap or fanout violation |
-| routing violations within a rerun with no edits | met | no wire changed; the rerun itself had 0 |
-| standard-cell area no larger | met | 6,457.8 um2, unchanged |
+| zero hold violations in every mode and corner | met | worst hold slack +2.9 ps at FF (baseline +13.8), a thin margin |
+| slew, capacitance and fanout violations no more than the baseline's | met | signoff: 127, 45 and 23 slew violations at SS, TT and FF against the baseline's 153, 71 and 32; no cap or fanout violation |
+| routing violations within a rerun with no edits | met | 0 router violations after each of the two ECO routes, reference 0; signoff routing passes |
+| standard-cell area no larger | met | 6,375.7 um2 against 6,457.8 |
 | legal placement, logic equal, frozen ports and outline | met | signoff placement, equiv, frozen and parasitics pass |
-| no new DRC marker | met | signoff drc passes on both GDS (52 of 256 windows, seeded alike), with the same 15,012 unjudged markers in 12 rules that stock blocks break; `make full-gds` streams the result |
-| under one hour per pass at 48,000 cells | met | 52.1 minutes, plus 2 for the redelivery |
+| no new DRC marker | met | signoff drc passes on both GDS (52 of 256 windows, seeded alike); 15,008 unjudged markers in 12 rules that stock blocks break, against 15,012 |
+| grid, LVS and IR drop | fail on the baseline and the result alike | the same 151 VSS pins cut off at the right core edge (known issue 8) |
+| under one hour per pass at 48,000 cells | missed | 83.4 minutes with two routed rounds, on a shared machine |
 | entropy coder and the second netlist drop of the pipeline | open | second release, not built |
 
 The reduced block in CI (2,629 cells at 500 ps) meets every bar but the
@@ -97,69 +101,78 @@ reduced block added since, a run of commit `3c69076` took 22.8 minutes.
 Each item is a missed target, a failing or missing test, a part not yet
 built, or a weakness found on the way, with its reason.
 
-1. **Pass 1 delivered a Vt-only list.** On imgpipe the list with 61
-   downsizings and 772 buffer removals met every bar after its route except
-   slew (306 violators at SS against 153), because the engine held merged
-   nets to their full slew limit and the back-out took only edits on failing
-   timing paths. The back-out now also reverts the edits on every net with a
-   new electrical violator. Applied to that routed round, it reverted 19
-   edits, and the second route met every bar with 148 slew violators and
-   762 removals kept, at -71.6% leakage against the Vt-only list's -70.6%.
-   A whole pass with the new engine margin and OpenSTA electrical check has
-   not been run, and 21 of the 148 violators are new pins moved by the
-   second route.
-2. **The first full-size delivery was broken.** The Vt-only replay ran an
+1. **The pass misses the one-hour aim.** Pass 2 took 83.4 minutes: 20.4 in
+   the engine, 11.2 in the OpenSTA checks and sweep, and two routed rounds
+   of 18 to 19 minutes each, on a machine shared with another full-size
+   pass. The engine with the timer correlation fixes, merged after pass 2,
+   took 43 minutes on imgpipe in an optimize-only run (against 20) and has
+   not been run in a whole full-size pass.
+2. **A removed fanout tree failed after the route.** In pass 2 the removal
+   of a buffer tree in front of 130 line-store registers passed the engine
+   and OpenSTA with the joined networks, and after the route 52 endpoints
+   failed setup by up to 37 ps. The back-out reverted it and the second
+   round met every bar, at the cost of a second route. The engine has no
+   model of a high-fanout merged net that the router rebuilds.
+3. **The engine's timing still disagrees with OpenSTA on imgpipe.** After
+   the correlation fixes the OpenSTA check reverts 2.8% of the engine's
+   edits on the reduced block but 14.7% on imgpipe, against a target of
+   5% (`runs/imgpipe_correlation.md`). The engine moves each pin's slack by
+   its worst path only, and removals are up to 6 ps optimistic on hold.
+   The relaxation does not converge on imgpipe: from the third iteration
+   its leakage alternates, so the configuration keeps two iterations.
+4. **Thin margins on the delivered result.** Worst hold slack at FF fell
+   from +13.8 to +2.9 ps and worst setup slack at SS from +3.4 to +0.3 ps.
+   Both bars are met.
+5. **The optimizer does not use the measured guard band.** Each routed
+   round measures the spread on untouched endpoints (5.2 to 5.4 ps slow,
+   2.4 to 2.7 ps fast in pass 2) and the back-out uses it, but the engine
+   and the OpenSTA checks read the configured 7 ps. Only 67 endpoints per
+   mode lay outside the edits' cones, a small sample.
+6. **Removals are not undone in the timers after a replay.** The replayed
+   database no longer holds a removed buffer, so the back-out reverts
+   removals next to a failing path or on a net with a new electrical
+   violator for the next round without timing them. A closed result's
+   in-place Vt changes exist only as one-edit lists against the round's
+   database, so no single list from the start rebuilds it.
+7. **The first full-size delivery was broken.** The Vt-only replay ran an
    incremental global route and left 12,919 nets unrouted; the pass's own
    judgement read the same incomplete parasitics and passed it. signoff's
    parasitics check found it. Fixed in commit `8e1a773`, and the
    judgement now holds the drivers without parasitics to the baseline's
    count.
-3. **The engine's delta timer is inaccurate.** OpenSTA, on the same start
-   parasitics, reverted 1,515 of the engine's 6,636 edits on imgpipe and 229
-   of 408 on the reduced block. One cause was shown (a downsized reset
-   buffer that the ledger let through after the relaxation); the others
-   were not found. Every list is now checked in OpenSTA before routing, so
-   the inaccuracy costs leakage, not correctness.
-4. **Partial repairs of a sweep batch fail on the reduced block.** Four
-   endpoints stayed below their floor after every repair of a batch and
-   recovered only when the whole batch was dropped, so the reduced block
-   keeps none of its sweep steps. Its cut of 14.7% (16.9% with the code of
-   commit `3ea7f1a`) comes from the engine's list alone, and the earlier
-   3,742-cell block cut only 8.5% the same way. The cause was not found.
-5. **The guard band is not re-measured.** Every pass used the starting
-   7 ps; the replacement from the spread on unedited endpoints is not built.
-6. **Removals are not undone in the timers after a replay.** The replayed
-   database no longer holds a removed buffer, so the back-out reverts
-   removals next to a failing path or on a net with a new electrical
-   violator for the next round without timing them.
-7. **Dont-touch nets are half covered.** Cells on a dont-touch net are
-   never edited, but the net's wires are not held out of the ECO route and
-   `compare` does not check them against the start. CI's gate holds the
-   owner's dont-touch cells to their start master and place, not their
-   wires.
-8. **Tests not yet written:** a reduced-block test with a forced failing
-   endpoint (review finding 3) and one with a path that cannot be closed
-   (finding 11). The full-size step times stand in for finding 6.
-9. **The baseline has flaws of its own.** It leaves 153 slew violations at
-   SS, 71 at TT and 32 at FF (signoff's electrical check fails on it), and
-   a few end caps at the right die edge have VSS off the grid (PSM-0069),
-   so the flow's IR-drop analysis is skipped in the final report.
-10. **signoff checks not run:** lvs, grid, ir and antenna on the baseline
-   and the result, and coverage, mutants and gatesim on the block's bench.
-   The DRC deck ran on 52 of the die's 256 windows only. The flow's `make
-   lvs` fails as installed.
-11. **The stock flow needed two workarounds.** Its power recovery called
+8. **The baseline has flaws of its own.** It leaves 153 slew violations at
+   SS, 71 at TT and 32 at FF, and 151 end-cap and fill VSS pins in the 2 um
+   row segments between the right SRAM column and the core edge are cut
+   off from the grid (PSM-0069 in the flow). signoff's grid, lvs and ir
+   checks fail on it and on the result alike; why the stock grid leaves
+   those rails unconnected was not traced.
+9. **signoff checks not run:** coverage, mutants and gatesim on the block's
+   bench. The DRC deck ran on 52 of the die's 256 windows only. The
+   flow's `make lvs` fails as installed; signoff's lvs traces metal only,
+   since asap7 has no LVS deck.
+10. **Tool gaps found by following the user guide.** `pwrec check CONFIG
+   CHANGES` accepts a list with a wrong from-master, an edit on a clock
+   buffer or on an SDC dont-touch cell, which `replay` refuses.
+   `endpoint_changes.tsv` lists new setup failures only. `run` writes its
+   log to standard output only, and `optimize` writes `pass.json` into the
+   work folder. There is no `pwrec` command to judge a hand replay
+   (`python3 -m pwrec.judge` does it). `compare`'s dont-touch row ignores
+   the configuration's `dont_touch` patterns.
+11. **Hold-buffer count.** The start database holds 1,616 instances named
+   `hold*` (all BUFx2_R), while the flow's logs report far fewer inserted
+   by hold repair. The difference was not traced.
+12. **The stock flow needed two workarounds.** Its power recovery called
    `report_power` without a scene and stopped with STA-0103 under CORNERS
    (a global-route hook names the first scene), and dont-touch on the
    synchronizers stopped the tree builder (ODB-0370) and hold repair
    (RSZ-3009), so the owner's dont-touch set binds sign-off and pwrec only.
-12. **Block figures.** The reduced block has 2,629 standard cells with
+13. **Block figures.** The reduced block has 2,629 standard cells with
    2-bit pixels, but fills only about a quarter of its core outside the
    SRAMs, below the plan's 65%, because the 42 um SRAMs set its die. A
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI takes 22.8 minutes, over its aim of twenty.** The timed runs of
+14. **CI takes 22.8 minutes, over its aim of twenty.** The timed runs of
    commit `28cae5c` took 19.7 and 18.6 minutes (flow 12.1 and 10.3, pass
    6.9 and 7.6). The tests that judge and replay the routed reduced block
    (`test_judge_signoff.py`, `test_dont_touch_nets.py`) need the flow's
@@ -167,11 +180,11 @@ built, or a weakness found on the way, with its reason.
    `3c69076` to 22.8. While the machine's load average stood near 30 a run
    took 23.3 minutes. The detailed routes of the flow, of the pass and of
    the dont-touch replay test are the largest steps.
-14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
+15. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the
    relaxation's fan-in and back-propagation terms and the timers' apply in
    Tcl have no unit case, and a whole reduced pass for each fault would not
    fit in CI. Each row gives its reason.
-15. **The second release is not built:** the entropy coder and the second
+16. **The second release is not built:** the entropy coder and the second
    netlist drop of the pipeline.
