@@ -63,6 +63,14 @@ def _compare(args):
     return EXIT_OK if result.get("met", False) else EXIT_MISSED
 
 
+def _correlate(args):
+    from pwrec.correlate import correlate
+    config = config_module.load(args.config)
+    report, text = correlate(config, args.changes, args.out)
+    print(text)
+    return EXIT_OK if report["above"] == 0 else EXIT_MISSED
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="pwrec", description="Post-route leakage recovery for routed ASAP7 blocks.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -93,6 +101,12 @@ def main(argv=None):
     command.add_argument("result")
     command.add_argument("--route-reference", help="route.json of the empty change list's replay")
     command.set_defaults(handler=_compare)
+
+    command = commands.add_parser("correlate", help="compare the engine's endpoint slack with OpenSTA's")
+    command.add_argument("config")
+    command.add_argument("changes", nargs="?")
+    command.add_argument("--out", help="folder for the tables (default WORK/correlate)")
+    command.set_defaults(handler=_correlate)
 
     args = parser.parse_args(argv)
     try:
