@@ -9,6 +9,9 @@ from pathlib import Path
 import numpy as np
 
 MISSING = "-"
+EDGE_COLUMNS = ("arr_max_rise", "arr_max_fall", "arr_min_rise", "arr_min_fall",
+                "slack_max_rise", "slack_max_fall", "slack_min_rise", "slack_min_fall",
+                "slew_max_rise", "slew_max_fall", "slew_min_rise", "slew_min_fall")
 
 
 class ExportError(ValueError):
@@ -67,6 +70,7 @@ class ScenarioTiming:
         self.arr_min = np.full(pin_count, nan)
         self.req_min = np.full(pin_count, nan)
         self.slew = np.full(pin_count, nan)
+        self.edges = {name: np.full(pin_count, nan) for name in EDGE_COLUMNS}
         self.cap = np.full(pin_count, nan)
         self.wire_delay = np.full(pin_count, nan)
         self.wire_cap = np.full(net_count, nan)
@@ -255,12 +259,28 @@ class Design:
         seen = 0
         targets = (timing.arr_max, timing.req_max, timing.arr_min, timing.req_min,
                    timing.slew, timing.cap)
+        edges = timing.edges
         for number, row in read_table(path, columns):
             pin = self.pin_index.get(row["pin"])
             if pin is None:
                 raise ExportError(f"{path}:{number}: pin {row['pin']} is not in the first scenario")
             for target, column in zip(targets, columns[1:]):
                 target[pin] = _number(row[column], path, number, column)
+
+            # an export without edge columns gives both edges the folded values
+            if EDGE_COLUMNS[0] in row:
+                for column in EDGE_COLUMNS:
+                    edges[column][pin] = _number(row[column], path, number, column)
+            else:
+                setup = timing.req_max[pin] - timing.arr_max[pin]
+                hold = timing.arr_min[pin] - timing.req_min[pin]
+                for edge in ("rise", "fall"):
+                    edges[f"arr_max_{edge}"][pin] = timing.arr_max[pin]
+                    edges[f"arr_min_{edge}"][pin] = timing.arr_min[pin]
+                    edges[f"slack_max_{edge}"][pin] = setup
+                    edges[f"slack_min_{edge}"][pin] = hold
+                    edges[f"slew_max_{edge}"][pin] = timing.slew[pin]
+                    edges[f"slew_min_{edge}"][pin] = timing.slew[pin]
             seen += 1
         if complete and seen != len(self.pin_names):
             raise ExportError(f"{path}: {seen} pins, the first scenario has {len(self.pin_names)}")

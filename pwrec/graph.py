@@ -6,7 +6,10 @@ import heapq
 import math
 from dataclasses import dataclass, field
 
+import numpy as np
+
 INF = math.inf
+EDGE_NAMES = ("rise", "fall")
 
 
 class TimingGraphError(ValueError):
@@ -38,6 +41,18 @@ class DelayCache:
         if value is None:
             self.lookups += 1
             value = self.lib.delay(master, corner, from_pin, to_pin, key[4], key[5], early=early)
+            self.memo[key] = value
+        return value
+
+    def edge(self, master, corner, from_pin, to_pin, edge_in, slew, load, early):
+        """{output edge (0 rise, 1 fall): (delay, slew)} of one input edge (0 rise, 1 fall)."""
+        key = (master, corner, from_pin, to_pin, edge_in, round(slew, 3), round(load, 5), early)
+        value = self.memo.get(key)
+        if value is None:
+            self.lookups += 1
+            found = self.lib.edge_delays(master, corner, from_pin, to_pin, EDGE_NAMES[edge_in],
+                                         key[5], key[6], early=early)
+            value = {EDGE_NAMES.index(name): pair for name, pair in found.items()}
             self.memo[key] = value
         return value
 
@@ -84,8 +99,10 @@ class Trial:
     removals: list = field(default_factory=list)
     masters: dict = field(default_factory=dict)
     removed: set = field(default_factory=set)
-    A: list = None
-    a: list = None
+    XL: list = None
+    XE: list = None
+    TL: list = None
+    TE: list = None
     S: list = None
     L: list = None
     WD: list = None
@@ -100,8 +117,11 @@ class Trial:
     electrical: list = field(default_factory=list)
     forced: set = field(default_factory=set)
     moved_slew: list = None
+    moved_slew_early: list = None
+    moved_late: list = None
+    moved_early: list = None
     dirty: set = field(default_factory=set)
-    arc_cache: list = None
+    edge_cache: list = None
 
 
 class DeltaTimer:
@@ -131,6 +151,7 @@ class DeltaTimer:
         self.removed = set()
         self._build_arcs()
         self._levelize()
+        self._clock_network()
         self._endpoint_tables()
         self.rebase()
 
@@ -141,6 +162,7 @@ class DeltaTimer:
         self.arc_inputs = []
         self.inst_outputs = []
         self.clock_pin = {}
+        self.clock_edge = {}
         self.is_sequential = []
         for inst, master in enumerate(self.masters):
             pins = {design.pin_short[p]: p for p in design.inst_pins[inst]}
@@ -163,7 +185,23 @@ class DeltaTimer:
             self.inst_outputs.append(outputs)
             self.is_sequential.append(sequential)
             if sequential and arcs:
-                self.clock_pin[inst] = arcs[0][0]
+                clocks = [pins[name] for name in getattr(cell, "clocks", ()) if name in pins]
+                clock = clocks[0] if clocks else arcs[0][0]
+                self.clock_pin[inst] = clock
+                self.clock_edge[inst] = self._active_edge(master, design.pin_short[clock], arcs)
+
+    def _active_edge(self, master, clock_name, arcs):
+        """0 for a register that captures on the rising clock edge, 1 for the falling one."""
+        short = self.design.pin_short
+        for source, target in arcs:
+            if short[source] != clock_name:
+                continue
+            try:
+                tables = self.lib.edge_tables(master, "slow", clock_name, short[target])
+            except (AttributeError, KeyError, LookupError, ValueError):
+                return 0
+            return 0 if "rise" in tables or "fall" not in tables else 1
+        return 0
 
     def _levelize(self):
         count = len(self.masters)
@@ -203,6 +241,28 @@ class DeltaTimer:
         self.level = level
         self.order = sorted(range(count), key=level.__getitem__)
 
+    def _clock_network(self):
+        """Pins of the clock network, from every register clock pin back to the clock ports."""
+        pins = set()
+        stack = list(self.clock_pin.values())
+        while stack:
+            pin = stack.pop()
+            if pin in pins:
+                continue
+            pins.add(pin)
+            net = self.pin_net[pin]
+            if net < 0:
+                continue
+            pins.update(self.net_sinks[net])
+            driver = self.net_driver[net]
+            if driver < 0 or driver in pins:
+                continue
+            stack.append(driver)
+            owner = self.pin_inst[driver]
+            if owner >= 0 and not self.is_sequential[owner]:
+                stack.extend(source for source, target in self.inst_arcs[owner] if target == driver)
+        self.clock_pins = pins
+
     def _endpoint_tables(self):
         self.endpoint_pins = set()
         self.base_setup = []
@@ -214,30 +274,80 @@ class DeltaTimer:
             self.endpoint_pins.update(timing.endpoints)
 
     def rebase(self):
-        """Take the design's timing and the current masters as the new base."""
+        """Take the design's timing and the current masters as the new base.
+
+        Every pin has a value for each edge (index 2 * pin for rise, one more
+        for fall). A data pin's value is its worst slack on that edge,
+        negated for setup, so that paths launched by different clocks or
+        under different exceptions are compared by slack and never by
+        arrival. Clock-network pins, and edges without a required time, keep
+        their arrival.
+        """
         if self.removed:
             raise TimingGraphError("the timer cannot rebase after a buffer removal")
         design = self.design
         default_slew = self.settings.default_slew_ps
         self.base_masters = list(self.masters)
-        self.A0, self.a0, self.S0, self.L0, self.WD0 = [], [], [], [], []
+        count = len(self.pin_inst)
+        clock_mask = np.zeros(count, dtype=bool)
+        if self.clock_pins:
+            clock_mask[list(self.clock_pins)] = True
+        self.XL0, self.XE0, self.RL0, self.RE0, self.TL0, self.TE0 = [], [], [], [], [], []
+        self.kind_late, self.kind_early = [], []
+        self.S0, self.L0, self.WD0 = [], [], []
         self.net_max_slew, self.net_max_cap = [], []
+
+        def interleave(rise, fall, missing):
+            both = np.empty(2 * count)
+            both[0::2], both[1::2] = rise, fall
+            both[np.isnan(both)] = missing
+            return both.tolist()
+
         for name in self.scenarios:
             timing = design.timing[name]
-            self.A0.append([-INF if v != v else v for v in timing.arr_max.tolist()])
-            self.a0.append([INF if v != v else v for v in timing.arr_min.tolist()])
+            edges = timing.edges
+            columns = {}
+            for check, arrival_name, slack_name in (("late", "arr_max", "slack_max"),
+                                                    ("early", "arr_min", "slack_min")):
+                pseudo, arrivals, kinds = [], [], []
+                for edge in ("rise", "fall"):
+                    arrival = edges[f"{arrival_name}_{edge}"]
+                    slack = edges[f"{slack_name}_{edge}"]
+                    kind = ~np.isnan(arrival) & ~np.isnan(slack) & ~clock_mask
+                    if check == "late":
+                        value = np.where(kind, -slack, arrival)
+                    else:
+                        value = np.where(kind, slack, arrival)
+                    pseudo.append(value)
+                    arrivals.append(arrival)
+                    kinds.append(kind)
+                missing = -INF if check == "late" else INF
+                columns[check] = (interleave(pseudo[0], pseudo[1], missing),
+                                  interleave(arrivals[0], arrivals[1], missing),
+                                  bytearray(np.ravel(np.column_stack(kinds)).astype(np.uint8).tobytes()))
+            self.XL0.append(columns["late"][0])
+            self.RL0.append(columns["late"][1])
+            self.kind_late.append(columns["late"][2])
+            self.XE0.append(columns["early"][0])
+            self.RE0.append(columns["early"][1])
+            self.kind_early.append(columns["early"][2])
+            self.TL0.append(interleave(edges["slew_max_rise"], edges["slew_max_fall"], default_slew))
+            self.TE0.append(interleave(edges["slew_min_rise"], edges["slew_min_fall"], default_slew))
             self.S0.append(_clean(timing.slew, default_slew))
             self.L0.append(_clean(timing.total_cap, 0.0))
             self.WD0.append(_clean(timing.wire_delay, 0.0))
             self.net_max_slew.append(_clean(timing.max_slew, INF))
             self.net_max_cap.append(_clean(timing.max_cap, INF))
-        self.A = [list(v) for v in self.A0]
-        self.a = [list(v) for v in self.a0]
+        self.XL = [list(v) for v in self.XL0]
+        self.XE = [list(v) for v in self.XE0]
+        self.TL = [list(v) for v in self.TL0]
+        self.TE = [list(v) for v in self.TE0]
         self.S = [list(v) for v in self.S0]
         self.L = [list(v) for v in self.L0]
         self.WD = [list(v) for v in self.WD0]
         self._wire_offsets()
         self.cell_offsets = [dict() for _ in self.scenarios]
+        self.edge_cache = [dict() for _ in self.scenarios]
         self.arc_cache = [dict() for _ in self.scenarios]
         self.setup = [dict(v) for v in self.base_setup]
         self.hold = [dict(v) for v in self.base_hold]
@@ -250,27 +360,33 @@ class DeltaTimer:
         self.hold = [dict(v) for v in self.base_hold]
 
     def _wire_offsets(self):
-        self.woff_max, self.woff_min, self.woff_slew = [], [], []
+        self.woff_late, self.woff_early, self.woff_slew, self.woff_slew_early = [], [], [], []
         for k in range(len(self.scenarios)):
-            A0, a0, S0, WD0 = self.A0[k], self.a0[k], self.S0[k], self.WD0[k]
-            off_max, off_min, off_slew = {}, {}, {}
+            XL0, XE0, TL0, TE0, WD0 = self.XL0[k], self.XE0[k], self.TL0[k], self.TE0[k], self.WD0[k]
+            late_offsets, early_offsets, slew_offsets, early_slew_offsets = {}, {}, {}, {}
             for net, sinks in enumerate(self.net_sinks):
                 driver = self.net_driver[net]
                 if driver < 0:
                     continue
                 for sink in sinks:
-                    late = A0[sink] - A0[driver] - WD0[sink]
-                    early = a0[sink] - a0[driver] - WD0[sink]
-                    off_max[sink] = late if late == late and abs(late) != INF else 0.0
-                    off_min[sink] = early if early == early and abs(early) != INF else 0.0
-                    off_slew[sink] = S0[sink] - S0[driver]
-            self.woff_max.append(off_max)
-            self.woff_min.append(off_min)
-            self.woff_slew.append(off_slew)
+                    for edge in (0, 1):
+                        i, d = 2 * sink + edge, 2 * driver + edge
+                        late = XL0[i] - XL0[d] - WD0[sink]
+                        early = XE0[i] - XE0[d] - WD0[sink]
+                        late_offsets[i] = late if late == late and abs(late) != INF else (
+                            -INF if XL0[i] == -INF else 0.0)
+                        early_offsets[i] = early if early == early and abs(early) != INF else (
+                            INF if XE0[i] == INF else 0.0)
+                        slew_offsets[i] = TL0[i] - TL0[d]
+                        early_slew_offsets[i] = TE0[i] - TE0[d]
+            self.woff_late.append(late_offsets)
+            self.woff_early.append(early_offsets)
+            self.woff_slew.append(slew_offsets)
+            self.woff_slew_early.append(early_slew_offsets)
 
     # per-cell delay arithmetic
     def arc_values(self, k, inst, master, slews, load):
-        """Liberty (late delay, early delay, slew) of every arc of inst as master."""
+        """Liberty (late delay, early delay, slew) of every arc of inst as master, edges folded."""
         corner = self.corners[k]
         short = self.pin_short
         cache = self.cache
@@ -284,25 +400,106 @@ class DeltaTimer:
             values.append((late, early, out_slew))
         return values
 
+    def edge_values(self, k, inst, master, late_slew, early_slew, load):
+        """Per arc and input edge, ({output edge: (delay, slew)} late, the same early)."""
+        corner = self.corners[k]
+        short = self.pin_short
+        cache = self.cache
+        values = []
+        for source, target in self.inst_arcs[inst]:
+            capacitance = load(target)
+            per_edge = []
+            for edge in (0, 1):
+                index = 2 * source + edge
+                per_edge.append((
+                    cache.edge(master, corner, short[source], short[target], edge,
+                               late_slew(index), capacitance, False),
+                    cache.edge(master, corner, short[source], short[target], edge,
+                               early_slew(index), capacitance, True)))
+            values.append(per_edge)
+        return values
+
     def _offsets(self, k, inst):
+        """Base gaps and delays of every arc and edge pair of inst, and its slew offsets.
+
+        An arc's gap is how far the worst path through it stands from the
+        worst path through its target edge. Between two slack values it is
+        the difference of slacks, never below zero; otherwise it is the
+        difference of arrivals. A later value of the target is its base
+        value moved by the largest of its arcs' shifts less their gaps.
+        """
         offsets = self.cell_offsets[k].get(inst)
         if offsets is not None:
             return offsets
-        A0, a0, S0, L0 = self.A0[k], self.a0[k], self.S0[k], self.L0[k]
+        XL0, XE0, RL0, RE0 = self.XL0[k], self.XE0[k], self.RL0[k], self.RE0[k]
+        kind_late, kind_early = self.kind_late[k], self.kind_early[k]
+        L0 = self.L0[k]
+        clock_pins = self.clock_pins
         pin_net = self.pin_net
-        values = self.arc_values(k, inst, self.base_masters[inst], S0.__getitem__,
-                                 lambda pin: L0[pin_net[pin]] if pin_net[pin] >= 0 else 0.0)
+        arcs = self.inst_arcs[inst]
+        values = self.edge_values(k, inst, self.base_masters[inst], self.TL0[k].__getitem__,
+                                  self.TE0[k].__getitem__,
+                                  lambda pin: L0[pin_net[pin]] if pin_net[pin] >= 0 else 0.0)
         late_k, early_k = self.settings.derate_late, self.settings.derate_early
-        best, least, slew = {}, {}, {}
-        for (source, target), (late, early, out_slew) in zip(self.inst_arcs[inst], values):
-            best[target] = max(best.get(target, -INF), A0[source] + late_k * late)
-            least[target] = min(least.get(target, INF), a0[source] + early_k * early)
-            slew[target] = max(slew.get(target, -INF), out_slew)
-        offsets = {}
-        for target in best:
-            late = A0[target] - best[target] if best[target] != -INF and A0[target] != -INF else None
-            early = a0[target] - least[target] if least[target] != INF and a0[target] != INF else None
-            offsets[target] = (late, early, S0[target] - slew[target])
+
+        # worst base arrival and slews of each target edge
+        best, least, slew_late, slew_early = {}, {}, {}, {}
+        for (source, target), per_edge in zip(arcs, values):
+            for edge_in, (late_map, early_map) in enumerate(per_edge):
+                s = 2 * source + edge_in
+                for edge_out, (delay, slew) in late_map.items():
+                    t = 2 * target + edge_out
+                    if RL0[s] != -INF:
+                        best[t] = max(best.get(t, -INF), RL0[s] + late_k * delay)
+                    slew_late[t] = max(slew_late.get(t, -INF), slew)
+                for edge_out, (delay, slew) in early_map.items():
+                    t = 2 * target + edge_out
+                    if RE0[s] != INF:
+                        least[t] = min(least.get(t, INF), RE0[s] + early_k * delay)
+                    slew_early[t] = min(slew_early.get(t, INF), slew)
+
+        # gaps per arc and edge pair
+        rows = []
+        for (source, target), per_edge in zip(arcs, values):
+            row = {}
+            data_into_clock = target in clock_pins and source not in clock_pins
+            for edge_in, (late_map, early_map) in enumerate(per_edge):
+                s = 2 * source + edge_in
+                for edge_out in set(late_map) | set(early_map):
+                    t = 2 * target + edge_out
+                    late_delay = late_map[edge_out][0] if edge_out in late_map else 0.0
+                    early_delay = early_map[edge_out][0] if edge_out in early_map else 0.0
+                    late_gap = early_gap = INF
+                    if not data_into_clock and edge_out in late_map and XL0[s] != -INF and XL0[t] != -INF:
+                        if kind_late[s] and kind_late[t]:
+                            late_gap = max(0.0, XL0[t] - XL0[s])
+                        elif RL0[s] != -INF and t in best:
+                            late_gap = best[t] - (RL0[s] + late_k * late_delay)
+                    if not data_into_clock and edge_out in early_map and XE0[s] != INF and XE0[t] != INF:
+                        if kind_early[s] and kind_early[t]:
+                            early_gap = max(0.0, XE0[s] - XE0[t])
+                        elif RE0[s] != INF and t in least:
+                            early_gap = (RE0[s] + early_k * early_delay) - least[t]
+                    row[edge_in, edge_out] = [late_gap, early_gap, late_delay, early_delay]
+            rows.append(row)
+
+        # the worst arc into each target edge has no gap, so the base is reproduced
+        low_late, low_early = {}, {}
+        for (source, target), row in zip(arcs, rows):
+            for (edge_in, edge_out), entry in row.items():
+                t = 2 * target + edge_out
+                low_late[t] = min(low_late.get(t, INF), entry[0])
+                low_early[t] = min(low_early.get(t, INF), entry[1])
+        for (source, target), row in zip(arcs, rows):
+            for (edge_in, edge_out), entry in row.items():
+                t = 2 * target + edge_out
+                if entry[0] != INF:
+                    entry[0] -= low_late[t]
+                if entry[1] != INF:
+                    entry[1] -= low_early[t]
+        late_offsets = {t: self.TL0[k][t] - value for t, value in slew_late.items()}
+        early_offsets = {t: self.TE0[k][t] - value for t, value in slew_early.items()}
+        offsets = (rows, late_offsets, early_offsets)
         self.cell_offsets[k][inst] = offsets
         return offsets
 
@@ -336,10 +533,13 @@ class DeltaTimer:
     # evaluation
     def new_trial(self):
         count = len(self.scenarios)
-        return Trial(A=[{} for _ in range(count)], a=[{} for _ in range(count)],
-                     S=[{} for _ in range(count)], L=[{} for _ in range(count)],
-                     WD=[{} for _ in range(count)], moved_slew=[{} for _ in range(count)],
-                     arc_cache=[{} for _ in range(count)])
+
+        def tables():
+            return [{} for _ in range(count)]
+
+        return Trial(XL=tables(), XE=tables(), TL=tables(), TE=tables(), S=tables(), L=tables(),
+                     WD=tables(), moved_late=tables(), moved_early=tables(), moved_slew=tables(),
+                     moved_slew_early=tables(), edge_cache=tables())
 
     def evaluate(self, swaps=None, removals=None):
         """Time a batch of swaps {inst: master} and buffer removals [inst] against the state.
@@ -422,9 +622,19 @@ class DeltaTimer:
             for pin in sinks_in + sinks_out:
                 trial.WD[k][pin] = delays[k][pin]
         for k in range(len(self.corners)):
-            through = self.woff_slew[k].get(buffer_in, 0.0)
+            XL0, XE0, RL0, RE0 = self.XL0[k], self.XE0[k], self.RL0[k], self.RE0[k]
             for pin in sinks_out:
-                trial.moved_slew[k][pin] = through + self.woff_slew[k].get(pin, 0.0)
+                for edge in (0, 1):
+                    i, b, d = 2 * pin + edge, 2 * buffer_in + edge, 2 * driver + edge
+                    trial.moved_slew[k][i] = self.woff_slew[k].get(b, 0.0) + self.woff_slew[k].get(i, 0.0)
+                    trial.moved_slew_early[k][i] = (self.woff_slew_early[k].get(b, 0.0)
+                                                    + self.woff_slew_early[k].get(i, 0.0))
+
+                    # carry the sink's slack over the old path's arrival difference
+                    late = (XL0[i] - XL0[d]) - (RL0[i] - RL0[d])
+                    early = (XE0[i] - XE0[d]) - (RE0[i] - RE0[d])
+                    trial.moved_late[k][i] = late if late == late and abs(late) != INF else 0.0
+                    trial.moved_early[k][i] = early if early == early and abs(early) != INF else 0.0
         driver_inst = self.pin_inst[driver]
         if driver_inst >= 0:
             seeds.add(driver_inst)
@@ -513,14 +723,19 @@ class DeltaTimer:
         changed = []
         arcs = self.inst_arcs[inst]
         for k in range(len(self.scenarios)):
-            offsets = self._offsets(k, inst)
-            S_trial, A_trial, a_trial = trial.S[k], trial.A[k], trial.a[k]
-            S_base, A_base, a_base = self.S[k], self.A[k], self.a[k]
+            rows, late_offsets, early_offsets = self._offsets(k, inst)
+            XL_trial, XE_trial, TL_trial, TE_trial = trial.XL[k], trial.XE[k], trial.TL[k], trial.TE[k]
+            XL, XE, TL, TE = self.XL[k], self.XE[k], self.TL[k], self.TE[k]
+            XL0, XE0 = self.XL0[k], self.XE0[k]
             L_trial, L_base = trial.L[k], self.L[k]
 
-            def slew(pin):
-                value = S_trial.get(pin)
-                return S_base[pin] if value is None else value
+            def late_slew(index):
+                value = TL_trial.get(index)
+                return TL[index] if value is None else value
+
+            def early_slew(index):
+                value = TE_trial.get(index)
+                return TE[index] if value is None else value
 
             def load(pin):
                 net = self.net_of(pin, trial)
@@ -530,44 +745,81 @@ class DeltaTimer:
                 return L_base[net] if value is None else value
 
             if inst in trial.dirty:
-                values = self.arc_values(k, inst, master, slew, load)
-                trial.arc_cache[k][inst] = values
+                values = self.edge_values(k, inst, master, late_slew, early_slew, load)
+                trial.edge_cache[k][inst] = values
             else:
-                values = self.arc_cache[k].get(inst)
+                values = self.edge_cache[k].get(inst)
                 if values is None:
-                    values = self.arc_values(k, inst, master, slew, load)
-                    self.arc_cache[k][inst] = values
-            best, least, out_slew = {}, {}, {}
-            for (source, target), (late, early, slew_value) in zip(arcs, values):
-                arrival = A_trial.get(source)
-                arrival = A_base[source] if arrival is None else arrival
-                early_arrival = a_trial.get(source)
-                early_arrival = a_base[source] if early_arrival is None else early_arrival
-                best[target] = max(best.get(target, -INF), arrival + late_k * late)
-                least[target] = min(least.get(target, INF), early_arrival + early_k * early)
-                out_slew[target] = max(out_slew.get(target, -INF), slew_value)
-            for target, (off_late, off_early, off_slew) in offsets.items():
-                new_late = A_base[target] if off_late is None else best[target] + off_late
-                new_early = a_base[target] if off_early is None else least[target] + off_early
-                new_slew = out_slew[target] + off_slew
-                old_late = A_trial.get(target, A_base[target])
-                old_early = a_trial.get(target, a_base[target])
-                old_slew = S_trial.get(target, S_base[target])
+                    values = self.edge_values(k, inst, master, late_slew, early_slew, load)
+                    self.edge_cache[k][inst] = values
+
+            # the largest shift of each target edge over its arcs
+            best, least, slew_late, slew_early = {}, {}, {}, {}
+            for (source, target), per_edge, row in zip(arcs, values, rows):
+                for edge_in, (late_map, early_map) in enumerate(per_edge):
+                    s = 2 * source + edge_in
+                    late_value = XL_trial.get(s)
+                    late_shift = (XL[s] if late_value is None else late_value) - XL0[s]
+                    early_value = XE_trial.get(s)
+                    early_shift = (XE[s] if early_value is None else early_value) - XE0[s]
+                    for edge_out, (delay, slew) in late_map.items():
+                        t = 2 * target + edge_out
+                        entry = row.get((edge_in, edge_out))
+                        if entry is not None and entry[0] != INF:
+                            shift = late_shift + late_k * (delay - entry[2]) - entry[0]
+                            if shift > best.get(t, -INF):
+                                best[t] = shift
+                        if slew > slew_late.get(t, -INF):
+                            slew_late[t] = slew
+                    for edge_out, (delay, slew) in early_map.items():
+                        t = 2 * target + edge_out
+                        entry = row.get((edge_in, edge_out))
+                        if entry is not None and entry[1] != INF:
+                            shift = early_shift + early_k * (delay - entry[3]) + entry[1]
+                            if shift < least.get(t, INF):
+                                least[t] = shift
+                        if slew < slew_early.get(t, INF):
+                            slew_early[t] = slew
+
+            # new values of each target edge
+            moved_pins = set()
+            for t in set(late_offsets) | set(early_offsets):
                 moved = False
-                if abs(new_late - old_late) > epsilon:
-                    A_trial[target] = new_late
-                    moved = True
-                if abs(new_early - old_early) > epsilon:
-                    a_trial[target] = new_early
-                    moved = True
-                if abs(new_slew - old_slew) > epsilon:
-                    S_trial[target] = new_slew
-                    moved = True
+                if t in best:
+                    new = XL0[t] + best[t]
+                    if abs(new - XL_trial.get(t, XL[t])) > epsilon:
+                        XL_trial[t] = new
+                        moved = True
+                if t in least:
+                    new = XE0[t] + least[t]
+                    if abs(new - XE_trial.get(t, XE[t])) > epsilon:
+                        XE_trial[t] = new
+                        moved = True
+                if t in late_offsets and t in slew_late:
+                    new = slew_late[t] + late_offsets[t]
+                    if abs(new - TL_trial.get(t, TL[t])) > epsilon:
+                        TL_trial[t] = new
+                        moved = True
+                if t in early_offsets and t in slew_early:
+                    new = slew_early[t] + early_offsets[t]
+                    if abs(new - TE_trial.get(t, TE[t])) > epsilon:
+                        TE_trial[t] = new
+                        moved = True
                 if moved:
-                    trial.outputs.add(target)
-                    if target not in changed:
-                        changed.append(target)
+                    moved_pins.add(t // 2)
+            for target in moved_pins:
+                self._fold_slew(trial, k, target)
+                trial.outputs.add(target)
+                if target not in changed:
+                    changed.append(target)
         return changed
+
+    def _fold_slew(self, trial, k, pin):
+        TL_trial, TL = trial.TL[k], self.TL[k]
+        rise, fall = 2 * pin, 2 * pin + 1
+        value = max(TL_trial.get(rise, TL[rise]), TL_trial.get(fall, TL[fall]))
+        if abs(value - self.S[k][pin]) > 1e-9 or pin in trial.S[k]:
+            trial.S[k][pin] = value
 
     def _fan_out(self, trial, driver, heap, queued):
         net = trial.pin_net.get(driver, self.pin_net[driver])
@@ -579,33 +831,49 @@ class DeltaTimer:
         for sink in trial.net_sinks.get(net, self.net_sinks[net]):
             moved = slewed = False
             for k in range(len(self.scenarios)):
-                A_trial, a_trial, S_trial = trial.A[k], trial.a[k], trial.S[k]
-                A_base, a_base, S_base = self.A[k], self.a[k], self.S[k]
+                XL_trial, XE_trial, TL_trial, TE_trial = trial.XL[k], trial.XE[k], trial.TL[k], trial.TE[k]
+                XL, XE, TL, TE = self.XL[k], self.XE[k], self.TL[k], self.TE[k]
                 wire = trial.WD[k].get(sink)
                 if wire is None:
                     wire = self.WD[k][sink]
-                if sink in moved_pins:
-                    late_off = early_off = 0.0
-                    slew_off = trial.moved_slew[k][sink]
-                else:
-                    late_off = self.woff_max[k].get(sink, 0.0)
-                    early_off = self.woff_min[k].get(sink, 0.0)
-                    slew_off = self.woff_slew[k].get(sink, 0.0)
-                drive_late = A_trial.get(driver, A_base[driver])
-                drive_early = a_trial.get(driver, a_base[driver])
-                drive_slew = S_trial.get(driver, S_base[driver])
-                new_late = drive_late + wire + late_off if drive_late != -INF else A_base[sink]
-                new_early = drive_early + wire + early_off if drive_early != INF else a_base[sink]
-                new_slew = drive_slew + slew_off
-                if abs(new_late - A_trial.get(sink, A_base[sink])) > epsilon:
-                    A_trial[sink] = new_late
+                pin_moved = False
+                for edge in (0, 1):
+                    i, d = 2 * sink + edge, 2 * driver + edge
+                    if sink in moved_pins:
+                        late_off = trial.moved_late[k].get(i, 0.0)
+                        early_off = trial.moved_early[k].get(i, 0.0)
+                        slew_off = trial.moved_slew[k].get(i, 0.0)
+                        early_slew_off = trial.moved_slew_early[k].get(i, 0.0)
+                    else:
+                        late_off = self.woff_late[k].get(i, 0.0)
+                        early_off = self.woff_early[k].get(i, 0.0)
+                        slew_off = self.woff_slew[k].get(i, 0.0)
+                        early_slew_off = self.woff_slew_early[k].get(i, 0.0)
+                    drive_late = XL_trial.get(d, XL[d])
+                    drive_early = XE_trial.get(d, XE[d])
+                    new_late = drive_late + wire + late_off if drive_late != -INF else XL[i]
+                    new_early = drive_early + wire + early_off if drive_early != INF else XE[i]
+                    if new_late != new_late:
+                        new_late = XL[i]
+                    if new_early != new_early:
+                        new_early = XE[i]
+                    new_slew = TL_trial.get(d, TL[d]) + slew_off
+                    new_early_slew = TE_trial.get(d, TE[d]) + early_slew_off
+                    if abs(new_late - XL_trial.get(i, XL[i])) > epsilon:
+                        XL_trial[i] = new_late
+                        pin_moved = True
+                    if abs(new_early - XE_trial.get(i, XE[i])) > epsilon:
+                        XE_trial[i] = new_early
+                        pin_moved = True
+                    if abs(new_slew - TL_trial.get(i, TL[i])) > epsilon:
+                        TL_trial[i] = new_slew
+                        pin_moved = slewed = True
+                    if abs(new_early_slew - TE_trial.get(i, TE[i])) > epsilon:
+                        TE_trial[i] = new_early_slew
+                        pin_moved = slewed = True
+                if pin_moved:
                     moved = True
-                if abs(new_early - a_trial.get(sink, a_base[sink])) > epsilon:
-                    a_trial[sink] = new_early
-                    moved = True
-                if abs(new_slew - S_trial.get(sink, S_base[sink])) > epsilon:
-                    S_trial[sink] = new_slew
-                    moved = slewed = True
+                    self._fold_slew(trial, k, sink)
             if not moved:
                 continue
             if sink in endpoint_pins:
@@ -638,22 +906,44 @@ class DeltaTimer:
                 trial.setup[k][pin] = setup
                 trial.hold[k][pin] = hold
 
+    def _edge_change(self, current, base, kinds, pin, late):
+        """Change of an endpoint's worst slack from its edges' values (slack or arrival)."""
+        news, olds, shifts = [], [], []
+        for edge in (0, 1):
+            i = 2 * pin + edge
+            now, then = current(i), base[i]
+            if abs(now) == INF or abs(then) == INF or now != now:
+                continue
+            if kinds[i]:
+                news.append(-now if late else now)
+                olds.append(-then if late else then)
+            else:
+                shifts.append(then - now if late else now - then)
+        if olds:
+            return min(news) - min(olds)
+        return min(shifts) if shifts else 0.0
+
     def _slack(self, k, pin, owner, trial=None):
-        """Setup and hold slack of one endpoint, from its base slack and the arrival changes."""
-        A_trial = trial.A if trial else None
-        a_trial = trial.a if trial else None
-        late_shift = self.value(self.A, A_trial, k, pin) - self.A0[k][pin]
-        early_shift = self.value(self.a, a_trial, k, pin) - self.a0[k][pin]
-        if late_shift != late_shift or abs(late_shift) == INF:
-            late_shift = 0.0
-        if early_shift != early_shift or abs(early_shift) == INF:
-            early_shift = 0.0
-        setup = self.base_setup[k][pin] - late_shift
-        hold = self.base_hold[k][pin] + early_shift
+        """Setup and hold slack of one endpoint, from its base slack and its edges' changes."""
+        XL_trial = trial.XL[k] if trial else {}
+        XE_trial = trial.XE[k] if trial else {}
+        XL, XE = self.XL[k], self.XE[k]
+
+        def late(index):
+            value = XL_trial.get(index)
+            return XL[index] if value is None else value
+
+        def early(index):
+            value = XE_trial.get(index)
+            return XE[index] if value is None else value
+
+        setup = self.base_setup[k][pin] + self._edge_change(late, self.XL0[k], self.kind_late[k], pin, True)
+        hold = self.base_hold[k][pin] + self._edge_change(early, self.XE0[k], self.kind_early[k], pin, False)
         if owner >= 0 and owner in self.clock_pin:
             clock = self.clock_pin[owner]
-            clock_late = self.value(self.A, A_trial, k, clock) - self.A0[k][clock]
-            clock_early = self.value(self.a, a_trial, k, clock) - self.a0[k][clock]
+            index = 2 * clock + self.clock_edge.get(owner, 0)
+            clock_late = late(index) - self.XL0[k][index]
+            clock_early = early(index) - self.XE0[k][index]
             if clock_early == clock_early and abs(clock_early) != INF:
                 setup += clock_early
             if clock_late == clock_late and abs(clock_late) != INF:
@@ -712,24 +1002,32 @@ class DeltaTimer:
         for pin, net in trial.pin_net.items():
             self.pin_net[pin] = net
             for k in range(len(self.scenarios)):
-                self.woff_max[k][pin] = 0.0
-                self.woff_min[k][pin] = 0.0
-                self.woff_slew[k][pin] = trial.moved_slew[k][pin]
+                for edge in (0, 1):
+                    i = 2 * pin + edge
+                    self.woff_late[k][i] = trial.moved_late[k].get(i, 0.0)
+                    self.woff_early[k][i] = trial.moved_early[k].get(i, 0.0)
+                    self.woff_slew[k][i] = trial.moved_slew[k].get(i, 0.0)
+                    self.woff_slew_early[k][i] = trial.moved_slew_early[k].get(i, 0.0)
         for net, sinks in trial.net_sinks.items():
             self.net_sinks[net] = list(sinks)
         for k in range(len(self.scenarios)):
-            for table, changes in ((self.A, trial.A), (self.a, trial.a), (self.S, trial.S),
-                                   (self.WD, trial.WD)):
+            for table, changes in ((self.XL, trial.XL), (self.XE, trial.XE), (self.TL, trial.TL),
+                                   (self.TE, trial.TE)):
+                row = table[k]
+                for index, value in changes[k].items():
+                    row[index] = value
+                    self.touched_pins.add(index // 2)
+            for table, changes in ((self.S, trial.S), (self.WD, trial.WD)):
                 row = table[k]
                 for index, value in changes[k].items():
                     row[index] = value
                     self.touched_pins.add(index)
             for net, value in trial.L[k].items():
                 self.L[k][net] = value
-            cache = self.arc_cache[k]
-            for inst in trial.dirty:
-                cache.pop(inst, None)
-            cache.update(trial.arc_cache[k])
+            for cache in (self.edge_cache[k], self.arc_cache[k]):
+                for inst in trial.dirty:
+                    cache.pop(inst, None)
+            self.edge_cache[k].update(trial.edge_cache[k])
             for pin, value in trial.setup[k].items():
                 self.setup[k][pin] = value
             for pin, value in trial.hold[k].items():
@@ -792,6 +1090,45 @@ class DeltaTimer:
                     stack.append(source)
         return insts
 
+    def arc_gaps(self, k, inst, values=None):
+        """(late gap, early gap) of every arc of inst in the committed state, in ps.
+
+        A gap is how far the worst path through the arc stands from the worst
+        path through its target edge, the smaller of its edge pairs; the
+        critical arc has none.
+        """
+        rows, _, _ = self._offsets(k, inst)
+        values = self.edge_cache[k].get(inst)
+        if values is None:
+            pin_net = self.pin_net
+            values = self.edge_values(k, inst, self.masters[inst], self.TL[k].__getitem__,
+                                      self.TE[k].__getitem__,
+                                      lambda pin: self.L[k][pin_net[pin]] if pin_net[pin] >= 0 else 0.0)
+            self.edge_cache[k][inst] = values
+        late_k, early_k = self.settings.derate_late, self.settings.derate_early
+        XL, XE, XL0, XE0 = self.XL[k], self.XE[k], self.XL0[k], self.XE0[k]
+        result = []
+        for (source, target), per_edge, row in zip(self.inst_arcs[inst], values, rows):
+            late_gap = early_gap = INF
+            for edge_in, (late_map, early_map) in enumerate(per_edge):
+                s = 2 * source + edge_in
+                for edge_out, (delay, _) in late_map.items():
+                    t = 2 * target + edge_out
+                    entry = row.get((edge_in, edge_out))
+                    if entry is None or entry[0] == INF:
+                        continue
+                    shift = XL[s] - XL0[s] + late_k * (delay - entry[2]) - entry[0]
+                    late_gap = min(late_gap, (XL[t] - XL0[t]) - shift)
+                for edge_out, (delay, _) in early_map.items():
+                    t = 2 * target + edge_out
+                    entry = row.get((edge_in, edge_out))
+                    if entry is None or entry[1] == INF:
+                        continue
+                    shift = XE[s] - XE0[s] + early_k * (delay - entry[3]) + entry[1]
+                    early_gap = min(early_gap, shift - (XE[t] - XE0[t]))
+            result.append((max(late_gap, 0.0), max(early_gap, 0.0)))
+        return result
+
     def fanin_path(self, k, endpoint, check="setup"):
         """Instances and nets on the worst path into an endpoint, walking back from it."""
         insts, nets = [], []
@@ -813,12 +1150,12 @@ class DeltaTimer:
             insts.append(owner)
             if self.is_sequential[owner]:
                 break
-            best_pin, best_value = -1, None
-            for source, target in self.inst_arcs[owner]:
+            best_pin, best_gap = -1, None
+            for (source, target), gaps in zip(self.inst_arcs[owner], self.arc_gaps(k, owner)):
                 if target != driver:
                     continue
-                value = self.A[k][source] if late else -self.a[k][source]
-                if best_value is None or value > best_value:
-                    best_pin, best_value = source, value
+                gap = gaps[0] if late else gaps[1]
+                if best_gap is None or gap < best_gap:
+                    best_pin, best_gap = source, gap
             pin = best_pin
         return insts, nets

@@ -317,6 +317,62 @@ class CellLibrary:
             raise LibraryError(f"{master} arc {from_pin} -> {to_pin} has no delay table")
         return result
 
+    def edge_tables(self, master, corner, from_pin, to_pin):
+        """Tables of the arcs from_pin -> to_pin by input edge (an addition to delay).
+
+        Returns {input edge: [(output edge, delay table, slew table)]}, with
+        the edges paired by each arc's timing sense or timing type, as
+        delay_edges pairs them. A pair that no arc has is left out.
+        """
+        memo = self.__dict__.setdefault("_edge_tables", {})
+        key = (master, corner, from_pin, to_pin)
+        found = memo.get(key)
+        if found is not None:
+            return found
+        cell = self.liberty_cell(master, corner)
+        if to_pin not in cell.pins:
+            raise LibraryError(f"{master} has no pin {to_pin}")
+        arcs = [arc for arc in cell.pins[to_pin].arcs if arc.is_delay and arc.related_pin == from_pin]
+        if not arcs:
+            raise LibraryError(f"{master} has no timing arc {from_pin} -> {to_pin}")
+        found = {}
+        for arc in arcs:
+            edge_in = _EDGE_ARCS.get(arc.timing_type)
+            for edge_out, delay_table, slew_table in (("rise", arc.cell_rise, arc.rise_transition),
+                                                      ("fall", arc.cell_fall, arc.fall_transition)):
+                if delay_table is None:
+                    continue
+                if arc.timing_type.endswith("_rise") and edge_out != "rise":
+                    continue
+                if arc.timing_type.endswith("_fall") and edge_out != "fall":
+                    continue
+                if edge_in is not None:
+                    inputs = (edge_in,)
+                else:
+                    inputs = _DELAY_EDGES.get(arc.timing_sense, _DELAY_EDGES["non_unate"])[edge_out]
+                for edge in inputs:
+                    found.setdefault(edge, []).append((edge_out, delay_table, slew_table))
+        if not found:
+            raise LibraryError(f"{master} arc {from_pin} -> {to_pin} has no delay table")
+        memo[key] = found
+        return found
+
+    def edge_delays(self, master, corner, from_pin, to_pin, edge_in, in_slew, load, early=False):
+        """{output edge: (delay, out_slew)} of one input edge, the worst (least with early)
+        over conditional arcs. Empty if no arc starts on that edge."""
+        pick = min if early else max
+        result = {}
+        for edge_out, delay_table, slew_table in \
+                self.edge_tables(master, corner, from_pin, to_pin).get(edge_in, ()):
+            delay = delay_table.lookup(in_slew, load)
+            out_slew = slew_table.lookup(in_slew, load) if slew_table is not None else 0.0
+            if edge_out in result:
+                old_delay, old_slew = result[edge_out]
+                result[edge_out] = (pick(old_delay, delay), pick(old_slew, out_slew))
+            else:
+                result[edge_out] = (delay, out_slew)
+        return result
+
     def delay(self, master, corner, from_pin, to_pin, in_slew, load, early=False):
         """(delay, out_slew) in ps over the arcs from_pin -> to_pin.
 

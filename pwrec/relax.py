@@ -121,8 +121,6 @@ class Multipliers:
         slope = {}
         if not flow:
             return
-        A = timer.A[k] if late else timer.a[k]
-        late_k, early_k = timer.settings.derate_late, timer.settings.derate_early
         column = 0 if late else 1
         for inst in reversed(timer.order):
             outputs = timer.inst_outputs[inst]
@@ -147,15 +145,13 @@ class Multipliers:
                 values = _arc_values(timer, k, inst, timer.masters[inst])
                 timer.arc_cache[k][inst] = values
             share = [0.0] * len(arcs)
+            gaps = timer.arc_gaps(k, inst, values)
             for output, total in out_flow.items():
                 ends = []
-                for index, ((source, target), (d_late, d_early, _)) in enumerate(zip(arcs, values)):
+                for index, (source, target) in enumerate(arcs):
                     if target != output:
                         continue
-                    if late:
-                        gap = A[output] - (A[source] + late_k * d_late)
-                    else:
-                        gap = (A[source] + early_k * d_early) - A[output]
+                    gap = gaps[index][column]
                     if gap != gap or gap == math.inf:
                         gap = 1e9
                     ends.append((index, math.exp(-max(gap, 0.0) / CRITICALITY_PS)))

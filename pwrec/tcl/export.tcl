@@ -124,6 +124,14 @@ proc pwrec::pin_row {pin name net scene} {
   set arr_min [pwrec::number $arr_min]
   set slew [pwrec::number [sta::pin_property $pin slew_max]]
 
+  # Each edge on its own, for the engine's rise and fall timing
+  set edges {}
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                    slack_max_rise slack_max_fall slack_min_rise slack_min_fall
+                    slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    lappend edges [pwrec::number [sta::pin_property $pin $property]]
+  }
+
   # Drivers, including input ports, are "out"
   set cap "-"
   if { [$pin is_driver] } {
@@ -143,7 +151,7 @@ proc pwrec::pin_row {pin name net scene} {
   if { $net eq "" } {
     set net "-"
   }
-  return "$name\t$net\t$direction\t$arr_max\t$req_max\t$arr_min\t$req_min\t$slew\t$cap"
+  return "$name\t$net\t$direction\t$arr_max\t$req_max\t$arr_min\t$req_min\t$slew\t$cap\t[join $edges "\t"]"
 }
 
 proc pwrec::net_limits {net} {
@@ -349,7 +357,9 @@ proc pwrec::export_timing {dir pins} {
     }
   }
 
-  pwrec::write_lines $dir/pins.tsv {pin net dir arr_max req_max arr_min req_min slew_max cap} \
+  pwrec::write_lines $dir/pins.tsv {pin net dir arr_max req_max arr_min req_min slew_max cap
+    arr_max_rise arr_max_fall arr_min_rise arr_min_fall slack_max_rise slack_max_fall
+    slack_min_rise slack_min_fall slew_max_rise slew_max_fall slew_min_rise slew_min_fall} \
     [lsort $pin_rows]
   pwrec::write_lines $dir/nets.tsv {net driver sinks wire_cap total_cap max_slew_limit max_cap_limit dont_touch} \
     [lsort $net_rows]
@@ -581,7 +591,7 @@ proc pwrec::path_cells {name check} {
     hold { set delay min }
     default { pwrec::fail "check must be setup or hold, not '$check'" }
   }
-  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 \
+  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -sort_by_slack \
               -endpoint_path_count 1]
   set cells {}
   set side {}
