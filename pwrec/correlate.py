@@ -129,6 +129,7 @@ def correlate(config, changes_path=None, out=None, tolerance=TOLERANCE_PS, offen
         # tabulate each stage and scenario
         lines = []
         offender_rows = []
+        all_rows = []
         for stage, sta, stage_trial, stage_edits in stages:
             edited = {e.inst: e for e in stage_edits}
             report["stages"][stage] = {}
@@ -139,7 +140,13 @@ def correlate(config, changes_path=None, out=None, tolerance=TOLERANCE_PS, offen
                 lines.append(f"{stage:7s} {scenario:10s} {figures['endpoints']:6d} {figures['checks']:7d} "
                              f"{figures['mean_abs_ps']:9.3f} {figures['max_abs_ps']:9.3f} "
                              f"{figures['above']:6d} {figures['optimistic']:6d}")
+                for pin, check, engine_value, sta_value in rows:
+                    all_rows.append((stage, scenario, design.pin_names[pin], check, engine_value, sta_value))
+
+                # the largest errors either way, then the most optimistic
                 worst = sorted(rows, key=lambda row: -abs(row[2] - row[3]))[:offenders]
+                optimistic = sorted(rows, key=lambda row: row[3] - row[2])[:offenders]
+                worst += [row for row in optimistic if row not in worst]
                 for pin, check, engine_value, sta_value in worst:
                     if abs(engine_value - sta_value) <= tolerance:
                         continue
@@ -163,6 +170,10 @@ def correlate(config, changes_path=None, out=None, tolerance=TOLERANCE_PS, offen
         stream.write("stage\tscenario\tpin\tcheck\tengine_ps\topensta_ps\tpath\n")
         for stage, scenario, name, check, engine_value, sta_value, path in offender_rows:
             stream.write(f"{stage}\t{scenario}\t{name}\t{check}\t{engine_value:.4f}\t{sta_value:.4f}\t{path}\n")
+    with open(out / "endpoints.tsv", "w", encoding="utf-8") as stream:
+        stream.write("stage\tscenario\tpin\tcheck\tengine_ps\topensta_ps\n")
+        for stage, scenario, name, check, engine_value, sta_value in all_rows:
+            stream.write(f"{stage}\t{scenario}\t{name}\t{check}\t{engine_value:.4f}\t{sta_value:.4f}\n")
     report["changes"] = str(changes_path)
     report["edits"] = len(edits)
     report["seconds"] = round(time.monotonic() - started, 1)

@@ -87,6 +87,66 @@ class DelayCache:
         return arcs
 
 
+def effective_cap(network, pin_caps, transition):
+    """Capacitance in fF that a driver with the given output transition (ps) sees on a net.
+
+    The driving-point admittance of the RC tree is reduced to its pi model
+    (near capacitance, resistance, far capacitance) from its first three
+    moments, and the far capacitance is charged through the resistance
+    during one transition, as in the usual effective-capacitance
+    approximation. A net with resistor loops or no driver gives its total.
+    """
+    from .spef import unescape
+    caps = {unescape(pin): cap for pin, cap in pin_caps.items()}
+    index = {node: position for position, node in enumerate(network.nodes)}
+    load = [network.caps.get(node, 0.0) for node in network.nodes]
+    for pin, cap in caps.items():
+        if pin in index:
+            load[index[pin]] += cap
+    total = sum(load)
+    if network.driver is None or network.driver not in index or not network.resistors:
+        return total
+    neighbours = [[] for _ in network.nodes]
+    for first, second, ohms in network.resistors:
+        neighbours[index[first]].append((index[second], ohms))
+        neighbours[index[second]].append((index[first], ohms))
+    root = index[network.driver]
+    parent = {root: (None, 0.0)}
+    order = [root]
+    for node in order:
+        for other, ohms in neighbours[node]:
+            if other not in parent:
+                parent[other] = (node, ohms)
+                order.append(other)
+            elif parent[node][0] != other:
+                return total
+
+    # first and second voltage moments, in ps and ps squared
+    def moments(weights):
+        downstream = {node: weights[node] for node in order}
+        for node in reversed(order[1:]):
+            downstream[parent[node][0]] += downstream[node]
+        result = {root: 0.0}
+        for node in order[1:]:
+            above, ohms = parent[node]
+            result[node] = result[above] + ohms * downstream[node] * 1e-3
+        return result
+
+    first = moments(load)
+    second = moments([load[node] * first.get(node, 0.0) for node in range(len(load))])
+    y2 = sum(load[node] * first[node] for node in order)
+    y3 = sum(load[node] * second[node] for node in order)
+    if y2 <= 1e-12 or y3 <= 1e-12:
+        return total
+    far = y2 * y2 / y3
+    resistance = y3 * y3 / (y2 ** 3)
+    near = max(total - far, 0.0)
+    tau = resistance * far
+    if transition <= 1e-9 or tau <= 1e-12:
+        return total
+    return near + far * (1.0 - tau / transition * (1.0 - math.exp(-transition / tau)))
+
+
 def _clean(values, fallback):
     return [fallback if v != v else float(v) for v in values.tolist()]
 
@@ -118,6 +178,7 @@ class Trial:
     forced: set = field(default_factory=set)
     moved_slew: list = None
     moved_slew_early: list = None
+    shield: list = None
     moved_late: list = None
     moved_early: list = None
     dirty: set = field(default_factory=set)
@@ -349,6 +410,7 @@ class DeltaTimer:
         self.cell_offsets = [dict() for _ in self.scenarios]
         self.edge_cache = [dict() for _ in self.scenarios]
         self.arc_cache = [dict() for _ in self.scenarios]
+        self.shield = [dict() for _ in self.scenarios]
         self.setup = [dict(v) for v in self.base_setup]
         self.hold = [dict(v) for v in self.base_hold]
         self.touched_pins = set()
@@ -360,6 +422,7 @@ class DeltaTimer:
         self.hold = [dict(v) for v in self.base_hold]
 
     def _wire_offsets(self):
+        late_k, early_k = self.settings.derate_late, self.settings.derate_early
         self.woff_late, self.woff_early, self.woff_slew, self.woff_slew_early = [], [], [], []
         for k in range(len(self.scenarios)):
             XL0, XE0, TL0, TE0, WD0 = self.XL0[k], self.XE0[k], self.TL0[k], self.TE0[k], self.WD0[k]
@@ -371,8 +434,8 @@ class DeltaTimer:
                 for sink in sinks:
                     for edge in (0, 1):
                         i, d = 2 * sink + edge, 2 * driver + edge
-                        late = XL0[i] - XL0[d] - WD0[sink]
-                        early = XE0[i] - XE0[d] - WD0[sink]
+                        late = XL0[i] - XL0[d] - late_k * WD0[sink]
+                        early = XE0[i] - XE0[d] - early_k * WD0[sink]
                         late_offsets[i] = late if late == late and abs(late) != INF else (
                             -INF if XL0[i] == -INF else 0.0)
                         early_offsets[i] = early if early == early and abs(early) != INF else (
@@ -539,7 +602,7 @@ class DeltaTimer:
 
         return Trial(XL=tables(), XE=tables(), TL=tables(), TE=tables(), S=tables(), L=tables(),
                      WD=tables(), moved_late=tables(), moved_early=tables(), moved_slew=tables(),
-                     moved_slew_early=tables(), edge_cache=tables())
+                     moved_slew_early=tables(), edge_cache=tables(), shield=tables())
 
     def evaluate(self, swaps=None, removals=None):
         """Time a batch of swaps {inst: master} and buffer removals [inst] against the state.
@@ -621,6 +684,7 @@ class DeltaTimer:
                                   + self.value(self.L, trial.L, k, net_out))
             for pin in sinks_in + sinks_out:
                 trial.WD[k][pin] = delays[k][pin]
+        self._shielding(trial, inst, driver, net_in, net_out, buffer_in, sinks_in, sinks_out)
         for k in range(len(self.corners)):
             XL0, XE0, RL0, RE0 = self.XL0[k], self.XE0[k], self.RL0[k], self.RE0[k]
             for pin in sinks_out:
@@ -695,6 +759,60 @@ class DeltaTimer:
             result.append(delays)
         return result
 
+    def _shielding(self, trial, inst, driver, net_in, net_out, buffer_in, sinks_in, sinks_out):
+        """Record how much less than the merged net's total load its driver sees.
+
+        The driver's delay is looked up at the near net's load plus the
+        growth of the effective capacitance, because the far wire's
+        resistance shields most of its capacitance from the driver.
+        """
+        if self.spef is None:
+            return
+        names, pins = self.design.net_names, self.design.pin_names
+        near = self.spef.net(names[net_in])
+        far = self.spef.net(names[net_out])
+        if near is None or far is None:
+            return
+        joiner = getattr(self.spef, "join_at_buffer", None)
+        if joiner is None:
+            from .spef import join_at_buffer as joiner
+        joined = joiner(near, far, pins[buffer_in], pins[self.inst_arcs[inst][0][1]])
+        for k, corner in enumerate(self.corners):
+            caps = {}
+            for pin in sinks_in + sinks_out + [buffer_in]:
+                owner = self.pin_inst[pin]
+                value = (self.cache.pin_cap(self.master_of(owner, trial), self.pin_short[pin], corner)
+                         if owner >= 0 else self.design.timing[self.scenarios[k]].cap[pin])
+                caps[pins[pin]] = value if value == value else 0.0
+            near_caps = {pins[p]: caps[pins[p]] for p in sinks_in + [buffer_in]}
+            joined_caps = {pins[p]: caps[pins[p]] for p in sinks_in + sinks_out}
+            before = self._settled_cap(k, driver, near, near_caps, trial)
+            after = self._settled_cap(k, driver, joined, joined_caps, trial)
+            total = self.value(self.L, trial.L, k, net_in)
+            shift = (self.value(self.L, None, k, net_in) + self.shield[k].get(net_in, 0.0)
+                     + after - before) - total
+            trial.shield[k][net_in] = min(shift, 0.0)
+
+    def _settled_cap(self, k, driver, network, pin_caps, trial):
+        """Effective capacitance at the driver's own output transition, found by iteration."""
+        owner = self.pin_inst[driver]
+        load = sum(network.caps.values()) + sum(pin_caps.values())
+        arcs = [arc for arc in self.inst_arcs[owner] if arc[1] == driver] if owner >= 0 else []
+        if not arcs:
+            return effective_cap(network, pin_caps, max(self.value(self.S, trial.S, k, driver), 1.0))
+        source = arcs[0][0]
+        master = self.master_of(owner, trial)
+        corner = self.corners[k]
+        for _ in range(3):
+            try:
+                _, slew = self.cache.delay(master, corner, self.pin_short[source], self.pin_short[driver],
+                                           self.value(self.S, trial.S, k, source), load, False)
+            except (KeyError, LookupError, ValueError):
+                break
+            # a 10 to 90 percent transition is four fifths of the full ramp
+            load = effective_cap(network, pin_caps, max(slew / 0.8, 1.0))
+        return load
+
     def _wire_ratio(self, k, sinks, elmore, trial):
         names = self.design.pin_names
         exported = sum(self.value(self.WD, trial.WD if trial else None, k, p) for p in sinks)
@@ -737,12 +855,15 @@ class DeltaTimer:
                 value = TE_trial.get(index)
                 return TE[index] if value is None else value
 
+            shield_trial, shield = trial.shield[k], self.shield[k]
+
             def load(pin):
                 net = self.net_of(pin, trial)
                 if net < 0:
                     return 0.0
                 value = L_trial.get(net)
-                return L_base[net] if value is None else value
+                value = L_base[net] if value is None else value
+                return value + shield_trial.get(net, shield.get(net, 0.0))
 
             if inst in trial.dirty:
                 values = self.edge_values(k, inst, master, late_slew, early_slew, load)
@@ -826,6 +947,7 @@ class DeltaTimer:
         if net < 0:
             return
         epsilon = self.settings.epsilon_ps
+        late_k, early_k = self.settings.derate_late, self.settings.derate_early
         moved_pins = trial.pin_net
         endpoint_pins = self.endpoint_pins
         for sink in trial.net_sinks.get(net, self.net_sinks[net]):
@@ -851,8 +973,8 @@ class DeltaTimer:
                         early_slew_off = self.woff_slew_early[k].get(i, 0.0)
                     drive_late = XL_trial.get(d, XL[d])
                     drive_early = XE_trial.get(d, XE[d])
-                    new_late = drive_late + wire + late_off if drive_late != -INF else XL[i]
-                    new_early = drive_early + wire + early_off if drive_early != INF else XE[i]
+                    new_late = drive_late + late_k * wire + late_off if drive_late != -INF else XL[i]
+                    new_early = drive_early + early_k * wire + early_off if drive_early != INF else XE[i]
                     if new_late != new_late:
                         new_late = XL[i]
                     if new_early != new_early:
@@ -1024,6 +1146,7 @@ class DeltaTimer:
                     self.touched_pins.add(index)
             for net, value in trial.L[k].items():
                 self.L[k][net] = value
+            self.shield[k].update(trial.shield[k])
             for cache in (self.edge_cache[k], self.arc_cache[k]):
                 for inst in trial.dirty:
                     cache.pop(inst, None)

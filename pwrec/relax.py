@@ -301,11 +301,16 @@ def relax(session, config, pool=None):
         stats["changed"] += len(swaps)
         stats["iterations"] = iteration + 1
         deficit = len(ledger.violations())
+        summary = timer.summary()
+        worst_setup = min((summary[timer.scenarios[k]]["setup_wns"] for k in slow), default=0.0)
+        worst_hold = min((summary[timer.scenarios[k]]["hold_wns"] for k in fast), default=0.0)
         history.append({"iteration": iteration + 1, "swaps": len(swaps), "below_floor": deficit,
                         "leakage_pw": round(session.engine_leakage(), 1),
+                        "worst_setup_ps": round(worst_setup, 3), "worst_hold_ps": round(worst_hold, 3),
                         "seconds": round(time.monotonic() - started, 2)})
         session.log(f"relaxation {iteration + 1}: {len(swaps)} swaps, {deficit} accounts below floor, "
-                    f"leakage {history[-1]['leakage_pw'] / 1e6:.4f} uW, {history[-1]['seconds']} s")
+                    f"leakage {history[-1]['leakage_pw'] / 1e6:.4f} uW, worst setup {worst_setup:.2f} ps, "
+                    f"worst hold {worst_hold:.2f} ps, {history[-1]['seconds']} s")
 
         # resynchronize with the timer processes
         if pool is not None and ((iteration + 1) % settings.timer_update_every == 0 or
@@ -343,18 +348,9 @@ def timer_update(session, config, pool, applied, iteration):
         pool.revert(applied)
     pool.apply(path)
 
-    # re-export the pins whose values moved, and every pin of the edited cells
-    pins = set(timer.touched_pins)
-    for edit in edits:
-        inst = session.design.inst_index[edit.inst]
-        pins.update(session.design.inst_pins[inst])
-        for pin in session.design.inst_pins[inst]:
-            net = timer.pin_net[pin]
-            if net >= 0:
-                pins.update(timer.net_sinks[net])
-                if timer.net_driver[net] >= 0:
-                    pins.add(timer.net_driver[net])
-    names = [session.design.pin_names[pin] for pin in sorted(pins)]
+    # Re-export every pin. A change moves the slack of its whole fan-in cone
+    # as well as the arrivals downstream, and the engine's base is slack.
+    names = list(session.design.pin_names)
     out_root = folder / f"export.{iteration:03d}"
     pool.export_pins(names, out_root)
     session.design.refresh(out_root)

@@ -399,6 +399,10 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
                 if edit.inst in registers and edit not in reverted and edit.inst not in chosen:
                     chosen.add(edit.inst)
                     batch.append(edit)
+        if not batch and round_number < 3 and cone is not None:
+            # nothing on the paths or their side loads, so widen to the cones next round
+            progress(f"timer check: no edit on the paths of {len(failing)} endpoints, widening to their cones")
+            continue
         if not batch:
             progress(f"timer check: nothing left to revert for {len(failing)} endpoints")
             break
