@@ -23,6 +23,7 @@ class TimerSettings:
     epsilon_ps: float = 0.005
     slew_margin: float = 0.0
     default_slew_ps: float = 10.0
+    propagate: str = "slack"
 
 
 class DelayCache:
@@ -355,6 +356,7 @@ class DeltaTimer:
             clock_mask[list(self.clock_pins)] = True
         self.XL0, self.XE0, self.RL0, self.RE0, self.TL0, self.TE0 = [], [], [], [], [], []
         self.kind_late, self.kind_early = [], []
+        self.slack_late0, self.slack_early0 = [], []
         self.S0, self.L0, self.WD0 = [], [], []
         self.net_max_slew, self.net_max_cap = [], []
 
@@ -368,6 +370,7 @@ class DeltaTimer:
             timing = design.timing[name]
             edges = timing.edges
             columns = {}
+            edge_slacks = {}
             for check, arrival_name, slack_name in (("late", "arr_max", "slack_max"),
                                                     ("early", "arr_min", "slack_min")):
                 pseudo, arrivals, kinds = [], [], []
@@ -375,6 +378,9 @@ class DeltaTimer:
                     arrival = edges[f"{arrival_name}_{edge}"]
                     slack = edges[f"{slack_name}_{edge}"]
                     kind = ~np.isnan(arrival) & ~np.isnan(slack) & ~clock_mask
+                    if self.settings.propagate == "arrival":
+                        kind[:] = False
+                    edge_slacks.setdefault(check, []).append(slack)
                     if check == "late":
                         value = np.where(kind, -slack, arrival)
                     else:
@@ -386,6 +392,8 @@ class DeltaTimer:
                 columns[check] = (interleave(pseudo[0], pseudo[1], missing),
                                   interleave(arrivals[0], arrivals[1], missing),
                                   bytearray(np.ravel(np.column_stack(kinds)).astype(np.uint8).tobytes()))
+            self.slack_late0.append(interleave(edge_slacks["late"][0], edge_slacks["late"][1], INF))
+            self.slack_early0.append(interleave(edge_slacks["early"][0], edge_slacks["early"][1], INF))
             self.XL0.append(columns["late"][0])
             self.RL0.append(columns["late"][1])
             self.kind_late.append(columns["late"][2])
@@ -1028,19 +1036,24 @@ class DeltaTimer:
                 trial.setup[k][pin] = setup
                 trial.hold[k][pin] = hold
 
-    def _edge_change(self, current, base, kinds, pin, late):
-        """Change of an endpoint's worst slack from its edges' values (slack or arrival)."""
+    def _edge_change(self, current, base, slacks, pin, late, extra=(0.0, 0.0)):
+        """Change of an endpoint's worst slack from the changes of its edges' values.
+
+        extra holds a further slack change of each edge, such as that of its
+        setup or hold time.
+        """
         news, olds, shifts = [], [], []
         for edge in (0, 1):
             i = 2 * pin + edge
             now, then = current(i), base[i]
             if abs(now) == INF or abs(then) == INF or now != now:
                 continue
-            if kinds[i]:
-                news.append(-now if late else now)
-                olds.append(-then if late else then)
+            shift = (then - now if late else now - then) + extra[edge]
+            if slacks[i] != INF:
+                news.append(slacks[i] + shift)
+                olds.append(slacks[i])
             else:
-                shifts.append(then - now if late else now - then)
+                shifts.append(shift)
         if olds:
             return min(news) - min(olds)
         return min(shifts) if shifts else 0.0
@@ -1059,41 +1072,53 @@ class DeltaTimer:
             value = XE_trial.get(index)
             return XE[index] if value is None else value
 
-        setup = self.base_setup[k][pin] + self._edge_change(late, self.XL0[k], self.kind_late[k], pin, True)
-        hold = self.base_hold[k][pin] + self._edge_change(early, self.XE0[k], self.kind_early[k], pin, False)
+        setup_extra = hold_extra = (0.0, 0.0)
+        clock_setup = clock_hold = 0.0
         if owner >= 0 and owner in self.clock_pin:
             clock = self.clock_pin[owner]
             index = 2 * clock + self.clock_edge.get(owner, 0)
             clock_late = late(index) - self.XL0[k][index]
             clock_early = early(index) - self.XE0[k][index]
             if clock_early == clock_early and abs(clock_early) != INF:
-                setup += clock_early
+                clock_setup = clock_early
             if clock_late == clock_late and abs(clock_late) != INF:
-                hold -= clock_late
-            setup_change, hold_change = self._constraint_change(k, pin, owner, clock, trial)
-            setup -= setup_change
-            hold -= hold_change
+                clock_hold = -clock_late
+            setup_extra, hold_extra = self._constraint_change(k, pin, owner, clock, index, trial)
+        setup = (self.base_setup[k][pin] + clock_setup
+                 + self._edge_change(late, self.XL0[k], self.slack_late0[k], pin, True, setup_extra))
+        hold = (self.base_hold[k][pin] + clock_hold
+                + self._edge_change(early, self.XE0[k], self.slack_early0[k], pin, False, hold_extra))
         return setup, hold
 
-    def _constraint_change(self, k, pin, owner, clock, trial):
+    def _constraint_change(self, k, pin, owner, clock, clock_index, trial):
+        """Slack change of each data edge from the register's setup and hold times."""
         master = self.master_of(owner, trial)
         base = self.base_masters[owner]
-        data_slew = self.value(self.S, trial.S if trial else None, k, pin)
-        clock_slew = self.value(self.S, trial.S if trial else None, k, clock)
-        if master == base and abs(data_slew - self.S0[k][pin]) < 1e-9 and \
-                abs(clock_slew - self.S0[k][clock]) < 1e-9:
-            return 0.0, 0.0
+        TL_trial = trial.TL[k] if trial else {}
+        TE_trial = trial.TE[k] if trial else {}
+        TL, TE, TL0, TE0 = self.TL[k], self.TE[k], self.TL0[k], self.TE0[k]
+        late_now = tuple(TL_trial.get(2 * pin + edge, TL[2 * pin + edge]) for edge in (0, 1))
+        early_now = tuple(TE_trial.get(2 * pin + edge, TE[2 * pin + edge]) for edge in (0, 1))
+        late_then = (TL0[2 * pin], TL0[2 * pin + 1])
+        early_then = (TE0[2 * pin], TE0[2 * pin + 1])
+        clock_late = TL_trial.get(clock_index, TL[clock_index])
+        clock_early = TE_trial.get(clock_index, TE[clock_index])
+        if master == base and late_now == late_then and early_now == early_then and \
+                clock_late == TL0[clock_index] and clock_early == TE0[clock_index]:
+            return (0.0, 0.0), (0.0, 0.0)
         corner = self.corners[k]
         data, clock_name = self.pin_short[pin], self.pin_short[clock]
         lib = self.cache.lib
         try:
-            setup = (lib.setup_time(master, data, clock_name, corner, data_slew, clock_slew)
-                     - lib.setup_time(base, data, clock_name, corner, self.S0[k][pin], self.S0[k][clock]))
-            hold = (lib.hold_time(master, data, clock_name, corner, data_slew, clock_slew)
-                    - lib.hold_time(base, data, clock_name, corner, self.S0[k][pin], self.S0[k][clock]))
-        except (KeyError, LookupError, ValueError):
-            return 0.0, 0.0
-        return setup or 0.0, hold or 0.0
+            setup_new = lib.constraint_edges(master, data, clock_name, corner, late_now, clock_early, True)
+            setup_old = lib.constraint_edges(base, data, clock_name, corner, late_then, TE0[clock_index], True)
+            hold_new = lib.constraint_edges(master, data, clock_name, corner, early_now, clock_late, False)
+            hold_old = lib.constraint_edges(base, data, clock_name, corner, early_then, TL0[clock_index], False)
+        except (AttributeError, KeyError, LookupError, ValueError):
+            return (0.0, 0.0), (0.0, 0.0)
+        setup = tuple(setup_old.get(name, 0.0) - setup_new.get(name, 0.0) for name in EDGE_NAMES)
+        hold = tuple(hold_old.get(name, 0.0) - hold_new.get(name, 0.0) for name in EDGE_NAMES)
+        return setup, hold
 
     def _electrical(self, trial):
         margin = 1.0 - self.settings.slew_margin

@@ -404,6 +404,27 @@ class CellLibrary:
                                f"{clock_pin} -> {data_pin}")
         return max(values)
 
+    def constraint_edges(self, master, data_pin, clock_pin, corner, data_slews, clock_slew, setup=True):
+        """{"rise": ps, "fall": ps} setup (or hold) time for each data edge (an addition).
+
+        data_slews is a (rise, fall) pair. Each edge takes the worst of the
+        arcs' tables for that edge; an edge that no arc constrains is left out.
+        """
+        cell = self.liberty_cell(master, corner)
+        if data_pin not in cell.pins:
+            raise LibraryError(f"{master} has no pin {data_pin}")
+        types = _SETUP_TYPES if setup else _HOLD_TYPES
+        result = {}
+        for arc in cell.pins[data_pin].arcs:
+            if arc.related_pin != clock_pin or arc.timing_type not in types:
+                continue
+            for edge, table, slew in (("rise", arc.rise_constraint, data_slews[0]),
+                                      ("fall", arc.fall_constraint, data_slews[1])):
+                if table is not None:
+                    value = table.lookup(slew, clock_slew)
+                    result[edge] = max(result.get(edge, value), value)
+        return result
+
     def setup_time(self, master, data_pin, clock_pin, corner, data_slew, clock_slew):
         """Setup time in ps, the worst of the rise and fall constraints."""
         return self._constraint(master, data_pin, clock_pin, corner, data_slew, clock_slew,
