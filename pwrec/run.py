@@ -355,9 +355,10 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
 
     The engine's delta timer approximates wire and slew effects; OpenSTA in
     the scenario processes does not. Each round reverts, in one batch, the
-    edits that could explain every endpoint still below its floor: first
-    the edits on its worst path, then also its nets' other loads and the
-    removed buffers next to the path, and from the third round on its whole
+    edits that could explain every endpoint still below its floor and whose
+    revert moves its check the right way: first the Vt edits on its worst
+    path, then also its nets' other loads and the removed buffers next to
+    the path, and from the third round on resizes, removals and its whole
     fan-in cone. The timers are left at the start design.
     """
     if not edits:
@@ -372,6 +373,23 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
     pool.apply(applied)
     by_inst = {edit.inst: edit for edit in edits}
     reverted = []
+    speed = {"R": 0, "L": 1, "SL": 2}
+
+    def slows(edit):
+        start, _, start_flavor = edit.from_master.rpartition("_")
+        end, _, end_flavor = edit.to_master.rpartition("_")
+        return speed.get(end_flavor, 0) < speed.get(start_flavor, 0) or (start != end and edit.kind == "size")
+
+    def helps(edit, check_kind, round_number):
+        # A revert must move the failing check the right way. Taking back a
+        # removal or a downsizing also moves the loads that later edits were
+        # chosen against, so those wait for the third round on setup.
+        if check_kind == "hold":
+            return edit.kind != "vt" or not slows(edit)
+        if edit.kind == "vt":
+            return slows(edit)
+        return round_number >= 3
+
     for round_number in range(1, rounds + 1):
         failing = _below_floor(config, base, pool.endpoints())
         progress(f"timer check round {round_number}: {len(failing)} endpoints below their floor")
@@ -389,24 +407,26 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
             if round_number >= 3 and cone is not None:
                 wider = sorted(cone(pin) - set(names))
                 ranked += [edit for edit in _suspects(by_inst, wider, [], around, reverted) if edit not in ranked]
+            ranked = [edit for edit in ranked if helps(edit, check_kind, round_number)]
             for edit in ranked:
                 if edit.inst not in chosen:
                     chosen.add(edit.inst)
                     batch.append(edit)
         # a register's Vt moves the clock tree's arrivals, which no data path shows
-        if round_number >= 2:
+        if round_number >= 3:
             for edit in edits:
                 if edit.inst in registers and edit not in reverted and edit.inst not in chosen:
                     chosen.add(edit.inst)
                     batch.append(edit)
-        if not batch and round_number < 3 and cone is not None:
+        if not batch and round_number < 3:
             # nothing on the paths or their side loads, so widen to the cones next round
-            progress(f"timer check: no edit on the paths of {len(failing)} endpoints, widening to their cones")
+            progress(f"timer check: no revert on the paths of {len(failing)} endpoints helps, widening next round")
             continue
         if not batch:
             progress(f"timer check: nothing left to revert for {len(failing)} endpoints")
             break
         batch.sort(key=lambda edit: edit.kind == "remove")
+        progress(f"timer check round {round_number}: reverting {len(batch)} edits")
         revert = work / f"revert_{round_number}.txt"
         write_changes(revert, ChangeList(digest, str(database), config.name, batch))
         pool.revert(revert)
