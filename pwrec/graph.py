@@ -23,7 +23,6 @@ class TimerSettings:
     epsilon_ps: float = 0.005
     slew_margin: float = 0.0
     default_slew_ps: float = 10.0
-    propagate: str = "slack"
 
 
 class DelayCache:
@@ -378,8 +377,6 @@ class DeltaTimer:
                     arrival = edges[f"{arrival_name}_{edge}"]
                     slack = edges[f"{slack_name}_{edge}"]
                     kind = ~np.isnan(arrival) & ~np.isnan(slack) & ~clock_mask
-                    if self.settings.propagate == "arrival":
-                        kind[:] = False
                     edge_slacks.setdefault(check, []).append(slack)
                     if check == "late":
                         value = np.where(kind, -slack, arrival)
