@@ -6,7 +6,7 @@ PERIOD_FULL ?= 1000
 PERIOD_REDUCED ?= 500
 CORES ?= 7
 
-.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass faults full full-gds
+.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass reduced-correlation faults full full-gds
 
 test: unit
 
@@ -17,6 +17,7 @@ unit:
 ci: unit
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores 14
 	$(MAKE) reduced-pass
+	$(MAKE) reduced-correlation
 	$(MAKE) faults
 
 # A missed bar (exit 1) is reported and listed; a crash or bad input fails CI.
@@ -26,6 +27,12 @@ reduced-pass:
 	test $$status -le 1 || exit $$status; \
 	test -f build/pwrec/imgpipe_reduced/pass.json || { echo "reduced pass: no pass.json"; exit 1; }; \
 	$(PYTHON) tools/pass_summary.py build/pwrec/imgpipe_reduced
+
+# The engine's slack against OpenSTA's on a probe list; a check off by more
+# than the tolerance (exit 1) is reported and listed, a crash fails CI.
+reduced-correlation:
+	$(PYTHON) -m pwrec correlate blocks/imgpipe/pwrec/reduced.toml; status=$$?; \
+	test $$status -le 1 || exit $$status
 
 faults:
 	$(PYTHON) tests/faults/faults.py run

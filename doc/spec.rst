@@ -338,6 +338,51 @@ used the starting 7 ps.
 An empty change list touches no net, so a guard band measured on its rerun
 would be near zero. Never measure the guard band that way.
 
+Timer correlation
+-----------------
+
+The engine times its own moves between timer updates, so its setup and hold
+slack must agree with OpenSTA's on the same parasitics. You measure the
+agreement with ``pwrec correlate CONFIG [CHANGES]``. It loads the start
+database in the four scenario processes, exports it, and compares the
+engine's slack of every endpoint with OpenSTA's, per scenario, first on the
+unedited start and then after the change list has been applied in both.
+Without ``CHANGES`` it makes a probe list of its own: every third editable
+cell in name order takes its lowest-leakage candidate of the same size,
+and every fifteenth its lowest-leakage candidate of any size. The tables go
+to ``WORK/correlate`` (``correlation.txt``, ``endpoints.tsv`` and
+``offenders.tsv``). The command exits with code 1 if any check is off by
+more than the tolerance.
+
+The tolerance is 1 ps. The ledger lets a move take an endpoint down to its
+floor and no further, and the timer check in OpenSTA reverts an edit once an
+endpoint stands more than 1 ps below that floor. An engine that is
+optimistic by more than 1 ps on an endpoint at its floor therefore has
+edits reverted. A pessimistic error costs leakage only, but it is held to
+the same tolerance.
+
+The engine takes each timing arc's delay change from the Liberty tables
+and adds it to the exported timing. Its model follows OpenSTA in these
+respects:
+
+- Every pin has a value for the rising and the falling edge, and each arc
+  pairs input and output edges by its timing sense. Slews are kept per
+  edge, the largest for late timing and the smallest for early timing.
+- A data pin carries its worst slack, not its arrival. A pin's worst
+  arrival can come from another clock or from a path under a path-delay
+  bound, and such a path can hide a slower arc on the path that sets the
+  slack. Clock-network pins keep their arrivals.
+- Setup and hold times are looked up per data edge.
+- Wire delays are derated like cell delays.
+- When a buffer is removed, its driver's delay is looked up at the near
+  net's load plus the growth of the effective capacitance of the joined
+  network (pi model at the driver's own transition), not at the joined
+  total, because the far wire's resistance shields its capacitance.
+
+An endpoint's slack is still moved by the shift of the worst path through
+each pin, so a change that slows a path other than a pin's worst one is
+seen only as far as the slack bounds allow.
+
 Pass time and memory
 --------------------
 

@@ -23,8 +23,8 @@ def probe_edits(session, design, every=3):
     """A change list of the engine's own kind when none is given.
 
     Every third movable cell in name order takes its lowest-leakage candidate
-    of the same size, and every fifth sized cell its smallest candidate,
-    which moves the load of its drivers too.
+    of the same size, and every fifteenth its lowest-leakage candidate of any
+    size, which moves the load of its drivers too.
     """
     from .changes import Edit
     edits = []
