@@ -358,8 +358,8 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
     edits that could explain every endpoint still below its floor and whose
     revert moves its check the right way: first the Vt edits on its worst
     path, then also its nets' other loads and the removed buffers next to
-    the path, and from the third round on resizes, removals and its whole
-    fan-in cone. The timers are left at the start design.
+    the path, from the third round on its whole fan-in cone, and from the
+    fourth resizes and removals. The timers are left at the start design.
     """
     if not edits:
         return []
@@ -383,12 +383,12 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
     def helps(edit, check_kind, round_number):
         # A revert must move the failing check the right way. Taking back a
         # removal or a downsizing also moves the loads that later edits were
-        # chosen against, so those wait for the third round on setup.
+        # chosen against, so those wait for the fourth round on setup.
         if check_kind == "hold":
             return edit.kind != "vt" or not slows(edit)
         if edit.kind == "vt":
             return slows(edit)
-        return round_number >= 3
+        return round_number >= 4
 
     for round_number in range(1, rounds + 1):
         failing = _below_floor(config, base, pool.endpoints())
@@ -413,7 +413,7 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
                     chosen.add(edit.inst)
                     batch.append(edit)
         # a register's Vt moves the clock tree's arrivals, which no data path shows
-        if round_number >= 3:
+        if round_number >= 5:
             for edit in edits:
                 if edit.inst in registers and edit not in reverted and edit.inst not in chosen:
                     chosen.add(edit.inst)
@@ -527,11 +527,20 @@ def timer_sweep(config, pool, session, edits, work, base, rounds=3, cone=None):
             continue
         step_path = work / f"step_{round_number}.txt"
         write_changes(step_path, ChangeList(digest, str(database), config.name, batch))
-        reverted = timer_check(config, pool, batch, work / f"check_{round_number}", rounds=4,
-                               cone=cone, keep=True, base=base)
+
+        # an endpoint already below its floor only has to get no worse
+        before_round = pool.endpoints()
+        round_base = {scenario: dict(pins) for scenario, pins in base.items()}
+        for _, scenario, pin, _ in _below_floor(config, base, before_round):
+            setup, hold = round_base[scenario][pin]
+            now_setup, now_hold = before_round[scenario][pin]
+            round_base[scenario][pin] = (min(setup, now_setup) if None not in (setup, now_setup) else setup,
+                                         min(hold, now_hold) if None not in (hold, now_hold) else hold)
+        reverted = timer_check(config, pool, batch, work / f"check_{round_number}", rounds=6,
+                               cone=cone, keep=True, base=round_base)
 
         # a batch that leaves any endpoint below its floor is dropped whole
-        left = _below_floor(config, base, pool.endpoints())
+        left = _below_floor(config, round_base, pool.endpoints())
         if left:
             kept = [edit for edit in batch if edit not in reverted]
             if kept:
@@ -539,7 +548,7 @@ def timer_sweep(config, pool, session, edits, work, base, rounds=3, cone=None):
                 write_changes(undo, ChangeList(digest, str(database), config.name, kept))
                 pool.revert(undo)
             reverted = list(batch)
-            still = _below_floor(config, base, pool.endpoints())
+            still = _below_floor(config, round_base, pool.endpoints())
             progress(f"timer sweep round {round_number}: batch dropped, {len(left)} endpoints were below "
                      f"their floor, {len(still)} after the drop")
             if still:
