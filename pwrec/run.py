@@ -390,8 +390,8 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
             return slows(edit)
         return round_number >= 4
 
+    failing = _below_floor(config, base, pool.endpoints())
     for round_number in range(1, rounds + 1):
-        failing = _below_floor(config, base, pool.endpoints())
         progress(f"timer check round {round_number}: {len(failing)} endpoints below their floor")
         if not failing:
             break
@@ -407,7 +407,8 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
             if round_number >= 3 and cone is not None:
                 wider = sorted(cone(pin) - set(names))
                 ranked += [edit for edit in _suspects(by_inst, wider, [], around, reverted) if edit not in ranked]
-            ranked = [edit for edit in ranked if helps(edit, check_kind, round_number)]
+            ranked = [edit for edit in ranked if helps(edit, check_kind, round_number)
+                      and (edit.inst not in registers or round_number >= 5)]
             for edit in ranked:
                 if edit.inst not in chosen:
                     chosen.add(edit.inst)
@@ -430,7 +431,20 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
         revert = work / f"revert_{round_number}.txt"
         write_changes(revert, ChangeList(digest, str(database), config.name, batch))
         pool.revert(revert)
+
+        # Put a batch back if it left the endpoints further below their
+        # floors, since later edits were chosen against the ones it takes out.
+        after = _below_floor(config, base, pool.endpoints())
+        before_total, after_total = sum(item[0] for item in failing), sum(item[0] for item in after)
+        if after_total > before_total + 1e-3:
+            progress(f"timer check round {round_number}: the reverts took the shortfall from "
+                     f"{before_total:.2f} to {after_total:.2f} ps, so they are put back")
+            pool.apply(revert)
+            continue
         reverted += batch
+        failing = after
+    if failing:
+        progress(f"timer check: {len(failing)} endpoints left below their floor")
 
     # leave the timers at the start design unless asked to keep the edits
     remaining = [edit for edit in edits if edit not in reverted]
