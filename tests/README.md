@@ -26,6 +26,7 @@ one core.
 | `test_reasons.py` | Every considered cell left unchanged has a reason row from the specification's list, with the policy reasons (dont_touch, clock, port, macro, fixed) on the matching cells and the refusing endpoint on a timing reason. |
 | `test_design.py` | The export folders load, and a `nets.tsv` without its `dont_touch` column is refused. |
 | `test_routing_cost.py` | Review case 12. A downsizing that saves less than the price of the nets it touches is refused with the reason `price`, a Vt change pays nothing, and the cap on touched nets holds. |
+| `test_correlation.py` | Timer correlation. A slower arc under another clock's worst arrival still reaches the endpoint's slack, an inverter's critical fall edge takes the fall delay change and its own setup time, and a removed buffer's driver sees the joined net's effective capacitance, well below its total on a resistive wire. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
 

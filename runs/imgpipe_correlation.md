@@ -1,0 +1,184 @@
+# Engine timing against OpenSTA
+
+The engine times its own moves by delta timing on the exported timing, and
+OpenSTA checks every change list on the start parasitics before it is
+routed. On the recorded passes that check reverted 1,515 of the engine's
+6,636 edits on imgpipe (23%) and 589 of 849 on the reduced block (69%).
+`pwrec correlate` was added to measure the disagreement endpoint by
+endpoint, and the causes below were found with it, each on a concrete
+endpoint, and fixed. The work folders are under `build/pwrec/` of the
+`correlate` worktree.
+
+## Causes and fixes
+
+**Paths of other clocks hid the slower path.** The engine moved a pin's
+worst arrival, and the worst arrival at a pin can belong to a path with
+much more slack, launched by another clock or bounded by a path-delay
+exception. On the reduced block's probe list, `place643` (BUFx6f_L to
+BUFx2_R, 15 fF) slowed the mem_clk path `rd_bin[1]` to `out_data[15]` by
+about 48 ps, but the worst arrival at `_6364_/Y` (390.5 ps) came from the
+pixel-clock FIFO path under its 500 ps bound, so the engine left
+`out_data[15]` at +42.2 ps where OpenSTA found -19.4 ps. A data pin now
+carries its worst slack, and an arc's gap is the difference of slacks;
+clock-network pins keep arrivals (commit `1443dbb`).
+
+**Rise and fall were folded.** The engine took the worst of the rise and
+fall delay changes and slews. `_3444_` (INVx1, SL to R, 12.4 fF) changes its
+rise delay by 29 ps and its fall delay by 22 ps, and only the fall is on the
+critical path of `out_data[4]`; the engine put that endpoint 10.7 ps below
+OpenSTA. The export now writes arrival, slack and slew per edge, the engine
+times each edge with the arc's timing sense, uses the smallest slew for
+early timing as OpenSTA does, and takes setup and hold times per data edge
+(commits `1443dbb`, `c955468`).
+
+**The driver of a merged net saw the total load.** Removing `input41` joins
+its 13 fF output wire to `hold746`. The engine looked up `hold746` at the
+joined 15.3 fF and predicted its delay growing by 17.5 ps; OpenSTA's
+effective capacitance gives 9.4 ps, so `bus_rdata[14]` hold was 12.4 ps
+optimistic. The driver now sees the near load plus the growth of the
+joined network's effective capacitance (pi model at its own transition),
+and wire delays carry the net derate (commit `fe5d62f`). The case is still 6.2 ps optimistic, because OpenSTA's early wire
+delay on the joined net (12.2 ps) is below the exported late one (15.0 ps).
+
+**Path groups in the check.** `path_cells` took the first path group's
+path, not the worst, so the check and `correlate` named the wrong path
+(for `out_data[*]` the 500 ps FIFO bound instead of the mem_clk path). It
+now sorts by slack (`pwrec/tcl/export.tcl`, one option, commit `1443dbb`).
+
+**The check's own reverts cascaded.** With the engine fixed, only 24 to 36
+endpoints of the reduced block's list fall below their floor in OpenSTA,
+but the check's later rounds took back removals, resizes and every
+register's Vt at once. Later edits had been chosen against those loads, so
+10 failing endpoints became 125 and the check reverted 618 of 826 edits.
+The check now takes back only edits whose revert moves the failing check
+the right way, Vt edits first, the cone in round three, resizes and
+removals from round four, registers from round five, and it puts a batch
+back when it leaves the total shortfall larger (commits `e22df3d`,
+`37678c7`, `392e743`).
+
+**Dropped sweep batches.** On the reduced block each sweep batch left
+twelve `cur_word` endpoints 0.5 ps below their floor. The sweep had
+stepped `place569` and `place622` (L to R), which drive side inputs of
+`_3313_` and `_4705_` on the worst path; OpenSTA takes a pin's output slew
+as the worst over all its input arcs, so the side input's slower slew
+(13.8 to 15.1 ps at `_3313_/Y`) slowed the path. Neither cell is on the
+path or a load of its nets, and the check stopped at round two ("nothing
+left to revert") before it reached the fan-in cone, so the whole batch was
+dropped. The check now widens to the cone instead of stopping (commit `fe5d62f`), and a sweep
+batch is judged against the state before it, so an endpoint that an
+earlier step left below its floor (by 0.02 ps after the main check) no
+longer stops the sweep.
+
+## Figures
+
+The correlation below compares setup and hold slack of all 629 endpoints of
+the reduced block in each scenario (1,258 checks), on the start and after
+a change list, with the tolerance of 1 ps that the specification derives.
+On the start the engine reproduces OpenSTA exactly (0.000 ps) in every
+scenario. The engine list is the one the recorded reduced pass checked
+(849 edits); the probe list is `correlate`'s own (353 edits), which CI runs.
+
+| list, scenario | mean error before (ps) | after | max before (ps) | after | checks above 1 ps before | after | engine optimistic by over 1 ps before | after |
+|---|---|---|---|---|---|---|---|---|
+| engine list, func_slow | 5.57 | 1.28 | 63.3 | 19.7 | 854 | 482 | 520 | 303 |
+| engine list, func_fast | 2.20 | 0.92 | 16.6 | 7.2 | 633 | 420 | 230 | 288 |
+| probe list, func_slow | 6.53 | 1.12 | 61.7 | 36.8 | 642 | 274 | 130 | 150 |
+| probe list, func_fast | 0.97 | 0.27 | 27.1 | 12.3 | 294 | 94 | 34 | 30 |
+
+The test scenarios give the same figures to within 0.1 ps. The CI check
+took 96 s on a machine at a load of 30 (about 40 s idle) and still exits
+with code 1.
+
+A reduced-block pass with the fixes (work folder `imgpipe_reduced_after4`,
+commit `392e743`, configuration as committed with its `work` moved)
+against the same pass before them (`imgpipe_reduced_before`, commit
+`3ea7f1a`):
+
+| figure | before | after |
+|---|---|---|
+| engine edits | 849 | 856 |
+| reverted by the OpenSTA check | 589 (69.4%) | 24 (2.8%) |
+| endpoints left below their floor by the check | 0 | 8 (7.3 ps in all) |
+| sweep batches kept | 0 of 3 | 3 of 3 (19 steps) |
+| Vt-only list reverted | 0 of 197 | 233 of 655 |
+| delivered | closed, round 1 | closed, round 2 |
+| TT standard-cell leakage | 13.64 uW | 8.41 uW |
+| cut against 14.90 uW | 8.5% | 43.6% |
+| bars | leakage missed | every bar met |
+| pass time | 30.5 min | 29.4 min |
+
+The first route of the new list cut 45.9% with func SS at -2.19 ps
+(baseline -1.47); the back-out took nine edits, the second route fell to
+-11.1 ps, and 66 in-place Vt changes closed it at -1.34 ps.
+
+## Relaxation on imgpipe
+
+The full-size pass (work folder `imgpipe_after`, commit `392e743`, twelve
+iterations, a timer update after the sixth and the twelfth, five cores on a
+shared machine) logged after each iteration the engine's leakage (SRAMs
+included, 1,546.8 uW of it), the accounts below their floor and the worst
+setup slack at the slow corner. The start is 1,593.95 uW.
+
+| iteration | swaps | leakage (uW) | accounts below floor | worst setup (ps) | time (s) |
+|---|---|---|---|---|---|
+| 1 | 6,094 | 1,555.08 | 3,876 | -395.5 | 88 |
+| 2 | 9,731 | 1,609.70 | 698 | -145.4 | 142 |
+| 3 | 10,256 | 1,583.57 | 1,385 | -178.5 | 96 |
+| 4 | 8,428 | 1,590.01 | 1,088 | -240.0 | 70 |
+| 5 | 8,677 | 1,579.72 | 1,261 | -217.4 | 68 |
+| 6 | 8,208 | 1,585.07 | 1,784 | -256.0 | 65 |
+| 7 | 8,827 | 1,580.08 | 1,408 | -217.4 | 121 |
+| 8 | 8,735 | 1,584.19 | 1,818 | -226.4 | 113 |
+| 9 | 8,888 | 1,579.89 | 1,392 | -217.3 | 66 |
+| 10 | 8,851 | 1,583.43 | 2,337 | -206.4 | 59 |
+| 11 | 9,015 | 1,580.14 | 1,399 | -217.4 | 54 |
+| 12 | 9,153 | 1,584.55 | 2,667 | -206.4 | 59 |
+
+Worst hold stays at +13.85 ps throughout. The relaxation does not
+converge: from the third iteration it swings between about 1,580 and
+1,585 uW every other iteration, with 8,000 to 9,000 cells changing each
+time, and no later iteration reaches the second one's 698 accounts below
+floor or its worst setup slack. The recovery that follows works through
+every account below floor, so its time grows with that count (after
+twelve iterations it ran for more than 20 minutes). The configuration
+therefore keeps two iterations. The twelve took 19.9 minutes; two took
+3.1 minutes in the recorded pass.
+
+IMGPIPE
+
+## Not done or unchecked
+
+- The engine is still off by more than 1 ps on a third of the reduced
+  block's checks after its own list, about half of them optimistic. The
+  largest remaining cause is that a pin's slack moves with its worst path
+  only: when an edit slows a path that is not the worst through some pin,
+  the slack bounds downstream carry the wrong shift (`row[1]` of the
+  reduced block: engine +2.2 ps, OpenSTA -2.6 ps). Pure arrival
+  propagation was tried and was worse (mean 4.3 ps at func_slow), as was
+  choosing arrivals wherever one arc set both the worst arrival and the
+  worst slack (mean 2.5 ps). Exact agreement needs arrivals per clock and
+  exception, which the export does not write.
+- Removals remain optimistic on hold by up to about 6 ps, because the
+  early wire delay of a joined net is below the exported late one.
+- Reverts in the timers are not always an undo. A restored buffer's two
+  nets lose their extracted parasitics (the timer drops a net's parasitics
+  when its pins change, and only merged nets are annotated again), and a
+  Vt revert changes input pin capacitance under edits chosen later. On
+  the reduced block a round of 20 reverts (10 removals) took the shortfall
+  from 4.3 to 208.6 ps, and a round of 71 Vt reverts from 7.3 to 13.2 ps.
+  The check now puts such a round back, which left eight endpoints 7.3 ps
+  below their floors in all; the routed judgement and closure dealt with
+  them. The timer process's revert was not changed, and the mechanism of
+  the 208.6 ps was not traced further.
+- The Vt-only list is checked on its own and loses a third of its edits
+  (233 of 655), because the engine chose its Vt edits together with the
+  resizes and removals that this list leaves out.
+- The full-size pass with the fixes ran the twelve-iteration curve; its
+  timer check and route had not finished when this record was written, so
+  the imgpipe revert share after the fixes is not recorded here. The pass
+  time with two iterations was not measured either; the reduced block's
+  engine took 30% longer than before (539 s against 418 s, both on a
+  loaded machine), which would put the full-size engine near 26 minutes
+  and the pass near 58.
+- The CI correlation check runs and reports, but exits with code 1 and is
+  listed as a miss.
