@@ -139,8 +139,9 @@ converge: from the third iteration it swings between about 1,580 and
 1,585 uW every other iteration, with 8,000 to 9,000 cells changing each
 time, and no later iteration reaches the second one's 698 accounts below
 floor or its worst setup slack. The recovery that follows works through
-every account below floor, so its time grows with that count (after
-twelve iterations it ran for more than 20 minutes). The configuration
+every account below floor, so its time grows with that count: after
+twelve iterations it was still running after 39 minutes, and the pass was
+stopped there. The configuration
 therefore keeps two iterations. The twelve took 19.9 minutes; two took
 3.1 minutes in the recorded pass.
 
