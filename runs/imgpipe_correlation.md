@@ -174,12 +174,17 @@ IMGPIPE
 - The Vt-only list is checked on its own and loses a third of its edits
   (233 of 655), because the engine chose its Vt edits together with the
   resizes and removals that this list leaves out.
-- The full-size pass with the fixes ran the twelve-iteration curve; its
-  timer check and route had not finished when this record was written, so
-  the imgpipe revert share after the fixes is not recorded here. The pass
-  time with two iterations was not measured either; the reduced block's
-  engine took 30% longer than before (539 s against 418 s, both on a
-  loaded machine), which would put the full-size engine near 26 minutes
-  and the pass near 58.
+- On imgpipe the target is missed. `pwrec optimize` with two iterations
+  (work folder `imgpipe_after2`, commit `3ebf8c7`) proposed 6,643 edits;
+  592 endpoints fell below their floor in OpenSTA (382 in the recorded
+  pass, 3,479 ps short in all), and the check reverted 978 (14.7%, against
+  1,515 of 6,636 or 22.8% before) and left none below its floor. Its
+  first sweep batch kept 1,363 of 1,520 steps. Its route and judgement
+  were not run.
+- The engine is slower: 2,583 s on imgpipe against 1,178 s in the recorded
+  pass (relaxation 273 s, recovery and removal about 17 minutes, sweep
+  about 20), so a pass with it would take about 75 minutes, over the hour.
+  The per-edge lookups and slack bounds cost most in the sweep, which
+  times every move on its own.
 - The CI correlation check runs and reports, but exits with code 1 and is
   listed as a miss.
