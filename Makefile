@@ -5,37 +5,77 @@ FLOW_HOME ?= /opt/orfs/flow
 PERIOD_FULL ?= 1000
 PERIOD_REDUCED ?= 500
 CORES ?= 7
+CI_CORES ?= 6
+REDUCED_FLOW = build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base
+REDUCED_PASS = build/pwrec/imgpipe_reduced
+REDUCED_CONFIG = blocks/imgpipe/pwrec/reduced.toml
+FAULT_JOBS ?= 3
 
-.PHONY: test unit ci imgpipe imgpipe-reduced reduced-pass reduced-correlation faults full full-gds
+.PHONY: test unit unit-early unit-routed ci imgpipe imgpipe-reduced reduced-pass reduced-correlation faults review-cases full full-gds
 
 test: unit
 
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
-# CI: unit tests, the reduced block through the stock flow and one pass, planted faults
-ci: unit
-	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores 14
-	$(MAKE) reduced-pass
-	$(MAKE) reduced-correlation
-	$(MAKE) faults
+# CI: the unit and model tests that need no layout beside the reduced
+# block's stock flow, then the tests on its routed database and the
+# planted faults beside the timer correlation and one pass. The correlation
+# and the pass share the reduced block's work folder and library cache, so
+# they run one after the other.
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
+	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CI_CORES); flow=$$?; \
+	wait $$unit; unit=$$?; tail -3 build/unit.log; \
+	test $$unit -eq 0 || { cat build/unit.log; echo "ci: unit tests failed"; exit 1; }; \
+	test $$flow -eq 0
+	PWREC_TEST_THREADS=4 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
+	$(MAKE) --no-print-directory faults FAULT_JOBS=1 > build/faults.log 2>&1 & faults=$$!; \
+	$(MAKE) --no-print-directory reduced-correlation; correlation=$$?; \
+	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
+	wait $$routed; routed=$$?; cat build/unit_routed.log; \
+	wait $$faults; faults=$$?; cat build/faults.log; \
+	test $$routed -eq 0 || { echo "ci: a test on the routed reduced block failed"; exit 1; }; \
+	test $$correlation -eq 0 || { echo "ci: the timer correlation failed to run"; exit 1; }; \
+	test $$pass -eq 0 || { echo "ci: the reduced pass failed"; exit 1; }; \
+	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
 
-# A missed bar (exit 1) is reported and listed; a crash or bad input fails CI.
+# tests that judge or replay the reduced block's routed database
+UNIT_ROUTED = tests/test_judge_signoff.py tests/test_dont_touch_nets.py
+
+unit-early:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model $(UNIT_ROUTED:%=--ignore=%)
+
+unit-routed:
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(UNIT_ROUTED)
+
+# The empty change list's route runs beside the pass's judgement, export
+# and optimization, which wait for it. The pass checks its inputs first and
+# exits 1 when a bar is missed; the gate then decides, and only the leakage
+# cut may be a listed miss.
 reduced-pass:
-	$(PYTHON) -m pwrec check blocks/imgpipe/pwrec/reduced.toml
-	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/reduced.toml; status=$$?; \
-	test $$status -le 1 || exit $$status; \
-	test -f build/pwrec/imgpipe_reduced/pass.json || { echo "reduced pass: no pass.json"; exit 1; }; \
-	$(PYTHON) tools/pass_summary.py build/pwrec/imgpipe_reduced
+	$(PYTHON) tools/null_route.py $(REDUCED_CONFIG) --threads 4 & null=$$!; \
+	$(PYTHON) -m pwrec run $(REDUCED_CONFIG) & pass=$$!; \
+	wait $$null || { echo "reduced-pass: the empty change list's route failed"; kill $$pass; exit 1; }; \
+	wait $$pass; status=$$?; test $$status -le 1
+	$(PYTHON) tools/pass_summary.py $(REDUCED_PASS) --gate --allow-miss "standard-cell leakage" \
+	  --start-def $(REDUCED_FLOW)/6_final.def
+	signoff run signoff/imgpipe_reduced.toml -D ODB=$(REDUCED_PASS)/result.odb --only equiv,frozen \
+	  --out build/signoff/imgpipe_reduced_pass
 
 # The engine's slack against OpenSTA's on a probe list; a check off by more
 # than the tolerance (exit 1) is reported and listed, a crash fails CI.
 reduced-correlation:
-	$(PYTHON) -m pwrec correlate blocks/imgpipe/pwrec/reduced.toml; status=$$?; \
+	$(PYTHON) -m pwrec correlate $(REDUCED_CONFIG); status=$$?; \
 	test $$status -le 1 || exit $$status
 
 faults:
-	$(PYTHON) tests/faults/faults.py run
+	$(PYTHON) tests/faults/faults.py run --jobs $(FAULT_JOBS)
+
+# forced back-out and unclosable-path passes on the reduced block, outside CI
+review-cases:
+	$(PYTHON) -m pytest -q -s -p no:cacheprovider -m review_cases tests/test_review_cases.py
 
 # stock flow, both baseline configurations of the full block
 imgpipe:
@@ -53,15 +93,16 @@ full:
 # GDS of the delivered full-size result, for the DRC deck
 PLATFORM_ASAP7 = $(FLOW_HOME)/platforms/asap7
 BASE_OBJECTS = build/imgpipe/rvt/objects/asap7/imgpipe/base
+PASS ?= build/pwrec/imgpipe
 full-gds:
-	mkdir -p build/pwrec/imgpipe/gds
-	cp build/pwrec/imgpipe/result.def build/pwrec/imgpipe/gds/result.def
+	mkdir -p $(PASS)/gds
+	cp $(PASS)/result.def $(PASS)/gds/result.def
 	/opt/eda/bin/python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_ASAP7)/KLayout/asap7.lyt \
-	  --output build/pwrec/imgpipe/gds/klayout.lyt --reference-dir $(abspath build/pwrec/imgpipe/gds) --map-files \
+	  --output $(PASS)/gds/klayout.lyt --reference-dir $(abspath $(PASS)/gds) --map-files \
 	  --lef-files $(abspath $(BASE_OBJECTS))/klayout_tech.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_ASAP7)/lef/fakeram7_256x32.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-	cd build/pwrec/imgpipe/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=imgpipe \
+	cd $(PASS)/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=imgpipe \
 	  -rd in_def=$$PWD/result.def -rd seal_file= -rd layer_map= -rd out_file=$$PWD/result.gds \
 	  -rd tech_file=$$PWD/klayout.lyt -rd in_files="$(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
 	  $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \

@@ -23,6 +23,10 @@ class TimerSettings:
     epsilon_ps: float = 0.005
     slew_margin: float = 0.0
     default_slew_ps: float = 10.0
+    # The router rebuilds a merged net from scratch. On the first full-size
+    # route its sinks came out up to 1.32 times the slew predicted here, so
+    # pins on merged nets are held a quarter below their limit.
+    merged_slew_margin: float = 0.25
 
 
 class DelayCache:
@@ -183,6 +187,8 @@ class Trial:
     moved_early: list = None
     dirty: set = field(default_factory=set)
     edge_cache: list = None
+    networks: dict = field(default_factory=dict)
+    merged: set = field(default_factory=set)
 
 
 class DeltaTimer:
@@ -210,6 +216,8 @@ class DeltaTimer:
         self.net_sinks = [list(sinks) for sinks in design.net_sinks]
         self.masters = list(design.masters)
         self.removed = set()
+        self.networks = {}
+        self.merged_nets = set()
         self._build_arcs()
         self._levelize()
         self._clock_network()
@@ -681,6 +689,13 @@ class DeltaTimer:
         for pin in sinks_out:
             trial.pin_net[pin] = net_in
         trial.nets.add(net_in)
+        trial.merged.add(net_in)
+
+        # keep the driver's effective load before this removal and the near network
+        previous = [self.value(self.L, trial.L, k, net_in)
+                    + trial.shield[k].get(net_in, self.shield[k].get(net_in, 0.0))
+                    for k in range(len(self.corners))]
+        near = self.network(net_in, trial) if self.spef is not None else None
         delays = self.joined_wire_delays(inst, net_in, net_out, buffer_in, buffer_out,
                                          sinks_in, sinks_out, trial)
         for k, corner in enumerate(self.corners):
@@ -689,15 +704,20 @@ class DeltaTimer:
                                   + self.value(self.L, trial.L, k, net_out))
             for pin in sinks_in + sinks_out:
                 trial.WD[k][pin] = delays[k][pin]
-        self._shielding(trial, inst, driver, net_in, net_out, buffer_in, sinks_in, sinks_out)
+        self._shielding(trial, driver, net_in, near, trial.networks.get(net_in), previous,
+                        buffer_in, sinks_in, sinks_out)
+
+        # a chain's later buffer adds its wires to the slew already moved in this trial
         for k in range(len(self.corners)):
             XL0, XE0, RL0, RE0 = self.XL0[k], self.XE0[k], self.RL0[k], self.RE0[k]
+            late_slew, early_slew = trial.moved_slew[k], trial.moved_slew_early[k]
             for pin in sinks_out:
                 for edge in (0, 1):
                     i, b, d = 2 * pin + edge, 2 * buffer_in + edge, 2 * driver + edge
-                    trial.moved_slew[k][i] = self.woff_slew[k].get(b, 0.0) + self.woff_slew[k].get(i, 0.0)
-                    trial.moved_slew_early[k][i] = (self.woff_slew_early[k].get(b, 0.0)
-                                                    + self.woff_slew_early[k].get(i, 0.0))
+                    late_slew[i] = (late_slew.get(b, self.woff_slew[k].get(b, 0.0))
+                                    + late_slew.get(i, self.woff_slew[k].get(i, 0.0)))
+                    early_slew[i] = (early_slew.get(b, self.woff_slew_early[k].get(b, 0.0))
+                                     + early_slew.get(i, self.woff_slew_early[k].get(i, 0.0)))
 
                     # carry the sink's slack over the old path's arrival difference
                     late = (XL0[i] - XL0[d]) - (RL0[i] - RL0[d])
@@ -726,12 +746,14 @@ class DeltaTimer:
         result = []
         joined = near = far = None
         if self.spef is not None:
-            near = self.spef.net(names[net_in])
-            far = self.spef.net(names[net_out])
+            near = self.network(net_in, trial)
+            far = self.network(net_out, trial)
             joiner = getattr(self.spef, "join_at_buffer", None)
             if joiner is None:
                 from .spef import join_at_buffer as joiner
             joined = joiner(near, far, pins[buffer_in], pins[buffer_out])
+            if trial is not None:
+                trial.networks[net_in] = joined
         for k, corner in enumerate(self.corners):
             delays = {}
             if joined is None:
@@ -764,24 +786,18 @@ class DeltaTimer:
             result.append(delays)
         return result
 
-    def _shielding(self, trial, inst, driver, net_in, net_out, buffer_in, sinks_in, sinks_out):
+    def _shielding(self, trial, driver, net_in, near, joined, previous, buffer_in, sinks_in, sinks_out):
         """Record how much less than the merged net's total load its driver sees.
 
-        The driver's delay is looked up at the near net's load plus the
-        growth of the effective capacitance, because the far wire's
-        resistance shields most of its capacitance from the driver.
+        The driver's delay is looked up at its effective load before the
+        removal plus the growth of the effective capacitance, because the far
+        wire's resistance shields most of its capacitance from the driver.
+        Near is the driver's network before this removal, already joined
+        across any buffer removed before it, so a chain grows step by step.
         """
-        if self.spef is None:
+        if near is None or joined is None:
             return
-        names, pins = self.design.net_names, self.design.pin_names
-        near = self.spef.net(names[net_in])
-        far = self.spef.net(names[net_out])
-        if near is None or far is None:
-            return
-        joiner = getattr(self.spef, "join_at_buffer", None)
-        if joiner is None:
-            from .spef import join_at_buffer as joiner
-        joined = joiner(near, far, pins[buffer_in], pins[self.inst_arcs[inst][0][1]])
+        pins = self.design.pin_names
         for k, corner in enumerate(self.corners):
             caps = {}
             for pin in sinks_in + sinks_out + [buffer_in]:
@@ -794,8 +810,7 @@ class DeltaTimer:
             before = self._settled_cap(k, driver, near, near_caps, trial)
             after = self._settled_cap(k, driver, joined, joined_caps, trial)
             total = self.value(self.L, trial.L, k, net_in)
-            shift = (self.value(self.L, None, k, net_in) + self.shield[k].get(net_in, 0.0)
-                     + after - before) - total
+            shift = previous[k] + after - before - total
             trial.shield[k][net_in] = min(shift, 0.0)
 
     def _settled_cap(self, k, driver, network, pin_caps, trial):
@@ -817,6 +832,14 @@ class DeltaTimer:
             # a 10 to 90 percent transition is four fifths of the full ramp
             load = effective_cap(network, pin_caps, max(slew / 0.8, 1.0))
         return load
+
+    def network(self, net, trial=None):
+        """The RC network of a net, joined across every buffer already removed on it."""
+        if trial is not None and net in trial.networks:
+            return trial.networks[net]
+        if net in self.networks:
+            return self.networks[net]
+        return self.spef.net(self.design.net_names[net])
 
     def _wire_ratio(self, k, sinks, elmore, trial):
         names = self.design.pin_names
@@ -1118,21 +1141,37 @@ class DeltaTimer:
         return setup, hold
 
     def _electrical(self, trial):
+        """Record every pin or net that the trial takes over its slew or capacitance limit.
+
+        A pin on a net with a removed buffer is held to its limit less the
+        merged-net margin, under the tighter of its own start net's limit
+        and the merged net's. Only a pin that the trial makes worse counts,
+        so a pin that already failed at the start may not get worse either.
+        """
         margin = 1.0 - self.settings.slew_margin
+        merged_margin = 1.0 - max(self.settings.merged_slew_margin, self.settings.slew_margin)
         epsilon = self.settings.epsilon_ps
+        start_net = self.design.pin_net
         for k in range(len(self.scenarios)):
             limits, base = self.net_max_slew[k], self.S0[k]
             for pin, value in trial.S[k].items():
                 net = self.net_of(pin, trial)
                 if net < 0:
                     continue
-                limit = limits[net] * margin
-                if value > limit and value > max(base[pin], self.S[k][pin]) + epsilon:
-                    trial.electrical.append((k, "slew", pin, net, value, limits[net]))
+                limit = limits[net]
+                own = int(start_net[pin])
+                if own >= 0 and own != net:
+                    limit = min(limit, limits[own])
+                merged = net in trial.merged or net in self.merged_nets
+                allowed = limit * (merged_margin if merged else margin)
+                if value > allowed and value > max(base[pin], self.S[k][pin]) + epsilon:
+                    trial.electrical.append((k, "slew", pin, net, value, limit))
             cap_limits = self.net_max_cap[k]
             for net, value in trial.L[k].items():
                 limit = cap_limits[net]
-                if value > limit and value > max(self.L0[k][net], self.L[k][net]) + 1e-6:
+                merged = net in trial.merged or net in self.merged_nets
+                allowed = limit * (merged_margin if merged else 1.0)
+                if value > allowed and value > max(self.L0[k][net], self.L[k][net]) + 1e-6:
                     trial.electrical.append((k, "cap", -1, net, value, limit))
 
     # commit
@@ -1142,6 +1181,8 @@ class DeltaTimer:
             self.masters[inst] = master
         for inst in trial.removed:
             self.removed.add(inst)
+        self.networks.update(trial.networks)
+        self.merged_nets.update(trial.merged)
         # a moved sink now hangs on the driver's net with both wires' slew degradation
         for pin, net in trial.pin_net.items():
             self.pin_net[pin] = net

@@ -212,3 +212,36 @@ def test_removal_driver_sees_the_effective_load(asap7_library):
                 - timer.XL0[slow][2 * driver + edge] for edge in (0, 1))
     print(f"driver shift {shift:.2f} ps, at the total load {1.05 * (total - base):.2f} ps")
     assert 0.0 < shift < 0.95 * 1.05 * (total - base)
+
+
+def test_chain_in_one_trial_matches_one_removal_at_a_time(tmp_path, asap7_library):
+    # A chain removed in one trial must give the driver the same effective
+    # load and the far registers the same arrivals as three committed steps.
+    from test_electrical import open_session
+    from test_hold_chain import CHAIN, SINKS, chain_case
+
+    print("three hold buffers removed in one trial and one at a time")
+    folder = chain_case(tmp_path, asap7_library)
+    together = open_session(folder, asap7_library).timer
+    apart = open_session(folder, asap7_library).timer
+    design = together.design
+    buffers = [design.inst_of(name) for name in CHAIN]
+
+    together.commit(together.evaluate(removals=buffers))
+    for buffer in buffers:
+        apart.commit(apart.evaluate(removals=[buffer]))
+
+    root = design.net_of("n0")
+    for k, scenario in enumerate(together.scenarios):
+        shield = together.shield[k].get(root, 0.0)
+        print(f"{scenario}: load {together.L[k][root]:.3f} fF, shield {shield:.3f} fF")
+        assert shield < 0.0
+        assert shield == pytest.approx(apart.shield[k].get(root, 0.0), abs=1e-6)
+        assert together.L[k][root] == pytest.approx(apart.L[k][root], abs=1e-6)
+        for sink in SINKS:
+            pin = design.pin_of(sink)
+            for edge in (0, 1):
+                i = 2 * pin + edge
+                assert together.XL[k][i] == pytest.approx(apart.XL[k][i], abs=0.01)
+                assert together.XE[k][i] == pytest.approx(apart.XE[k][i], abs=0.01)
+                assert together.TL[k][i] == pytest.approx(apart.TL[k][i], abs=0.01)

@@ -10,7 +10,8 @@ The engine tests load the INVBUF, SIMPLE and SEQ Liberty files of the
 three flavors at the slow, typical and fast corners, with
 fakeram7_256x32. Set `PWREC_TEST_CACHE` to a folder to keep the parsed
 Liberty between runs. The whole suite takes well under two minutes on
-one core.
+one core, apart from `test_judge_signoff.py`, which runs OpenROAD and
+signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 
 | File | Covers |
 |---|---|
@@ -19,6 +20,8 @@ one core.
 | `test_library.py` | Families of sizes and flavors of one function, candidates no wider than the start cell and never dont-use, equal width across flavors, leakage order SLVT over LVT over RVT, and fakeram7_256x32 as a macro of 128.9 uW that is never a candidate. |
 | `test_leakage_bar.py` | Finding 1. Two tiny databases (three inverters, then the same with tie, tap, decap, filler and SRAM instances) are judged in OpenROAD. The standard-cell sum counts CORE instances only, the SRAM leakage is reported beside it, and `compare` judges the bar without the SRAM. |
 | `test_removal_parasitics.py` | Finding 2. A NAND2x1 drives a buffer over 5 um and the buffer drives six flops over 150 um. The joined RC network keeps both wires, its Elmore delays match an independent tree walk, and the engine refuses the removal although the near wire alone would allow it. |
+| `test_electrical.py` | A removal that would take a passing sink over its slew limit is refused. A pin on a merged net is held a quarter below its limit, under the tighter of its own net's limit and the merged net's, and a later Vt step on the merged net's driver keeps that margin. The back-out takes the edits on the driver and loads of a net with a new violator, removed buffers included, and walks back through a driver whose net has no edit. The violator table is read strictly. The routed result is delivered only if it meets every bar and leaks less than the Vt-only list. The cases are written by the test from the ASAP7 tables. |
+| `test_hold_chain.py` | Three BUFx2 hold buffers in a row are removed in one pass, each timed on the network already joined across the buffers before it, and with less hold slack each buffer left names the hold check that kept it. The timers' joined SPEF keeps every wire of the chain in series, and the timers restore the middle buffer of a removed chain alone, in either removal order. |
 | `test_side_load.py` | Finding 4. Downsizing X from NAND2x2_SL to NAND2x1_R speeds up its driver D at the fast corner, so flop F on D's other branch would fail hold. The move is refused with F named, and a forced move is reverted by recovery as a side load. |
 | `test_port_buffer.py` | Finding 5 and case 13. A buffer on a port net is never a removal candidate, cells on a dont-touch net are never edited, the empty change list is valid, and replay removes buffers by instance only. |
 | `test_ledger.py` | Finding 7. Path P at +6 ps through A and B, where each Vt step costs about 4 ps. Exactly one step is taken, and the refusal of the other names P, its mode, corner and slack. |
@@ -26,8 +29,10 @@ one core.
 | `test_reasons.py` | Every considered cell left unchanged has a reason row from the specification's list, with the policy reasons (dont_touch, clock, port, macro, fixed) on the matching cells and the refusing endpoint on a timing reason. |
 | `test_design.py` | The export folders load, and a `nets.tsv` without its `dont_touch` column is refused. |
 | `test_routing_cost.py` | Review case 12. A downsizing that saves less than the price of the nets it touches is refused with the reason `price`, a Vt change pays nothing, and the cap on touched nets holds. |
-| `test_correlation.py` | Timer correlation. A slower arc under another clock's worst arrival still reaches the endpoint's slack, an inverter's critical fall edge takes the fall delay change and its own setup time, and a removed buffer's driver sees the joined net's effective capacitance, well below its total on a resistive wire. |
+| `test_correlation.py` | Timer correlation. A slower arc under another clock's worst arrival still reaches the endpoint's slack, an inverter's critical fall edge takes the fall delay change and its own setup time, a removed buffer's driver sees the joined net's effective capacitance, well below its total on a resistive wire, and a chain of three hold buffers removed in one trial gives the driver the same effective load and the far registers the same arrivals and slews as three removals committed one at a time. |
+| `test_judge_signoff.py` | The SPEF that the timers and the judge read equals sign-off's at SS, TT and FF, apart from its date. The judge's slew, capacitance and fanout counts equal those of `signoff run signoff/imgpipe_reduced.toml --only electrical` on the reduced block's routed database, in both modes at SS, TT and FF, with the worst pin's value and limit within sign-off's four digits. `compare` has an electrical row for every mode and corner, and a base judged without the typical corner fails them. Marked `signoff`; it needs the reduced block's stock-flow result and takes about 80 s. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
+| `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
 
 The inputs are in `tests/cases`:
@@ -38,6 +43,7 @@ The inputs are in `tests/cases`:
 | `changes` | Change lists, good and bad. |
 | `engine` | The configuration that the engine cases share. |
 | `removal`, `side_load`, `shared_slack`, `hold_cell`, `policy` | Export folders (`func_slow`, `func_fast` and `typical`) of hand-made netlists, and the SPEF of the removal case. |
+| `ci_gate` | A bar table of the reduced pass, a start DEF and the dont-touch column of its export. |
 | `leakage` | The script that builds the two leakage databases (their netlists are written by the test itself), their SDC, SPEF and configuration. |
 
 The export times were taken from the ASAP7 Liberty tables with the 5%
