@@ -11,7 +11,7 @@ REDUCED_PASS = build/pwrec/imgpipe_reduced
 REDUCED_CONFIG = blocks/imgpipe/pwrec/reduced.toml
 FAULT_JOBS ?= 3
 
-.PHONY: test unit unit-early unit-routed ci imgpipe imgpipe-reduced reduced-pass faults review-cases full full-gds
+.PHONY: test unit unit-early unit-routed ci imgpipe imgpipe-reduced reduced-pass reduced-correlation faults review-cases full full-gds
 
 test: unit
 
@@ -20,7 +20,9 @@ unit:
 
 # CI: the unit and model tests that need no layout beside the reduced
 # block's stock flow, then the tests on its routed database and the
-# planted faults beside one pass
+# planted faults beside the timer correlation and one pass. The correlation
+# and the pass share the reduced block's work folder and library cache, so
+# they run one after the other.
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
@@ -30,10 +32,12 @@ ci:
 	test $$flow -eq 0
 	PWREC_TEST_THREADS=4 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
 	$(MAKE) --no-print-directory faults FAULT_JOBS=1 > build/faults.log 2>&1 & faults=$$!; \
+	$(MAKE) --no-print-directory reduced-correlation; correlation=$$?; \
 	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
 	wait $$routed; routed=$$?; cat build/unit_routed.log; \
 	wait $$faults; faults=$$?; cat build/faults.log; \
 	test $$routed -eq 0 || { echo "ci: a test on the routed reduced block failed"; exit 1; }; \
+	test $$correlation -eq 0 || { echo "ci: the timer correlation failed to run"; exit 1; }; \
 	test $$pass -eq 0 || { echo "ci: the reduced pass failed"; exit 1; }; \
 	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
 
@@ -59,6 +63,12 @@ reduced-pass:
 	  --start-def $(REDUCED_FLOW)/6_final.def
 	signoff run signoff/imgpipe_reduced.toml -D ODB=$(REDUCED_PASS)/result.odb --only equiv,frozen \
 	  --out build/signoff/imgpipe_reduced_pass
+
+# The engine's slack against OpenSTA's on a probe list; a check off by more
+# than the tolerance (exit 1) is reported and listed, a crash fails CI.
+reduced-correlation:
+	$(PYTHON) -m pwrec correlate $(REDUCED_CONFIG); status=$$?; \
+	test $$status -le 1 || exit $$status
 
 faults:
 	$(PYTHON) tests/faults/faults.py run --jobs $(FAULT_JOBS)

@@ -317,6 +317,62 @@ class CellLibrary:
             raise LibraryError(f"{master} arc {from_pin} -> {to_pin} has no delay table")
         return result
 
+    def edge_tables(self, master, corner, from_pin, to_pin):
+        """Tables of the arcs from_pin -> to_pin by input edge (an addition to delay).
+
+        Returns {input edge: [(output edge, delay table, slew table)]}, with
+        the edges paired by each arc's timing sense or timing type, as
+        delay_edges pairs them. A pair that no arc has is left out.
+        """
+        memo = self.__dict__.setdefault("_edge_tables", {})
+        key = (master, corner, from_pin, to_pin)
+        found = memo.get(key)
+        if found is not None:
+            return found
+        cell = self.liberty_cell(master, corner)
+        if to_pin not in cell.pins:
+            raise LibraryError(f"{master} has no pin {to_pin}")
+        arcs = [arc for arc in cell.pins[to_pin].arcs if arc.is_delay and arc.related_pin == from_pin]
+        if not arcs:
+            raise LibraryError(f"{master} has no timing arc {from_pin} -> {to_pin}")
+        found = {}
+        for arc in arcs:
+            edge_in = _EDGE_ARCS.get(arc.timing_type)
+            for edge_out, delay_table, slew_table in (("rise", arc.cell_rise, arc.rise_transition),
+                                                      ("fall", arc.cell_fall, arc.fall_transition)):
+                if delay_table is None:
+                    continue
+                if arc.timing_type.endswith("_rise") and edge_out != "rise":
+                    continue
+                if arc.timing_type.endswith("_fall") and edge_out != "fall":
+                    continue
+                if edge_in is not None:
+                    inputs = (edge_in,)
+                else:
+                    inputs = _DELAY_EDGES.get(arc.timing_sense, _DELAY_EDGES["non_unate"])[edge_out]
+                for edge in inputs:
+                    found.setdefault(edge, []).append((edge_out, delay_table, slew_table))
+        if not found:
+            raise LibraryError(f"{master} arc {from_pin} -> {to_pin} has no delay table")
+        memo[key] = found
+        return found
+
+    def edge_delays(self, master, corner, from_pin, to_pin, edge_in, in_slew, load, early=False):
+        """{output edge: (delay, out_slew)} of one input edge, the worst (least with early)
+        over conditional arcs. Empty if no arc starts on that edge."""
+        pick = min if early else max
+        result = {}
+        for edge_out, delay_table, slew_table in \
+                self.edge_tables(master, corner, from_pin, to_pin).get(edge_in, ()):
+            delay = delay_table.lookup(in_slew, load)
+            out_slew = slew_table.lookup(in_slew, load) if slew_table is not None else 0.0
+            if edge_out in result:
+                old_delay, old_slew = result[edge_out]
+                result[edge_out] = (pick(old_delay, delay), pick(old_slew, out_slew))
+            else:
+                result[edge_out] = (delay, out_slew)
+        return result
+
     def delay(self, master, corner, from_pin, to_pin, in_slew, load, early=False):
         """(delay, out_slew) in ps over the arcs from_pin -> to_pin.
 
@@ -347,6 +403,27 @@ class CellLibrary:
             raise LibraryError(f"{master} has no {types[0].split('_')[0]} check "
                                f"{clock_pin} -> {data_pin}")
         return max(values)
+
+    def constraint_edges(self, master, data_pin, clock_pin, corner, data_slews, clock_slew, setup=True):
+        """{"rise": ps, "fall": ps} setup (or hold) time for each data edge (an addition).
+
+        data_slews is a (rise, fall) pair. Each edge takes the worst of the
+        arcs' tables for that edge; an edge that no arc constrains is left out.
+        """
+        cell = self.liberty_cell(master, corner)
+        if data_pin not in cell.pins:
+            raise LibraryError(f"{master} has no pin {data_pin}")
+        types = _SETUP_TYPES if setup else _HOLD_TYPES
+        result = {}
+        for arc in cell.pins[data_pin].arcs:
+            if arc.related_pin != clock_pin or arc.timing_type not in types:
+                continue
+            for edge, table, slew in (("rise", arc.rise_constraint, data_slews[0]),
+                                      ("fall", arc.fall_constraint, data_slews[1])):
+                if table is not None:
+                    value = table.lookup(slew, clock_slew)
+                    result[edge] = max(result.get(edge, value), value)
+        return result
 
     def setup_time(self, master, data_pin, clock_pin, corner, data_slew, clock_slew):
         """Setup time in ps, the worst of the rise and fall constraints."""

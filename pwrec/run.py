@@ -394,10 +394,11 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
 
     The engine's delta timer approximates wire and slew effects; OpenSTA in
     the scenario processes does not. Each round reverts, in one batch, the
-    edits that could explain every endpoint still below its floor: first
-    the edits on its worst path, then also its nets' other loads and the
-    removed buffers next to the path, and from the third round on its whole
-    fan-in cone. The timers are left at the start design.
+    edits that could explain every endpoint still below its floor and whose
+    revert moves its check the right way: first the Vt edits on its worst
+    path, then also its nets' other loads and the removed buffers next to
+    the path, from the third round on its whole fan-in cone, and from the
+    fourth resizes and removals. The timers are left at the start design.
     """
     if not edits:
         return []
@@ -411,8 +412,25 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
     pool.apply(applied)
     by_inst = {edit.inst: edit for edit in edits}
     reverted = []
+    speed = {"R": 0, "L": 1, "SL": 2}
+
+    def slows(edit):
+        start, _, start_flavor = edit.from_master.rpartition("_")
+        end, _, end_flavor = edit.to_master.rpartition("_")
+        return speed.get(end_flavor, 0) < speed.get(start_flavor, 0) or (start != end and edit.kind == "size")
+
+    def helps(edit, check_kind, round_number):
+        # A revert must move the failing check the right way. Taking back a
+        # removal or a downsizing also moves the loads that later edits were
+        # chosen against, so those wait for the fourth round on setup.
+        if check_kind == "hold":
+            return edit.kind != "vt" or not slows(edit)
+        if edit.kind == "vt":
+            return slows(edit)
+        return round_number >= 4
+
+    failing = _below_floor(config, base, pool.endpoints())
     for round_number in range(1, rounds + 1):
-        failing = _below_floor(config, base, pool.endpoints())
         progress(f"timer check round {round_number}: {len(failing)} endpoints below their floor")
         if not failing:
             break
@@ -428,24 +446,44 @@ def timer_check(config, pool, edits, work, rounds=6, neighbours=None, cone=None,
             if round_number >= 3 and cone is not None:
                 wider = sorted(cone(pin) - set(names))
                 ranked += [edit for edit in _suspects(by_inst, wider, [], around, reverted) if edit not in ranked]
+            ranked = [edit for edit in ranked if helps(edit, check_kind, round_number)
+                      and (edit.inst not in registers or round_number >= 5)]
             for edit in ranked:
                 if edit.inst not in chosen:
                     chosen.add(edit.inst)
                     batch.append(edit)
         # a register's Vt moves the clock tree's arrivals, which no data path shows
-        if round_number >= 2:
+        if round_number >= 5:
             for edit in edits:
                 if edit.inst in registers and edit not in reverted and edit.inst not in chosen:
                     chosen.add(edit.inst)
                     batch.append(edit)
+        if not batch and round_number < 3:
+            # nothing on the paths or their side loads, so widen to the cones next round
+            progress(f"timer check: no revert on the paths of {len(failing)} endpoints helps, widening next round")
+            continue
         if not batch:
             progress(f"timer check: nothing left to revert for {len(failing)} endpoints")
             break
         batch.sort(key=lambda edit: edit.kind == "remove")
+        progress(f"timer check round {round_number}: reverting {len(batch)} edits")
         revert = work / f"revert_{round_number}.txt"
         write_changes(revert, ChangeList(digest, str(database), config.name, batch))
         pool.revert(revert)
+
+        # Put a batch back if it left the endpoints further below their
+        # floors, since later edits were chosen against the ones it takes out.
+        after = _below_floor(config, base, pool.endpoints())
+        before_total, after_total = sum(item[0] for item in failing), sum(item[0] for item in after)
+        if after_total > before_total + 1e-3:
+            progress(f"timer check round {round_number}: the reverts took the shortfall from "
+                     f"{before_total:.2f} to {after_total:.2f} ps, so they are put back")
+            pool.apply(revert)
+            continue
         reverted += batch
+        failing = after
+    if failing:
+        progress(f"timer check: {len(failing)} endpoints left below their floor")
 
     # leave the timers at the start design unless asked to keep the edits
     remaining = [edit for edit in edits if edit not in reverted]
@@ -542,11 +580,20 @@ def timer_sweep(config, pool, session, edits, work, base, rounds=3, cone=None):
             continue
         step_path = work / f"step_{round_number}.txt"
         write_changes(step_path, ChangeList(digest, str(database), config.name, batch))
-        reverted = timer_check(config, pool, batch, work / f"check_{round_number}", rounds=4,
-                               cone=cone, keep=True, base=base)
+
+        # an endpoint already below its floor only has to get no worse
+        before_round = pool.endpoints()
+        round_base = {scenario: dict(pins) for scenario, pins in base.items()}
+        for _, scenario, pin, _ in _below_floor(config, base, before_round):
+            setup, hold = round_base[scenario][pin]
+            now_setup, now_hold = before_round[scenario][pin]
+            round_base[scenario][pin] = (min(setup, now_setup) if None not in (setup, now_setup) else setup,
+                                         min(hold, now_hold) if None not in (hold, now_hold) else hold)
+        reverted = timer_check(config, pool, batch, work / f"check_{round_number}", rounds=6,
+                               cone=cone, keep=True, base=round_base)
 
         # a batch that leaves any endpoint below its floor is dropped whole
-        left = _below_floor(config, base, pool.endpoints())
+        left = _below_floor(config, round_base, pool.endpoints())
         if left:
             kept = [edit for edit in batch if edit not in reverted]
             if kept:
@@ -554,7 +601,7 @@ def timer_sweep(config, pool, session, edits, work, base, rounds=3, cone=None):
                 write_changes(undo, ChangeList(digest, str(database), config.name, kept))
                 pool.revert(undo)
             reverted = list(batch)
-            still = _below_floor(config, base, pool.endpoints())
+            still = _below_floor(config, round_base, pool.endpoints())
             progress(f"timer sweep round {round_number}: batch dropped, {len(left)} endpoints were below "
                      f"their floor, {len(still)} after the drop")
             if still:

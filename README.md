@@ -23,15 +23,18 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the unit and model tests that need no layout beside the reduced
 image pipeline's stock ORFS flow, then the tests that judge or replay the
-routed block, then one whole `pwrec run` pass on it, printing its bar
-table, with the faults listed in `tests/faults/table.tsv` planted beside
-the pass. `.ci/run` installs numpy and pytest first and runs it on six
-cores. CI fails on a crash, bad input, a failing test, a planted fault that
-no check catches and that is not listed as a miss, and on any bar of the
-reduced pass except the leakage cut, which may be missed and is then listed
-below. The gate in `tools/pass_summary.py` reads the delivered result's
-`compare/bars.tsv` and checks the owner's dont-touch cells in its layout,
-and signoff's equiv and frozen checks judge the delivered database.
+routed block, then the timer correlation on it and one whole `pwrec run`
+pass, printing its bar table, with the faults listed in
+`tests/faults/table.tsv` planted beside them. The correlation runs before
+the pass, not beside it, because both use the block's work folder.
+`.ci/run` installs numpy and pytest first and runs it on six cores. CI
+fails on a crash, bad input, a failing test, a correlation that cannot run,
+a planted fault that no check catches and that is not listed as a miss, and
+on any bar of the reduced pass except the leakage cut, which may be missed
+and is then listed below. The gate in `tools/pass_summary.py` reads the
+delivered result's `compare/bars.tsv` and checks the owner's dont-touch
+cells in its layout, and signoff's equiv and frozen checks judge the
+delivered database.
 
 A pass on a block needs one configuration file (see the specification,
 section Configuration):
@@ -47,6 +50,7 @@ section Configuration):
 | `make imgpipe` | both stock configurations of the full-size block, from committed files (about 75 minutes each on six cores) |
 | `make full` | one pass on the frozen full-size baseline |
 | `make reduced-pass` | one pass on the routed reduced block, with the gate, equiv and frozen |
+| `make reduced-correlation` | the engine's slack against OpenSTA's on the routed reduced block, a check off by more than 1 ps listed as a miss |
 | `make imgpipe-reduced` | the reduced block's stock flow only |
 | `make faults` | plants and checks the fault table |
 
