@@ -52,8 +52,8 @@ they take its configuration too.
        and back out.
    * - ``pwrec optimize CONFIG``
      - As ``check``.
-     - ``export/``, ``start.spef``, ``changes.txt``, ``changes_vt.txt`` and
-       ``reasons.tsv``. No database.
+     - ``export/``, ``start.spef``, ``changes.txt``, ``changes_vt.txt``,
+       ``reasons.tsv`` and ``optimize.json``. No database.
    * - ``pwrec replay CONFIG CHANGES START OUT``
      - The configuration, a change list and the start database that it
        names.

@@ -197,9 +197,9 @@ route it beforehand, or beside the pass, with
 does.
 
 ``pwrec optimize CONFIG`` runs the export and optimization alone and writes
-``changes.txt``, ``changes_vt.txt`` and ``reasons.tsv`` without routing
-anything. Note that it also writes ``pass.json``, so give it its own work
-folder to avoid overwriting the record of a pass. On the reduced block of
+``changes.txt``, ``changes_vt.txt``, ``reasons.tsv`` and its own record,
+``optimize.json``, without routing anything. Note that it overwrites the
+change lists of a pass in the same work folder. On the reduced block of
 the example below, ``optimize`` took 2.0 minutes in the work folder
 ``build/pwrec/optimize_only`` and gave the same list as the pass. The
 commands are listed in

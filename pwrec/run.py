@@ -275,8 +275,10 @@ def run_optimize(config):
     work.mkdir(parents=True, exist_ok=True)
     clock = Clock()
     _, _, result, counts = optimize_step(config, work, clock)
+    # a pass's own record in the same folder is left alone
     _record(work, {"command": "optimize", "edits": counts, "steps": clock.steps,
-                   "wall_seconds": clock.total(), "stats": _plain({key: value for key, value in result.stats.items() if key != "removal_neighbours"})})
+                   "wall_seconds": clock.total(), "stats": _plain({key: value for key, value in result.stats.items() if key != "removal_neighbours"})},
+            name="optimize.json")
     return result
 
 
@@ -288,8 +290,8 @@ def _plain(value):
         return json.loads(json.dumps(value, default=str))
 
 
-def _record(work, figures):
-    with open(work / "pass.json", "w", encoding="utf-8") as stream:
+def _record(work, figures, name="pass.json"):
+    with open(work / name, "w", encoding="utf-8") as stream:
         json.dump(figures, stream, indent=2)
         stream.write("\n")
 

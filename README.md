@@ -158,8 +158,7 @@ built, or a weakness found on the way, with its reason.
    CHANGES` accepts a list with a wrong from-master, an edit on a clock
    buffer or on an SDC dont-touch cell, which `replay` refuses.
    `endpoint_changes.tsv` lists new setup failures only. `run` writes its
-   log to standard output only, and `optimize` writes `pass.json` into the
-   work folder. There is no `pwrec` command to judge a hand replay
+   log to standard output only. There is no `pwrec` command to judge a hand replay
    (`python3 -m pwrec.judge` does it). `compare`'s dont-touch row ignores
    the configuration's `dont_touch` patterns.
 11. **Hold-buffer count.** The start database holds 1,616 instances named
