@@ -111,6 +111,18 @@ signoff 1.6d in fresh processes on the delivered database and its GDS
     ERROR ir           1 of 2 items passed
             error drop/VSS: VSS is not in one piece; see the check grid
 
+The baseline was judged the same way, with `signoff/imgpipe.toml`
+(`--only antenna,grid,lvs,ir`, its timing, power and drc runs as in
+`runs/imgpipe_pass1.md`):
+
+    N/A   antenna      the kit has no antenna rules
+    FAIL  grid         6 of 7 items passed
+            fail connected/VSS: 151 pins and shapes are cut off: PHY_EDGE_ROW_1_9_Left_4331/VSS, ...
+    FAIL  lvs          6 of 7 items passed
+            fail opens: 1 of 49263 nets open: VSS (FILLER_4_2808/VSS on M1 at 153.252 2.160 um does not reach port VSS)
+    ERROR ir           1 of 2 items passed
+            error drop/VSS: VSS is not in one piece; see the check grid
+
 | check | baseline | result |
 |---|---|---|
 | electrical, slew pins SS / TT / FF | 153 / 71 / 32 (fails) | 127 / 45 / 23 (fails, fewer) |
