@@ -72,6 +72,23 @@ Vt-only list (4.777 uW), which missed the cut as well. Setup worst slack
 ended at +6.1 ps (SS) and hold at +5.8 ps (FF), with 357.8 um2 of cell
 area. The gate lists the leakage cut as a miss and passes.
 
+With the timer correlation fixes merged (CI run 6, commit `54d342a`), the
+OpenSTA check reverted 30 of the engine's 423 edits (7.1%), against 229 of
+408 before, and kept all three sweep batches, though they held only 7 Vt
+steps. The check left endpoints below their floor, and round 1 failed setup
+at SS (worst -11.3 ps on 3 endpoints). The back-out reverted 15 edits (14
+removals and a resize), round 2 still missed by 6.0 ps, and three in-place
+Vt changes closed it. The closed result was delivered:
+
+| result, commit `54d342a` | TT std-cell leakage (uW) | cut | area (um2) | setup WS, SS (ps) | hold WS, FF (ps) | bars missed |
+|---|---|---|---|---|---|---|
+| round 1 | | | 352.7 | -11.3 | +7.0 | setup |
+| round 2 | | | 354.0 | -6.0 | +9.1 | setup |
+| closed, delivered | 3.277 | 41.3% | 354.0 | +0.4 | +9.1 | none of 43 |
+| Vt-only list | 3.727 | 33.2% | 360.4 | +7.0 | +14.7 | none of 43 |
+
+That pass took 12.5 minutes, with two routes of about three minutes each.
+
 The relaxation took 45 s of the engine's 73 s. Timing recovery took 12 s,
 against 275 s on the earlier block, which started below zero slack. The
 two routes dominate the pass.
@@ -104,6 +121,7 @@ left the input check to the pass.
 | 3 | `28cae5c` | 10 to 13 | 10.3 | 7.6 | 18.6 min |
 | 4 | `93dd1c4` | 5 to 7 | 9.8 | 6.9 | 17.3 min |
 | 5 | `3c69076` | 3 to 7 | 9.9 | 7.1 | 22.8 min |
+| 6 | `54d342a` | shared with another flow | about 10 | 12.5 | 23.6 min |
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
