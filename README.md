@@ -93,12 +93,10 @@ removals, 1,053 of them hold buffers.
 | under one hour per pass at 48,000 cells | missed | 83.4 minutes with two routed rounds, on a shared machine |
 | entropy coder and the second netlist drop of the pipeline | open | second release, not built |
 
-The reduced block in CI (2,629 cells at 500 ps) meets every bar but the
-leakage cut, which is 14.7% with the current code and was 16.9% with the
-code of commit `3ea7f1a` (see `runs/imgpipe_reduced.md`). Two timed CI
-runs of commit `28cae5c` from a clean clone took 19.7 and 18.6 minutes on
-this machine, against an aim of twenty. With the tests on the routed
-reduced block added since, a run of commit `3c69076` took 22.8 minutes.
+The reduced block in CI (2,629 cells at 500 ps) meets every bar, with a
+leakage cut of 41.3% (5.583 to 3.277 uW, the pass's own judgement) in CI
+run 6 of commit `54d342a` (see `runs/imgpipe_reduced.md`). CI's time is in
+known issue 14.
 
 ## Known issues
 
@@ -117,10 +115,13 @@ built, or a weakness found on the way, with its reason.
    failed setup by up to 37 ps. The back-out reverted it and the second
    round met every bar, at the cost of a second route. The engine has no
    model of a high-fanout merged net that the router rebuilds.
-3. **The engine's timing still disagrees with OpenSTA on imgpipe.** After
-   the correlation fixes the OpenSTA check reverts 2.8% of the engine's
-   edits on the reduced block but 14.7% on imgpipe, against a target of
-   5% (`runs/imgpipe_correlation.md`). The engine moves each pin's slack by
+3. **The engine's timing still disagrees with OpenSTA.** After the
+   correlation fixes the OpenSTA check reverts 7.1% of the engine's edits
+   on the reduced block (CI run 6) and 14.7% on imgpipe (optimize only),
+   against a target of 5% (`runs/imgpipe_correlation.md`). On the reduced
+   block the check also leaves a few endpoints below their floor, so the
+   first route fails setup and every pass needs the back-out and a second
+   route. The engine moves each pin's slack by
    its worst path only, and removals are up to 6 ps optimistic on hold.
    The relaxation does not converge on imgpipe: from the third iteration
    its leakage alternates, so the configuration keeps two iterations.
