@@ -24,6 +24,9 @@ pass on the new RTL (12 of 12 bench runs).
 
 ## Baseline
 
+`imgpipe_reduced_placement.png` shows the routed baseline of CI run 6,
+colored by flavor (RVT blue, LVT green, SLVT red, SRAM grey).
+
 The stock flow ran with RVT first on a 50 um square die; at 44 um the SRAMs
 do not fit the core (IFP-0002). At 450 ps the timing repair after the clock
 tree stopped at -22.3 ps on an SRAM address pin, while 500 and 540 ps met
