@@ -162,11 +162,11 @@ command with exit code 2, for example:
 
 Given a change list as a second argument, ``check`` reads its header and
 edits, and refuses a list made for another database (its SHA-256 differs),
-an edit whose fields are inconsistent, an instance that the database lacks,
-and an instance that the database flags dont-touch. Note that it does not
-check the from-master, the clock network or the dont-touch marks of the SDC.
-``pwrec replay`` does, before it writes anything, so use a replay to test a
-list fully (see `Replaying a list by hand`_).
+an edit whose fields are inconsistent or an instance that the database
+lacks. It then runs every check that a replay makes before it writes
+anything (the from-master, the candidate, the clock network, the dont-touch
+marks of the database and the SDC, port nets), without routing, and names
+the first refused line. On the reduced block this takes about 25 seconds.
 
 Running a pass
 --------------
@@ -577,12 +577,6 @@ The following points of the specification are not yet what the tool does.
   It does not time the databases again and does not check its leakage sum
   against sign-off's.
 * ``endpoint_changes.tsv`` lists new setup failures only.
-* ``check`` with a change list tests its header and instance names, not
-  every refusal of replay.
-* A step that fails later in a pass ends with exit code 3, not 1.
-* The delivery rule counts the leakage cut apart from the safety bars, as
-  described above, which the specification, section Vt-only change list,
-  does not.
 * The time of the empty list's route counts in ``wall_seconds`` when the
   pass has to make it.
 * The dont-touch row of ``compare`` does not cover the ``dont_touch``

@@ -165,12 +165,13 @@ def _edit_lines(path):
     return numbers
 
 
-def replay(changes_path, start_odb, out_dir, config, timeout=None, force_route=False):
+def replay(changes_path, start_odb, out_dir, config, timeout=None, force_route=False, check_only=False):
     """Replay a change list on a copy of the start database and route it.
 
     Writes OUT/result.odb, result.def, result.spef, route.json and
     replay.log, and returns the route figures. A refused change list
-    raises ReplayRefused and leaves OUT untouched.
+    raises ReplayRefused and leaves OUT untouched. With check_only, every
+    edit is checked as a replay checks it and nothing is written.
     """
     started = time.monotonic()
     changes_path = Path(changes_path)
@@ -215,6 +216,7 @@ def replay(changes_path, start_odb, out_dir, config, timeout=None, force_route=F
             "threads": settings["threads"],
             "route_layers": [SIGNAL_LAYERS, CLOCK_LAYERS],
             "force_route": 1 if force_route else 0,
+            "check_only": 1 if check_only else 0,
         })
         log_path = scratch / "replay.log"
         code = run_openroad("replay", TCL_DIR / "replay.tcl", settings_file, log_path,
@@ -226,6 +228,11 @@ def replay(changes_path, start_odb, out_dir, config, timeout=None, force_route=F
                 raise ReplayError(f"replay refused the change list but gave no reason, see {log_path}")
             line, reason = reasons[-1]
             raise ReplayRefused(f"{changes_path}:{line}: {reason}", int(line))
+        if check_only:
+            if code != 0:
+                tail = "".join(text.splitlines(True)[-15:])
+                raise ReplayError(f"checking the change list failed (exit {code}):\n{tail}")
+            return {"edits": len(edits), "checked": True}
         if out_dir.is_dir():
             shutil.copy(log_path, out_dir / "replay.log")
         if code != 0:

@@ -119,6 +119,17 @@ def check(config, changes_path=None):
                 raise InputError(f"{changes_path}: edit {number}: no instance {edit.inst} in the database")
             if edit.inst in dont_touch:
                 raise InputError(f"{changes_path}: edit {number}: {edit.inst} is dont-touch")
+
+        # every edit as a replay checks it: masters, clock network, SDC dont-touch, ports
+        from pwrec.replay import ReplayError, ReplayRefused, replay
+        import tempfile
+        with tempfile.TemporaryDirectory(prefix="pwrec_check_") as scratch:
+            try:
+                replay(changes_path, config.database, Path(scratch) / "out", config, check_only=True)
+            except ReplayRefused as error:
+                raise InputError(str(error)) from None
+            except ReplayError as error:
+                raise InputError(f"{changes_path}: {error}") from None
     return facts
 
 

@@ -239,6 +239,12 @@ foreach edit $edits {
 }
 step "[llength $edits] edits checked"
 
+# Stop here for pwrec check, which writes nothing
+if {$check_only} {
+  step "check only, nothing written"
+  exit 0
+}
+
 # Set up routing as the flow did
 file mkdir $out_dir
 foreach name {result.odb result.def result.spef route.json route_drc.rpt detailed_route.log} {

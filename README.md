@@ -155,9 +155,7 @@ built, or a weakness found on the way, with its reason.
    bench. The DRC deck ran on 52 of the die's 256 windows only. The
    flow's `make lvs` fails as installed; signoff's lvs traces metal only,
    since asap7 has no LVS deck.
-10. **Tool gaps found by following the user guide.** `pwrec check CONFIG
-   CHANGES` accepts a list with a wrong from-master, an edit on a clock
-   buffer or on an SDC dont-touch cell, which `replay` refuses.
+10. **Tool gaps found by following the user guide.**
    `endpoint_changes.tsv` lists new setup failures only. `run` writes its
    log to standard output only. There is no `pwrec` command to judge a hand replay
    (`python3 -m pwrec.judge` does it). `compare`'s dont-touch row ignores

@@ -33,6 +33,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_judge_signoff.py` | The SPEF that the timers and the judge read equals sign-off's at SS, TT and FF, apart from its date. The judge's slew, capacitance and fanout counts equal those of `signoff run signoff/imgpipe_reduced.toml --only electrical` on the reduced block's routed database, in both modes at SS, TT and FF, with the worst pin's value and limit within sign-off's four digits. `compare` has an electrical row for every mode and corner, and a base judged without the typical corner fails them. Marked `signoff`; it needs the reduced block's stock-flow result and takes about 80 s. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
 | `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. |
+| `test_check_changes.py` | `pwrec check CONFIG CHANGES` on the routed reduced block refuses a list with a wrong from-master with exit code 2 and writes nothing, and accepts the empty list. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
 
 The inputs are in `tests/cases`:
