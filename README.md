@@ -27,7 +27,8 @@ routed block, then the timer correlation on it and one whole `pwrec run`
 pass, printing its bar table, with the faults listed in
 `tests/faults/table.tsv` planted beside them. The correlation runs before
 the pass, not beside it, because both use the block's work folder.
-`.ci/run` installs numpy and pytest first and runs it on six cores. CI
+`.ci/run` installs numpy and pytest first. The flow takes every core of
+the machine and the pass twelve threads. CI
 fails on a crash, bad input, a failing test, a correlation that cannot run,
 a planted fault that no check catches and that is not listed as a miss, and
 on any bar of the reduced pass except the leakage cut, which may be missed
@@ -53,6 +54,8 @@ section Configuration):
 | `make reduced-correlation` | the engine's slack against OpenSTA's on the routed reduced block, a check off by more than 1 ps listed as a miss |
 | `make imgpipe-reduced` | the reduced block's stock flow only |
 | `make faults` | plants and checks the fault table |
+| `make review-cases` | the forced back-out and unclosable-path passes on the reduced block, outside CI (about 30 minutes) |
+| `make full-gds PASS=FOLDER` | streams a full-size pass's delivered DEF to GDS for signoff's drc and lvs |
 
 | folder | content |
 |---|---|
