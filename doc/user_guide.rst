@@ -2,8 +2,9 @@ pwrec user guide
 ================
 
 pwrec cuts standard-cell leakage on a block that the stock ORFS flow has
-already routed on the ASAP7 kit. It raises the Vt of cells whose routed slack
-allows it, downsizes low-Vt cells, removes buffers and hold cells that the
+already routed on the ASAP7 kit. It changes the Vt of cells, raising it where
+the routed slack allows and lowering it where that buys slack for a larger
+saving elsewhere, downsizes low-Vt cells, removes buffers and hold cells that the
 routed timing no longer needs, and writes every edit to a change list. The
 list is replayed on a fresh copy of your routed database, the router finishes
 the touched nets, and the result is judged on fresh extraction against your
@@ -51,7 +52,8 @@ them before a pass starts.
        to the dont-touch flags of the database and of the SDC.
    * - Kit files
      - OpenROAD on the path, and the platform's RC rules and ``setRC.tcl``,
-       found through ``$PLATFORM_DIR`` or ``$FLOW_HOME`` (default
+       found through ``$PLATFORM_DIR``. When it is not set, pwrec uses
+       ``$FLOW_HOME/platforms/asap7`` (``$FLOW_HOME`` defaults to
        ``/opt/orfs/flow``).
 
 The cells that pwrec never edits, whatever the configuration says, are listed
@@ -95,8 +97,10 @@ The whole format is given in the specification, section
      - Instance patterns (Tcl ``string match``) that are never edited.
    * - ``threads``
      - 8
-     - Threads of the router in each replay. The timer processes share them
-       out among themselves.
+     - Threads of the router in each replay. The pass's timer pool runs two
+       OpenSTA processes per mode (slow and fast) and one at the typical
+       corner, five for two modes, and each gets an equal share of the
+       threads.
    * - ``guard_band_ps.slow``, ``.fast``
      - 7.0
      - Slack in ps that every accepted move must leave on each endpoint it
@@ -143,7 +147,9 @@ measured. The reasoning is in the specification, section
 Checking the inputs
 -------------------
 
-Run ``check`` on every new or edited configuration:
+No ``pwrec`` script is installed, so every command is run as
+``python3 -m pwrec COMMAND`` from the top folder of the repository. Run
+``check`` on every new or edited configuration:
 
 .. code-block:: text
 
@@ -179,7 +185,9 @@ One command runs the whole pass:
 
 The pass prints its progress to standard output and writes no log of its
 own, so keep the output in a file as above. It checks the inputs again,
-judges the start database, extracts and exports it in five OpenSTA processes,
+judges the start database (one OpenSTA process for each mode at SS, FF
+and TT, six for two modes, as in every judgement), extracts it and loads it into the five processes
+of the timer pool, exports the timing,
 optimizes, checks the list in OpenSTA, replays and routes it, judges the
 result, backs out what fails, and replays and judges the Vt-only list. The
 steps are described in the specification, section
@@ -199,9 +207,7 @@ does.
 ``pwrec optimize CONFIG`` runs the export and optimization alone and writes
 ``changes.txt``, ``changes_vt.txt``, ``reasons.tsv`` and its own record,
 ``optimize.json``, without routing anything. Note that it overwrites the
-change lists of a pass in the same work folder. On the reduced block of
-the example below, ``optimize`` took 2.0 minutes in the work folder
-``build/pwrec/optimize_only`` and gave the same list as the pass. The
+change lists of a pass in the same work folder. The
 commands are listed in
 the specification, section `Commands <spec.rst#commands>`_.
 
@@ -216,6 +222,11 @@ Every output lies under the work folder.
 
    * - File
      - Content
+   * - ``base/``, ``start.spef``
+     - The judgement of the start database and its parasitics.
+   * - ``changes_null.txt``, ``null/``
+     - The empty change list and its route, the routing-violation
+       reference.
    * - ``changes.txt``
      - The change list of the first routed round, one edit a line (``vt``,
        ``size`` or ``remove``). Format in the specification, section
@@ -228,14 +239,28 @@ Every output lies under the work folder.
      - One row for every cell that was considered and left short of its
        cheapest candidate, with the move refused and why. Columns in the
        specification, section `Reason record <spec.rst#reason-record>`_.
+   * - ``export/``, ``relax/``
+     - The timing exported from each timer process, and the lists and
+       partial exports of the timer updates during relaxation.
+   * - ``timer_check/``, ``timer_check_vt/``, ``timer_sweep/``
+     - The lists that the OpenSTA checks applied and reverted
+       (``applied.txt``, ``revert_N.txt``), for the routed list and the
+       Vt-only list, and the steps of the sweep.
+   * - ``electrical_check/``, ``electrical_check_sweep/``,
+       ``electrical_check_vt/``
+     - The electrical checks of the same lists.
+   * - ``cache/``
+     - Parsed Liberty files, reused by the next pass.
    * - ``roundN/``
      - Replayed database, DEF, SPEF, ``route.json``, the router's logs and
        ``guard_band.json`` of each routed round. ``judge/`` holds its
        judgement and ``compare/`` its comparison with the start.
    * - ``roundN/compare/bars.tsv``
      - One row per bar and scenario, with the start's figure, the result's,
-       ``yes`` or ``no`` and a note. The delivered folder's table is the one
-       that counts.
+       ``yes`` or ``no`` and a note. Only the table of the delivered folder
+       counts, which is ``DELIVERED/compare/bars.tsv`` with the folder named
+       by ``pass.json`` ``delivered`` (``closed/compare/bars.tsv`` when the
+       closed result is delivered).
    * - ``roundN/compare/endpoint_changes.tsv``
      - Every endpoint that passed setup at the start and fails in the result,
        with both slacks. It is empty when no endpoint newly fails setup.
@@ -243,10 +268,15 @@ Every output lies under the work folder.
        ``bars.tsv`` only.
    * - ``vt_only/``
      - The Vt-only list replayed and judged, in the same layout as a round.
-   * - ``backoutN/``, ``closure/``, ``closed/``
-     - The reverts chosen after round N (``electrical.tsv`` lists the new
-       electrical violators), the in-place Vt changes after the last route,
-       and the database that they give.
+   * - ``backoutN/``
+     - The back-out after round N: the one-edit lists that it tried in the
+       timers (``revert_N.txt``), the timer logs (``timers/``) and, only when
+       the round had new electrical violators, ``electrical.tsv``.
+   * - ``closure/``
+     - The in-place Vt changes after the last route (``vt_N.txt``).
+   * - ``closed/``
+     - The database that the in-place changes give, with its own
+       ``judge/`` and ``compare/``, laid out as a round.
    * - ``pass.json``
      - The record of the pass (below).
    * - ``timers/``, ``logs/``
@@ -264,7 +294,9 @@ Every output lies under the work folder.
    * - ``start``, ``start_sha256``
      - The start database and its SHA-256.
    * - ``edits``
-     - Edits by kind in ``changes.txt``.
+     - Edits by kind in ``changes.txt``, the list of the first round. It
+       does not count what was delivered, which lacks the back-out's
+       reverts and holds the in-place changes.
    * - ``stats``
      - The engine's figures, among them the list before the OpenSTA checks
        (``stats.edits``), what each check reverted, and the touched nets.
@@ -299,9 +331,12 @@ of each step at 48,000 cells is in the specification, section
 Example on the reduced block
 ----------------------------
 
-The figures in this section come from one pass of commit ``9058ea0`` on the
-reduced imgpipe block (2,629 standard cells, 500 ps pixel clock), work folder
-``build/pwrec/imgpipe_reduced``, start database SHA-256 ``7d5c01d1...``.
+The figures in this section come from one pass on a clean clone of commit
+``05e3d01``, on the reduced imgpipe block (2,629 standard cells, 500 ps
+pixel clock), work folder ``build/pwrec/imgpipe_reduced`` of that clone,
+start database SHA-256 ``7d5c01d1...``. Later commits changed only
+``check`` with a change list, so the pass itself runs the same at the
+current release.
 
 The configuration is a copy of ``blocks/imgpipe/pwrec/reduced.toml`` placed
 in the build folder, with absolute paths for the database, the work folder
@@ -319,95 +354,124 @@ and the SDC, and four router threads:
    sdc = ["/.../blocks/imgpipe/sdc/imgpipe.sdc"]
    vars = { SIGNOFF_MODE = "func", PIX_PERIOD = "500", clock_tree_built = "1" }
 
-The rest (the test mode, the three corners, the dont-use patterns and the
-optimize settings) is as in ``reduced.toml``. The block's SDC marks the 22
+The rest (the test mode, the three corners, the dont-use patterns, a guard
+band of 7 ps and the optimize settings, 16 iterations with a timer update
+every 8) is as in ``reduced.toml``. The block's SDC marks the 22
 synchronizer and clock-mux cells dont-touch itself, so ``dont_touch`` stays
 empty. The commands were:
 
 .. code-block:: text
 
-   python3 -m pwrec check build/reduced.toml
    python3 -m pwrec run build/reduced.toml > build/logs/run.out 2>&1
    python3 -m pwrec compare build/reduced.toml \
-       build/pwrec/imgpipe_reduced/base/judge build/pwrec/imgpipe_reduced/round1/judge
+       build/pwrec/imgpipe_reduced/base/judge build/pwrec/imgpipe_reduced/closed/judge
 
-``check`` took 13 s and ``run`` 9.8 minutes, and ``run`` ended with exit
-code 1 because one bar was missed. The engine's list held 311 Vt changes,
-3 size changes and 96 removals. The OpenSTA timer check reverted 251 of
-them, and the OpenSTA sweep that follows dropped each of its three batches,
-so ``changes.txt`` holds 124 Vt changes and 35 removals. These lines of the
-pass log show it, and the outcome:
-
-.. code-block:: text
-
-   pwrec: timer check reverted 251 of 410 edits
-   pwrec: timer sweep round 1: batch dropped, 4 endpoints were below their floor, 0 after the drop
-   pwrec: change list: 124 vt, 0 size, 35 remove
-   pwrec: guard band slow: 0.36 ps spread over 172 untouched endpoint checks (was 7.0 ps)
-   pwrec: delivery: round1 meets every bar but the leakage cut with 4.762 uW; vt_only meets every bar
-          but the leakage cut with 4.777 uW
-   pwrec: pass done in 9.8 min, delivered round1, bars missed
-
-Round 1 met every bar but the leakage cut, so there was no back-out and no
-second round. The lines of ``round1/compare/bars.tsv`` that matter most
-were:
+``run`` took 17.8 minutes with four threads and ended with exit code 0.
+The engine's list held 321 Vt changes, 3 size changes and 99 removals. The
+OpenSTA timer check reverted 30 of those 423 edits and left 6 endpoints
+below their floor, and the sweep that follows added Vt steps only on the
+timers, so ``changes.txt`` holds 297 Vt changes, 3 size changes and 99
+removals. Of the 297 Vt changes, 73 lower the Vt, to buy slack for
+removals and higher Vts elsewhere. These lines of the pass log show the
+course of the pass:
 
 .. code-block:: text
 
-   bar                                            scenario  base         result       met  note
-   standard-cell leakage at least 15% below base  typical   5582684.060  4761822.141  no   cut 14.70%
-   standard-cell area no larger                   typical   360.447      357.822      yes
-   no passing endpoint fails setup                func_SS   521 pass     0 fail       yes
-   no hold violation                              func_FF   0            0            yes
-   slew violations no more than base              func_SS   0            0            yes
-   router violations within the no-edit rerun     -         0            0            yes
-   dont-touch nets and cells as in the base       -         0 nets, 22 cells  0 differ  yes
+   pwrec: timer check: 6 endpoints left below their floor
+   pwrec: timer check reverted 30 of 423 edits
+   pwrec: change list: 297 vt, 3 size, 99 remove
+   pwrec judge: func_SS: setup WNS -11.2977 ps TNS -14.4453 ps, hold WNS 0.0 ps, 0 hold violations
+   pwrec: guard band slow: 0.63 ps spread over 96 untouched endpoint checks (was 7.0 ps)
+   pwrec: back-out reverted 15 edits
+   pwrec judge: func_SS: setup WNS -5.9657 ps TNS -6.3701 ps, hold WNS 0.0 ps, 0 hold violations
+   pwrec: in-place closure made 3 Vt changes
+   pwrec: delivery: closed meets every bar with 3.277 uW; vt_only meets every bar with 3.727 uW
+   pwrec: pass done in 17.8 min, delivered closed, bars met
+
+Round 1 failed setup on 3 endpoints in each SS scenario. The worst,
+``u_core.u_fifo.wr_gray\[1\]$_SDFFE_PN0P_/D``, went from +50.4 ps at the
+start to -11.3 ps in ``func_SS``, because buffers on its path were removed and
+the reroute of their nets moved it far more than the guard band. The
+back-out reverted the 15 edits on that path (14 removals and one size
+change), and round 2 left 2 endpoints per SS scenario failing by up to
+6.0 ps. In-place closure then took three cells on those paths from RVT to
+LVT, and the closed result met every bar, so it was delivered. The lines
+of ``closed/compare/bars.tsv`` that matter most were:
+
+.. code-block:: text
+
+   bar                                                     scenario  base              result         met  note
+   standard-cell leakage at least 15% below base           typical   5582684.060       3276513.614    yes  cut 41.31%
+   SRAM leakage unchanged (excluded from the leakage bar)  typical   257799983.956     257799983.956  yes
+   standard-cell area no larger                            typical   360.447           354.046        yes
+   no passing endpoint fails setup                         func_SS   521 pass          0 fail         yes
+   no hold violation                                       func_FF   0                 0              yes
+   slew violations no more than base                       func_SS   0                 0              yes
+   drivers without parasitics no more than base            func_SS   73                73             yes
+   router violations within the no-edit rerun              -         0                 0              yes
+   dont-touch nets and cells as in the base                -         0 nets, 22 cells  0 differ       yes
 
 Leakage is in pW and area in um2. The setup WNS and TNS rows give the worst
-negative slack, so they read 0 on a block with none. ``compare`` on the two
-judgements printed the same table and exited with code 1. Three kinds of
-row from ``reasons.tsv``, with the long endpoint names shortened, were:
+negative slack, so they read 0 on a block with none. The SRAM row checks
+that the leakage of the macros did not change, and it is kept out of the
+leakage cut, which counts standard cells only. The row of drivers without
+parasitics counts the nets that extraction found open or unrouted, and a
+result may not have more of them than the start (73 here, the same in
+every scenario). ``compare`` on the two judgements printed the same table,
+``every bar met``, and exited with code 0. The Vt-only result met every
+bar at 3.727 uW, a cut of 33.24%. Three kinds of row from
+``reasons.tsv``, with the long endpoint names shortened, were:
 
 .. code-block:: text
 
-   inst       master               final                refused                 reason  check  endpoint                 mode  corner  slack
-   _2266_     AND2x2_ASAP7_75t_L   AND2x2_ASAP7_75t_SL  vt:L                    guard   setup  u_out_slice...\[7\]/D    test  slow    6.82
-   _2135_     OR4x1_ASAP7_75t_SL   OR4x1_ASAP7_75t_SL   vt:L                    timing  setup  u_filter.col\[4\]/D      func  slow    -0.29
-   place289   BUFx3_ASAP7_75t_L    BUFx3_ASAP7_75t_R    size:BUFx2_ASAP7_75t_R  price   -      -                        -     -       -
+   inst       master               final                refused                 reason  check  endpoint                   mode  corner  slack
+   _2130_     AND2x2_ASAP7_75t_SL  AND2x2_ASAP7_75t_L   vt:R                    guard   setup  ...g_mem\[1\].u_ram/addr_in[7]  func  slow    0.44
+   _2135_     OR4x1_ASAP7_75t_SL   OR4x1_ASAP7_75t_SL   vt:L                    timing  setup  ...u_store.cur_word\[0\]$_SDFF_PN0_/D  func  slow  -6.06
+   place244   BUFx6f_ASAP7_75t_L   BUFx6f_ASAP7_75t_R   size:BUFx5_ASAP7_75t_R  price   -      -                          -     -       -
 
-The first cell was taken to SLVT, and a step back to LVT would have left
-6.82 ps on a test-mode endpoint, less than the 7 ps guard band. The second
-kept SLVT because LVT would fail a setup endpoint by 0.29 ps. The third
-took RVT but was not downsized, because the saving did not pay for the nets
-that a size change reroutes. Of the 665 rows, 251 are ``reverted`` (the
-timer check), 180 ``guard``, 81 ``timing``, 57 ``port``, 53 ``clock``,
-22 ``dont_touch``, 19 ``macro`` and 2 ``price``. From ``pass.json``:
+The first cell was taken from SLVT to LVT, and a further step to RVT would
+have left 0.44 ps on a setup endpoint, less than the 7 ps guard band. The
+second kept SLVT because LVT would fail a setup endpoint by 6.06 ps. The
+third took RVT but was not downsized, because the saving did not pay for
+the nets that a size change reroutes. Of the 561 rows, 248 are ``guard``,
+133 ``timing``, 57 ``port``, 53 ``clock``, 25 ``reverted`` (the timer
+check), 22 ``dont_touch``, 20 ``macro`` and 3 ``price``. From
+``pass.json``:
 
 .. code-block:: text
 
-   "edits": {"vt": 124, "size": 0, "remove": 35},
+   "edits": {"vt": 297, "size": 3, "remove": 99},
    "guard_band_ps": {"slow": 7.0, "fast": 7.0},
-   "guard_band_round1": {"fast": {"spread_ps": 0.25, "endpoints": 172},
-                         "slow": {"spread_ps": 0.36, "endpoints": 172}},
+   "guard_band_round1": {"fast": {"spread_ps": 0.32, "p99_ps": 0.32, "endpoints": 96},
+                         "slow": {"spread_ps": 0.63, "p99_ps": 0.63, "endpoints": 96}},
+   "reverted_round1": 15,
+   "closure_swaps": 3,
    "delivery": {"candidates": {
-       "round1":  {"failed_bars": 1, "failed_safety_bars": 0, "stdcell_leakage_pw": 4761822.1409},
-       "vt_only": {"failed_bars": 1, "failed_safety_bars": 0, "stdcell_leakage_pw": 4776586.8466}},
-     "delivered": "round1"},
-   "steps": {"baseline judgement": 17.7, "optimize": 59.8, "null replay": 186.4,
-             "replay round 1": 213.5, "judge round 1": 12.9, "vt-only replay": 23.5},
-   "wall_seconds": 589.7
+       "closed":  {"met": true, "failed_bars": 0, "failed_safety_bars": 0, "stdcell_leakage_pw": 3276513.6142},
+       "vt_only": {"met": true, "failed_bars": 0, "failed_safety_bars": 0, "stdcell_leakage_pw": 3727214.5547}},
+     "delivered": "closed"},
+   "delivered": "closed",
+   "met": true,
+   "steps": {"baseline judgement": 21.2, "optimize": 144.6, "null replay": 191.4,
+             "replay round 1": 257.5, "back-out": 13.9, "replay round 2": 227.2,
+             "vt closure": 15.3, "judge closed": 25.7, "vt-only replay": 25.6},
+   "wall_seconds": 1065.4
 
-Both candidates held every safety bar, so the one that leaks less was
-delivered. The route of the 35 touched nets moved the slack of untouched
-endpoints by at most 0.36 ps. The route of the empty list took 3.1 of the
-9.8 minutes and will not recur while the start is unchanged.
+Only the larger steps are shown. Note that ``edits`` counts
+``changes.txt``, while the delivered database lacks the 15 reverted edits
+and holds the 3 in-place changes. Both candidates met every bar, so the one
+that leaks less was delivered. The routes moved the slack of untouched
+endpoints by at most 0.71 ps, far less than the 11 ps that the route took
+from the touched FIFO endpoint. The route of the empty list took 3.2 of the
+17.8 minutes and will not recur while the start is unchanged.
 
-The pass's figure of 14.70% is taken with OpenSTA's default input
+The pass's figure of 41.31% is taken with OpenSTA's default input
 probabilities. The bar is judged on sign-off's figure (next section), which
-was 4.960 uW at the start and 4.203 uW on the delivered database, a cut of
-15.25% that meets the bar. The delivered database also passed sign-off's
-electrical (13 of 13 items), equiv (6 of 6) and frozen (3 of 3) checks.
-Sign-off's other checks were not run on it.
+was 4.960 uW for the CORE cells of the start. Sign-off's leakage of the
+delivered database was not measured, so its cut on sign-off's figure is not
+known. The delivered database passed sign-off's equiv (6 of 6 items) and
+frozen (3 of 3) checks. Sign-off's other checks, electrical among them,
+were not run on it.
 
 Judging a result
 ----------------
@@ -428,8 +492,9 @@ and ``signoff help checks`` describe it. Give every sign-off run its own
    signoff run signoff/imgpipe_reduced.toml -D ODB=build/pwrec/imgpipe_reduced/result.odb \
        --only equiv,frozen --out build/signoff/guide_equiv
 
-On the example these took 17 s and 24 s and ended ``SIGNOFF PARTIAL``,
-which is what a run with ``--only`` gives when every check it ran passed.
+On the example only the second was run. Its equiv and frozen checks took
+20 s each, and it ended ``SIGNOFF PARTIAL``, which is what a run with
+``--only`` gives when every check it ran passed.
 A release needs the whole set, on the start database and the result.
 
 The leakage bar is the sum of ``leakage_w`` over the CORE-class instances of
@@ -442,10 +507,15 @@ each into its own folder, and sum each table by class:
    signoff run signoff/imgpipe_reduced.toml --only power --out build/signoff/guide_power_base
    signoff run signoff/imgpipe_reduced.toml -D ODB=build/pwrec/imgpipe_reduced/result.odb \
        --only power --out build/signoff/guide_power
-   python3 tools/signoff_leakage.py build/signoff/guide_power/power/instances.tsv \
-       build/pwrec/imgpipe_reduced/result.odb
-   signoff_leakage: CORE     2594 instances      4.203 uW
+   python3 tools/signoff_leakage.py build/signoff/guide_power_base/power/instances.tsv \
+       build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base/6_final.odb
+   signoff_leakage: CORE     2629 instances      4.960 uW
    signoff_leakage: BLOCK       2 instances    257.800 uW
+   signoff_leakage: OTHER    6117 instances      0.000 uW
+
+The output above is the start's, from the example, where the power run took
+45 s. The run on the result was not made there. ``OTHER`` holds the fill,
+tap and other physical-only instances, which carry no leakage.
 
 The reason why sign-off's figure differs from the pass's is given in the
 specification, section `Leakage agreement <spec.rst#leakage-agreement>`_.
@@ -493,16 +563,25 @@ commands:
 ``OUT`` must be a new folder outside the start's. Replay refuses a list that
 does not fit the start, such as an edit on a clock or dont-touch cell or a
 from-master that differs, names the line, writes nothing and exits with
-code 2:
+code 2. ``check`` with the list as its second argument finds the same
+refusals without routing. On the example, a copy of ``changes_vt.txt``
+with a wrong from-master gave:
 
 .. code-block:: text
 
-   pwrec replay: .../clock.txt:4: instance clkbuf_0_bus_clk is on the clock network (pin A)
+   pwrec replay: build/cfgtest/badfrom.txt:4: instance _2126_ has master INVx1_ASAP7_75t_L, not INVx1_ASAP7_75t_SL
 
 Keep the judgement in ``OUT/judge`` so that ``compare`` finds ``route.json``
-one folder up. On the example, replaying ``changes.txt`` took 3.96 minutes
-with 0 router violations, the judgement 12 s, and ``compare`` gave the same
-table as the pass, with the same standard-cell leakage of 4,761,822 pW.
+one folder up. On the example, ``changes_vt.txt`` was replayed by hand
+into ``build/hand_vt``. The replay took 11.9 s (``261 Vt changes, every
+wire kept``), the judgement 14.4 s, and ``compare`` met every bar with the
+same standard-cell leakage as the pass's Vt-only result:
+
+.. code-block:: text
+
+   standard-cell leakage at least 15% below base           typical   5582684.060       3727214.555    yes  cut 33.24%
+   router violations within the no-edit rerun              -         0                 -              yes  no wire changed since the start
+
 ``pwrec.judge`` has no entry in the ``pwrec`` command and exits with code 1
 on a failure.
 
@@ -530,6 +609,12 @@ last ``pwrec: step`` line of your pass log, and its log is one of
 the cause is fixed, run the pass again. The judged start and the empty
 list's route are reused.
 
+The pass log may show ``timer check: N endpoints left below their floor``
+before the first route. That is not an error, and the pass goes on with
+those edits. It relies on the routed judgement and the back-out to find and
+revert what really fails (6 endpoints were left on the example, and the
+delivered result met every bar).
+
 After exit code 1, look first at which bars are missed in the delivered
 folder (``pass.json`` ``delivered``) and whether any is a safety bar, that
 is, any bar but the leakage cut. The pass has already tried three things by
@@ -543,17 +628,22 @@ rule chose between it and the routed result. The rule in
 and among those the one with the lowest standard-cell leakage.
 
 * If only the leakage cut is missed, the result is safe to keep. Judge the
-  cut on sign-off's figure before deciding, because the two differ
-  (14.70% in the pass and 15.25% in sign-off on the example).
+  cut on sign-off's figure before deciding, because the two differ (see
+  the specification, section `Leakage agreement <spec.rst#leakage-agreement>`_).
 * If a safety bar is missed in the delivered result, do not sign it off.
   ``endpoint_changes.tsv`` names the failing setup endpoints, and
-  ``backoutN/electrical.tsv`` the new electrical violators. Replay
+  ``backoutN/electrical.tsv``, written only when there were any, the new
+  electrical violators. Replay
   ``changes_vt.txt`` by hand, or a list from which you have removed the
   edits on the failing paths, and judge it as above.
 * If routing moved untouched endpoints more than the guard band, the
   ``guard_band_roundN`` spread shows it. Raise ``guard_band_ps``, or lower
   ``max_touched_nets`` or raise ``touched_net_price_pw`` so that fewer nets
-  are rerouted, and run the pass again.
+  are rerouted, and run the pass again. Note that the guard band covers
+  untouched endpoints only. A routed round can move a touched endpoint far
+  more, where a buffer tree was removed or nets were merged (61.7 ps, from
+  +50.4 to -11.3 ps, on the example), and the back-out handles those, not
+  the guard band.
 * To keep particular cells out of the pass, add their instance patterns to
   ``dont_touch``.
 
