@@ -13,7 +13,9 @@ The tool is specified in [doc/spec.rst](doc/spec.rst). The test block is
 specified in [doc/imgpipe.rst](doc/imgpipe.rst), and the review of the plan is
 kept in [doc/design_review.rst](doc/design_review.rst).
 
-A block owner's guide to running a pass and judging its result is [doc/user_guide.rst](doc/user_guide.rst).
+A block owner's guide to running a pass and judging its result is
+[doc/user_guide.rst](doc/user_guide.rst). It was followed step by step on a
+clean clone of commit `05e3d01`, and its worked example comes from that run.
 
 ## Running it
 
