@@ -89,8 +89,9 @@ electrical and routing bar. Over the 5,294 timed endpoints, setup slack
 moved by -1.44 to +0.19 ps at SS and -0.88 to +0.75 ps at FF, and hold slack
 by -0.42 to +0.60 ps. A full reroute of an unchanged layout therefore moves
 slack by under 1.5 ps here, well inside the 7 ps guard band. This is not
-the guard band's own measurement, which must come from unedited endpoints
-after an edited route, and which is not built yet.
+the guard band's own measurement, which comes from unedited endpoints
+after an edited route (5.2 to 5.4 ps at SS and 2.4 to 2.7 ps at FF in
+`imgpipe_pass2.md`).
 
 ## Bound on the gain
 
