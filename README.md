@@ -179,14 +179,14 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-14. **CI takes 22.8 minutes, over its aim of twenty.** The timed runs of
-   commit `28cae5c` took 19.7 and 18.6 minutes (flow 12.1 and 10.3, pass
-   6.9 and 7.6). The tests that judge and replay the routed reduced block
-   (`test_judge_signoff.py`, `test_dont_touch_nets.py`) need the flow's
-   result, and their 5.1 minutes after it brought the run of commit
-   `3c69076` to 22.8. While the machine's load average stood near 30 a run
-   took 23.3 minutes. The detailed routes of the flow, of the pass and of
-   the dont-touch replay test are the largest steps.
+14. **CI takes 22 to 24 minutes, over its aim of twenty.** Runs 6 and 7
+   from clean clones of commits `54d342a` and `5022e9a` took 23.6 and 22.6
+   minutes, each on a machine shared with another run
+   (`runs/imgpipe_reduced.md`). The flow takes about 10 minutes, and the
+   pass 11 to 12.5, because its OpenSTA check leaves a few endpoints below
+   their floor and every reduced pass needs a second routed round (known
+   issue 3). Earlier runs with one routed round met the aim (18.6 and 19.7
+   minutes at commit `28cae5c`).
 15. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the

@@ -91,6 +91,8 @@ Vt changes closed it. The closed result was delivered:
 | Vt-only list | 3.727 | 33.2% | 360.4 | +7.0 | +14.7 | none of 43 |
 
 That pass took 12.5 minutes, with two routes of about three minutes each.
+CI run 7 (commit `5022e9a`, every core for the flow and twelve threads for
+the pass) gave the same figures in 11.1 minutes.
 
 The relaxation took 45 s of the engine's 73 s. Timing recovery took 12 s,
 against 275 s on the earlier block, which started below zero slack. The
@@ -125,6 +127,7 @@ left the input check to the pass.
 | 4 | `93dd1c4` | 5 to 7 | 9.8 | 6.9 | 17.3 min |
 | 5 | `3c69076` | 3 to 7 | 9.9 | 7.1 | 22.8 min |
 | 6 | `54d342a` | shared with another flow | about 10 | 12.5 | 23.6 min |
+| 7 | `5022e9a` | shared with a full-size pass | 9.8 | 11.1 | 22.6 min |
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
