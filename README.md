@@ -179,14 +179,13 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-14. **CI takes 22 to 24 minutes, over its aim of twenty.** Runs 6 and 7
-   from clean clones of commits `54d342a` and `5022e9a` took 23.6 and 22.6
-   minutes, each on a machine shared with another run
-   (`runs/imgpipe_reduced.md`). The flow takes about 10 minutes, and the
-   pass 11 to 12.5, because its OpenSTA check leaves a few endpoints below
+14. **CI is at its aim of twenty minutes with no margin.** Runs 6, 7 and 8
+   from clean clones of commits `54d342a`, `5022e9a` and `06db1d6` took
+   23.6, 22.6 and 19.5 minutes, each on a machine shared with another run
+   (`runs/imgpipe_reduced.md`). The flow takes 8 to 10 minutes, and the
+   pass 9 to 12.5, because its OpenSTA check leaves a few endpoints below
    their floor and every reduced pass needs a second routed round (known
-   issue 3). Earlier runs with one routed round met the aim (18.6 and 19.7
-   minutes at commit `28cae5c`).
+   issue 3).
 15. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the

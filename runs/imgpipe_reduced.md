@@ -128,6 +128,7 @@ left the input check to the pass.
 | 5 | `3c69076` | 3 to 7 | 9.9 | 7.1 | 22.8 min |
 | 6 | `54d342a` | shared with another flow | about 10 | 12.5 | 23.6 min |
 | 7 | `5022e9a` | shared with a full-size pass | 9.8 | 11.1 | 22.6 min |
+| 8 | `06db1d6` | shared with a full-size pass's engine | about 8 | 9.4 | 19.5 min |
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
