@@ -112,8 +112,11 @@ built, or a weakness found on the way, with its reason.
    the engine, 11.2 in the OpenSTA checks and sweep, and two routed rounds
    of 18 to 19 minutes each, on a machine shared with another full-size
    pass. The engine with the timer correlation fixes, merged after pass 2,
-   took 43 minutes on imgpipe in an optimize-only run (against 20) and has
-   not been run in a whole full-size pass.
+   took about 47 minutes on imgpipe in pass 3 (`runs/imgpipe_pass3.md`),
+   whose second routed round was still running when the work landed, so
+   the code at the head has no delivered full-size result or sign-off. Its
+   first route cut leakage by 73.2% with 3 to 4 endpoints failing setup by
+   up to 2.2 ps, against pass 2's 52 endpoints at up to 37 ps.
 2. **A removed fanout tree failed after the route.** In pass 2 the removal
    of a buffer tree in front of 130 line-store registers passed the engine
    and OpenSTA with the joined networks, and after the route 52 endpoints
@@ -122,7 +125,7 @@ built, or a weakness found on the way, with its reason.
    model of a high-fanout merged net that the router rebuilds.
 3. **The engine's timing still disagrees with OpenSTA.** After the
    correlation fixes the OpenSTA check reverts 7.1% of the engine's edits
-   on the reduced block (CI run 6) and 14.7% on imgpipe (optimize only),
+   on the reduced block (CI run 6) and 13.7% on imgpipe (pass 3),
    against a target of 5% (`runs/imgpipe_correlation.md`). On the reduced
    block the check also leaves a few endpoints below their floor, so the
    first route fails setup and every pass needs the back-out and a second
