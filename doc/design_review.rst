@@ -218,7 +218,8 @@ cover marked open has not landed yet.
        check reverts only edits that move the failing check the right way.
      - ``tests/test_correlation.py``, ``make reduced-correlation`` in CI and
        ``runs/imgpipe_correlation.md``. Open: imgpipe's check still reverts
-       14.7% of the engine's edits, against a target of 5%.
+       13.7% of the engine's edits in the third pass, against a target of
+       5%.
    * - 19
      - Found on the reduced block. A sweep step on a cell driving a side
        input slowed the output slew of a path cell, twelve endpoints ended
