@@ -160,7 +160,14 @@ that is judged on fresh extraction. It runs in seven steps.
    alike. A Vt change keeps the footprint and the pin shapes and moves no
    wire, so the timers on the current extraction predict sign-off for it.
    A failure with no edit in its cone comes from a rerouted neighbour and is
-   closed the same way.
+   closed the same way. A round that misses timing bars only, with every
+   failing endpoint no further below its bar than the round's measured
+   guard band at its corner, is closed in place first. Such a miss is the
+   route's own spread on a path that the engine left near its floor. If
+   the closed result meets every bar but the leakage cut, it is delivered
+   and the pass routes no further round. A deeper miss, or any other
+   failed bar, goes to the back-out, because it points at an edit that the
+   engine misjudged.
 
 The timers of a pass time the slow and fast corners only, and the typical
 process gives leakage. Setup and hold at the typical corner are judged by

@@ -639,21 +639,26 @@ def _judged_failures(config, base_dir, result_dir):
     covers a newly failing endpoint and any loss of WNS or TNS. Hold: any
     endpoint below zero. Scenarios are named as the timers name them.
     """
+    depths = sorted(((depth, scenario, pin, check) for scenario, pin, check, depth
+                     in _failure_depths(config, base_dir, result_dir)), reverse=True)
+    return [(scenario, pin, check) for _, scenario, pin, check in depths]
+
+
+def _failure_depths(config, base_dir, result_dir):
+    """(scenario, pin, check, ps below the bar) of every endpoint that _judged_failures names."""
     roles = {corner.name: corner.role for corner in config.corners}
-    failing = []
+    depths = []
     for path in sorted(Path(result_dir).glob("endpoints_*.tsv")):
-        name = path.stem.removeprefix("endpoints_")
-        mode, _, corner = name.rpartition("_")
+        mode, _, corner = path.stem.removeprefix("endpoints_").rpartition("_")
         scenario = f"{mode}_{roles.get(corner, corner)}"
         base = _read_judged(Path(base_dir) / path.name)
         for pin, (setup, hold) in _read_judged(path).items():
             before = base.get(pin, (None, None))
             if setup is not None and setup < 0 and (before[0] is None or setup < min(0.0, before[0]) - 1e-3):
-                failing.append((min(0.0, before[0] or 0.0) - setup, scenario, pin, "setup"))
+                depths.append((scenario, pin, "setup", min(0.0, before[0] or 0.0) - setup))
             if hold is not None and hold < 0:
-                failing.append((-hold, scenario, pin, "hold"))
-    failing.sort(reverse=True)
-    return [(scenario, pin, check) for _, scenario, pin, check in failing]
+                depths.append((scenario, pin, "hold", -hold))
+    return depths
 
 
 def _judged_by_scenario(config, judge_dir):
@@ -1099,6 +1104,7 @@ def run_pass(config):
 
     # routed rounds, with back-out between them
     delivered = comparison = None
+    closed_early = False
     for round_number in range(1, config.route.max_rounds + 1):
         round_dir = work / f"round{round_number}"
         if round_dir.exists():
@@ -1114,6 +1120,16 @@ def run_pass(config):
         delivered = round_dir
         if comparison.get("met") or round_number == config.route.max_rounds:
             break
+
+        # a shallow timing miss is closed in place before anything is reverted and routed again
+        guard = figures[f"guard_band_round{round_number}"]
+        if _shallow_timing_miss(config, base_judge, round_dir, comparison, guard):
+            closed = _close_in_place(config, round_dir, comparison, work, clock, base_judge, route_reference,
+                                     result, figures, f"closed_round{round_number}")
+            if closed is not None and _failed_safety_bars(closed[1]) == 0:
+                delivered, comparison = closed
+                closed_early = True
+                break
         reverted = backout(config, edits, round_dir, comparison, work / f"backout{round_number}", clock,
                            base_judge, result.stats.get("removal_neighbours"),
                            guard=figures[f"guard_band_round{round_number}"])
@@ -1124,33 +1140,11 @@ def run_pass(config):
         changes_path = _write_changes(work / f"changes_round{round_number + 1}.txt", config, digest, edits)
 
     # in-place Vt closure after the last route
-    if not comparison.get("met"):
-        library = _library(config, cache_dir=work / "cache")
-        session = result.session
-        frozen = {session.design.inst_names[inst] for inst in set(session.book.policy) | set(session.ignored)}
-        swaps, closed = vt_closure(config, delivered, comparison, work / "closure", clock, library, base_judge,
-                                   frozen)
-        figures["closure_swaps"] = len(swaps)
-        if closed is not None:
-            closed_dir = work / "closed"
-            if closed_dir.exists():
-                shutil.rmtree(closed_dir)
-            closed_dir.mkdir()
-            shutil.copy(closed, closed_dir / "result.odb")
-            _write_def(closed_dir / "result.odb", closed_dir / "result.def")
-
-            # a Vt change moves no wire, so the route figures carry over
-            shutil.copy(delivered / "route.json", closed_dir / "route.json")
-            with clock.step("judge closed"):
-                from pwrec.timer import extract_spef
-                extract_spef(_timer_config(config, closed_dir / "result.odb"), closed_dir / "result.spef",
-                             closed_dir / "logs")
-                _judge(closed_dir / "result.odb", closed_dir / "result.spef", config, closed_dir / "judge")
-            closed_comparison = _compare(base_judge, closed_dir / "judge", route_reference)
-            _keep_comparison(closed_comparison, closed_dir)
-            figures["closed"] = _bar_summary(closed_comparison)
-            if _failed_bars(closed_comparison) <= _failed_bars(comparison):
-                delivered, comparison = closed_dir, closed_comparison
+    if not comparison.get("met") and not closed_early:
+        closed = _close_in_place(config, delivered, comparison, work, clock, base_judge, route_reference, result,
+                                 figures, "closed")
+        if closed is not None and _failed_bars(closed[1]) <= _failed_bars(comparison):
+            delivered, comparison = closed
 
     # Vt-only list on the start layout, which keeps every wire, judged every pass
     vt_dir = work / "vt_only"
@@ -1183,9 +1177,66 @@ def run_pass(config):
     return figures
 
 
+def _shallow_timing_miss(config, base_judge, round_dir, comparison, guard):
+    """True when only timing bars fail, each endpoint by no more than the measured guard band of its corner.
+
+    Such a miss is the route's own spread on a path the engine left close to
+    its floor, which a Vt step or two recovers without a new route. A deeper
+    miss points at an edit that the engine misjudged, which the back-out
+    reverts.
+    """
+    failed = [row for row in comparison.get("bars", []) if not row["met"] and not _is_leakage_bar(row)]
+    if not failed or not all(row["bar"].startswith(TIMING_BARS) for row in failed):
+        return False
+    depths = _failure_depths(config, base_judge, round_dir / "judge")
+    if not depths:
+        return False
+    for scenario, _, _, depth in depths:
+        role = "fast" if scenario.endswith("_fast") else "slow"
+        spread = (guard or {}).get(role, {}).get("spread_ps", config.guard_band_ps[role])
+        if depth > float(spread):
+            return False
+    progress(f"{len(depths)} endpoint checks fail by {max(depth for *_, depth in depths):.2f} ps at most, "
+             f"within the guard band, so they are closed in place first")
+    return True
+
+
+def _close_in_place(config, routed, comparison, work, clock, base_judge, route_reference, result, figures, name):
+    """Vt closure on a routed result, judged afresh; returns (folder, comparison) or None."""
+    library = _library(config, cache_dir=work / "cache")
+    session = result.session
+    frozen = {session.design.inst_names[inst] for inst in set(session.book.policy) | set(session.ignored)}
+    swaps, closed = vt_closure(config, routed, comparison, work / f"closure_{name}", clock, library, base_judge,
+                               frozen)
+    figures["closure_swaps" if name == "closed" else f"{name}_swaps"] = len(swaps)
+    if closed is None:
+        return None
+    closed_dir = work / name
+    if closed_dir.exists():
+        shutil.rmtree(closed_dir)
+    closed_dir.mkdir()
+    shutil.copy(closed, closed_dir / "result.odb")
+    _write_def(closed_dir / "result.odb", closed_dir / "result.def")
+
+    # a Vt change moves no wire, so the route figures carry over
+    shutil.copy(routed / "route.json", closed_dir / "route.json")
+    with clock.step(f"judge {name}"):
+        from pwrec.timer import extract_spef
+        extract_spef(_timer_config(config, closed_dir / "result.odb"), closed_dir / "result.spef",
+                     closed_dir / "logs")
+        _judge(closed_dir / "result.odb", closed_dir / "result.spef", config, closed_dir / "judge")
+    closed_comparison = _compare(base_judge, closed_dir / "judge", route_reference)
+    _keep_comparison(closed_comparison, closed_dir)
+    figures[name] = _bar_summary(closed_comparison)
+    return closed_dir, closed_comparison
+
+
 DELIVERY_RULE = ("of the results that meet every bar but the leakage cut, the one with the lowest standard-cell "
                  "leakage at the typical corner, the routed result on a tie; with none, the one with fewer failed "
                  "bars, the routed result on a tie")
+
+
+TIMING_BARS = ("setup WNS", "setup TNS", "no passing endpoint fails setup", "no hold violation")
 
 
 def _is_leakage_bar(row):
