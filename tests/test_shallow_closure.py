@@ -163,6 +163,14 @@ def test_any_other_failed_bar_sends_a_shallow_miss_to_the_backout(load_config, t
     assert verdict is False
 
 
+def test_an_endpoint_the_result_lacks_is_not_shallow(load_config, tmp_path):
+    print("shallow setup miss on ff1/D while the result lacks ff2/D, which passed in the base: back-out")
+    config = load_config()
+    verdict = _shallow(config, tmp_path, None, {("SS", "ff1/D"): (-1.0, 12.0), ("SS", "ff2/D"): None},
+                       _guard(3.0, 3.0))
+    assert verdict is False
+
+
 @pytest.mark.parametrize("base, result, expected", [
     ((-20.0, 12.0), (-23.0, 12.0), True),
     ((-20.0, 12.0), (-25.0, 12.0), False),
