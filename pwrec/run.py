@@ -644,6 +644,16 @@ def _judged_failures(config, base_dir, result_dir):
     return [(scenario, pin, check) for _, scenario, pin, check in depths]
 
 
+def _lost_endpoints(base_dir, result_dir):
+    """Endpoints of the base judgement that the result's judgement lacks, which count as failing."""
+    lost = []
+    for path in sorted(Path(base_dir).glob("endpoints_*.tsv")):
+        result_path = Path(result_dir) / path.name
+        present = _read_judged(result_path) if result_path.is_file() else {}
+        lost += [(path.stem, pin) for pin in _read_judged(path) if pin not in present]
+    return lost
+
+
 def _failure_depths(config, base_dir, result_dir):
     """(scenario, pin, check, ps below the bar) of every endpoint that _judged_failures names."""
     roles = {corner.name: corner.role for corner in config.corners}
@@ -1189,7 +1199,7 @@ def _shallow_timing_miss(config, base_judge, round_dir, comparison, guard):
     if not failed or not all(row["bar"].startswith(TIMING_BARS) for row in failed):
         return False
     depths = _failure_depths(config, base_judge, round_dir / "judge")
-    if not depths:
+    if not depths or _lost_endpoints(base_judge, round_dir / "judge"):
         return False
     for scenario, _, _, depth in depths:
         role = "fast" if scenario.endswith("_fast") else "slow"

@@ -197,12 +197,3 @@ built, or a weakness found on the way, with its reason.
    fit in CI. Each row gives its reason.
 16. **The second release is not built:** the entropy coder and the second
    netlist drop of the pipeline.
-17. **A lost endpoint does not stop the in-place closure.** The
-   specification counts an endpoint that passed setup in the base and is
-   missing from the result as failing. The check for a shallow timing miss
-   measures depth on the result's endpoints only, so a round with one
-   shallow failure and one lost endpoint is closed in place before the
-   back-out. `test_an_endpoint_the_result_lacks_is_not_shallow` in
-   `tests/test_shallow_closure.py` fails on it. The closed result still
-   fails the passing-endpoint bar and falls through to the back-out, so
-   the cost is the time of the closure.
