@@ -101,7 +101,7 @@ removals, 1,053 of them hold buffers.
 The reduced block in CI (2,629 cells at 500 ps) meets every bar, with a
 leakage cut of 41.3% (5.583 to 3.277 uW, the pass's own judgement) in CI
 run 6 of commit `54d342a` (see `runs/imgpipe_reduced.md`). CI's time is in
-known issue 14.
+known issue 13.
 
 ## Known issues
 
@@ -168,32 +168,29 @@ built, or a weakness found on the way, with its reason.
    log to standard output only. There is no `pwrec` command to judge a hand replay
    (`python3 -m pwrec.judge` does it). `compare`'s dont-touch row ignores
    the configuration's `dont_touch` patterns.
-11. **Hold-buffer count.** The start database holds 1,616 instances named
-   `hold*` (all BUFx2_R), while the flow's logs report far fewer inserted
-   by hold repair. The difference was not traced.
-12. **The stock flow needed two workarounds.** Its power recovery called
+11. **The stock flow needed two workarounds.** Its power recovery called
    `report_power` without a scene and stopped with STA-0103 under CORNERS
    (a global-route hook names the first scene), and dont-touch on the
    synchronizers stopped the tree builder (ODB-0370) and hold repair
    (RSZ-3009), so the owner's dont-touch set binds sign-off and pwrec only.
-13. **Block figures.** The reduced block has 2,629 standard cells with
+12. **Block figures.** The reduced block has 2,629 standard cells with
    2-bit pixels, but fills only about a quarter of its core outside the
    SRAMs, below the plan's 65%, because the 42 um SRAMs set its die. A
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-14. **CI is at its aim of twenty minutes with no margin.** Runs 6, 7 and 8
+13. **CI is at its aim of twenty minutes with no margin.** Runs 6, 7 and 8
    from clean clones of commits `54d342a`, `5022e9a` and `06db1d6` took
    23.6, 22.6 and 19.5 minutes, each on a machine shared with another run
    (`runs/imgpipe_reduced.md`). The flow takes 8 to 10 minutes, and the
    pass 9 to 12.5, because its OpenSTA check leaves a few endpoints below
    their floor and every reduced pass needs a second routed round (known
    issue 3).
-15. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
+14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the
    relaxation's fan-in and back-propagation terms and the timers' apply in
    Tcl have no unit case, and a whole reduced pass for each fault would not
    fit in CI. Each row gives its reason.
-16. **The second release is not built:** the entropy coder and the second
+15. **The second release is not built:** the entropy coder and the second
    netlist drop of the pipeline.

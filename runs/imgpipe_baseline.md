@@ -29,9 +29,17 @@ baseline.
 The RVT baseline holds 43,038 RVT, 1,516 LVT and 4,523 SLVT cells and the
 twelve SRAMs (see `imgpipe_rvt_placement.png`, cells colored by flavor: RVT
 blue, LVT green, SLVT red, SRAM grey). Cells and SRAMs fill 64% of the core.
-The flow inserted 979 hold buffers after the tree and one after global
-routing; power recovery changed 42 cells (its log reports 560 resizes,
-which count tries; see below).
+The hold repair after the tree inserted all 1,616 hold buffers (`hold*`,
+BUFx2_R): `3_place.odb` holds none, and `4_cts.odb`, `5_1_grt.odb` and
+`6_final.odb` hold 1,616 each. Its log understates the count. The buffer
+column of its iteration table starts again from zero ten times, and the
+closing line reports one buffer:
+
+    [INFO RSZ-0046] Found 462 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+
+Hold repair at global route found no violation. Power recovery changed 42
+cells (its log reports 560 resizes, which count tries; see below).
 
 ## What went wrong on the way
 
