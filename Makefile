@@ -19,10 +19,10 @@ unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model
 
 # CI: the unit and model tests that need no layout beside the reduced
-# block's stock flow, then the tests on its routed database and the
-# planted faults beside the timer correlation and one pass. The correlation
-# and the pass share the reduced block's work folder and library cache, so
-# they run one after the other.
+# block's stock flow, then the tests on its routed database, the planted
+# faults, the timer correlation and one pass side by side. The correlation
+# writes into a folder of its own and shares only the library cache, whose
+# files are replaced whole.
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
@@ -32,8 +32,9 @@ ci:
 	test $$flow -eq 0
 	PWREC_TEST_THREADS=4 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
 	$(MAKE) --no-print-directory faults FAULT_JOBS=1 > build/faults.log 2>&1 & faults=$$!; \
-	$(MAKE) --no-print-directory reduced-correlation; correlation=$$?; \
+	$(MAKE) --no-print-directory reduced-correlation > build/correlation.log 2>&1 & correlation=$$!; \
 	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
+	wait $$correlation; correlation=$$?; cat build/correlation.log; \
 	wait $$routed; routed=$$?; cat build/unit_routed.log; \
 	wait $$faults; faults=$$?; cat build/faults.log; \
 	test $$routed -eq 0 || { echo "ci: a test on the routed reduced block failed"; exit 1; }; \
@@ -67,7 +68,7 @@ reduced-pass:
 # The engine's slack against OpenSTA's on a probe list; a check off by more
 # than the tolerance (exit 1) is reported and listed, a crash fails CI.
 reduced-correlation:
-	$(PYTHON) -m pwrec correlate $(REDUCED_CONFIG); status=$$?; \
+	$(PYTHON) -m pwrec correlate $(REDUCED_CONFIG) --out build/pwrec/imgpipe_reduced_correlate; status=$$?; \
 	test $$status -le 1 || exit $$status
 
 faults:

@@ -24,11 +24,11 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the unit and model tests that need no layout beside the reduced
-image pipeline's stock ORFS flow, then the tests that judge or replay the
-routed block, then the timer correlation on it and one whole `pwrec run`
-pass, printing its bar table, with the faults listed in
-`tests/faults/table.tsv` planted beside them. The correlation runs before
-the pass, not beside it, because both use the block's work folder.
+image pipeline's stock ORFS flow, then, side by side, the tests that judge
+or replay the routed block, the timer correlation on it (in
+`build/pwrec/imgpipe_reduced_correlate`), one whole `pwrec run` pass,
+which prints its bar table, and the faults listed in
+`tests/faults/table.tsv`.
 `.ci/run` installs numpy and pytest first. The flow takes every core of
 the machine and the pass twelve threads. CI
 fails on a crash, bad input, a failing test, a correlation that cannot run,
