@@ -1,1 +1,3 @@
 # pwrec post-route leakage recovery
+
+__version__ = "1.0"

@@ -4,6 +4,7 @@ import argparse
 import sys
 import traceback
 
+from pwrec import __version__
 from pwrec import config as config_module
 from pwrec.changes import ChangeListError
 from pwrec.config import ConfigError
@@ -73,6 +74,7 @@ def _correlate(args):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="pwrec", description="Post-route leakage recovery for routed ASAP7 blocks.")
+    parser.add_argument("--version", action="version", version=f"pwrec {__version__}")
     commands = parser.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("check", help="validate every input and write nothing")

@@ -8,6 +8,7 @@ import subprocess
 import time
 from pathlib import Path
 
+from pwrec import __version__
 from pwrec import changes as changes_module
 from pwrec.changes import ChangeList, Edit, read_changes, sha256_file, write_changes
 from pwrec.cli import InputError
@@ -1090,7 +1091,7 @@ def run_pass(config):
     work = config.work
     work.mkdir(parents=True, exist_ok=True)
     clock = Clock()
-    figures = {"command": "run", "design": config.name, "start": str(config.database),
+    figures = {"command": "run", "version": __version__, "design": config.name, "start": str(config.database),
                "guard_band_ps": config.guard_band_ps,
                "touched_net_price_pw": config.optimize.touched_net_price_pw,
                "max_touched_nets": config.optimize.max_touched_nets}
