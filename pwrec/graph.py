@@ -53,11 +53,16 @@ class DelayCache:
         key = (master, corner, from_pin, to_pin, edge_in, round(slew, 3), round(load, 5), early)
         value = self.memo.get(key)
         if value is None:
-            self.lookups += 1
-            found = self.lib.edge_delays(master, corner, from_pin, to_pin, EDGE_NAMES[edge_in],
-                                         key[5], key[6], early=early)
-            value = {EDGE_NAMES.index(name): pair for name, pair in found.items()}
-            self.memo[key] = value
+            value = self._edge(key)
+        return value
+
+    def _edge(self, key):
+        master, corner, from_pin, to_pin, edge_in, slew, load, early = key
+        self.lookups += 1
+        found = self.lib.edge_delays(master, corner, from_pin, to_pin, EDGE_NAMES[edge_in],
+                                     slew, load, early=early)
+        value = {EDGE_NAMES.index(name): pair for name, pair in found.items()}
+        self.memo[key] = value
         return value
 
     def pin_cap(self, master, pin, corner):
@@ -216,6 +221,7 @@ class DeltaTimer:
         self.net_sinks = [list(sinks) for sinks in design.net_sinks]
         self.masters = list(design.masters)
         self.removed = set()
+        self.constraint_memo = {}
         self.networks = {}
         self.merged_nets = set()
         self._build_arcs()
@@ -421,6 +427,7 @@ class DeltaTimer:
         self.WD = [list(v) for v in self.WD0]
         self._wire_offsets()
         self.cell_offsets = [dict() for _ in self.scenarios]
+        self.cell_plans = [dict() for _ in self.scenarios]
         self.edge_cache = [dict() for _ in self.scenarios]
         self.arc_cache = [dict() for _ in self.scenarios]
         self.shield = [dict() for _ in self.scenarios]
@@ -481,17 +488,25 @@ class DeltaTimer:
         corner = self.corners[k]
         short = self.pin_short
         cache = self.cache
+        memo = cache.memo
         values = []
         for source, target in self.inst_arcs[inst]:
-            capacitance = load(target)
+            capacitance = round(load(target), 5)
+            source_name, target_name = short[source], short[target]
             per_edge = []
             for edge in (0, 1):
                 index = 2 * source + edge
-                per_edge.append((
-                    cache.edge(master, corner, short[source], short[target], edge,
-                               late_slew(index), capacitance, False),
-                    cache.edge(master, corner, short[source], short[target], edge,
-                               early_slew(index), capacitance, True)))
+                key = (master, corner, source_name, target_name, edge, round(late_slew(index), 3),
+                       capacitance, False)
+                late = memo.get(key)
+                if late is None:
+                    late = cache._edge(key)
+                key = (master, corner, source_name, target_name, edge, round(early_slew(index), 3),
+                       capacitance, True)
+                early = memo.get(key)
+                if early is None:
+                    early = cache._edge(key)
+                per_edge.append((late, early))
             values.append(per_edge)
         return values
 
@@ -867,72 +882,54 @@ class DeltaTimer:
         late_k, early_k = self.settings.derate_late, self.settings.derate_early
         epsilon = self.settings.epsilon_ps
         changed = []
-        arcs = self.inst_arcs[inst]
+        dirty = inst in trial.dirty
         for k in range(len(self.scenarios)):
-            rows, late_offsets, early_offsets = self._offsets(k, inst)
+            plan, targets, late_offsets, early_offsets = self._plan(k, inst)
             XL_trial, XE_trial, TL_trial, TE_trial = trial.XL[k], trial.XE[k], trial.TL[k], trial.TE[k]
             XL, XE, TL, TE = self.XL[k], self.XE[k], self.TL[k], self.TE[k]
             XL0, XE0 = self.XL0[k], self.XE0[k]
-            L_trial, L_base = trial.L[k], self.L[k]
 
-            def late_slew(index):
-                value = TL_trial.get(index)
-                return TL[index] if value is None else value
-
-            def early_slew(index):
-                value = TE_trial.get(index)
-                return TE[index] if value is None else value
-
-            shield_trial, shield = trial.shield[k], self.shield[k]
-
-            def load(pin):
-                net = self.net_of(pin, trial)
-                if net < 0:
-                    return 0.0
-                value = L_trial.get(net)
-                value = L_base[net] if value is None else value
-                return value + shield_trial.get(net, shield.get(net, 0.0))
-
-            if inst in trial.dirty:
-                values = self.edge_values(k, inst, master, late_slew, early_slew, load)
+            if dirty:
+                values = self._trial_edge_values(trial, k, inst, master)
                 trial.edge_cache[k][inst] = values
             else:
                 values = self.edge_cache[k].get(inst)
                 if values is None:
-                    values = self.edge_values(k, inst, master, late_slew, early_slew, load)
+                    values = self._trial_edge_values(trial, k, inst, master)
                     self.edge_cache[k][inst] = values
 
             # the largest shift of each target edge over its arcs
             best, least, slew_late, slew_early = {}, {}, {}, {}
-            for (source, target), per_edge, row in zip(arcs, values, rows):
-                for edge_in, (late_map, early_map) in enumerate(per_edge):
-                    s = 2 * source + edge_in
+            for (s, t, entries), per_edge in zip(plan, values):
+                for late_map, early_map in per_edge:
                     late_value = XL_trial.get(s)
                     late_shift = (XL[s] if late_value is None else late_value) - XL0[s]
                     early_value = XE_trial.get(s)
                     early_shift = (XE[s] if early_value is None else early_value) - XE0[s]
+                    row = entries[s & 1]
                     for edge_out, (delay, slew) in late_map.items():
-                        t = 2 * target + edge_out
-                        entry = row.get((edge_in, edge_out))
+                        target = t + edge_out
+                        entry = row[edge_out]
                         if entry is not None and entry[0] != INF:
                             shift = late_shift + late_k * (delay - entry[2]) - entry[0]
-                            if shift > best.get(t, -INF):
-                                best[t] = shift
-                        if slew > slew_late.get(t, -INF):
-                            slew_late[t] = slew
+                            if shift > best.get(target, -INF):
+                                best[target] = shift
+                        if slew > slew_late.get(target, -INF):
+                            slew_late[target] = slew
                     for edge_out, (delay, slew) in early_map.items():
-                        t = 2 * target + edge_out
-                        entry = row.get((edge_in, edge_out))
+                        target = t + edge_out
+                        entry = row[edge_out]
                         if entry is not None and entry[1] != INF:
                             shift = early_shift + early_k * (delay - entry[3]) + entry[1]
-                            if shift < least.get(t, INF):
-                                least[t] = shift
-                        if slew < slew_early.get(t, INF):
-                            slew_early[t] = slew
+                            if shift < least.get(target, INF):
+                                least[target] = shift
+                        if slew < slew_early.get(target, INF):
+                            slew_early[target] = slew
+                    s += 1
 
             # new values of each target edge
             moved_pins = set()
-            for t in set(late_offsets) | set(early_offsets):
+            for t in targets:
                 moved = False
                 if t in best:
                     new = XL0[t] + best[t]
@@ -963,6 +960,47 @@ class DeltaTimer:
                     changed.append(target)
         return changed
 
+    def _trial_edge_values(self, trial, k, inst, master):
+        TL_trial, TE_trial, TL, TE = trial.TL[k], trial.TE[k], self.TL[k], self.TE[k]
+        L_trial, L_base = trial.L[k], self.L[k]
+        shield_trial, shield = trial.shield[k], self.shield[k]
+
+        def late_slew(index):
+            value = TL_trial.get(index)
+            return TL[index] if value is None else value
+
+        def early_slew(index):
+            value = TE_trial.get(index)
+            return TE[index] if value is None else value
+
+        def load(pin):
+            net = self.net_of(pin, trial)
+            if net < 0:
+                return 0.0
+            value = L_trial.get(net)
+            value = L_base[net] if value is None else value
+            return value + shield_trial.get(net, shield.get(net, 0.0))
+
+        return self.edge_values(k, inst, master, late_slew, early_slew, load)
+
+    def _plan(self, k, inst):
+        """The offsets of inst laid out for _evaluate_cell, with its target edges in a fixed order.
+
+        Each arc gives (rise index of its source, rise index of its target,
+        the base entry of every input and output edge pair or None).
+        """
+        found = self.cell_plans[k].get(inst)
+        if found is not None:
+            return found
+        rows, late_offsets, early_offsets = self._offsets(k, inst)
+        plan = []
+        for (source, target), row in zip(self.inst_arcs[inst], rows):
+            entries = tuple(tuple(row.get((edge_in, edge_out)) for edge_out in (0, 1)) for edge_in in (0, 1))
+            plan.append((2 * source, 2 * target, entries))
+        found = (plan, list(set(late_offsets) | set(early_offsets)), late_offsets, early_offsets)
+        self.cell_plans[k][inst] = found
+        return found
+
     def _fold_slew(self, trial, k, pin):
         TL_trial, TL = trial.TL[k], self.TL[k]
         rise, fall = 2 * pin, 2 * pin + 1
@@ -978,27 +1016,31 @@ class DeltaTimer:
         late_k, early_k = self.settings.derate_late, self.settings.derate_early
         moved_pins = trial.pin_net
         endpoint_pins = self.endpoint_pins
+        scenarios = [(k, trial.XL[k], trial.XE[k], trial.TL[k], trial.TE[k], self.XL[k], self.XE[k],
+                      self.TL[k], self.TE[k], trial.WD[k], self.WD[k])
+                     for k in range(len(self.scenarios))]
+        d_rise, d_fall = 2 * driver, 2 * driver + 1
         for sink in trial.net_sinks.get(net, self.net_sinks[net]):
             moved = slewed = False
-            for k in range(len(self.scenarios)):
-                XL_trial, XE_trial, TL_trial, TE_trial = trial.XL[k], trial.XE[k], trial.TL[k], trial.TE[k]
-                XL, XE, TL, TE = self.XL[k], self.XE[k], self.TL[k], self.TE[k]
-                wire = trial.WD[k].get(sink)
+            on_moved = sink in moved_pins
+            for k, XL_trial, XE_trial, TL_trial, TE_trial, XL, XE, TL, TE, WD_trial, WD in scenarios:
+                wire = WD_trial.get(sink)
                 if wire is None:
-                    wire = self.WD[k][sink]
+                    wire = WD[sink]
+                if on_moved:
+                    offsets = (trial.moved_late[k], trial.moved_early[k], trial.moved_slew[k],
+                               trial.moved_slew_early[k])
+                else:
+                    offsets = (self.woff_late[k], self.woff_early[k], self.woff_slew[k],
+                               self.woff_slew_early[k])
+                late_offsets, early_offsets, slew_offsets, early_slew_offsets = offsets
                 pin_moved = False
-                for edge in (0, 1):
-                    i, d = 2 * sink + edge, 2 * driver + edge
-                    if sink in moved_pins:
-                        late_off = trial.moved_late[k].get(i, 0.0)
-                        early_off = trial.moved_early[k].get(i, 0.0)
-                        slew_off = trial.moved_slew[k].get(i, 0.0)
-                        early_slew_off = trial.moved_slew_early[k].get(i, 0.0)
-                    else:
-                        late_off = self.woff_late[k].get(i, 0.0)
-                        early_off = self.woff_early[k].get(i, 0.0)
-                        slew_off = self.woff_slew[k].get(i, 0.0)
-                        early_slew_off = self.woff_slew_early[k].get(i, 0.0)
+                i = 2 * sink
+                for d in (d_rise, d_fall):
+                    late_off = late_offsets.get(i, 0.0)
+                    early_off = early_offsets.get(i, 0.0)
+                    slew_off = slew_offsets.get(i, 0.0)
+                    early_slew_off = early_slew_offsets.get(i, 0.0)
                     drive_late = XL_trial.get(d, XL[d])
                     drive_early = XE_trial.get(d, XE[d])
                     new_late = drive_late + late_k * wire + late_off if drive_late != -INF else XL[i]
@@ -1021,6 +1063,7 @@ class DeltaTimer:
                     if abs(new_early_slew - TE_trial.get(i, TE[i])) > epsilon:
                         TE_trial[i] = new_early_slew
                         pin_moved = slewed = True
+                    i += 1
                 if pin_moved:
                     moved = True
                     self._fold_slew(trial, k, sink)
@@ -1128,17 +1171,28 @@ class DeltaTimer:
             return (0.0, 0.0), (0.0, 0.0)
         corner = self.corners[k]
         data, clock_name = self.pin_short[pin], self.pin_short[clock]
-        lib = self.cache.lib
+        constraint = self._constraint_edges
         try:
-            setup_new = lib.constraint_edges(master, data, clock_name, corner, late_now, clock_early, True)
-            setup_old = lib.constraint_edges(base, data, clock_name, corner, late_then, TE0[clock_index], True)
-            hold_new = lib.constraint_edges(master, data, clock_name, corner, early_now, clock_late, False)
-            hold_old = lib.constraint_edges(base, data, clock_name, corner, early_then, TL0[clock_index], False)
+            setup_new = constraint(master, data, clock_name, corner, late_now, clock_early, True)
+            setup_old = constraint(base, data, clock_name, corner, late_then, TE0[clock_index], True)
+            hold_new = constraint(master, data, clock_name, corner, early_now, clock_late, False)
+            hold_old = constraint(base, data, clock_name, corner, early_then, TL0[clock_index], False)
         except (AttributeError, KeyError, LookupError, ValueError):
             return (0.0, 0.0), (0.0, 0.0)
         setup = tuple(setup_old.get(name, 0.0) - setup_new.get(name, 0.0) for name in EDGE_NAMES)
         hold = tuple(hold_old.get(name, 0.0) - hold_new.get(name, 0.0) for name in EDGE_NAMES)
         return setup, hold
+
+    def _constraint_edges(self, master, data, clock_name, corner, data_slews, clock_slew, setup):
+        key = (master, data, clock_name, corner, data_slews, clock_slew, setup)
+        found = self.constraint_memo.get(key)
+        if found is None:
+            if len(self.constraint_memo) > 1000000:
+                self.constraint_memo.clear()
+            found = self.cache.lib.constraint_edges(master, data, clock_name, corner, data_slews, clock_slew,
+                                                    setup)
+            self.constraint_memo[key] = found
+        return found
 
     def _electrical(self, trial):
         """Record every pin or net that the trial takes over its slew or capacitance limit.

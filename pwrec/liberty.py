@@ -382,9 +382,44 @@ def _segment(axis, value):
     if axis is None or len(axis) < 2:
         return 0, None
     last = len(axis) - 2
-    index = min(max(bisect.bisect_right(axis, value) - 1, 0), last)
+    index = bisect.bisect_right(axis, value) - 1
+    if index < 0:
+        index = 0
+    elif index > last:
+        index = last
     low = axis[index]
     return index, (value - low) / (axis[index + 1] - low)
+
+
+def _at(rows, i, tx, j, ty):
+    if tx is None and ty is None:
+        return rows[0][0]
+    if tx is None:
+        row = rows[0]
+        return row[j] + ty * (row[j + 1] - row[j])
+    if ty is None:
+        return rows[i][0] + tx * (rows[i + 1][0] - rows[i][0])
+    low = rows[i]
+    high = rows[i + 1]
+    return ((1.0 - tx) * (1.0 - ty) * low[j] + tx * (1.0 - ty) * high[j]
+            + tx * ty * high[j + 1] + (1.0 - tx) * ty * low[j + 1])
+
+
+def same_axes(first, second):
+    return first.axis_1 == second.axis_1 and first.axis_2 == second.axis_2
+
+
+def lookup_pair(first, second, x, y=0.0, shared=False):
+    """first.lookup(x, y) and second.lookup(x, y), exactly as Table.lookup gives them.
+
+    With shared set the caller vouches that both tables have the same axes,
+    so the axes are searched once.
+    """
+    if not shared:
+        return first.lookup(x, y), second.lookup(x, y)
+    i, tx = _segment(first.axis_1, x)
+    j, ty = _segment(first.axis_2, y)
+    return _at(first.rows, i, tx, j, ty), _at(second.rows, i, tx, j, ty)
 
 
 # Cells

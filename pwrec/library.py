@@ -27,7 +27,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .liberty import LibertyError, cached_path, parse_expr, probability, read_liberty
+from .liberty import LibertyError, cached_path, lookup_pair, parse_expr, probability, read_liberty, same_axes
 
 ROW_HEIGHT_UM = 0.27
 ROLES = ("slow", "typical", "fast")
@@ -280,16 +280,41 @@ class CellLibrary:
         max (or min with early) of each. in_slew is one slew or a
         (rise, fall) pair. An output edge that no arc produces is left out.
         """
+        if isinstance(in_slew, (tuple, list)):
+            slew_of = {"rise": in_slew[0], "fall": in_slew[1]}
+        else:
+            slew_of = {"rise": in_slew, "fall": in_slew}
+        pick = min if early else max
+        result = {}
+        for edge_out, edge, delay_table, slew_table, shared in \
+                self.delay_tables(master, corner, from_pin, to_pin):
+            slew = slew_of[edge]
+            if slew_table is None:
+                delay, out_slew = delay_table.lookup(slew, load), 0.0
+            else:
+                delay, out_slew = lookup_pair(delay_table, slew_table, slew, load, shared)
+            found = result.get(edge_out)
+            if found is not None:
+                result[edge_out] = (pick(found[0], delay), pick(found[1], out_slew))
+            else:
+                result[edge_out] = (delay, out_slew)
+        return result
+
+    def delay_tables(self, master, corner, from_pin, to_pin):
+        """[(output edge, input edge, delay table, slew table, same axes)] of the arcs
+        from_pin -> to_pin, in the order that delay_edges takes them."""
+        memo = self.__dict__.setdefault("_delay_tables", {})
+        key = (master, corner, from_pin, to_pin)
+        found = memo.get(key)
+        if found is not None:
+            return found
         cell = self.liberty_cell(master, corner)
         if to_pin not in cell.pins:
             raise LibraryError(f"{master} has no pin {to_pin}")
         arcs = [arc for arc in cell.pins[to_pin].arcs if arc.is_delay and arc.related_pin == from_pin]
         if not arcs:
             raise LibraryError(f"{master} has no timing arc {from_pin} -> {to_pin}")
-        slews = in_slew if isinstance(in_slew, (tuple, list)) else (in_slew, in_slew)
-        slew_of = {"rise": slews[0], "fall": slews[1]}
-        pick = min if early else max
-        result = {}
+        found = []
         for arc in arcs:
             edge_in = _EDGE_ARCS.get(arc.timing_type)
             for edge_out, delay_table, slew_table in (("rise", arc.cell_rise, arc.rise_transition),
@@ -304,18 +329,13 @@ class CellLibrary:
                     inputs = (edge_in,)
                 else:
                     inputs = _DELAY_EDGES.get(arc.timing_sense, _DELAY_EDGES["non_unate"])[edge_out]
+                shared = slew_table is not None and same_axes(delay_table, slew_table)
                 for edge in inputs:
-                    slew = slew_of[edge]
-                    delay = delay_table.lookup(slew, load)
-                    out_slew = slew_table.lookup(slew, load) if slew_table is not None else 0.0
-                    if edge_out in result:
-                        old_delay, old_slew = result[edge_out]
-                        result[edge_out] = (pick(old_delay, delay), pick(old_slew, out_slew))
-                    else:
-                        result[edge_out] = (delay, out_slew)
-        if not result:
+                    found.append((edge_out, edge, delay_table, slew_table, shared))
+        if not found:
             raise LibraryError(f"{master} arc {from_pin} -> {to_pin} has no delay table")
-        return result
+        memo[key] = found
+        return found
 
     def edge_tables(self, master, corner, from_pin, to_pin):
         """Tables of the arcs from_pin -> to_pin by input edge (an addition to delay).
@@ -362,16 +382,30 @@ class CellLibrary:
         over conditional arcs. Empty if no arc starts on that edge."""
         pick = min if early else max
         result = {}
-        for edge_out, delay_table, slew_table in \
-                self.edge_tables(master, corner, from_pin, to_pin).get(edge_in, ()):
-            delay = delay_table.lookup(in_slew, load)
-            out_slew = slew_table.lookup(in_slew, load) if slew_table is not None else 0.0
-            if edge_out in result:
-                old_delay, old_slew = result[edge_out]
-                result[edge_out] = (pick(old_delay, delay), pick(old_slew, out_slew))
+        for edge_out, delay_table, slew_table, shared in \
+                self._shared_edge_tables(master, corner, from_pin, to_pin).get(edge_in, ()):
+            if slew_table is None:
+                delay, out_slew = delay_table.lookup(in_slew, load), 0.0
+            else:
+                delay, out_slew = lookup_pair(delay_table, slew_table, in_slew, load, shared)
+            found = result.get(edge_out)
+            if found is not None:
+                result[edge_out] = (pick(found[0], delay), pick(found[1], out_slew))
             else:
                 result[edge_out] = (delay, out_slew)
         return result
+
+    def _shared_edge_tables(self, master, corner, from_pin, to_pin):
+        memo = self.__dict__.setdefault("_shared_edge_tables_memo", {})
+        key = (master, corner, from_pin, to_pin)
+        found = memo.get(key)
+        if found is None:
+            found = {edge: [(edge_out, delay_table, slew_table,
+                             slew_table is not None and same_axes(delay_table, slew_table))
+                            for edge_out, delay_table, slew_table in tables]
+                     for edge, tables in self.edge_tables(master, corner, from_pin, to_pin).items()}
+            memo[key] = found
+        return found
 
     def delay(self, master, corner, from_pin, to_pin, in_slew, load, early=False):
         """(delay, out_slew) in ps over the arcs from_pin -> to_pin.

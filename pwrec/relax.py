@@ -215,10 +215,14 @@ def local_choice(session, inst, weights, sense, slow_k, fast_k, sizes_allowed):
     best, best_cost = current, None
     base_slow = _arc_values(timer, slow_k, inst, current) if slow_k is not None else None
     base_fast = _arc_values(timer, fast_k, inst, current) if fast_k is not None else None
+    driver_values = {}
     for master in options:
         cost = leakage(master) + _size_price(session, inst, master)
-        late_values = _arc_values(timer, slow_k, inst, master) if slow_k is not None else None
-        early_values = _arc_values(timer, fast_k, inst, master) if fast_k is not None else None
+        if master == current:
+            late_values, early_values = base_slow, base_fast
+        else:
+            late_values = _arc_values(timer, slow_k, inst, master) if slow_k is not None else None
+            early_values = _arc_values(timer, fast_k, inst, master) if fast_k is not None else None
         if own is not None:
             for index, (w_late, w_early) in enumerate(own):
                 if w_late and late_values:
@@ -236,8 +240,13 @@ def local_choice(session, inst, weights, sense, slow_k, fast_k, sizes_allowed):
                 if change == 0.0:
                     continue
                 row = weights[owner]
-                now = _arc_values(timer, k, owner, timer.masters[owner])
-                then = _arc_values(timer, k, owner, timer.masters[owner], load_change=change)
+                now = driver_values.get((owner, k))
+                if now is None:
+                    now = driver_values[owner, k] = _arc_values(timer, k, owner, timer.masters[owner])
+                then = driver_values.get((owner, k, change))
+                if then is None:
+                    then = driver_values[owner, k, change] = _arc_values(timer, k, owner, timer.masters[owner],
+                                                                         load_change=change)
                 for index, (source, target) in enumerate(timer.inst_arcs[owner]):
                     if target != driver or not row[index][column]:
                         continue
