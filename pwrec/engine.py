@@ -3,6 +3,9 @@
 from __future__ import annotations
 
 import fnmatch
+import gc
+import os
+import pickle
 import sys
 import time
 from dataclasses import dataclass, field
@@ -40,6 +43,7 @@ class EngineSettings:
     max_fanout: int = 0
     derate_late: float = 1.05
     derate_early: float = 0.95
+    workers: int = 1
 
     @classmethod
     def from_config(cls, config):
@@ -57,6 +61,7 @@ class EngineSettings:
             dont_touch=list(option(config, "dont_touch", default=[])),
             dont_use=list(option(config, "dont_use", default=[])),
             max_fanout=int(option(config, "optimize", "max_fanout", default=0)),
+            workers=max(1, min(int(option(config, "threads", default=1)), 8)),
         )
         if settings.timer_update_every < 1:
             raise ValueError("optimize.timer_update_every must be at least 1")
@@ -370,19 +375,91 @@ def recover(session, limit=None):
 
 def _best_revert(session, edited, slack):
     """(score, inst, master, trial) of the revert with least leakage lost per ps recovered, or None."""
-    timer, ledger, leakage = session.timer, session.ledger, session.leakage
+    timer, leakage = session.timer, session.leakage
+    backs = [previous_step(session, inst) for inst in edited]
+    gains = revert_gains(session, list(zip(edited, backs)))
     best = None
-    for inst in edited:
-        back = previous_step(session, inst)
-        trial = timer.evaluate(swaps={inst: back})
-        gained = -ledger.deficit_change(trial)
+    for inst, back, gained in zip(edited, backs, gains):
         if gained <= 1e-6:
             continue
         lost = leakage(back) - leakage(timer.masters[inst])
         score = max(lost, 0.0) / gained
         if best is None or score < best[0]:
-            best = (score, inst, back, trial)
-    return best
+            best = (score, inst, back)
+    if best is None:
+        return None
+    return best + (timer.evaluate(swaps={best[1]: best[2]}),)
+
+
+def revert_gains(session, moves):
+    """Shortfall that each (inst, master) swap would recover, every one timed against the same state.
+
+    With more than one worker the moves are shared out over forked copies
+    of the engine, which read the same state and compute the same figures,
+    so the result does not depend on the number of workers. A move that
+    fails in a worker is timed again here, so that its error is raised.
+    """
+    timer, ledger = session.timer, session.ledger
+    workers = min(session.settings.workers, len(moves) // 2)
+    if workers <= 1 or not hasattr(os, "fork"):
+        return [-ledger.deficit_change(timer.evaluate(swaps={inst: back})) for inst, back in moves]
+
+    # fork the workers, each with its own share of the moves
+    children = []
+    try:
+        for worker in range(1, workers):
+            reader, writer = os.pipe()
+            pid = os.fork()
+            if pid == 0:
+                os.close(reader)
+                _gains_child(session, moves[worker::workers], writer)
+            os.close(writer)
+            children.append((pid, reader, worker))
+        gains = [None] * len(moves)
+        for index in range(0, len(moves), workers):
+            inst, back = moves[index]
+            try:
+                gains[index] = -ledger.deficit_change(timer.evaluate(swaps={inst: back}))
+            except Exception:
+                gains[index] = None
+    finally:
+        results = []
+        for pid, reader, worker in children:
+            with os.fdopen(reader, "rb") as stream:
+                results.append((worker, stream.read()))
+            os.waitpid(pid, 0)
+
+    # gather their figures in move order
+    for worker, data in results:
+        found = pickle.loads(data) if data else None
+        if found is None or len(found) != len(moves[worker::workers]):
+            raise RuntimeError("an engine worker ended without its results")
+        for index, value in zip(range(worker, len(moves), workers), found):
+            gains[index] = value
+    for index, value in enumerate(gains):
+        if value is None:
+            inst, back = moves[index]
+            gains[index] = -ledger.deficit_change(timer.evaluate(swaps={inst: back}))
+    return gains
+
+
+def _gains_child(session, moves, writer):
+    status = 0
+    try:
+        gc.disable()
+        timer, ledger = session.timer, session.ledger
+        found = []
+        for inst, back in moves:
+            try:
+                found.append(-ledger.deficit_change(timer.evaluate(swaps={inst: back})))
+            except Exception:
+                found.append(None)
+        with os.fdopen(writer, "wb") as stream:
+            stream.write(pickle.dumps(found, protocol=pickle.HIGHEST_PROTOCOL))
+    except BaseException:
+        status = 1
+    finally:
+        os._exit(status)
 
 
 def previous_step(session, inst):

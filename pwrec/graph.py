@@ -428,6 +428,7 @@ class DeltaTimer:
         self._wire_offsets()
         self.cell_offsets = [dict() for _ in self.scenarios]
         self.cell_plans = [dict() for _ in self.scenarios]
+        self.quiet_memo = [dict() for _ in self.scenarios]
         self.edge_cache = [dict() for _ in self.scenarios]
         self.arc_cache = [dict() for _ in self.scenarios]
         self.shield = [dict() for _ in self.scenarios]
@@ -887,7 +888,6 @@ class DeltaTimer:
             plan, targets, late_offsets, early_offsets = self._plan(k, inst)
             XL_trial, XE_trial, TL_trial, TE_trial = trial.XL[k], trial.XE[k], trial.TL[k], trial.TE[k]
             XL, XE, TL, TE = self.XL[k], self.XE[k], self.TL[k], self.TE[k]
-            XL0, XE0 = self.XL0[k], self.XE0[k]
 
             if dirty:
                 values = self._trial_edge_values(trial, k, inst, master)
@@ -898,59 +898,42 @@ class DeltaTimer:
                     values = self._trial_edge_values(trial, k, inst, master)
                     self.edge_cache[k][inst] = values
 
-            # the largest shift of each target edge over its arcs
-            best, least, slew_late, slew_early = {}, {}, {}, {}
-            for (s, t, entries), per_edge in zip(plan, values):
-                for late_map, early_map in per_edge:
-                    late_value = XL_trial.get(s)
-                    late_shift = (XL[s] if late_value is None else late_value) - XL0[s]
-                    early_value = XE_trial.get(s)
-                    early_shift = (XE[s] if early_value is None else early_value) - XE0[s]
-                    row = entries[s & 1]
-                    for edge_out, (delay, slew) in late_map.items():
-                        target = t + edge_out
-                        entry = row[edge_out]
-                        if entry is not None and entry[0] != INF:
-                            shift = late_shift + late_k * (delay - entry[2]) - entry[0]
-                            if shift > best.get(target, -INF):
-                                best[target] = shift
-                        if slew > slew_late.get(target, -INF):
-                            slew_late[target] = slew
-                    for edge_out, (delay, slew) in early_map.items():
-                        target = t + edge_out
-                        entry = row[edge_out]
-                        if entry is not None and entry[1] != INF:
-                            shift = early_shift + early_k * (delay - entry[3]) + entry[1]
-                            if shift < least.get(target, INF):
-                                least[target] = shift
-                        if slew < slew_early.get(target, INF):
-                            slew_early[target] = slew
-                    s += 1
+            # A cell whose inputs this trial has not moved in this scenario
+            # gives what it gave the last time from the same committed values.
+            quiet = not dirty
+            if quiet:
+                for source, _, _ in plan:
+                    if source in XL_trial or source in XE_trial or \
+                            source + 1 in XL_trial or source + 1 in XE_trial:
+                        quiet = False
+                        break
+            news = None
+            if quiet:
+                found = self.quiet_memo[k].get(inst)
+                if found is not None and found[0] is values:
+                    news = found[1]
+            if news is None:
+                news = self._cell_values(k, plan, targets, late_offsets, early_offsets, values,
+                                         XL_trial, XE_trial, late_k, early_k)
+                if quiet:
+                    self.quiet_memo[k][inst] = (values, news)
 
             # new values of each target edge
             moved_pins = set()
-            for t in targets:
+            for t, late, early, slew, early_slew in news:
                 moved = False
-                if t in best:
-                    new = XL0[t] + best[t]
-                    if abs(new - XL_trial.get(t, XL[t])) > epsilon:
-                        XL_trial[t] = new
-                        moved = True
-                if t in least:
-                    new = XE0[t] + least[t]
-                    if abs(new - XE_trial.get(t, XE[t])) > epsilon:
-                        XE_trial[t] = new
-                        moved = True
-                if t in late_offsets and t in slew_late:
-                    new = slew_late[t] + late_offsets[t]
-                    if abs(new - TL_trial.get(t, TL[t])) > epsilon:
-                        TL_trial[t] = new
-                        moved = True
-                if t in early_offsets and t in slew_early:
-                    new = slew_early[t] + early_offsets[t]
-                    if abs(new - TE_trial.get(t, TE[t])) > epsilon:
-                        TE_trial[t] = new
-                        moved = True
+                if late is not None and abs(late - XL_trial.get(t, XL[t])) > epsilon:
+                    XL_trial[t] = late
+                    moved = True
+                if early is not None and abs(early - XE_trial.get(t, XE[t])) > epsilon:
+                    XE_trial[t] = early
+                    moved = True
+                if slew is not None and abs(slew - TL_trial.get(t, TL[t])) > epsilon:
+                    TL_trial[t] = slew
+                    moved = True
+                if early_slew is not None and abs(early_slew - TE_trial.get(t, TE[t])) > epsilon:
+                    TE_trial[t] = early_slew
+                    moved = True
                 if moved:
                     moved_pins.add(t // 2)
             for target in moved_pins:
@@ -959,6 +942,49 @@ class DeltaTimer:
                 if target not in changed:
                     changed.append(target)
         return changed
+
+    def _cell_values(self, k, plan, targets, late_offsets, early_offsets, values, XL_trial, XE_trial,
+                     late_k, early_k):
+        """[(target edge, late value, early value, late slew, early slew)] of one cell, None where unset."""
+        XL, XE, XL0, XE0 = self.XL[k], self.XE[k], self.XL0[k], self.XE0[k]
+
+        # the largest shift of each target edge over its arcs
+        best, least, slew_late, slew_early = {}, {}, {}, {}
+        for (s, t, entries), per_edge in zip(plan, values):
+            for late_map, early_map in per_edge:
+                late_value = XL_trial.get(s)
+                late_shift = (XL[s] if late_value is None else late_value) - XL0[s]
+                early_value = XE_trial.get(s)
+                early_shift = (XE[s] if early_value is None else early_value) - XE0[s]
+                row = entries[s & 1]
+                for edge_out, (delay, slew) in late_map.items():
+                    target = t + edge_out
+                    entry = row[edge_out]
+                    if entry is not None and entry[0] != INF:
+                        shift = late_shift + late_k * (delay - entry[2]) - entry[0]
+                        if shift > best.get(target, -INF):
+                            best[target] = shift
+                    if slew > slew_late.get(target, -INF):
+                        slew_late[target] = slew
+                for edge_out, (delay, slew) in early_map.items():
+                    target = t + edge_out
+                    entry = row[edge_out]
+                    if entry is not None and entry[1] != INF:
+                        shift = early_shift + early_k * (delay - entry[3]) + entry[1]
+                        if shift < least.get(target, INF):
+                            least[target] = shift
+                    if slew < slew_early.get(target, INF):
+                        slew_early[target] = slew
+                s += 1
+
+        news = []
+        for t in targets:
+            late = XL0[t] + best[t] if t in best else None
+            early = XE0[t] + least[t] if t in least else None
+            slew = slew_late[t] + late_offsets[t] if t in late_offsets and t in slew_late else None
+            early_slew = slew_early[t] + early_offsets[t] if t in early_offsets and t in slew_early else None
+            news.append((t, late, early, slew, early_slew))
+        return news
 
     def _trial_edge_values(self, trial, k, inst, master):
         TL_trial, TE_trial, TL, TE = trial.TL[k], trial.TE[k], self.TL[k], self.TE[k]
@@ -1249,7 +1275,12 @@ class DeltaTimer:
                     self.woff_slew_early[k][i] = trial.moved_slew_early[k].get(i, 0.0)
         for net, sinks in trial.net_sinks.items():
             self.net_sinks[net] = list(sinks)
+        pin_inst = self.pin_inst
         for k in range(len(self.scenarios)):
+            quiet = self.quiet_memo[k]
+            for changes in (trial.XL, trial.XE):
+                for index in changes[k]:
+                    quiet.pop(pin_inst[index // 2], None)
             for table, changes in ((self.XL, trial.XL), (self.XE, trial.XE), (self.TL, trial.TL),
                                    (self.TE, trial.TE)):
                 row = table[k]
