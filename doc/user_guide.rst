@@ -126,6 +126,12 @@ The whole format is given in the specification, section
    * - ``optimize.max_touched_nets``
      - 4000
      - Cap on the nets that a pass may touch (0 for no cap).
+   * - ``optimize.workers``
+     - 1
+     - Engine processes that time candidate moves side by side (1 to 16).
+       The change list does not depend on it. Each worker is a forked copy
+       of the engine and can grow to the engine's own memory, about 5 GB
+       on imgpipe.
    * - ``route.max_rounds``
      - 2
      - Routed rounds of a pass, 1 or 2.

@@ -20,7 +20,7 @@ TOP_KEYS = {"name", "database", "work", "rc_rules", "set_rc", "dont_use", "dont_
 MODE_KEYS = {"name", "sdc", "vars"}
 CORNER_KEYS = {"name", "role", "liberty", "macro_liberty"}
 OPTIMIZE_KEYS = {"max_iterations", "timer_update_every", "touched_net_price_pw", "max_touched_nets",
-                 "forced_edits"}
+                 "forced_edits", "workers"}
 ROUTE_KEYS = {"max_rounds"}
 
 
@@ -46,6 +46,7 @@ class Optimize:
     touched_net_price_pw: float = 30.0
     max_touched_nets: int = 4000
     forced_edits: list = field(default_factory=list)
+    workers: int = 1
 
 
 @dataclass
@@ -216,6 +217,8 @@ def _load(path):
         raise ConfigError(f"{path}: route.max_rounds must be 1 or 2")
     if config.optimize.timer_update_every < 1:
         raise ConfigError(f"{path}: optimize.timer_update_every must be at least 1")
+    if not isinstance(config.optimize.workers, int) or not 1 <= config.optimize.workers <= 16:
+        raise ConfigError(f"{path}: optimize.workers must be a whole number from 1 to 16")
     config.optimize.forced_edits = _forced_edits(config.optimize.forced_edits, path)
     return config
 

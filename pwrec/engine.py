@@ -2,8 +2,10 @@
 
 from __future__ import annotations
 
+import dataclasses
 import fnmatch
 import gc
+import multiprocessing
 import os
 import pickle
 import sys
@@ -61,12 +63,14 @@ class EngineSettings:
             dont_touch=list(option(config, "dont_touch", default=[])),
             dont_use=list(option(config, "dont_use", default=[])),
             max_fanout=int(option(config, "optimize", "max_fanout", default=0)),
-            workers=max(1, min(int(option(config, "threads", default=1)), 8)),
+            workers=int(option(config, "optimize", "workers", default=1)),
         )
         if settings.timer_update_every < 1:
             raise ValueError("optimize.timer_update_every must be at least 1")
         if settings.max_iterations < 0:
             raise ValueError("optimize.max_iterations must not be negative")
+        if settings.workers < 1:
+            raise ValueError("optimize.workers must be at least 1")
         for corner in ("slow", "fast"):
             if corner not in settings.guard_band:
                 raise ValueError(f"guard_band_ps has no value for corner {corner}")
@@ -215,8 +219,11 @@ class Session:
             self.sized.add(inst)
 
     # moves
-    def try_swap(self, inst, master, record=True):
-        """Take one swap through the ledger; return True if it was accepted."""
+    def try_swap(self, inst, master, record=True, trial=None):
+        """Take one swap through the ledger; return True if it was accepted.
+
+        trial, if given, is the swap already timed against the current state.
+        """
         current = self.timer.masters[inst]
         if master == current:
             return True
@@ -227,9 +234,10 @@ class Session:
             if record:
                 self.book.price(inst, master)
             return False
-        accepted, refusal, _ = self.ledger.try_move(("swap", inst, master), swaps={inst: master})
+        accepted, refusal, trial = self.ledger.try_move(("swap", inst, master), swaps={inst: master}, trial=trial)
         if accepted:
             self.note_touch(inst, master)
+            self.last_commit = trial
         elif record:
             self.book.refuse(inst, master, refusal)
         return accepted
@@ -263,26 +271,200 @@ class Session:
         return swaps + removals
 
     removal_order = ()
+    last_commit = None
+
+
+SWEEP_WINDOW = 6
 
 
 def sweep(session, order=None):
-    """Greedy leakage sweep: each cell takes its lowest-leakage candidate that the ledger allows."""
-    timer, leakage = session.timer, session.leakage
+    """Greedy leakage sweep: each cell takes its lowest-leakage candidate that the ledger allows.
+
+    With more than one worker, the moves of the next few cells are timed
+    ahead in forked workers against the same state. A move's early trial is
+    taken only if no move committed since then wrote a pin, net or cell
+    that the trial read, so the outcome is the one that timing it afresh
+    gives.
+    """
+    timer = session.timer
     if order is None:
         order = sweep_order(session)
     accepted = tried = 0
-    for inst in order:
-        if inst in timer.removed:
-            continue
-        current = timer.masters[inst]
-        for master in session.candidates[inst]:
-            if leakage(master) >= leakage(current) - 1e-9:
-                break
-            tried += 1
-            if session.try_swap(inst, master):
-                accepted += 1
-                break
+    helpers = AheadWorkers(session) if session.settings.workers > 1 and hasattr(os, "fork") else None
+    window = SWEEP_WINDOW if helpers else max(len(order), 1)
+    try:
+        for start in range(0, len(order), window):
+            cells = [inst for inst in order[start:start + window] if inst not in timer.removed]
+            moves = [(inst, master) for inst in cells for master in lower_masters(session, inst)]
+            early = helpers.time(moves) if helpers else {}
+            written = (set(), set(), set())
+            for inst in cells:
+                for master in lower_masters(session, inst):
+                    tried += 1
+                    trial = early.get((inst, master))
+                    if trial is not None and not _overlaps(trial[1], written):
+                        trial = trial[0]
+                    else:
+                        trial = None
+                    if session.try_swap(inst, master, trial=trial):
+                        accepted += 1
+                        if helpers:
+                            for seen, new in zip(written, timer.writes(session.last_commit)):
+                                seen.update(new)
+                            helpers.committed(session.last_commit)
+                        break
+    finally:
+        if helpers:
+            helpers.close()
     return accepted, tried
+
+
+def lower_masters(session, inst):
+    """Candidates of inst below its current leakage, lowest first."""
+    leakage = session.leakage
+    current = session.timer.masters[inst]
+    result = []
+    for master in session.candidates[inst]:
+        if leakage(master) >= leakage(current) - 1e-9:
+            break
+        result.append(master)
+    return result
+
+
+def _overlaps(read, written):
+    return any(not first.isdisjoint(second) for first, second in zip(read, written))
+
+
+def _time_moves(timer, moves):
+    """[(trial, reads) or None] of swaps timed on the timer's state, each trial cut to what a commit needs."""
+    found = []
+    for inst, master in moves:
+        try:
+            trial = timer.evaluate(swaps={inst: master})
+            reads = timer.reads(trial)
+        except Exception:
+            found.append(None)
+            continue
+        found.append((_portable(trial), reads))
+    return found
+
+
+def _portable(trial):
+    # Leave out what a commit can rebuild, to keep the transfer short. A dirty
+    # cell's Liberty values are taken again from the committed state, which
+    # then holds exactly the values that the trial used.
+    return dataclasses.replace(trial, edge_cache=[{} for _ in trial.edge_cache], visited=set(),
+                               outputs=set())
+
+
+class AheadWorkers:
+    """Forked copies of the engine that time moves ahead and follow every commit."""
+
+    def __init__(self, session):
+        self.timer = session.timer
+        self.children = []
+        self.pending = []
+        count = session.settings.workers
+        try:
+            for _ in range(1, count):
+                mine, theirs = multiprocessing.Pipe()
+                pid = os.fork()
+                if pid == 0:
+                    mine.close()
+                    self._serve(theirs)
+                theirs.close()
+                self.children.append((pid, mine))
+        except BaseException:
+            self.close()
+            raise
+
+    def _serve(self, connection):
+        status = 1
+        try:
+            gc.disable()
+            while True:
+                message = connection.recv()
+                if message is None:
+                    status = 0
+                    break
+                commits, moves = message
+                for trial in commits:
+                    self.timer.commit(trial)
+                connection.send(_time_moves(self.timer, moves))
+        finally:
+            os._exit(status)
+
+    def committed(self, trial):
+        self.pending.append(_portable(trial))
+
+    def time(self, moves):
+        """{(inst, master): (trial, reads)} of every move that timed without error, on the current state."""
+        count = len(self.children) + 1
+        for number, (_, connection) in enumerate(self.children, start=1):
+            connection.send((self.pending, moves[number::count]))
+        self.pending = []
+        results = [None] * len(moves)
+        results[0::count] = _time_moves(self.timer, moves[0::count])
+        for number, (_, connection) in enumerate(self.children, start=1):
+            try:
+                results[number::count] = connection.recv()
+            except (EOFError, OSError):
+                raise RuntimeError("an engine worker ended without its results") from None
+        return {move: result for move, result in zip(moves, results) if result is not None}
+
+    def close(self):
+        for pid, connection in self.children:
+            try:
+                connection.send(None)
+            except OSError:
+                pass
+            connection.close()
+            os.waitpid(pid, 0)
+        self.children = []
+
+
+def _in_workers(session, items, work):
+    """work(share) over items shared out round robin, the first share here and the rest in forked workers.
+
+    The results come back in item order. A worker that ends without its
+    results stops the engine.
+    """
+    workers = min(session.settings.workers, len(items))
+    if workers <= 1:
+        return work(items)
+    children = []
+    try:
+        for worker in range(1, workers):
+            reader, writer = os.pipe()
+            pid = os.fork()
+            if pid == 0:
+                os.close(reader)
+                status = 1
+                try:
+                    gc.disable()
+                    data = pickle.dumps(work(items[worker::workers]), protocol=pickle.HIGHEST_PROTOCOL)
+                    with os.fdopen(writer, "wb") as stream:
+                        stream.write(data)
+                    status = 0
+                finally:
+                    os._exit(status)
+            os.close(writer)
+            children.append((pid, reader, worker))
+        own = work(items[0::workers])
+    finally:
+        shares = {}
+        for pid, reader, worker in children:
+            with os.fdopen(reader, "rb") as stream:
+                shares[worker] = stream.read()
+            os.waitpid(pid, 0)
+    results = [None] * len(items)
+    results[0::workers] = own
+    for worker in range(1, workers):
+        found = pickle.loads(shares[worker]) if shares.get(worker) else None
+        if found is None or len(found) != len(items[worker::workers]):
+            raise RuntimeError("an engine worker ended without its results")
+        results[worker::workers] = found
+    return results
 
 
 def sweep_order(session):
@@ -400,66 +582,25 @@ def revert_gains(session, moves):
     fails in a worker is timed again here, so that its error is raised.
     """
     timer, ledger = session.timer, session.ledger
-    workers = min(session.settings.workers, len(moves) // 2)
-    if workers <= 1 or not hasattr(os, "fork"):
-        return [-ledger.deficit_change(timer.evaluate(swaps={inst: back})) for inst, back in moves]
 
-    # fork the workers, each with its own share of the moves
-    children = []
-    try:
-        for worker in range(1, workers):
-            reader, writer = os.pipe()
-            pid = os.fork()
-            if pid == 0:
-                os.close(reader)
-                _gains_child(session, moves[worker::workers], writer)
-            os.close(writer)
-            children.append((pid, reader, worker))
-        gains = [None] * len(moves)
-        for index in range(0, len(moves), workers):
-            inst, back = moves[index]
-            try:
-                gains[index] = -ledger.deficit_change(timer.evaluate(swaps={inst: back}))
-            except Exception:
-                gains[index] = None
-    finally:
-        results = []
-        for pid, reader, worker in children:
-            with os.fdopen(reader, "rb") as stream:
-                results.append((worker, stream.read()))
-            os.waitpid(pid, 0)
-
-    # gather their figures in move order
-    for worker, data in results:
-        found = pickle.loads(data) if data else None
-        if found is None or len(found) != len(moves[worker::workers]):
-            raise RuntimeError("an engine worker ended without its results")
-        for index, value in zip(range(worker, len(moves), workers), found):
-            gains[index] = value
-    for index, value in enumerate(gains):
-        if value is None:
-            inst, back = moves[index]
-            gains[index] = -ledger.deficit_change(timer.evaluate(swaps={inst: back}))
-    return gains
-
-
-def _gains_child(session, moves, writer):
-    status = 0
-    try:
-        gc.disable()
-        timer, ledger = session.timer, session.ledger
+    def gains(share):
         found = []
-        for inst, back in moves:
+        for inst, back in share:
             try:
                 found.append(-ledger.deficit_change(timer.evaluate(swaps={inst: back})))
             except Exception:
                 found.append(None)
-        with os.fdopen(writer, "wb") as stream:
-            stream.write(pickle.dumps(found, protocol=pickle.HIGHEST_PROTOCOL))
-    except BaseException:
-        status = 1
-    finally:
-        os._exit(status)
+        return found
+
+    if session.settings.workers > 1 and hasattr(os, "fork") and len(moves) >= 2:
+        result = _in_workers(session, moves, gains)
+    else:
+        result = [None] * len(moves)
+    for index, value in enumerate(result):
+        if value is None:
+            inst, back = moves[index]
+            result[index] = -ledger.deficit_change(timer.evaluate(swaps={inst: back}))
+    return result
 
 
 def previous_step(session, inst):
@@ -500,19 +641,21 @@ def optimize(config, design, lib, spef, pool=None, log=None):
     reverted, stuck = recover(session)
     stats["recovery"] = {"reverted": reverted, "unrecovered": stuck,
                          "seconds": round(time.monotonic() - phase, 2)}
-    log(f"timing recovery reverted {reverted} steps, {stuck} accounts could not be recovered")
+    log(f"timing recovery reverted {reverted} steps, {stuck} accounts could not be recovered, "
+        f"{stats['recovery']['seconds']} s")
 
     # remove buffers
     phase = time.monotonic()
     stats["buffers"] = buffers.remove_buffers(session)
     stats["buffers"]["seconds"] = round(time.monotonic() - phase, 2)
-    log(f"removed {stats['buffers']['removed']} of {stats['buffers']['candidates']} candidate buffers")
+    log(f"removed {stats['buffers']['removed']} of {stats['buffers']['candidates']} candidate buffers, "
+        f"{stats['buffers']['seconds']} s")
 
     # sweep
     phase = time.monotonic()
     accepted, tried = sweep(session)
     stats["sweep"] = {"accepted": accepted, "tried": tried, "seconds": round(time.monotonic() - phase, 2)}
-    log(f"leakage sweep took {accepted} of {tried} moves")
+    log(f"leakage sweep took {accepted} of {tried} moves, {stats['sweep']['seconds']} s")
 
     # collect
     edits = session.edits()
@@ -528,6 +671,9 @@ def optimize(config, design, lib, spef, pool=None, log=None):
     stats["seconds"] = round(time.monotonic() - started, 2)
     log(f"leakage {stats['leakage_before_pw'] / 1e6:.4f} -> {stats['leakage_after_pw'] / 1e6:.4f} uW, "
         f"{stats['edits']}, {stats['seconds']} s")
+    log(f"engine time: relaxation {stats['relax_seconds']} s, recovery {stats['recovery']['seconds']} s, "
+        f"buffers {stats['buffers']['seconds']} s, sweep {stats['sweep']['seconds']} s, "
+        f"{settings.workers} worker{'s' if settings.workers > 1 else ''}")
     return OptimizeResult(edits=edits, reasons=reasons, stats=stats, session=session)
 
 

@@ -194,6 +194,7 @@ class Trial:
     edge_cache: list = None
     networks: dict = field(default_factory=dict)
     merged: set = field(default_factory=set)
+    visited: set = field(default_factory=set)
 
 
 class DeltaTimer:
@@ -869,6 +870,7 @@ class DeltaTimer:
         heap = [(self.level[inst], inst) for inst in seeds if inst not in trial.removed]
         heapq.heapify(heap)
         queued = {inst for _, inst in heap}
+        trial.visited = queued
         for driver in trial.forced:
             self._fan_out(trial, driver, heap, queued)
         while heap:
@@ -1253,6 +1255,56 @@ class DeltaTimer:
                 allowed = limit * (merged_margin if merged else 1.0)
                 if value > allowed and value > max(self.L0[k][net], self.L[k][net]) + 1e-6:
                     trial.electrical.append((k, "cap", -1, net, value, limit))
+
+    # footprints of trials
+    def reads(self, trial):
+        """(pins, nets, instances) whose committed values a trial was timed from.
+
+        The sets are taken wide: every pin and net of each cell the trial
+        evaluated, each driver it fanned out with all sinks of its net, and
+        each endpoint with its register and clock pin.
+        """
+        design = self.design
+        pins, nets, insts = set(), set(), set(trial.visited)
+        insts.update(trial.masters)
+        for inst in trial.visited:
+            for pin in design.inst_pins[inst]:
+                pins.add(pin)
+                net = self.net_of(pin, trial)
+                if net >= 0:
+                    nets.add(net)
+        for driver in list(trial.outputs) + list(trial.forced):
+            pins.add(driver)
+            net = self.net_of(driver, trial)
+            if net >= 0:
+                nets.add(net)
+                pins.update(self.sinks_of(net, trial))
+        for k in range(len(self.scenarios)):
+            nets.update(trial.L[k])
+            nets.update(trial.shield[k])
+        for pin in trial.endpoints:
+            pins.add(pin)
+            owner = self.pin_inst[pin]
+            if owner >= 0:
+                insts.add(owner)
+                if owner in self.clock_pin:
+                    pins.add(self.clock_pin[owner])
+        return pins, nets, insts
+
+    def writes(self, trial):
+        """(pins, nets, instances) whose committed values committing a trial changes."""
+        pins, nets, insts = set(trial.pin_net), set(trial.net_sinks), set(trial.masters)
+        insts.update(trial.dirty)
+        insts.update(trial.removed)
+        for k in range(len(self.scenarios)):
+            for table in (trial.XL[k], trial.XE[k], trial.TL[k], trial.TE[k]):
+                pins.update(index // 2 for index in table)
+            pins.update(trial.S[k])
+            pins.update(trial.WD[k])
+            nets.update(trial.L[k])
+            nets.update(trial.shield[k])
+            insts.update(trial.edge_cache[k])
+        return pins, nets, insts
 
     # commit
     def commit(self, trial):

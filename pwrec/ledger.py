@@ -97,9 +97,13 @@ class Ledger:
         timer.commit(trial)
         self.accepted += 1
 
-    def try_move(self, move, swaps=None, removals=None):
-        """Time a move, and commit it if no account is overdrawn. Return (accepted, refusal, trial)."""
-        trial = self.timer.evaluate(swaps=swaps, removals=removals)
+    def try_move(self, move, swaps=None, removals=None, trial=None):
+        """Time a move, and commit it if no account is overdrawn. Return (accepted, refusal, trial).
+
+        A trial already timed against the current state may be given instead.
+        """
+        if trial is None:
+            trial = self.timer.evaluate(swaps=swaps, removals=removals)
         refusal = self.check(trial)
         if refusal is not None:
             self.refused += 1
