@@ -130,8 +130,8 @@ The whole format is given in the specification, section
      - 1
      - Engine processes that time candidate moves side by side (1 to 16).
        The change list does not depend on it. Each worker is a forked copy
-       of the engine and can grow to the engine's own memory, about 5 GB
-       on imgpipe.
+       of the engine and can grow to the engine's own memory, so leave it
+       at 1 on a machine that the timers and router already fill.
    * - ``route.max_rounds``
      - 2
      - Routed rounds of a pass, 1 or 2.
