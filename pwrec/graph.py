@@ -8,6 +8,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .dmp import DriverWave, pi_model
+
 INF = math.inf
 EDGE_NAMES = ("rise", "fall")
 
@@ -724,11 +726,150 @@ class DeltaTimer:
                     early = (XE0[i] - XE0[d]) - (RE0[i] - RE0[d])
                     trial.moved_late[k][i] = late if late == late and abs(late) != INF else 0.0
                     trial.moved_early[k][i] = early if early == early and abs(early) != INF else 0.0
+        self._merged_waveforms(trial, driver, net_in, sinks_in + sinks_out)
         driver_inst = self.pin_inst[driver]
         if driver_inst >= 0:
             seeds.add(driver_inst)
             trial.dirty.add(driver_inst)
         trial.forced.add(driver)
+
+    def _merged_waveforms(self, trial, driver, net, sinks):
+        """Time every sink of a merged net from its driver's waveform on the joined network.
+
+        The far wire sits behind the near wire's resistance, so neither the
+        sum of the two nets' slew degradations nor the driver's table slew
+        holds on the joined net. OpenSTA takes the driver's waveform into
+        the joined net's pi model and filters it by each sink's Elmore
+        delay, and so does this. Each sink then hangs on the driver with
+        its own per-edge wire delay and slew, as an offset from the
+        driver's slew, and keeps the slack offset of its start path. The
+        driver's delay grows as the table delay does between the effective
+        capacitances of its waveforms on the start net and on the joined one.
+        """
+        network = trial.networks.get(net)
+        owner = self.pin_inst[driver]
+        if network is None or owner < 0:
+            return
+        names, short = self.design.pin_names, self.pin_short
+        arcs = [arc for arc in self.inst_arcs[owner] if arc[1] == driver]
+        master = self.master_of(owner, trial)
+        late_k, early_k = self.settings.derate_late, self.settings.derate_early
+        for k, corner in enumerate(self.corners):
+            caps = {}
+            for pin in sinks:
+                sink_owner = self.pin_inst[pin]
+                value = (self.cache.pin_cap(self.master_of(sink_owner, trial), short[pin], corner)
+                         if sink_owner >= 0 else self.design.timing[self.scenarios[k]].cap[pin])
+                caps[names[pin]] = value if value == value else 0.0
+            start_caps = {}
+            for pin in self.design.net_sinks[net]:
+                sink_owner = self.pin_inst[pin]
+                value = (self.cache.pin_cap(self.base_masters[sink_owner], short[pin], corner)
+                         if sink_owner >= 0 else self.design.timing[self.scenarios[k]].cap[pin])
+                start_caps[names[pin]] = value if value == value else 0.0
+            try:
+                start_net = self.spef.net(self.design.net_names[net])
+                elmore = network.elmore(caps)
+                waves = self._driver_waves(k, owner, master, arcs, *pi_model(network, caps), trial)
+                before = self._driver_waves(k, owner, master, arcs, *pi_model(start_net, start_caps), trial)
+            except (KeyError, LookupError, ValueError, ArithmeticError):
+                continue
+
+            # Look the driver up at the load whose table delay grows as much
+            # as it does between the two waveforms' effective capacitances.
+            start_load = self.L0[k][net]
+            load = start_load
+            for edge, wave in waves[0].items():
+                if edge not in before[0]:
+                    continue
+                growth = wave.table(wave.ceff)[0] - wave.table(before[0][edge].ceff)[0]
+                low, high = 0.0, 4.0 * (start_load + self.value(self.L, trial.L, k, net)) + 100.0
+                base = wave.table(start_load)[0]
+                for _ in range(40):
+                    middle = 0.5 * (low + high)
+                    if wave.table(middle)[0] - base < growth:
+                        low = middle
+                    else:
+                        high = middle
+                load = max(load, 0.5 * (low + high))
+            trial.shield[k][net] = load - self.value(self.L, trial.L, k, net)
+
+            XL0, XE0, RL0, RE0 = self.XL0[k], self.XE0[k], self.RL0[k], self.RE0[k]
+            predicted = self._predicted_slews(k, owner, master, driver, trial)
+            for pin in sinks:
+                timed = {}
+                for early, table in ((False, waves[0]), (True, waves[1])):
+                    for edge, wave in table.items():
+                        timed[early, edge] = wave.load(elmore.get(names[pin], 0.0))
+                if len(timed) < 4:
+                    continue
+                wire = max(timed[False, 0][0], timed[False, 1][0])
+                trial.WD[k][pin] = wire
+                trial.pin_net[pin] = net
+                for edge in (0, 1):
+                    i, d = 2 * pin + edge, 2 * driver + edge
+                    late = (XL0[i] - XL0[d]) - (RL0[i] - RL0[d])
+                    early = (XE0[i] - XE0[d]) - (RE0[i] - RE0[d])
+                    late = late if late == late and abs(late) != INF else 0.0
+                    early = early if early == early and abs(early) != INF else 0.0
+                    trial.moved_late[k][i] = late + late_k * (timed[False, edge][0] - wire)
+                    trial.moved_early[k][i] = early + early_k * (timed[True, edge][0] - wire)
+                    trial.moved_slew[k][i] = timed[False, edge][1] - predicted[0][edge]
+                    trial.moved_slew_early[k][i] = timed[True, edge][1] - predicted[1][edge]
+
+    def _driver_waves(self, k, owner, master, arcs, near, resistance, far, trial):
+        """({output edge: late wave}, {output edge: early wave}) of a driver, slowest and fastest."""
+        corner, short = self.corners[k], self.pin_short
+        late, early = {}, {}
+        for source, target in arcs:
+            for edge_in in (0, 1):
+                index = 2 * source + edge_in
+                for is_early, table, slews in ((False, late, (trial.TL[k], self.TL[k])),
+                                               (True, early, (trial.TE[k], self.TE[k]))):
+                    slew = slews[0].get(index, slews[1][index])
+                    outputs = self.cache.edge(master, corner, short[source], short[target], edge_in,
+                                              slew, near + far, is_early)
+                    for edge_out in outputs:
+                        def lookup(cap, edge_in=edge_in, edge_out=edge_out, slew=slew, source=source,
+                                   target=target, is_early=is_early):
+                            return self.cache.edge(master, corner, short[source], short[target], edge_in,
+                                                   slew, cap, is_early)[edge_out]
+                        wave = DriverWave.solve(lookup, near, resistance, far)
+                        known = table.get(edge_out)
+                        if known is None or (wave.slew < known.slew if is_early else wave.slew > known.slew):
+                            table[edge_out] = wave
+        return late, early
+
+    def _predicted_slews(self, k, owner, master, driver, trial):
+        """Late and early slew per edge that the driver will get from its own evaluation."""
+        _, late_offsets, early_offsets = self._offsets(k, owner)
+        L_trial, L_base = trial.L[k], self.L[k]
+        shield_trial, shield = trial.shield[k], self.shield[k]
+
+        def load(pin):
+            net = self.net_of(pin, trial)
+            if net < 0:
+                return 0.0
+            value = L_trial.get(net, L_base[net])
+            return value + shield_trial.get(net, shield.get(net, 0.0))
+
+        values = self.edge_values(k, owner, master,
+                                  lambda index: trial.TL[k].get(index, self.TL[k][index]),
+                                  lambda index: trial.TE[k].get(index, self.TE[k][index]), load)
+        late, early = {0: -INF, 1: -INF}, {0: INF, 1: INF}
+        for (source, target), per_edge in zip(self.inst_arcs[owner], values):
+            if target != driver:
+                continue
+            for late_map, early_map in per_edge:
+                for edge_out, (_, slew) in late_map.items():
+                    late[edge_out] = max(late[edge_out], slew)
+                for edge_out, (_, slew) in early_map.items():
+                    early[edge_out] = min(early[edge_out], slew)
+        for edge in (0, 1):
+            t = 2 * driver + edge
+            late[edge] = late[edge] + late_offsets.get(t, 0.0) if late[edge] != -INF else self.TL[k][t]
+            early[edge] = early[edge] + early_offsets.get(t, 0.0) if early[edge] != INF else self.TE[k][t]
+        return late, early
 
     def joined_wire_delays(self, inst, net_in, net_out, buffer_in, buffer_out, sinks_in, sinks_out,
                            trial=None):

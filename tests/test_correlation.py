@@ -245,3 +245,81 @@ def test_chain_in_one_trial_matches_one_removal_at_a_time(tmp_path, asap7_librar
                 assert together.XL[k][i] == pytest.approx(apart.XL[k][i], abs=0.01)
                 assert together.XE[k][i] == pytest.approx(apart.XE[k][i], abs=0.01)
                 assert together.TL[k][i] == pytest.approx(apart.TL[k][i], abs=0.01)
+
+
+def test_driver_waveform_on_a_resistive_net_matches_opensta(asap7_library):
+    # OpenSTA's report_dcalc for a BUFx6f_ASAP7_75t_L whose net was joined
+    # across a removed buffer on imgpipe (OpenROAD 26Q2, slow corner):
+    # rise, input 39.178 ps, pi C2 17.884 fF Rpi 2.496 kOhm C1 67.217 fF,
+    # Ceff 27.732 fF, driver waveform slew 171.779 ps; fall, input 32.219
+    # ps, pi 17.777 / 2.494 / 66.763, Ceff 24.546 fF, slew 109.265 ps. A
+    # far sink with an Elmore delay of 199.88 ps got a fall slew of 501.70
+    # ps and a wire delay of 166.37 ps at the 1.05 late derate.
+    from pwrec.dmp import DriverWave
+    print("matching the driver waveform on the joined net's pi model")
+    cases = (("rise", 39.178, (17.884, 2.496, 67.217), 27.732, 171.779),
+             ("fall", 32.219, (17.777, 2.494, 66.763), 24.546, 109.265))
+    for edge, slew_in, pi, ceff, slew in cases:
+        def table(cap, edge=edge, slew_in=slew_in):
+            return asap7_library.edge_delays("BUFx6f_ASAP7_75t_L", "slow", "A", "Y", edge, slew_in, cap)[edge]
+
+        wave = DriverWave.solve(table, *pi)
+        print(f"{edge}: Ceff {wave.ceff:.3f} fF, driver slew {wave.slew:.3f} ps, table slew {table(wave.ceff)[1]:.3f} ps")
+        assert wave.kind == "pi" and wave.valid
+        assert wave.ceff == pytest.approx(ceff, rel=0.005)
+        assert wave.slew == pytest.approx(slew, rel=0.005)
+
+        # the table slew at Ceff is far below the waveform's, which the timer reports
+        assert table(wave.ceff)[1] < 0.7 * slew
+    delay, slew = wave.load(199.88)
+    print(f"far sink: wire delay {delay:.2f} ps, slew {slew:.2f} ps")
+    assert 1.05 * delay == pytest.approx(166.37, rel=0.01)
+    assert slew == pytest.approx(501.70, rel=0.01)
+
+
+def test_merged_sinks_take_the_joined_waveform(asap7_library):
+    # The removal case: the far flops sit behind the near wire and their own
+    # 150 um, so their slew follows the driver's waveform through their
+    # Elmore delay on the joined net, not the sum of the two nets' slew
+    # degradations.
+    from pwrec.dmp import DriverWave, pi_model
+    print("removing the buffer of the long net")
+    design = Design.load(require(CASES / "removal" / "export"), ["func_slow", "func_fast"])
+    settings = EngineSettings.from_config(engine_config())
+    spef = read_spef(require(CASES / "removal" / "removal.spef"))
+    session = Session(design, asap7_library, spef, settings, log=lambda message: None)
+    timer = session.timer
+    buffer = design.inst_of("u_buf")
+    trial = timer.evaluate(removals=[buffer])
+    slow = timer.scenarios.index("func_slow")
+    net = design.net_of("n_near")
+    driver = timer.net_driver[net]
+    network = trial.networks[net]
+    sinks = trial.net_sinks[net]
+    caps = {design.pin_names[pin]: asap7_library.pin_cap(design.masters[timer.pin_inst[pin]],
+                                                         timer.pin_short[pin], "slow") for pin in sinks}
+    elmore = network.elmore(caps)
+    source = timer.inst_arcs[timer.pin_inst[driver]][0][0]
+    for edge, name in enumerate(("rise", "fall")):
+        waves = []
+        for edge_in in (0, 1):
+            slew_in = timer.TL[slow][2 * source + edge_in]
+            found = asap7_library.edge_delays(design.masters[timer.pin_inst[driver]], "slow",
+                                              timer.pin_short[source], timer.pin_short[driver],
+                                              ("rise", "fall")[edge_in], slew_in, 1.0)
+            if name not in found:
+                continue
+
+            def table(cap, edge_in=edge_in, slew_in=slew_in):
+                return asap7_library.edge_delays(design.masters[timer.pin_inst[driver]], "slow",
+                                                 timer.pin_short[source], timer.pin_short[driver],
+                                                 ("rise", "fall")[edge_in], slew_in, cap)[name]
+
+            waves.append(DriverWave.solve(table, *pi_model(network, caps)))
+        wave = max(waves, key=lambda item: item.slew)
+        for sink in sinks:
+            i = 2 * sink + edge
+            expected = wave.load(elmore[design.pin_names[sink]])[1]
+            print(f"{design.pin_names[sink]} {name}: engine {trial.TL[slow][i]:.2f} ps, waveform {expected:.2f} ps, "
+                  f"start {timer.TL0[slow][i]:.2f} ps")
+            assert trial.TL[slow][i] == pytest.approx(expected, abs=0.5)
