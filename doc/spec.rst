@@ -437,10 +437,17 @@ respects:
   slack. Clock-network pins keep their arrivals.
 - Setup and hold times are looked up per data edge.
 - Wire delays are derated like cell delays.
-- When a buffer is removed, its driver's delay is looked up at the near
-  net's load plus the growth of the effective capacitance of the joined
-  network (pi model at the driver's own transition), not at the joined
-  total, because the far wire's resistance shields its capacitance.
+- A net that a removal has joined is timed as OpenSTA's effective
+  capacitance calculation times it. The joined network is reduced to its
+  pi model, the driver's output waveform into that pi model is matched to
+  the Liberty table (Dartu, Menezes and Pileggi), and each sink's wire
+  delay and slew come from that waveform filtered by the sink's Elmore
+  delay. The driver's delay grows as its table delay does between the
+  waveform's effective capacitance on the start net and on the joined
+  one. The far wire sits behind the near wire's resistance, so the sum of
+  the two nets' slew degradations and the driver's table slew both fall
+  far short on a long joined net. Early timing of a joined net takes the
+  low end of each pin's capacitance range, as OpenSTA's min analysis does.
 
 An endpoint's slack is still moved by the shift of the worst path through
 each pin, so a change that slows a path other than a pin's worst one is

@@ -62,11 +62,12 @@ class DelayCache:
             self.memo[key] = value
         return value
 
-    def pin_cap(self, master, pin, corner):
-        key = (master, pin, corner)
+    def pin_cap(self, master, pin, corner, early=False):
+        key = (master, pin, corner, early)
         value = self.cap_memo.get(key)
         if value is None:
-            value = float(self.lib.pin_cap(master, pin, corner))
+            value = float(self.lib.pin_cap(master, pin, corner, early=True) if early
+                          else self.lib.pin_cap(master, pin, corner))
             self.cap_memo[key] = value
         return value
 
@@ -755,23 +756,28 @@ class DeltaTimer:
         master = self.master_of(owner, trial)
         late_k, early_k = self.settings.derate_late, self.settings.derate_early
         for k, corner in enumerate(self.corners):
-            caps = {}
-            for pin in sinks:
-                sink_owner = self.pin_inst[pin]
-                value = (self.cache.pin_cap(self.master_of(sink_owner, trial), short[pin], corner)
-                         if sink_owner >= 0 else self.design.timing[self.scenarios[k]].cap[pin])
-                caps[names[pin]] = value if value == value else 0.0
-            start_caps = {}
-            for pin in self.design.net_sinks[net]:
-                sink_owner = self.pin_inst[pin]
-                value = (self.cache.pin_cap(self.base_masters[sink_owner], short[pin], corner)
-                         if sink_owner >= 0 else self.design.timing[self.scenarios[k]].cap[pin])
-                start_caps[names[pin]] = value if value == value else 0.0
+            # early timing takes the low end of every pin's capacitance range, as OpenSTA does
+            caps, early_caps, start_caps, early_start_caps = {}, {}, {}, {}
+            for table, masters, pins, early in ((caps, None, sinks, False), (early_caps, None, sinks, True),
+                                                (start_caps, self.base_masters, self.design.net_sinks[net], False),
+                                                (early_start_caps, self.base_masters, self.design.net_sinks[net],
+                                                 True)):
+                for pin in pins:
+                    sink_owner = self.pin_inst[pin]
+                    if sink_owner >= 0:
+                        sink_master = masters[sink_owner] if masters else self.master_of(sink_owner, trial)
+                        value = self.cache.pin_cap(sink_master, short[pin], corner, early)
+                    else:
+                        value = self.design.timing[self.scenarios[k]].cap[pin]
+                    table[names[pin]] = value if value == value else 0.0
             try:
                 start_net = self.spef.net(self.design.net_names[net])
                 elmore = network.elmore(caps)
-                waves = self._driver_waves(k, owner, master, arcs, *pi_model(network, caps), trial)
-                before = self._driver_waves(k, owner, master, arcs, *pi_model(start_net, start_caps), trial)
+                early_elmore = network.elmore(early_caps)
+                waves = self._driver_waves(k, owner, master, arcs, pi_model(network, caps),
+                                           pi_model(network, early_caps), trial)
+                before = self._driver_waves(k, owner, master, arcs, pi_model(start_net, start_caps),
+                                            pi_model(start_net, early_start_caps), trial)
             except (KeyError, LookupError, ValueError, ArithmeticError):
                 continue
 
@@ -794,13 +800,22 @@ class DeltaTimer:
                 load = max(load, 0.5 * (low + high))
             trial.shield[k][net] = load - self.value(self.L, trial.L, k, net)
 
+            # The early lookup shares that load, but the low pin capacitances
+            # give a smaller growth, so the sinks take the difference back.
+            early_excess = {}
+            for edge, wave in waves[1].items():
+                if edge in before[1]:
+                    early_excess[edge] = early_k * (
+                        wave.table(load)[0] - wave.table(start_load)[0]
+                        - (wave.table(wave.ceff)[0] - wave.table(before[1][edge].ceff)[0]))
+
             XL0, XE0, RL0, RE0 = self.XL0[k], self.XE0[k], self.RL0[k], self.RE0[k]
             predicted = self._predicted_slews(k, owner, master, driver, trial)
             for pin in sinks:
                 timed = {}
-                for early, table in ((False, waves[0]), (True, waves[1])):
+                for early, table, delays in ((False, waves[0], elmore), (True, waves[1], early_elmore)):
                     for edge, wave in table.items():
-                        timed[early, edge] = wave.load(elmore.get(names[pin], 0.0))
+                        timed[early, edge] = wave.load(delays.get(names[pin], 0.0))
                 if len(timed) < 4:
                     continue
                 wire = max(timed[False, 0][0], timed[False, 1][0])
@@ -813,19 +828,21 @@ class DeltaTimer:
                     late = late if late == late and abs(late) != INF else 0.0
                     early = early if early == early and abs(early) != INF else 0.0
                     trial.moved_late[k][i] = late + late_k * (timed[False, edge][0] - wire)
-                    trial.moved_early[k][i] = early + early_k * (timed[True, edge][0] - wire)
+                    trial.moved_early[k][i] = (early + early_k * (timed[True, edge][0] - wire)
+                                               - early_excess.get(edge, 0.0))
                     trial.moved_slew[k][i] = timed[False, edge][1] - predicted[0][edge]
                     trial.moved_slew_early[k][i] = timed[True, edge][1] - predicted[1][edge]
 
-    def _driver_waves(self, k, owner, master, arcs, near, resistance, far, trial):
+    def _driver_waves(self, k, owner, master, arcs, late_pi, early_pi, trial):
         """({output edge: late wave}, {output edge: early wave}) of a driver, slowest and fastest."""
         corner, short = self.corners[k], self.pin_short
         late, early = {}, {}
         for source, target in arcs:
             for edge_in in (0, 1):
                 index = 2 * source + edge_in
-                for is_early, table, slews in ((False, late, (trial.TL[k], self.TL[k])),
-                                               (True, early, (trial.TE[k], self.TE[k]))):
+                for is_early, table, slews, (near, resistance, far) in (
+                        (False, late, (trial.TL[k], self.TL[k]), late_pi),
+                        (True, early, (trial.TE[k], self.TE[k]), early_pi)):
                     slew = slews[0].get(index, slews[1][index])
                     outputs = self.cache.edge(master, corner, short[source], short[target], edge_in,
                                               slew, near + far, is_early)

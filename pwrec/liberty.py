@@ -28,7 +28,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-CACHE_VERSION = 5
+CACHE_VERSION = 6
 
 DELAY_TYPES = frozenset((
     "combinational", "combinational_rise", "combinational_fall",
@@ -421,6 +421,7 @@ class Pin:
     capacitance: float = 0.0
     rise_capacitance: float | None = None
     fall_capacitance: float | None = None
+    min_capacitance: float | None = None
     function: str | None = None
     max_capacitance: float | None = None
     max_transition: float | None = None
@@ -747,6 +748,12 @@ def _build_pin(name, group, context, cell, buses):
     pin.rise_capacitance = rise
     pin.fall_capacitance = fall
     pin.capacitance = max([value for value in (plain, rise, fall) if value is not None], default=0.0)
+
+    # OpenSTA times early paths with the low end of each capacitance range
+    lows = [_scaled(group.complex[key][0], context.cap, path)
+            for key in ("rise_capacitance_range", "fall_capacitance_range") if group.complex.get(key)]
+    pin.min_capacitance = min(lows) if lows else min([value for value in (plain, rise, fall) if value is not None],
+                                                     default=0.0)
     pin.function = attrs.get("function") or attrs.get("state_function")
     pin.three_state = attrs.get("three_state")
     pin.max_capacitance = _scaled(attrs.get("max_capacitance"), context.cap, path)

@@ -248,9 +248,13 @@ class CellLibrary:
             raise LibraryError(f"{master} has no pin {pin}")
         return found
 
-    def pin_cap(self, master, pin, corner):
-        """Pin capacitance in fF, the largest of capacitance, rise and fall."""
-        return self._pin(master, pin, corner).capacitance
+    def pin_cap(self, master, pin, corner, early=False):
+        """Pin capacitance in fF, the largest of capacitance, rise and fall, or
+        with early the least of the capacitance ranges."""
+        found = self._pin(master, pin, corner)
+        if early and found.min_capacitance is not None:
+            return found.min_capacitance
+        return found.capacitance
 
     def max_cap(self, master, pin, corner):
         """max_capacitance of the pin, else the library default for an

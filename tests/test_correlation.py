@@ -299,23 +299,24 @@ def test_merged_sinks_take_the_joined_waveform(asap7_library):
     caps = {design.pin_names[pin]: asap7_library.pin_cap(design.masters[timer.pin_inst[pin]],
                                                          timer.pin_short[pin], "slow") for pin in sinks}
     elmore = network.elmore(caps)
-    source = timer.inst_arcs[timer.pin_inst[driver]][0][0]
+    owner = timer.pin_inst[driver]
+    sources = [source for source, target in timer.inst_arcs[owner] if target == driver]
     for edge, name in enumerate(("rise", "fall")):
         waves = []
-        for edge_in in (0, 1):
-            slew_in = timer.TL[slow][2 * source + edge_in]
-            found = asap7_library.edge_delays(design.masters[timer.pin_inst[driver]], "slow",
-                                              timer.pin_short[source], timer.pin_short[driver],
-                                              ("rise", "fall")[edge_in], slew_in, 1.0)
-            if name not in found:
-                continue
+        for source in sources:
+            for edge_in in (0, 1):
+                slew_in = timer.TL[slow][2 * source + edge_in]
+                found = asap7_library.edge_delays(design.masters[owner], "slow", timer.pin_short[source],
+                                                  timer.pin_short[driver], ("rise", "fall")[edge_in], slew_in, 1.0)
+                if name not in found:
+                    continue
 
-            def table(cap, edge_in=edge_in, slew_in=slew_in):
-                return asap7_library.edge_delays(design.masters[timer.pin_inst[driver]], "slow",
-                                                 timer.pin_short[source], timer.pin_short[driver],
-                                                 ("rise", "fall")[edge_in], slew_in, cap)[name]
+                def table(cap, source=source, edge_in=edge_in, slew_in=slew_in):
+                    return asap7_library.edge_delays(design.masters[owner], "slow", timer.pin_short[source],
+                                                     timer.pin_short[driver], ("rise", "fall")[edge_in], slew_in,
+                                                     cap)[name]
 
-            waves.append(DriverWave.solve(table, *pi_model(network, caps)))
+                waves.append(DriverWave.solve(table, *pi_model(network, caps)))
         wave = max(waves, key=lambda item: item.slew)
         for sink in sinks:
             i = 2 * sink + edge
@@ -323,3 +324,53 @@ def test_merged_sinks_take_the_joined_waveform(asap7_library):
             print(f"{design.pin_names[sink]} {name}: engine {trial.TL[slow][i]:.2f} ps, waveform {expected:.2f} ps, "
                   f"start {timer.TL0[slow][i]:.2f} ps")
             assert trial.TL[slow][i] == pytest.approx(expected, abs=0.5)
+
+
+def test_early_timing_takes_the_low_pin_capacitance(asap7_library):
+    # OpenSTA times min paths with the low end of each pin's capacitance
+    # range. NAND2x1_ASAP7_75t_R's A pin at the slow corner has a range of
+    # 0.669 to 0.925 fF on rise and 0.638 to 0.892 fF on fall.
+    from pwrec.dmp import DriverWave, pi_model
+    print("pin capacitance ranges")
+    assert asap7_library.pin_cap("NAND2x1_ASAP7_75t_R", "A", "slow") == pytest.approx(0.924899, abs=1e-6)
+    assert asap7_library.pin_cap("NAND2x1_ASAP7_75t_R", "A", "slow", early=True) == pytest.approx(0.638053, abs=1e-6)
+
+    # the far flops of the removal case see the lighter joined net on early paths
+    print("removing the buffer of the long net")
+    design = Design.load(require(CASES / "removal" / "export"), ["func_slow", "func_fast"])
+    settings = EngineSettings.from_config(engine_config())
+    spef = read_spef(require(CASES / "removal" / "removal.spef"))
+    session = Session(design, asap7_library, spef, settings, log=lambda message: None)
+    timer = session.timer
+    trial = timer.evaluate(removals=[design.inst_of("u_buf")])
+    fast = timer.scenarios.index("func_fast")
+    net = design.net_of("n_near")
+    driver = timer.net_driver[net]
+    owner = timer.pin_inst[driver]
+    sinks = trial.net_sinks[net]
+    network = trial.networks[net]
+    caps = {design.pin_names[pin]: asap7_library.pin_cap(design.masters[timer.pin_inst[pin]], timer.pin_short[pin],
+                                                         "fast", early=True) for pin in sinks}
+    elmore = network.elmore(caps)
+    sources = [source for source, target in timer.inst_arcs[owner] if target == driver]
+    for edge, name in enumerate(("rise", "fall")):
+        waves = []
+        for source in sources:
+            for edge_in, name_in in enumerate(("rise", "fall")):
+                slew_in = timer.TE[fast][2 * source + edge_in]
+
+                def table(cap, source=source, name_in=name_in, slew_in=slew_in):
+                    return asap7_library.edge_delays(design.masters[owner], "fast", timer.pin_short[source],
+                                                     timer.pin_short[driver], name_in, slew_in, cap, early=True)[name]
+
+                if name in asap7_library.edge_delays(design.masters[owner], "fast", timer.pin_short[source],
+                                                     timer.pin_short[driver], name_in, slew_in, 1.0, early=True):
+                    waves.append(DriverWave.solve(table, *pi_model(network, caps)))
+        wave = min(waves, key=lambda item: item.slew)
+        for sink in sinks:
+            i = 2 * sink + edge
+            expected = wave.load(elmore[design.pin_names[sink]])[1]
+            print(f"{design.pin_names[sink]} {name}: early {trial.TE[fast][i]:.2f} ps, waveform {expected:.2f} ps, "
+                  f"late {trial.TL[fast][i]:.2f} ps")
+            assert trial.TE[fast][i] == pytest.approx(expected, abs=0.5)
+            assert trial.TE[fast][i] < trial.TL[fast][i]
