@@ -8,6 +8,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .dmp import DriverWave, pi_model
+
 INF = math.inf
 EDGE_NAMES = ("rise", "fall")
 
@@ -65,11 +67,12 @@ class DelayCache:
         self.memo[key] = value
         return value
 
-    def pin_cap(self, master, pin, corner):
-        key = (master, pin, corner)
+    def pin_cap(self, master, pin, corner, early=False):
+        key = (master, pin, corner, early)
         value = self.cap_memo.get(key)
         if value is None:
-            value = float(self.lib.pin_cap(master, pin, corner))
+            value = float(self.lib.pin_cap(master, pin, corner, early=True) if early
+                          else self.lib.pin_cap(master, pin, corner))
             self.cap_memo[key] = value
         return value
 
@@ -741,11 +744,166 @@ class DeltaTimer:
                     early = (XE0[i] - XE0[d]) - (RE0[i] - RE0[d])
                     trial.moved_late[k][i] = late if late == late and abs(late) != INF else 0.0
                     trial.moved_early[k][i] = early if early == early and abs(early) != INF else 0.0
+        self._merged_waveforms(trial, driver, net_in, sinks_in + sinks_out)
         driver_inst = self.pin_inst[driver]
         if driver_inst >= 0:
             seeds.add(driver_inst)
             trial.dirty.add(driver_inst)
         trial.forced.add(driver)
+
+    def _merged_waveforms(self, trial, driver, net, sinks):
+        """Time every sink of a merged net from its driver's waveform on the joined network.
+
+        The far wire sits behind the near wire's resistance, so neither the
+        sum of the two nets' slew degradations nor the driver's table slew
+        holds on the joined net. OpenSTA takes the driver's waveform into
+        the joined net's pi model and filters it by each sink's Elmore
+        delay, and so does this. Each sink then hangs on the driver with
+        its own per-edge wire delay and slew, as an offset from the
+        driver's slew, and keeps the slack offset of its start path. The
+        driver's delay grows as the table delay does between the effective
+        capacitances of its waveforms on the start net and on the joined one.
+        """
+        network = trial.networks.get(net)
+        owner = self.pin_inst[driver]
+        if network is None or owner < 0:
+            return
+        names, short = self.design.pin_names, self.pin_short
+        arcs = [arc for arc in self.inst_arcs[owner] if arc[1] == driver]
+        master = self.master_of(owner, trial)
+        late_k, early_k = self.settings.derate_late, self.settings.derate_early
+        for k, corner in enumerate(self.corners):
+            # early timing takes the low end of every pin's capacitance range, as OpenSTA does
+            caps, early_caps, start_caps, early_start_caps = {}, {}, {}, {}
+            for table, masters, pins, early in ((caps, None, sinks, False), (early_caps, None, sinks, True),
+                                                (start_caps, self.base_masters, self.design.net_sinks[net], False),
+                                                (early_start_caps, self.base_masters, self.design.net_sinks[net],
+                                                 True)):
+                for pin in pins:
+                    sink_owner = self.pin_inst[pin]
+                    if sink_owner >= 0:
+                        sink_master = masters[sink_owner] if masters else self.master_of(sink_owner, trial)
+                        value = self.cache.pin_cap(sink_master, short[pin], corner, early)
+                    else:
+                        value = self.design.timing[self.scenarios[k]].cap[pin]
+                    table[names[pin]] = value if value == value else 0.0
+            try:
+                start_net = self.spef.net(self.design.net_names[net])
+                elmore = network.elmore(caps)
+                early_elmore = network.elmore(early_caps)
+                waves = self._driver_waves(k, owner, master, arcs, pi_model(network, caps),
+                                           pi_model(network, early_caps), trial)
+                before = self._driver_waves(k, owner, master, arcs, pi_model(start_net, start_caps),
+                                            pi_model(start_net, early_start_caps), trial)
+            except (KeyError, LookupError, ValueError, ArithmeticError):
+                continue
+
+            # Look the driver up at the load whose table delay grows as much
+            # as it does between the two waveforms' effective capacitances.
+            start_load = self.L0[k][net]
+            load = start_load
+            for edge, wave in waves[0].items():
+                if edge not in before[0]:
+                    continue
+                growth = wave.table(wave.ceff)[0] - wave.table(before[0][edge].ceff)[0]
+                low, high = 0.0, 4.0 * (start_load + self.value(self.L, trial.L, k, net)) + 100.0
+                base = wave.table(start_load)[0]
+                for _ in range(40):
+                    middle = 0.5 * (low + high)
+                    if wave.table(middle)[0] - base < growth:
+                        low = middle
+                    else:
+                        high = middle
+                load = max(load, 0.5 * (low + high))
+            trial.shield[k][net] = load - self.value(self.L, trial.L, k, net)
+
+            # The early lookup shares that load, but the low pin capacitances
+            # give a smaller growth, so the sinks take the difference back.
+            early_excess = {}
+            for edge, wave in waves[1].items():
+                if edge in before[1]:
+                    early_excess[edge] = early_k * (
+                        wave.table(load)[0] - wave.table(start_load)[0]
+                        - (wave.table(wave.ceff)[0] - wave.table(before[1][edge].ceff)[0]))
+
+            XL0, XE0, RL0, RE0 = self.XL0[k], self.XE0[k], self.RL0[k], self.RE0[k]
+            predicted = self._predicted_slews(k, owner, master, driver, trial)
+            for pin in sinks:
+                timed = {}
+                for early, table, delays in ((False, waves[0], elmore), (True, waves[1], early_elmore)):
+                    for edge, wave in table.items():
+                        timed[early, edge] = wave.load(delays.get(names[pin], 0.0))
+                if len(timed) < 4:
+                    continue
+                wire = max(timed[False, 0][0], timed[False, 1][0])
+                trial.WD[k][pin] = wire
+                trial.pin_net[pin] = net
+                for edge in (0, 1):
+                    i, d = 2 * pin + edge, 2 * driver + edge
+                    late = (XL0[i] - XL0[d]) - (RL0[i] - RL0[d])
+                    early = (XE0[i] - XE0[d]) - (RE0[i] - RE0[d])
+                    late = late if late == late and abs(late) != INF else 0.0
+                    early = early if early == early and abs(early) != INF else 0.0
+                    trial.moved_late[k][i] = late + late_k * (timed[False, edge][0] - wire)
+                    trial.moved_early[k][i] = (early + early_k * (timed[True, edge][0] - wire)
+                                               - early_excess.get(edge, 0.0))
+                    trial.moved_slew[k][i] = timed[False, edge][1] - predicted[0][edge]
+                    trial.moved_slew_early[k][i] = timed[True, edge][1] - predicted[1][edge]
+
+    def _driver_waves(self, k, owner, master, arcs, late_pi, early_pi, trial):
+        """({output edge: late wave}, {output edge: early wave}) of a driver, slowest and fastest."""
+        corner, short = self.corners[k], self.pin_short
+        late, early = {}, {}
+        for source, target in arcs:
+            for edge_in in (0, 1):
+                index = 2 * source + edge_in
+                for is_early, table, slews, (near, resistance, far) in (
+                        (False, late, (trial.TL[k], self.TL[k]), late_pi),
+                        (True, early, (trial.TE[k], self.TE[k]), early_pi)):
+                    slew = slews[0].get(index, slews[1][index])
+                    outputs = self.cache.edge(master, corner, short[source], short[target], edge_in,
+                                              slew, near + far, is_early)
+                    for edge_out in outputs:
+                        def lookup(cap, edge_in=edge_in, edge_out=edge_out, slew=slew, source=source,
+                                   target=target, is_early=is_early):
+                            return self.cache.edge(master, corner, short[source], short[target], edge_in,
+                                                   slew, cap, is_early)[edge_out]
+                        wave = DriverWave.solve(lookup, near, resistance, far)
+                        known = table.get(edge_out)
+                        if known is None or (wave.slew < known.slew if is_early else wave.slew > known.slew):
+                            table[edge_out] = wave
+        return late, early
+
+    def _predicted_slews(self, k, owner, master, driver, trial):
+        """Late and early slew per edge that the driver will get from its own evaluation."""
+        _, late_offsets, early_offsets = self._offsets(k, owner)
+        L_trial, L_base = trial.L[k], self.L[k]
+        shield_trial, shield = trial.shield[k], self.shield[k]
+
+        def load(pin):
+            net = self.net_of(pin, trial)
+            if net < 0:
+                return 0.0
+            value = L_trial.get(net, L_base[net])
+            return value + shield_trial.get(net, shield.get(net, 0.0))
+
+        values = self.edge_values(k, owner, master,
+                                  lambda index: trial.TL[k].get(index, self.TL[k][index]),
+                                  lambda index: trial.TE[k].get(index, self.TE[k][index]), load)
+        late, early = {0: -INF, 1: -INF}, {0: INF, 1: INF}
+        for (source, target), per_edge in zip(self.inst_arcs[owner], values):
+            if target != driver:
+                continue
+            for late_map, early_map in per_edge:
+                for edge_out, (_, slew) in late_map.items():
+                    late[edge_out] = max(late[edge_out], slew)
+                for edge_out, (_, slew) in early_map.items():
+                    early[edge_out] = min(early[edge_out], slew)
+        for edge in (0, 1):
+            t = 2 * driver + edge
+            late[edge] = late[edge] + late_offsets.get(t, 0.0) if late[edge] != -INF else self.TL[k][t]
+            early[edge] = early[edge] + early_offsets.get(t, 0.0) if early[edge] != INF else self.TE[k][t]
+        return late, early
 
     def joined_wire_delays(self, inst, net_in, net_out, buffer_in, buffer_out, sinks_in, sinks_out,
                            trial=None):
