@@ -94,6 +94,15 @@ That pass took 12.5 minutes, with two routes of about three minutes each.
 CI run 7 (commit `5022e9a`, every core for the flow and twelve threads for
 the pass) gave the same figures in 11.1 minutes.
 
+With the merged-net timing of commit `ad25664` and `871ae5a` (CI run 9,
+commit `0430687`), which times a merged net from the driver's waveform on
+the joined network and early paths with the low end of each pin's
+capacitance, the OpenSTA check reverted 43 of the engine's 433 edits
+(9.9%) and left no endpoint below its floor. The first route met every bar,
+so the pass routed once, in 7.3 minutes. The list held 303 Vt changes,
+3 downsizings and 95 removals, and round 1 was delivered at 3.279 uW, a
+cut of 41.3%, ahead of the Vt-only list at 3.700 uW.
+
 The relaxation took 45 s of the engine's 73 s. Timing recovery took 12 s,
 against 275 s on the earlier block, which started below zero slack. The
 two routes dominate the pass.
@@ -129,6 +138,7 @@ left the input check to the pass.
 | 6 | `54d342a` | shared with another flow | about 10 | 12.5 | 23.6 min |
 | 7 | `5022e9a` | shared with a full-size pass | 9.8 | 11.1 | 22.6 min |
 | 8 | `06db1d6` | shared with a full-size pass's engine | about 8 | 9.4 | 19.5 min |
+| 9 | `0430687` | 5 to 8, beside a full-size pass's engine | 10.2 | 7.3 | 18.4 min |
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
