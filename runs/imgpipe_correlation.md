@@ -69,6 +69,37 @@ batch is judged against the state before it, so an endpoint that an
 earlier step left below its floor (by 0.02 ps after the main check) no
 longer stops the sweep.
 
+**Merged nets were timed with summed slew degradations.** A removal joins
+the far wire behind the near wire's resistance. The engine gave a far sink
+the driver's table slew plus the two nets' old degradations, and OpenSTA
+gives it the driver's waveform into the joined net's pi model, filtered by
+the sink's Elmore delay. On imgpipe, removing `place2030` joins 37.7 fF and
+49 sinks behind the 2.5 kOhm of `net2033`. OpenSTA reports at `_81208_/C`
+a fall slew of 501.7 ps and a wire delay of 166.4 ps, where the engine had
+204.0 ps, so it kept `g_stage[2].u_filter.prod[0][73]` at +45.4 ps where
+OpenSTA had -10.9 ps. Split by kind, the head's list of 7,055 edits showed
+the cause in its removals only (table below). The engine now matches the
+driver's waveform to the Liberty table on the joined pi model, as OpenSTA's
+effective-capacitance calculation does (Dartu, Menezes and Pileggi), and
+takes each sink's wire delay and slew per edge from that waveform. The
+driver's delay grows as its table delay does between the waveform's
+effective capacitances on the start net and on the joined one. On the 688
+merged nets of that list the engine now gives OpenSTA's driver slew to
+0.19 ps, the sink slews to 0.90 ps and the wire delays to 0.21 ps on
+average (commit `ad25664`). Its Ceff and driver slew on `net2033` are
+27.73 fF and 171.74 ps on rise against OpenSTA's 27.73 fF and 171.78 ps.
+
+**Early paths on merged nets took the late pin loads.** OpenSTA's min
+analysis loads a net with the low end of each pin's capacitance range,
+about a quarter below the largest value, which the engine used for both.
+On the reduced block's removals the engine's early slew at merged-net
+sinks was 11.6 ps above OpenSTA's on average, for instance 146.7 ps
+against 104.7 ps at `_3073_/B` on the net of `rd_busy`, and 150 hold checks
+at func_fast were optimistic by over 1 ps. The early waveform now takes the
+low capacitances, and the sinks take back the part of the driver's early
+delay growth that the late load gives it (commit `871ae5a`). None of those
+checks is optimistic by over 1 ps now.
+
 ## Figures
 
 The correlation below compares setup and hold slack of all 629 endpoints of
@@ -110,6 +141,41 @@ against the same pass before them (`imgpipe_reduced_before`, commit
 The first route of the new list cut 45.9% with func SS at -2.19 ps
 (baseline -1.47); the back-out took nine edits, the second route fell to
 -11.1 ps, and 66 in-place Vt changes closed it at -1.34 ps.
+
+## Merged nets on imgpipe
+
+The head's list of 7,055 edits on imgpipe (work folder
+`build/pwrec/imgpipe_head` of the main checkout, commit `c26fe73`) was
+split by kind, and each part was applied from the start in the timers and
+timed from the start by the engine (the `corr` worktree's
+`build/pwrec/corr_head_applied` and `build/pwrec/diag_kinds`). The table
+gives setup at func_slow, with the tolerance of 1 ps. An endpoint is
+missed when the engine keeps it at or above its floor in the timer check
+and OpenSTA puts it below.
+
+| list | edits | checks above 1 ps before | after | optimistic before | after | missed before | after |
+|---|---|---|---|---|---|---|---|
+| Vt | 5,600 | 1,166 | 1,166 | 421 | 421 | 0 | 0 |
+| resize | 103 | 946 | 946 | 43 | 43 | 0 | 0 |
+| removal | 1,352 | 3,396 | 2,179 | 2,890 | 722 | 64 | 14 |
+| all | 7,055 | 3,446 | 2,610 | 2,238 | 544 | 190 | 10 |
+
+The after columns are for commit `ad25664`, and commit `871ae5a` gives
+the same setup figures. The Vt and resize lists touch no merged net, so
+the fixes leave them as they were. No hold check was missed in any of
+these lists before or after. Hold at func_fast, with commit `871ae5a`,
+went from 129 checks above 1 ps (39 optimistic) to 16 (1) on the removal
+list and from 189 (69) to 73 (27) on the whole list. The 14 removal misses left
+are 4.4 to 4.8 ps on two chains of removed buffers whose sinks reach 340 ps
+of slew. The engine is now pessimistic by over 1 ps on 1,457 of the
+removal list's checks. One known source is the driver's load, which is
+taken from the edge whose effective capacitance grows most, so the other
+edge's delay is overstated; the rest was not traced.
+
+On the reduced block (work folder `build/pwrec/diag_red`, the list of
+`reduced_after`), the second fix took the removals' hold checks at
+func_fast from 154 above 1 ps (150 optimistic) to 4 (none optimistic), and
+those of the whole list from 158 (153) to 11 (4).
 
 ## Relaxation on imgpipe
 
@@ -159,8 +225,19 @@ IMGPIPE
   choosing arrivals wherever one arc set both the worst arrival and the
   worst slack (mean 2.5 ps). Exact agreement needs arrivals per clock and
   exception, which the export does not write.
-- Removals remain optimistic on hold by up to about 6 ps, because the
-  early wire delay of a joined net is below the exported late one.
+- The hold optimism of removals came from the late pin loads on early
+  paths and is fixed (second cause above). One hold check of imgpipe's
+  removals and none of the reduced block's is still optimistic by over
+  1 ps.
+- The misses left on the reduced block (24 endpoints in round one of the
+  check, at most 5.4 ps short, all setup at the slow corner) sit in
+  `g_stage[0].u_filter.u_store`. At `cur_group[3]` the engine has +10.6 ps
+  and OpenSTA +3.8 ps. OpenSTA's worst path through `_3299_/B` moves from
+  the register `u_cfg.width[8]`, whose path gets 38.6 ps of clock
+  reconvergence pessimism back, to the input `pix_rst_n`, which gets none.
+  The engine follows only the worst path of each pin, so it misses the
+  change of startpoint. This is the first item of this list in another
+  form and was not fixed.
 - Reverts in the timers are not always an undo. A restored buffer's two
   nets lose their extracted parasitics (the timer drops a net's parasitics
   when its pins change, and only merged nets are annotated again), and a
