@@ -102,14 +102,16 @@ class DriverWave:
     def solve(cls, table, c2, rpi, c1):
         wave = cls(table, c2, rpi, c1)
         total = c1 + c2
+
+        # drive resistance from the table delay's slope over 1 fF, as OpenSTA takes it
         first, second = table(total), table(total + 1.0)
-        wave.rd = -math.log(VTH) * abs(second[0] - first[0]) / 1.0
+        wave.rd = -math.log(VTH) * abs(second[0] - first[0])
         if wave.rd < 1e-5 or rpi < wave.rd * 1e-3 or c1 == 0.0 or c1 < c2 * 1e-3 or rpi == 0.0:
             wave.ceff = total
             wave.delay, wave.slew = first
             return wave
         if c2 < c1 * 1e-3:
-            # both caps through one resistor act as a single pole
+            # a negligible near capacitance leaves one pole and one zero
             wave.kind = "c2=0"
         else:
             wave.kind = "pi"
