@@ -217,9 +217,11 @@ cover marked open has not landed yet.
        merged net's driver sees an effective capacitance, and the timer
        check reverts only edits that move the failing check the right way.
      - ``tests/test_correlation.py``, ``make reduced-correlation`` in CI and
-       ``runs/imgpipe_correlation.md``. Open: imgpipe's check still reverts
-       13.7% of the engine's edits in the third pass, against a target of
-       5%.
+       ``runs/imgpipe_correlation.md``. Merged nets are timed from the
+       driver's waveform on the joined pi model since, and imgpipe's check
+       reverts 2.2% of the engine's edits (13.7% in the third pass). Open:
+       the reduced block's check reverts 9.9%, and that imgpipe list has
+       not been routed.
    * - 19
      - Found on the reduced block. A sweep step on a cell driving a side
        input slowed the output slew of a path cell, twelve endpoints ended

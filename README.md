@@ -123,14 +123,18 @@ built, or a weakness found on the way, with its reason.
    failed setup by up to 37 ps. The back-out reverted it and the second
    round met every bar, at the cost of a second route. The engine has no
    model of a high-fanout merged net that the router rebuilds.
-3. **The engine's timing still disagrees with OpenSTA.** After the
-   correlation fixes the OpenSTA check reverts 7.1% of the engine's edits
-   on the reduced block (CI run 6) and 13.7% on imgpipe (pass 3),
-   against a target of 5% (`runs/imgpipe_correlation.md`). On the reduced
-   block the check also leaves a few endpoints below their floor, so the
-   first route fails setup and every pass needs the back-out and a second
-   route. The engine moves each pin's slack by
-   its worst path only, and removals are up to 6 ps optimistic on hold.
+3. **The engine's timing still disagrees with OpenSTA.** Merged nets are
+   now timed from the driver's waveform on the joined pi model, as
+   OpenSTA times them, with the low pin capacitances on early paths. On
+   the rebuilt reduced block the OpenSTA check of `pwrec optimize` then
+   reverts 9.9% of the engine's edits and leaves no endpoint below its
+   floor, against 7.1% with six endpoints left below before.
+   On imgpipe it reverts 154 of 6,914 edits (2.2%) against 963 of 7,055
+   (13.7%) in pass 3, which meets the target of 5%, but that list has not
+   been routed or judged (`runs/imgpipe_correlation.md`). The
+   engine moves each pin's slack by its worst path only, so it misses a
+   change of startpoint that carries a different clock reconvergence
+   credit, which is what the reduced block's remaining misses show.
    The relaxation does not converge on imgpipe: from the third iteration
    its leakage alternates, so the configuration keeps two iterations.
 4. **Thin margins on the delivered result.** Worst hold slack at FF fell

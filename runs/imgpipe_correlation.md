@@ -177,6 +177,36 @@ On the reduced block (work folder `build/pwrec/diag_red`, the list of
 func_fast from 154 above 1 ps (150 optimistic) to 4 (none optimistic), and
 those of the whole list from 158 (153) to 11 (4).
 
+The OpenSTA check of `pwrec optimize` before and after the fixes. The
+reduced block is the rebuilt 2,629-cell database, run with its committed
+configuration on three threads. The imgpipe rows use the configuration of
+pass 3 with two iterations, the one after on three threads; the one before
+is the pass recorded at the head of main. The work folders after the fixes
+are in the `corr` worktree's `build/pwrec`.
+
+| block, work folder | commit | edits | below floor in round 1 | worst, total short (ps) | reverted | share | left below floor |
+|---|---|---|---|---|---|---|---|
+| reduced, `reduced_before` | `c26fe73` | 423 | 34 | 15.5, 157.4 | 30 | 7.1% | 6 (36.0 ps) |
+| reduced, `reduced_after` | `ad25664` | 434 | 24 | 5.4, 84.7 | 43 | 9.9% | 0 |
+| reduced, `reduced_after2` | `871ae5a` | 433 | 24 | 5.4, 84.7 | 43 | 9.9% | 0 |
+| imgpipe, `imgpipe_head` of main | `c26fe73` | 7,055 | 437 | 33.3, 4,702.7 | 963 | 13.7% | 0 |
+| imgpipe, `imgpipe_after2` | `871ae5a` | 6,914 | 41 | 10.2, 254.5 | 154 | 2.2% | 0 |
+
+On imgpipe the check now reverts 154 of the engine's 6,914 edits (2.2%),
+within the specification's 5%, against 963 of 7,055 (13.7%) before. All
+41 endpoints of its first round were setup at the slow corner, and it
+left none below its floor. The engine removed 1,298 buffers against
+1,352 and ended at 1,561.59 uW against 1,561.91 uW, SRAMs included; its
+3,076 s were 312 s more than before, on a shared machine. The sweep's own
+batches are checked apart and still lose many steps (25 of 268 and 142 of
+164 in its first two rounds). The route and judgement of this list were
+not run.
+
+On the reduced block the fixes halve the worst shortfall and close every
+endpoint, but the check's rounds take back more edits, so the share rose.
+Its round one reverts every Vt edit that slows the worst path of each
+failing endpoint, 30 in both runs, whatever the size of the shortfall.
+
 ## Relaxation on imgpipe
 
 The full-size pass (work folder `imgpipe_after`, commit `392e743`, twelve
