@@ -198,9 +198,10 @@ within the specification's 5%, against 963 of 7,055 (13.7%) before. All
 left none below its floor. The engine removed 1,298 buffers against
 1,352 and ended at 1,561.59 uW against 1,561.91 uW, SRAMs included; its
 3,076 s were 312 s more than before, on a shared machine. The sweep's own
-batches are checked apart and still lose many steps (25 of 268 and 142 of
-164 in its first two rounds). The route and judgement of this list were
-not run.
+batches are checked apart and still lose most of their later steps (25
+of 268, 142 of 164 and 141 of 144 in its three rounds), and the Vt-only
+list lost 3 of 5,474 edits (3 of 5,419 before). The route and judgement
+of this list were not run.
 
 On the reduced block the fixes halve the worst shortfall and close every
 endpoint, but the check's rounds take back more edits, so the share rose.
