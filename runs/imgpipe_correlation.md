@@ -242,8 +242,6 @@ stopped there. The configuration
 therefore keeps two iterations. The twelve took 19.9 minutes; two took
 3.1 minutes in the recorded pass.
 
-IMGPIPE
-
 ## Not done or unchecked
 
 - The engine is still off by more than 1 ps on a third of the reduced
