@@ -270,3 +270,18 @@ cover marked open has not landed yet.
        high-fanout merged net is rebuilt by the router, which the joined
        network does not model.
      - ``runs/imgpipe_pass2.md``. Open in the engine.
+   * - 24
+     - Found in the third imgpipe pass. The first route left seven endpoint
+       checks at most 2.2 ps below their bar, inside the measured reroute
+       spread of 9.9 ps. The back-out reverted 17 edits and a second route
+       of about 19 minutes followed, which alone put the pass past its hour.
+     - medium
+     - A round that misses timing bars only, each endpoint by no more than
+       the round's measured guard band at its corner, is closed in place by
+       Vt changes first, and the closed result is delivered if it holds
+       every safety bar. Deeper misses, lost endpoints and other failed
+       bars still go to the back-out.
+     - ``tests/test_shallow_closure.py``, the fourth imgpipe pass (seven Vt
+       changes, one route, every bar met in ``runs/imgpipe_pass4.md``) and
+       the review case of finding 3, whose 18.7 ps miss still goes to the
+       back-out.
