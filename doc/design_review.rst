@@ -283,5 +283,5 @@ cover marked open has not landed yet.
        bars still go to the back-out.
      - ``tests/test_shallow_closure.py``, the fourth imgpipe pass (seven Vt
        changes, one route, every bar met in ``runs/imgpipe_pass4.md``) and
-       the review case of finding 3, whose 18.7 ps miss still goes to the
-       back-out.
+       the review case of finding 3 (``make review-cases``), whose forced
+       miss lies far outside the reduced block's spread of under 1 ps.
