@@ -80,9 +80,12 @@ review-cases:
 
 # stock flow, both baseline configurations of the full block
 imgpipe:
-	$(PYTHON) tools/flow.py imgpipe lvt --period $(PERIOD_FULL) --cores $(CORES) & \
-	$(PYTHON) tools/flow.py imgpipe rvt --period $(PERIOD_FULL) --cores $(CORES) & \
-	wait
+	$(PYTHON) tools/flow.py imgpipe lvt --period $(PERIOD_FULL) --cores $(CORES) & lvt=$$!; \
+	$(PYTHON) tools/flow.py imgpipe rvt --period $(PERIOD_FULL) --cores $(CORES) & rvt=$$!; \
+	wait $$lvt; lvt=$$?; wait $$rvt; rvt=$$?; \
+	test $$lvt -eq 0 || echo "imgpipe: the lvt flow failed"; \
+	test $$rvt -eq 0 || echo "imgpipe: the rvt flow failed"; \
+	test $$lvt -eq 0 && test $$rvt -eq 0
 
 imgpipe-reduced:
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CORES)
