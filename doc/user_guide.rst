@@ -278,11 +278,17 @@ Every output lies under the work folder.
      - The back-out after round N: the one-edit lists that it tried in the
        timers (``revert_N.txt``), the timer logs (``timers/``) and, only when
        the round had new electrical violators, ``electrical.tsv``.
-   * - ``closure/``
+   * - ``closure_closed/``
      - The in-place Vt changes after the last route (``vt_N.txt``).
    * - ``closed/``
      - The database that the in-place changes give, with its own
        ``judge/`` and ``compare/``, laid out as a round.
+   * - ``closure_closed_round1/``, ``closed_round1/``
+     - The same for round 1, when it missed timing bars only and no
+       endpoint by more than the measured guard band. Such a miss is closed
+       in place before any back-out, and if the closed result holds every
+       bar but the leakage cut it is delivered and no second round is
+       routed.
    * - ``pass.json``
      - The record of the pass (below).
    * - ``timers/``, ``logs/``
@@ -316,11 +322,13 @@ Every output lies under the work folder.
        `Guard band <spec.rst#guard-band>`_).
    * - ``touched_net_price_pw``, ``max_touched_nets``
      - The routing-cost settings used.
-   * - ``roundN``, ``vt_only``, ``closed``
+   * - ``roundN``, ``vt_only``, ``closed``, ``closed_round1``
      - Each result's bar table, as in ``bars.tsv``.
-   * - ``reverted_roundN``, ``closure_swaps``
+   * - ``reverted_roundN``, ``closure_swaps``, ``closed_round1_swaps``
      - Edits reverted by the back-out, and Vt changes made by in-place
-       closure.
+       closure after the last route and after round 1.
+   * - ``version``
+     - The pwrec version that ran the pass.
    * - ``delivery``
      - The rule, every candidate's failed bars and leakage, the folder
        delivered and why.
@@ -340,9 +348,13 @@ Example on the reduced block
 The figures in this section come from one pass on a clean clone of commit
 ``05e3d01``, on the reduced imgpipe block (2,629 standard cells, 500 ps
 pixel clock), work folder ``build/pwrec/imgpipe_reduced`` of that clone,
-start database SHA-256 ``7d5c01d1...``. Later commits changed only
-``check`` with a change list, so the pass itself runs the same at the
-current release.
+start database SHA-256 ``7d5c01d1...``. Release 1.0 times merged nets
+from the driver's waveform and closes a shallow miss in place, so on this
+block it now routes once. In CI run 9 (commit ``0430687``) its OpenSTA
+check reverted 43 of 433 edits and left no endpoint below its floor, and
+round 1 met every bar at 3.279 uW, a cut of 41.3%, and was delivered. The
+example below shows the longer course of the older code, which goes
+through the back-out.
 
 The configuration is a copy of ``blocks/imgpipe/pwrec/reduced.toml`` placed
 in the build folder, with absolute paths for the database, the work folder
@@ -655,7 +667,7 @@ and among those the one with the lowest standard-cell leakage.
 
 Note that a result closed in place (``closed/``) is written straight from
 the timer, and no change list from the start gives it. Its swaps are kept
-only as one-edit lists (``closure/vt_N.txt``) against the round's database.
+only as one-edit lists (``closure_closed/vt_N.txt``) against the round's database.
 
 Limits and known issues
 -----------------------
