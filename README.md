@@ -183,13 +183,12 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI is at its aim of twenty minutes with no margin.** Runs 6, 7 and 8
-   from clean clones of commits `54d342a`, `5022e9a` and `06db1d6` took
-   23.6, 22.6 and 19.5 minutes, each on a machine shared with another run
-   (`runs/imgpipe_reduced.md`). The flow takes 8 to 10 minutes, and the
-   pass 9 to 12.5, because its OpenSTA check leaves a few endpoints below
-   their floor and every reduced pass needs a second routed round (known
-   issue 3).
+13. **CI has little margin on its aim of twenty minutes.** Run 9, from a
+   clean clone of commit `0430687` beside a full-size pass's engine, took
+   18.4 minutes: 10.2 in the reduced block's flow and 7.3 in the pass,
+   which now routes once. Runs 6 to 8 of earlier code took 19.5 to 23.6
+   minutes, because their pass routed twice (`runs/imgpipe_reduced.md`).
+   A busier machine moves the time by several minutes.
 14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the
