@@ -549,7 +549,7 @@ corner, since the SRAM abstracts carry one view.
 ``optimize.forced_edits`` is a test aid, and a production configuration
 leaves it out. Each entry is one change-list line with its four fields
 separated by white space, for example
-``"size _4370_ NAND2x2_ASAP7_75t_SL NAND2x1_ASAP7_75t_SL"``. After the
+``"size _2968_ INVx3_ASAP7_75t_SL INVx1_ASAP7_75t_SL"``. After the
 OpenSTA check and the sweep, the forced edits are added to ``changes.txt``
 in place of any edit of the same instance, so that they reach the route
 unchecked. They are never added to ``changes_vt.txt``. The back-out treats

@@ -142,12 +142,16 @@ def test_bad_forced_edit_is_refused(case_copy, entries, words):
         assert word in str(error.value)
 
 
-# Review finding 3. The downsizing of _4370_ is added after the OpenSTA check, so
-# it reaches the route unchecked, and the cur_word endpoints behind it fail setup
-# by up to 17 ps after the route. The back-out must name it on the first round's
-# extraction and drop it from the second route, and the pass must stop there
-# with the timing bars met. The leakage cut is left out of the assertion because
-# the reduced block misses it with no forcing at all.
+# Review finding 3. The downsizing of _2968_ (INVx3 to INVx1, SLVT), which drives
+# place240 and through it every cur_word register of the line store, is added
+# after the OpenSTA check, so it reaches the route unchecked. On the start
+# parasitics it puts 17 cur_word endpoints up to 10.8 ps below zero, far outside
+# the reduced block's reroute spread of under 1 ps, so the round goes to the
+# back-out, not the in-place closure. The back-out must name it on the first
+# round's extraction and drop it from the second route, and the pass must stop
+# there with the timing bars met. The leakage cut is left out of the assertion, since
+# it is a goal rather than a safety bar and the forced edit and its repair spend
+# part of it.
 @pytest.mark.review_cases
 def test_backout_reverts_forced_downsizing_within_two_rounds():
     config, work, figures, log = run_pass("backout")
@@ -180,21 +184,23 @@ def test_backout_reverts_forced_downsizing_within_two_rounds():
     assert missed(figures[delivered], leakage=False) == [], missed(figures[delivered])
 
 
-# Review finding 11. rebuffer677 splits the load of _4370_, which feeds every
-# cur_word register over a path that is SLVT from the launching register on.
-# Removed, it puts its fan-out back on _4370_, and those endpoints fail setup by
-# more than 20 ps. With one routed round the removal cannot be undone, since the
-# timers on the routed result no longer hold the buffer and no route is left.
-# The Vt steps left on those paths, mostly the capture registers' (RVT), are
-# worth a few ps each, so the in-place closure cannot close it either, and the
-# pass must deliver the Vt-only list on the start layout.
+# Review finding 11. _2968_ is downsized as in the case above and place240, the
+# buffer that splits its load, is removed, so the INVx1 drives every cur_word
+# trunk load. On the start parasitics 33 endpoints fall up to 74 ps below zero.
+# With one routed round the removal cannot be undone, since the timers on the
+# routed result no longer hold the buffer and no route is left. The Vt steps
+# left on those paths (two RVT registers and an RVT XNOR2 on an otherwise SLVT
+# path) are worth a few ps each, so the in-place closure cannot close it either,
+# and the pass must deliver the Vt-only list on the start layout. The first
+# forced edit is the one the assertions follow, because the engine leaves
+# _2968_ alone and the Vt-only list may change place240's Vt.
 @pytest.mark.review_cases
 def test_unclosable_path_delivers_vt_only_list():
     config, work, figures, log = run_pass("unclosable")
     forced = config.optimize.forced_edits[0]
     show_rounds(figures)
 
-    # the forced removal was routed, kept out of the Vt-only list, and broke setup
+    # the forced downsizing was routed, kept out of the Vt-only list, and broke setup
     assert list_instances(work / "changes.txt").get(forced.inst) == forced
     assert forced.inst not in list_instances(work / "changes_vt.txt")
     assert config.route.max_rounds == 1 and "round2" not in figures
