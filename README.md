@@ -197,3 +197,15 @@ built, or a weakness found on the way, with its reason.
    fit in CI. Each row gives its reason.
 15. **The second release is not built:** the entropy coder and the second
    netlist drop of the pipeline.
+16. **A full-size pass needs about 25 GB.** The engine's process keeps
+   about 9 GB through the routes, the five timers take about 7.5 GB while
+   they run, and the ECO route of imgpipe peaked at 14 to 16 GB. Beside the
+   stock flow's detailed route (11 to 15 GB) on the 47 GB machine, the
+   kernel's out-of-memory killer stopped the flow during the release run
+   (`runs/imgpipe_release.md`).
+17. **A forced edit on a missing instance is found late.** The test aid
+   `optimize.forced_edits` is checked against the database only at replay,
+   after the engine and the OpenSTA checks, and the pass then stops with
+   exit code 3 instead of refusing the configuration. The review cases met
+   this when the reduced block was rebuilt, until their forced edits were
+   retargeted.
