@@ -36,6 +36,14 @@ line store and three AND2 cells in front of them from RVT to LVT.
 
 The OpenSTA check reverted 963 of the engine's 7,055 edits (13.7%).
 
+`imgpipe_pass4_placement.png` shows the delivered placement beside the
+baseline's `imgpipe_rvt_placement.png`, cells colored by flavor (RVT blue,
+LVT green, SLVT red, SRAMs grey) and the removed buffers black at their
+start positions. It holds 45,686 RVT, 1,471 LVT and 856 SLVT cells, against
+the baseline's 43,038, 1,516 and 4,523. Most removed buffers are the hold
+buffers in front of the SRAMs' pins, in columns along the macros' left
+edges.
+
 ## Results
 
 The pass's own judgement (fresh extraction, the sign-off constraints, six
