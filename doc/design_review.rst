@@ -269,7 +269,10 @@ cover marked open has not landed yet.
        and resizes (47 edits) and the second round met every bar. A
        high-fanout merged net is rebuilt by the router, which the joined
        network does not model.
-     - ``runs/imgpipe_pass2.md``. Open in the engine.
+     - ``runs/imgpipe_pass2.md``. Open in the engine. In the release run,
+       whose engine agrees with OpenSTA on the start, 1,298 removals
+       reached the route and 71 endpoints fell up to 51 ps short, and the
+       Vt-only list was delivered (``runs/imgpipe_release.md``).
    * - 24
      - Found in the third imgpipe pass. The first route left seven endpoint
        checks at most 2.2 ps below their bar, inside the measured reroute

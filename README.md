@@ -74,72 +74,100 @@ pytest, which `.ci/run` installs.
 
 ## Status
 
-The first release's bars are judged on the full-size image pipeline
-(imgpipe, 49,077 cells and twelve SRAMs) against its frozen RVT baseline.
-The figures come from the pass of `runs/imgpipe_pass2.md`, run with the
-pwrec code of commit `5c58123` (work folder `build/pwrec/imgpipe_pre`), and
-from signoff 1.6d in fresh processes on the delivered database and its GDS
-(`signoff/imgpipe_pwrec.toml -D PASS=build/pwrec/imgpipe_pre`). The
-delivered list holds 5,141 Vt changes, 51 downsizings and 1,089 buffer
-removals, 1,053 of them hold buffers.
+The bars are judged on the full-size image pipeline (imgpipe, 49,077 cells
+and twelve SRAMs) against its frozen RVT baseline, by signoff 1.6d in fresh
+processes on each delivered database and its GDS. Two full-size results
+stand. The release run (`runs/imgpipe_release.md`) ran pwrec 1.0, the code
+of commit `0430687`, from a clean checkout. Its routed rounds missed, and
+it delivered the Vt-only list, 5,471 Vt changes on the start layout. Pass
+4 (`runs/imgpipe_pass4.md`) ran the code of commit `fcaedd0`, which
+lacks the merged-net timing of release 1.0, and delivered 5,426 Vt
+changes, 65 downsizings and 1,064 buffer removals, 987 of them among the
+1,616 hold buffers, after one route and an in-place closure.
 
-| bar | status | figure |
+| bar | release run, Vt-only list | pass 4, with removals |
 |---|---|---|
-| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met | signoff, CORE class in `power/instances.tsv`: 64.24 to 18.93 uW, -70.5%; the pass's own judgement at default activity: 78.53 to 21.88 uW, -72.1%; SRAMs 1,546.8 uW, unchanged |
-| setup WNS and TNS no worse in any mode and corner | met | signoff's slack check passes 36 of 36 items; worst setup slack +0.26 ps at SS (baseline +3.44) |
-| no endpoint that passed setup fails | met | 0 of 5,540 per scenario |
-| zero hold violations in every mode and corner | met | worst hold slack +2.9 ps at FF (baseline +13.8), a thin margin |
-| slew, capacitance and fanout violations no more than the baseline's | met | signoff: 127, 45 and 23 slew violations at SS, TT and FF against the baseline's 153, 71 and 32; no cap or fanout violation |
-| routing violations within a rerun with no edits | met | 0 router violations after each of the two ECO routes, reference 0; signoff routing passes |
-| standard-cell area no larger | met | 6,375.7 um2 against 6,457.8 |
-| legal placement, logic equal, frozen ports and outline | met | signoff placement, equiv, frozen and parasitics pass |
-| no new DRC marker | met | signoff drc passes on both GDS (52 of 256 windows, seeded alike); 15,008 unjudged markers in 12 rules that stock blocks break, against 15,012 |
-| grid, LVS and IR drop | fail on the baseline and the result alike | the same 151 VSS pins cut off at the right core edge (known issue 8) |
-| under one hour per pass at 48,000 cells | missed | 83.4 minutes with two routed rounds, on a shared machine |
-| entropy coder and the second netlist drop of the pipeline | open | second release, not built |
+| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 19.92 uW (-69.0%); pass's own 78.53 to 22.82 uW (-70.9%) | met: signoff CORE class 64.24 to 18.36 uW (-71.4%); pass's own 78.53 to 21.10 uW (-73.1%) |
+| setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +3.47 ps at SS | met: slack 36 of 36, worst setup +0.45 ps at SS (baseline +3.44) |
+| zero hold violations in every mode and corner | met: worst hold +13.85 ps at FF | met: worst hold +4.0 ps at FF (baseline +13.85) |
+| slew, capacitance and fanout no more than the baseline's | met: 150 / 69 / 32 slew pins at SS / TT / FF against 153 / 71 / 32 | met: 127 / 45 / 0 |
+| routing violations within a rerun with no edits | met: no wire changed; signoff routing passes | met: 0 router violations, reference 0; signoff routing passes |
+| standard-cell area no larger | met: 6,457.8 um2, unchanged | met: 6,376.2 um2 against 6,457.8 |
+| legal placement, logic equal, frozen ports and outline | met: placement, equiv, frozen and parasitics pass | met: the same |
+| no new DRC marker | met: signoff drc passes (52 of 256 windows, seeded as for the baseline); 15,012 unjudged markers in 12 rules that stock blocks break, as on the baseline | met: drc passes; 14,987 unjudged markers against the baseline's 15,012 |
+| grid, LVS and IR drop | fail as on the baseline: the same 151 VSS pins cut off at the right core edge (known issue 8) | fail as on the baseline: the same 151 VSS pins |
+| under one hour per pass at 48,000 cells | missed: 131.4 minutes, two routes, loaded machine | missed: 110.5 minutes, one route, loaded machine |
+| entropy coder and the second netlist drop of the pipeline | open: second release, not built | |
 
-The reduced block in CI (2,629 cells at 500 ps) meets every bar, with a
-leakage cut of 41.3% (5.583 to 3.277 uW, the pass's own judgement) in CI
-run 6 of commit `54d342a` (see `runs/imgpipe_reduced.md`). CI's time is in
-known issue 13.
+The reduced block in CI (2,629 cells at 500 ps) meets every bar with one
+route, with a leakage cut of 41.3% (5.583 to 3.279 uW, the pass's own
+judgement), in CI run 9 of commit `0430687`, which took 18.4 minutes (see
+`runs/imgpipe_reduced.md` and known issue 13).
+
+## Release 1.0
+
+Release 1.0 recovers leakage on a routed ASAP7 block by Vt swaps,
+downsizing and the removal of buffers and hold buffers, checks every list
+in OpenSTA on the start parasitics, replays it on a fresh copy of the
+start database with an ECO route of the touched nets, judges the result on
+fresh extraction in both modes and all three corners, backs out or closes
+in place what fails, and delivers the result with the lowest leakage of
+those that hold every safety bar. `pwrec --version` prints it, and
+`pass.json` records it.
+
+On imgpipe, the release run from a clean checkout rebuilt the baseline
+byte for byte and delivered a result that meets every bar that the
+baseline meets, with the leakage cut at 70.9% by the pass's own judgement.
+That result is the Vt-only list. The removals and downsizings of release
+1.0 failed after the route on nets that removals had merged (known issue
+2), and the earlier code of pass 4 is the one whose delivered result keeps
+them. Open: the hour per pass (known issue 1), the reduced block's OpenSTA
+check share (known issue 3), a model of the rebuilt merged net (known
+issue 2) and the second release.
 
 ## Known issues
 
 Each item is a missed target, a failing or missing test, a part not yet
 built, or a weakness found on the way, with its reason.
 
-1. **The pass misses the one-hour aim.** Pass 2 took 83.4 minutes: 20.4 in
-   the engine, 11.2 in the OpenSTA checks and sweep, and two routed rounds
-   of 18 to 19 minutes each, on a machine shared with another full-size
-   pass. The engine with the timer correlation fixes, merged after pass 2,
-   took about 47 minutes on imgpipe in pass 3 (`runs/imgpipe_pass3.md`),
-   whose second routed round was still running when the work landed, so
-   the code at the head has no delivered full-size result or sign-off. Its
-   first route cut leakage by 73.2% with 3 to 4 endpoints failing setup by
-   up to 2.2 ps, against pass 2's 52 endpoints at up to 37 ps.
-2. **A removed fanout tree failed after the route.** In pass 2 the removal
-   of a buffer tree in front of 130 line-store registers passed the engine
-   and OpenSTA with the joined networks, and after the route 52 endpoints
-   failed setup by up to 37 ps. The back-out reverted it and the second
-   round met every bar, at the cost of a second route. The engine has no
-   model of a high-fanout merged net that the router rebuilds.
-3. **The engine's timing still disagrees with OpenSTA.** Merged nets are
-   now timed from the driver's waveform on the joined pi model, as
-   OpenSTA times them, with the low pin capacitances on early paths. On
-   the rebuilt reduced block the OpenSTA check of `pwrec optimize` then
-   reverts 9.9% of the engine's edits and leaves no endpoint below its
-   floor, against 7.1% with six endpoints left below before.
-   On imgpipe it reverts 154 of 6,914 edits (2.2%) against 963 of 7,055
-   (13.7%) in pass 3, which meets the target of 5%, but that list has not
-   been routed or judged (`runs/imgpipe_correlation.md`). The
-   engine moves each pin's slack by its worst path only, so it misses a
-   change of startpoint that carries a different clock reconvergence
-   credit, which is what the reduced block's remaining misses show.
-   The relaxation does not converge on imgpipe: from the third iteration
-   its leakage alternates, so the configuration keeps two iterations.
-4. **Thin margins on the delivered result.** Worst hold slack at FF fell
-   from +13.8 to +2.9 ps and worst setup slack at SS from +3.4 to +0.3 ps.
-   Both bars are met.
+1. **The pass misses the one-hour aim.** Three attempts have not reached
+   it. Pass 2 took 83.4 minutes with two routed rounds. Speeding up the
+   engine's table lookups and cell loop, with its decisions unchanged bit
+   for bit, took the engine from 46 to 44.5 minutes on imgpipe, because
+   each re-timed cell still costs about 350 us of Python over four
+   scenarios and the sweep re-times 12,500 moves. Closing a shallow miss in
+   place saved pass 4 its second route, and it still took 110.5 minutes on
+   a loaded machine (48.5 in the engine, 38.2 in one route). The release
+   run took 131.4 minutes with two routes, 44.5 of them in the engine
+   (`runs/imgpipe_release.md`). On an idle machine a pass with one route
+   takes about 75 minutes. Meeting the hour needs a compiled or vectorized
+   timer core.
+2. **Removals are judged on the start's joined networks, and the router
+   rebuilds merged nets.** A removal merges two nets, and the engine and
+   OpenSTA time the merged net from the two start nets' parasitics joined
+   at the buffer's pins. The router lays it out afresh, with longer wires
+   and higher slews. In pass 2 a removed buffer tree in front of 130
+   line-store registers left 52 endpoints up to 37 ps short after the
+   route. In the release run, whose engine agrees with OpenSTA on the
+   start, 1,298 removals reached the route, and 71 endpoints fell up to
+   51 ps short, with 188 new slew violators on one merged net. The back-out
+   and closure came within 0.39 ps, and the Vt-only list was delivered. The
+   engine has no model or margin for a rebuilt merged net.
+3. **The OpenSTA check reverts 9.9% of the engine's edits on the reduced
+   block.** The target is under 5% on both blocks. On imgpipe the release
+   run's check reverted 154 of 6,914 edits (2.2%), against 963 of 7,055
+   (13.7%) before merged nets were timed from the driver's waveform. On the
+   reduced block it reverts 43 of 433 (CI run 9), against 30 of 423 (7.1%)
+   before, though it now leaves no endpoint below its floor where six were
+   left before. The engine moves each pin's slack by its worst path only,
+   so it misses a change of startpoint that carries a different clock
+   reconvergence credit, which is what the reduced block's remaining
+   misses show (`runs/imgpipe_correlation.md`). The relaxation does not
+   converge on imgpipe. From the third iteration its leakage alternates,
+   so the configuration keeps two iterations.
+4. **Thin margins on the delivered results.** Pass 4's closed result has
+   +0.45 ps of setup slack at SS (baseline +3.44) and +4.0 ps of hold slack
+   at FF (baseline +13.85). Both bars are met.
 5. **The optimizer does not use the measured guard band.** Each routed
    round measures the spread on untouched endpoints (5.2 to 5.4 ps slow,
    2.4 to 2.7 ps fast in pass 2) and the back-out uses it, but the engine

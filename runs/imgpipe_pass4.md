@@ -74,7 +74,21 @@ items fail with fewer pins than the baseline's 153 at SS and 71 at TT, and
 none at FF against its 32, so the electrical bar is met as the requirements
 set it. signoff's CORE-class leakage under the bench's workload
 (`tools/signoff_leakage.py` on `power/instances.tsv`) fell from 64.239 to
-18.359 uW (-71.4%). Grid, lvs, ir and drc were not run on this result.
+18.359 uW (-71.4%).
+
+After `make full-gds PASS=build/pwrec/imgpipe_p4`, `--only grid,ir,lvs`
+(`build/signoff/p4_layout`) failed as on the baseline, on the same 151 VSS
+pins cut off at the right core edge, and `--only drc`
+(`build/signoff/p4_drc`) passed on 52 of the die's 256 windows, with 14,987
+unjudged markers in the 12 rules that stock blocks break, against the
+baseline's 15,012:
+
+    FAIL  grid         6 of 7 items passed, 138 s
+            fail connected/VSS: 151 pins and shapes are cut off: PHY_EDGE_ROW_1_9_Left_4331/VSS, ...
+    FAIL  lvs          6 of 7 items passed, 214 s
+            fail opens: 1 of 48199 nets open: VSS (FILLER_566_2840/VSS on M1 at 154.413 153.900 um does not reach port VSS)
+    ERROR ir           1 of 2 items passed, 604 s
+    PASS  drc          3 of 3 items passed, 637 s
 
 ## Time
 
