@@ -117,8 +117,8 @@ those that hold every safety bar. `pwrec --version` prints it, and
 
 On imgpipe, the release run from a clean checkout rebuilt the baseline
 byte for byte and delivered a result that meets every bar that the
-baseline meets, with the leakage cut at 70.9% by the pass's own judgement.
-That result is the Vt-only list. The removals and downsizings of release
+baseline meets, with a leakage cut of 69.0% in signoff (70.9% by the
+pass's own judgement). That result is the Vt-only list. The removals and downsizings of release
 1.0 failed after the route on nets that removals had merged (known issue
 2), and the earlier code of pass 4 is the one whose delivered result keeps
 them. Open: the hour per pass (known issue 1), the reduced block's OpenSTA
