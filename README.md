@@ -101,8 +101,8 @@ changes, 65 downsizings and 1,064 buffer removals, 987 of them among the
 
 The reduced block in CI (2,629 cells at 500 ps) meets every bar with one
 route, with a leakage cut of 41.3% (5.583 to 3.279 uW, the pass's own
-judgement), in CI run 9 of commit `0430687`, which took 18.4 minutes (see
-`runs/imgpipe_reduced.md` and known issue 13).
+judgement), in CI runs 9 and 10 of commits `0430687` and `063a76d`, which took 18.4
+and 18.6 minutes (see `runs/imgpipe_reduced.md` and known issue 13).
 
 ## Release 1.0
 
@@ -211,10 +211,10 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI has little margin on its aim of twenty minutes.** Run 9, from a
-   clean clone of commit `0430687` beside a full-size pass's engine, took
-   18.4 minutes: 10.2 in the reduced block's flow and 7.3 in the pass,
-   which now routes once. Runs 6 to 8 of earlier code took 19.5 to 23.6
+13. **CI has little margin on its aim of twenty minutes.** Runs 9 and 10,
+   from clean clones of commits `0430687` and `063a76d` (the same pwrec
+   code) on a shared machine, took 18.4 and 18.6 minutes: 10 to 12 in the
+   reduced block's flow and 6 to 7.3 in the pass, which now routes once. Runs 6 to 8 of earlier code took 19.5 to 23.6
    minutes, because their pass routed twice (`runs/imgpipe_reduced.md`).
    A busier machine moves the time by several minutes.
 14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and

@@ -139,6 +139,7 @@ left the input check to the pass.
 | 7 | `5022e9a` | shared with a full-size pass | 9.8 | 11.1 | 22.6 min |
 | 8 | `06db1d6` | shared with a full-size pass's engine | about 8 | 9.4 | 19.5 min |
 | 9 | `0430687` | 5 to 8, beside a full-size pass's engine | 10.2 | 7.3 | 18.4 min |
+| 10 | `063a76d` | beside two sign-off runs with drc | 12.0 | 6.0 | 18.6 min |
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
