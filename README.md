@@ -212,8 +212,8 @@ built, or a weakness found on the way, with its reason.
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
 13. **CI has little margin on its aim of twenty minutes.** Runs 9 and 10,
-   from clean clones of commits `0430687` and `063a76d` (the same pwrec
-   code) on a shared machine, took 18.4 and 18.6 minutes: 10 to 12 in the
+   from clean clones of commits `0430687` and `063a76d` (whose pwrec code
+   differs by one comment) on a shared machine, took 18.4 and 18.6 minutes: 10 to 12 in the
    reduced block's flow and 6 to 7.3 in the pass, which now routes once. Runs 6 to 8 of earlier code took 19.5 to 23.6
    minutes, because their pass routed twice (`runs/imgpipe_reduced.md`).
    A busier machine moves the time by several minutes.
