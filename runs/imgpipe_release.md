@@ -18,7 +18,8 @@ flow's detailed route, a full-size pass and two engine runs held the rest
 of the 47 GB.
 `make imgpipe` nevertheless exited 0, because the target ended with a bare
 `wait`. That is fixed in commit `5c60f39`. A second `make imgpipe`
-found the LVT flow up to date and resumed the RVT flow at detailed routing.
+(`CORES=8`) found the LVT flow up to date and resumed the RVT flow at
+detailed routing.
 
 | flow | minutes |
 |---|---|
