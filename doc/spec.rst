@@ -130,6 +130,23 @@ that is judged on fresh extraction. It runs in seven steps.
    net's, because the router rebuilds the merged net. On the first
    full-size route the sinks of merged nets came out up to 1.32 times the
    slew that the engine had predicted for them.
+
+   The router lays the merged net out afresh as one tree over all its
+   pins, and that tree's path from the driver to a far sink is often
+   longer than the joined network's. Late timing of a merged net
+   therefore multiplies every resistance of the joined network by
+   ``optimize.rebuilt_net_late`` and early timing by
+   ``optimize.rebuilt_net_early``; the wire capacitance is kept. The
+   driver's waveform, each sink's wire delay and slew, and the effective
+   load all come from the scaled network. The OpenSTA checks before the
+   route give merged nets the same allowance: the slow-corner timers read
+   the joined networks with the late factor, the fast-corner timers with
+   the early one. The defaults, 2.0 and 0.5, are the 95th and 5th
+   percentiles of the ratio of routed to joined Elmore delay over the
+   3,705 sinks of the 640 nets merged in the release run's first route
+   (95th percentile 1.5 to 2.1 in each fanout class). The correlation
+   against OpenSTA on the start, which times a merged net on its joined
+   network, takes both factors as 1.
 4. Recovery and sweep. Violations left by the relaxation are repaired by
    reverting edits on the violating paths and on the side loads of their
    nets, cheapest in leakage per picosecond first. A greedy sweep then
@@ -168,6 +185,18 @@ that is judged on fresh extraction. It runs in seven steps.
    and the pass routes no further round. A deeper miss, or any other
    failed bar, goes to the back-out, because it points at an edit that the
    engine misjudged.
+
+   The closure walks each failing endpoint's path and steps one cell at a
+   time one Vt lower for setup or higher for hold, until the endpoint
+   reaches zero slack or its start slack, where that is lower. A swap is
+   kept only if its endpoint gains, the negative slack of its own check
+   summed over every scenario falls, no endpoint newly fails either check,
+   and the other check's negative slack does not grow. A faster cell loads
+   its driver more, so a swap that helps one path can slow a neighbour;
+   without the second and third conditions the release run's closure took
+   three passing endpoints to -0.39 ps. After each sweep the timers list
+   what still fails, and the next sweep works on that list, up to
+   ``route.closure_sweeps`` sweeps or until a sweep keeps no swap.
 
 The timers of a pass time the slow and fast corners only, and the typical
 process gives leakage. Setup and hold at the typical corner are judged by
@@ -538,9 +567,12 @@ other environment variables are expanded. An unknown key is an error.
    timer_update_every = 8
    touched_net_price_pw = 30.0     # leakage a size change or removal must save per net it touches
    max_touched_nets = 4000         # 0 means no cap
+   rebuilt_net_late = 2.0          # resistance factor of a merged net, late timing
+   rebuilt_net_early = 0.5         # resistance factor of a merged net, early timing
 
    [route]
    max_rounds = 2
+   closure_sweeps = 3              # in-place closure sweeps after a route, 1 to 10
 
 ``[[corner]]`` must name exactly one corner of each role. Every Liberty
 pattern must match at least one file. The macro Liberty is loaded at every

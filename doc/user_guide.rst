@@ -132,9 +132,18 @@ The whole format is given in the specification, section
        The change list does not depend on it. Each worker is a forked copy
        of the engine and can grow to the engine's own memory, so leave it
        at 1 on a machine that the timers and router already fill.
+   * - ``optimize.rebuilt_net_late``, ``optimize.rebuilt_net_early``
+     - 2.0, 0.5
+     - Factors on the resistance of a merged net's joined network for late
+       and early timing, because the router rebuilds the net. The late
+       factor is at least 1 and the early one lies above 0 and at most 1;
+       1 and 1 time merged nets as OpenSTA does on the start.
    * - ``route.max_rounds``
      - 2
      - Routed rounds of a pass, 1 or 2.
+   * - ``route.closure_sweeps``
+     - 3
+     - Sweeps of the in-place Vt closure after a route, 1 to 10.
 
 Instance names keep the backslash that OpenDB puts before the brackets of a
 bus index (``u_core.g_stage\[0\].u_filter``), and Tcl reads brackets in a

@@ -20,8 +20,8 @@ TOP_KEYS = {"name", "database", "work", "rc_rules", "set_rc", "dont_use", "dont_
 MODE_KEYS = {"name", "sdc", "vars"}
 CORNER_KEYS = {"name", "role", "liberty", "macro_liberty"}
 OPTIMIZE_KEYS = {"max_iterations", "timer_update_every", "touched_net_price_pw", "max_touched_nets",
-                 "forced_edits", "workers"}
-ROUTE_KEYS = {"max_rounds"}
+                 "forced_edits", "workers", "rebuilt_net_late", "rebuilt_net_early"}
+ROUTE_KEYS = {"max_rounds", "closure_sweeps"}
 
 
 @dataclass
@@ -47,11 +47,14 @@ class Optimize:
     max_touched_nets: int = 4000
     forced_edits: list = field(default_factory=list)
     workers: int = 1
+    rebuilt_net_late: float = 2.0
+    rebuilt_net_early: float = 0.5
 
 
 @dataclass
 class Route:
     max_rounds: int = 2
+    closure_sweeps: int = 3
 
 
 @dataclass
@@ -219,6 +222,11 @@ def _load(path):
         raise ConfigError(f"{path}: optimize.timer_update_every must be at least 1")
     if not isinstance(config.optimize.workers, int) or not 1 <= config.optimize.workers <= 16:
         raise ConfigError(f"{path}: optimize.workers must be a whole number from 1 to 16")
+    if not isinstance(config.route.closure_sweeps, int) or not 1 <= config.route.closure_sweeps <= 10:
+        raise ConfigError(f"{path}: route.closure_sweeps must be a whole number from 1 to 10")
+    late, early = config.optimize.rebuilt_net_late, config.optimize.rebuilt_net_early
+    if not isinstance(late, (int, float)) or not isinstance(early, (int, float)) or not 0 < early <= 1 <= late:
+        raise ConfigError(f"{path}: optimize.rebuilt_net_early must lie in (0, 1] and rebuilt_net_late at 1 or more")
     config.optimize.forced_edits = _forced_edits(config.optimize.forced_edits, path)
     return config
 

@@ -2,6 +2,7 @@
 
 from __future__ import annotations
 
+import dataclasses
 import json
 import sys
 import time
@@ -101,7 +102,10 @@ def correlate(config, changes_path=None, out=None, tolerance=TOLERANCE_PS, offen
     with TimerPool(config, spef_path, out / "timers") as pool:
         pool.export(out / "export")
         design = Design.load(out / "export", pool.scenarios)
-        settings = EngineSettings.from_config(config)
+        # OpenSTA times a merged net on the joined start parasitics, so the
+        # comparison takes the engine without its allowance for the rebuilt net
+        settings = dataclasses.replace(EngineSettings.from_config(config), rebuilt_net_late=1.0,
+                                       rebuilt_net_early=1.0)
         session = Session(design, library, read_spef(spef_path), settings, log=lambda message: None)
         timer = session.timer
 

@@ -46,6 +46,8 @@ class EngineSettings:
     derate_late: float = 1.05
     derate_early: float = 0.95
     workers: int = 1
+    rebuilt_net_late: float = 1.0
+    rebuilt_net_early: float = 1.0
 
     @classmethod
     def from_config(cls, config):
@@ -64,6 +66,8 @@ class EngineSettings:
             dont_use=list(option(config, "dont_use", default=[])),
             max_fanout=int(option(config, "optimize", "max_fanout", default=0)),
             workers=int(option(config, "optimize", "workers", default=1)),
+            rebuilt_net_late=float(option(config, "optimize", "rebuilt_net_late", default=1.0)),
+            rebuilt_net_early=float(option(config, "optimize", "rebuilt_net_early", default=1.0)),
         )
         if settings.timer_update_every < 1:
             raise ValueError("optimize.timer_update_every must be at least 1")
@@ -95,7 +99,9 @@ class Session:
         self.settings = settings
         self.log = log or (lambda message: print(f"pwrec optimize: {message}", file=sys.stderr, flush=True))
         self.timer = DeltaTimer(design, lib, TimerSettings(derate_late=settings.derate_late,
-                                                           derate_early=settings.derate_early), spef)
+                                                           derate_early=settings.derate_early,
+                                                           rebuilt_net_late=settings.rebuilt_net_late,
+                                                           rebuilt_net_early=settings.rebuilt_net_early), spef)
         self.ledger = Ledger(self.timer, settings.guard_band)
         self.book = ReasonBook()
         self.start_masters = list(design.masters)

@@ -29,6 +29,12 @@ class TimerSettings:
     # route its sinks came out up to 1.32 times the slew predicted here, so
     # pins on merged nets are held a quarter below their limit.
     merged_slew_margin: float = 0.25
+    # The rebuilt net's wires differ from the two start nets joined at the
+    # buffer's pins. Late timing of a merged net scales the joined network's
+    # resistance by rebuilt_net_late and early timing by rebuilt_net_early
+    # (1 keeps the joined network, as OpenSTA times it on the start).
+    rebuilt_net_late: float = 1.0
+    rebuilt_net_early: float = 1.0
 
 
 class DelayCache:
@@ -789,10 +795,12 @@ class DeltaTimer:
                     table[names[pin]] = value if value == value else 0.0
             try:
                 start_net = self.spef.net(self.design.net_names[net])
-                elmore = network.elmore(caps)
-                early_elmore = network.elmore(early_caps)
-                waves = self._driver_waves(k, owner, master, arcs, pi_model(network, caps),
-                                           pi_model(network, early_caps), trial)
+                late_network = network.scaled(self.settings.rebuilt_net_late)
+                early_network = network.scaled(self.settings.rebuilt_net_early)
+                elmore = late_network.elmore(caps)
+                early_elmore = early_network.elmore(early_caps)
+                waves = self._driver_waves(k, owner, master, arcs, pi_model(late_network, caps),
+                                           pi_model(early_network, early_caps), trial)
                 before = self._driver_waves(k, owner, master, arcs, pi_model(start_net, start_caps),
                                             pi_model(start_net, early_start_caps), trial)
             except (KeyError, LookupError, ValueError, ArithmeticError):
@@ -951,7 +959,8 @@ class DeltaTimer:
                         caps[pins[pin]] = 0.0
             base_near = near.elmore({pins[p]: caps[pins[p]] for p in sinks_in + [buffer_in]})
             base_far = far.elmore({pins[p]: caps[pins[p]] for p in sinks_out})
-            merged = joined.elmore({pins[p]: caps[pins[p]] for p in sinks_in + sinks_out})
+            merged = joined.scaled(self.settings.rebuilt_net_late).elmore(
+                {pins[p]: caps[pins[p]] for p in sinks_in + sinks_out})
             ratio_near = self._wire_ratio(k, sinks_in + [buffer_in], base_near, trial)
             ratio_far = self._wire_ratio(k, sinks_out, base_far, trial)
             for pin in sinks_in:
@@ -983,7 +992,7 @@ class DeltaTimer:
             near_caps = {pins[p]: caps[pins[p]] for p in sinks_in + [buffer_in]}
             joined_caps = {pins[p]: caps[pins[p]] for p in sinks_in + sinks_out}
             before = self._settled_cap(k, driver, near, near_caps, trial)
-            after = self._settled_cap(k, driver, joined, joined_caps, trial)
+            after = self._settled_cap(k, driver, joined.scaled(self.settings.rebuilt_net_late), joined_caps, trial)
             total = self.value(self.L, trial.L, k, net_in)
             shift = previous[k] + after - before - total
             trial.shield[k][net_in] = min(shift, 0.0)

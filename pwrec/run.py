@@ -202,7 +202,8 @@ def optimize_step(config, work, clock):
     with clock.step("library"):
         library = _library(config, cache_dir=work / "cache")
 
-    with TimerPool(config, spef_path, work / "timers") as pool:
+    rebuilt_net = (config.optimize.rebuilt_net_late, config.optimize.rebuilt_net_early)
+    with TimerPool(config, spef_path, work / "timers", rebuilt_net=rebuilt_net) as pool:
         with clock.step("export"):
             pool.export(work / "export")
             design = Design.load(work / "export", pool.scenarios)
@@ -1017,25 +1018,72 @@ def _vt_neighbour(master, library, lower):
     return target
 
 
-def _other_check_cost(pool, check_kind):
-    """Negative slack summed, over every scenario, on the check that a closure swap must not hurt."""
+def _check_totals(pool):
+    """{check: (negative slack summed, failing endpoints counted)} over every timing scenario."""
     figures = pool.command("wns_tns", names=pool.scenarios)
-    key = "hold_tns" if check_kind == "setup" else "tns"
-    return sum(-min(0.0, float(values[key])) for values in figures.values())
+    totals = {"setup": [0.0, 0], "hold": [0.0, 0]}
+    for values in figures.values():
+        totals["setup"][0] += -min(0.0, float(values["tns"]))
+        totals["setup"][1] += int(values["fails"])
+        totals["hold"][0] += -min(0.0, float(values["hold_tns"]))
+        totals["hold"][1] += int(values["hold_violations"])
+    return {key: tuple(value) for key, value in totals.items()}
 
 
-def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=None, frozen=()):
+def _closure_accepts(before_slack, after_slack, state, now, check_kind, epsilon=1e-3):
+    """True when a closure swap helps its endpoint and hurts no other.
+
+    The endpoint must gain, the negative slack of its own check summed over
+    every scenario must fall, no endpoint may newly fail either check, and
+    the other check's negative slack may not grow. A faster cell loads its
+    driver more, so a swap that helps one path can slow a neighbour: the
+    first closure of the release run took three endpoints from +0.19 ps to
+    -0.39 ps that way.
+    """
+    other = "hold" if check_kind == "setup" else "setup"
+    return (after_slack > before_slack + epsilon
+            and now[check_kind][0] < state[check_kind][0] - epsilon * 0.1
+            and now[check_kind][1] <= state[check_kind][1]
+            and now[other][0] <= state[other][0] + epsilon
+            and now[other][1] <= state[other][1])
+
+
+def _timer_failures(pool, base):
+    """(scenario, pin, check) that the timers put below the timing bars, worst first.
+
+    Setup: below zero and below the base's own slack where that is lower,
+    as _failure_depths judges. Hold: below zero. base is {scenario: {pin:
+    (setup, hold)}}.
+    """
+    rows = []
+    for scenario, endpoints in pool.endpoints().items():
+        start = base.get(scenario, {})
+        for pin, (setup, hold) in endpoints.items():
+            before = start.get(pin, (None, None))[0]
+            floor = 0.0 if before is None else min(0.0, before)
+            if setup is not None and setup < floor - 1e-3:
+                rows.append((floor - setup, scenario, pin, "setup"))
+            if hold is not None and hold < 0.0:
+                rows.append((-hold, scenario, pin, "hold"))
+    return [(scenario, pin, check) for _, scenario, pin, check in sorted(rows, reverse=True)]
+
+
+def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=None, frozen=(), sweeps=None):
     """Close what still fails with Vt changes alone, on edited and unedited cells of the failing paths.
 
     A Vt change keeps the footprint and pin shapes and moves no wire, so the
     timers on the current extraction predict sign-off for it. A setup
-    failure takes a lower Vt on its path cells, a hold failure a higher one;
-    a swap that raises the negative slack of the other check anywhere is
-    undone. Returns the swaps made and the path of the closed database, or
+    failure takes a lower Vt on its path cells, a hold failure a higher one,
+    until its endpoint reaches zero slack (or its start slack, where that is
+    lower). A swap is kept only as _closure_accepts allows. After
+    each sweep the timers name what still fails, and the next sweep starts
+    from that, up to the configured number of sweeps or until a sweep makes
+    no swap. Returns the swaps made and the path of the closed database, or
     ([], None).
     """
     from pwrec.timer import TimerPool
 
+    sweeps = config.route.closure_sweeps if sweeps is None else sweeps
     failing = (_judged_failures(config, base_judge, result_dir / "judge") if base_judge
                else _failures(comparison, config))
     if not failing:
@@ -1052,32 +1100,42 @@ def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=
     with clock.step("vt closure"):
         with TimerPool(_timer_config(config, database), result_dir / "result.spef", work / "timers") as pool:
             masters = {}
-            costs = {"setup": _other_check_cost(pool, "setup"), "hold": _other_check_cost(pool, "hold")}
-            for scenario, pin, check_kind in failing:
-                start = base.get(scenario, {}).get(pin, (None, None))[0 if check_kind == "setup" else 1]
-                target_slack = 0.0 if start is None or check_kind == "hold" else min(0.0, start)
-                cells, _ = _path_cells(pool, scenario, pin, check_kind)
-                for name in cells:
-                    if name in frozen:
-                        continue
-                    before = _endpoint_slack(pool, scenario, pin, check_kind)
-                    if before >= target_slack:
-                        break
-                    master = masters.get(name) or pool.command("master", name, names=[scenario])[scenario]["master"]
-                    target = _vt_neighbour(master, library, lower=(check_kind == "setup"))
-                    if target is None or config.is_dont_use(target):
-                        continue
-                    edit = Edit("vt", name, master, target)
-                    one = _one_edit(work / f"vt_{len(swaps) + 1}.txt", database, config, edit)
-                    pool.apply(one)
-                    after = _endpoint_slack(pool, scenario, pin, check_kind)
-                    cost = _other_check_cost(pool, check_kind)
-                    if after <= before + 1e-3 or cost > costs[check_kind] + 1e-3:
-                        pool.revert(one)
-                        continue
-                    costs[check_kind] = cost
-                    masters[name] = target
-                    swaps.append(edit)
+            state = _check_totals(pool)
+            for sweep in range(1, sweeps + 1):
+                made = 0
+                for scenario, pin, check_kind in failing:
+                    start = base.get(scenario, {}).get(pin, (None, None))[0 if check_kind == "setup" else 1]
+                    if check_kind == "hold":
+                        target_slack = 0.0
+                    else:
+                        target_slack = 0.0 if start is None else min(0.0, start)
+                    cells, _ = _path_cells(pool, scenario, pin, check_kind)
+                    for name in cells:
+                        if name in frozen:
+                            continue
+                        before = _endpoint_slack(pool, scenario, pin, check_kind)
+                        if before >= target_slack:
+                            break
+                        master = masters.get(name) or pool.command("master", name, names=[scenario])[scenario]["master"]
+                        target = _vt_neighbour(master, library, lower=(check_kind == "setup"))
+                        if target is None or config.is_dont_use(target):
+                            continue
+                        edit = Edit("vt", name, master, target)
+                        one = _one_edit(work / f"vt_{len(swaps) + 1}.txt", database, config, edit)
+                        pool.apply(one)
+                        after = _endpoint_slack(pool, scenario, pin, check_kind)
+                        now = _check_totals(pool)
+                        if not _closure_accepts(before, after, state, now, check_kind):
+                            pool.revert(one)
+                            continue
+                        state = now
+                        masters[name] = target
+                        swaps.append(edit)
+                        made += 1
+                failing = _timer_failures(pool, base)
+                progress(f"closure sweep {sweep}: {made} Vt changes, {len(failing)} endpoint checks still fail")
+                if not failing or not made:
+                    break
             if swaps:
                 pool.command("write_db", str(work / "closed.odb"), names=["typical"])
     progress(f"in-place closure made {len(swaps)} Vt changes")

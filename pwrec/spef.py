@@ -21,6 +21,7 @@ from __future__ import annotations
 import mmap
 import os
 import re
+import dataclasses
 from dataclasses import dataclass, field
 
 _C_SCALE = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "UF": 1e9}
@@ -74,6 +75,13 @@ class RCNetwork:
     @property
     def wire_cap(self):
         return sum(self.caps.values())
+
+    def scaled(self, factor):
+        """The same network with every resistance times factor, or itself for a factor of 1."""
+        if factor == 1.0:
+            return self
+        return dataclasses.replace(self, resistors=[(first, second, ohms * factor)
+                                                    for first, second, ohms in self.resistors])
 
     def elmore(self, sink_pin_caps=None):
         """Elmore delay (ps) from the driver to every sink.

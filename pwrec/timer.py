@@ -429,12 +429,14 @@ class SpefText:
         return name if match.group(2) is None else f"{name}:{match.group(2)}"
 
 
-def merged_net_section(spef, root_net, member_nets, buffers):
+def merged_net_section(spef, root_net, member_nets, buffers, resistance_scale=1.0):
     """Join the extracted networks of a surviving net and the output nets of
     its removed buffers. buffers lists (inst, input_pin, output_pin).
 
     Each removed buffer's input and output pins become one junction node of
-    its own, so a chain of removed buffers keeps every wire between them."""
+    its own, so a chain of removed buffers keeps every wire between them.
+    Every resistance is multiplied by resistance_scale, the allowance for
+    the router's rebuilt net."""
     root = spef.index(root_net)
     sections = [spef.section(root_net)] + [spef.section(net) for net in member_nets]
 
@@ -487,8 +489,8 @@ def merged_net_section(spef, root_net, member_nets, buffers):
                 nodes = [rename(word, member_indices) for word in words[1:-1]]
                 caps.append(nodes + [words[-1]])
             elif part == "*RES" and len(words) >= 4:
-                resistors.append([rename(words[1], member_indices), rename(words[2], member_indices),
-                                  words[3]])
+                ohms = words[3] if resistance_scale == 1.0 else f"{float(words[3]) * resistance_scale:g}"
+                resistors.append([rename(words[1], member_indices), rename(words[2], member_indices), ohms])
 
     # Spell every node with names
     def spell(token):
@@ -507,11 +509,12 @@ def merged_net_section(spef, root_net, member_nets, buffers):
     return lines
 
 
-def merged_nets_spef(spef, removals, path):
+def merged_nets_spef(spef, removals, path, resistance_scale=1.0):
     """Write one SPEF with the joined network of every net merged by removals.
 
     removals holds rows (inst, master, input_pin, output_pin, in_net, out_net)
-    in the order the buffers were removed. Returns the number of nets written.
+    in the order the buffers were removed, and resistance_scale multiplies
+    every resistance of the merged nets. Returns the number of nets written.
     """
     parent = {}
 
@@ -534,7 +537,7 @@ def merged_nets_spef(spef, removals, path):
     lines = [line for line in spef.header if line.strip()]
     for root, group in groups.items():
         lines.append("")
-        lines.extend(merged_net_section(spef, root, group["members"], group["buffers"]))
+        lines.extend(merged_net_section(spef, root, group["members"], group["buffers"], resistance_scale))
     Path(path).write_text("\n".join(lines) + "\n", encoding="utf-8")
     return len(groups)
 
@@ -542,8 +545,13 @@ def merged_nets_spef(spef, removals, path):
 # All timer processes
 
 class TimerPool:
-    def __init__(self, config, spef_path, work_dir, timeout=DEFAULT_TIMEOUT, openroad="openroad"):
+    def __init__(self, config, spef_path, work_dir, timeout=DEFAULT_TIMEOUT, openroad="openroad",
+                 rebuilt_net=(1.0, 1.0)):
         self.config = config
+        # (late, early) resistance scale of merged nets: the slow timers take
+        # the late one and the fast timers the early one, each for the check
+        # that binds at its corner
+        self.rebuilt_net = (float(rebuilt_net[0]), float(rebuilt_net[1]))
         self.spef_path = Path(spef_path)
         self.work_dir = Path(work_dir)
         self.timeout = timeout
@@ -670,10 +678,22 @@ class TimerPool:
             return 0
         if self._spef_text is None:
             self._spef_text = SpefText(self.spef_path)
-        fragment = folder / f"merged.{request}.spef"
-        count = merged_nets_spef(self._spef_text, rows, fragment)
-        self.command("read_parasitics", str(fragment))
-        progress(f"joined the parasitics of {count} merged nets")
+        late, early = self.rebuilt_net
+        if late == early:
+            fragment = folder / f"merged.{request}.spef"
+            count = merged_nets_spef(self._spef_text, rows, fragment, late)
+            self.command("read_parasitics", str(fragment))
+        else:
+            fast = [name for name in self.timers if name.endswith("_fast")]
+            slow = [name for name in self.timers if name not in fast]
+            sequences = {}
+            for names, scale, tag in ((slow, late, "late"), (fast, early, "early")):
+                fragment = folder / f"merged.{request}.{tag}.spef"
+                count = merged_nets_spef(self._spef_text, rows, fragment, scale)
+                sequences.update({name: self.timers[name].send("read_parasitics", str(fragment)) for name in names})
+            self._gather(sequences)
+        progress(f"joined the parasitics of {count} merged nets"
+                 + (f", resistance times {late:g} late and {early:g} early" if (late, early) != (1.0, 1.0) else ""))
         return count
 
     # Figures
