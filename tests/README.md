@@ -33,6 +33,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_judge_signoff.py` | The SPEF that the timers and the judge read equals sign-off's at SS, TT and FF, apart from its date. The judge's slew, capacitance and fanout counts equal those of `signoff run signoff/imgpipe_reduced.toml --only electrical` on the reduced block's routed database, in both modes at SS, TT and FF, with the worst pin's value and limit within sign-off's four digits. `compare` has an electrical row for every mode and corner, and a base judged without the typical corner fails them. Marked `signoff`; it needs the reduced block's stock-flow result and takes about 80 s. |
 | `test_shallow_closure.py` | In-place closure before the back-out. A routed round whose only misses are timing bars, with every failing endpoint within the round's measured spread at its corner role, is closed in place, and a deeper miss, a miss beyond its own corner's spread, or any other failed bar goes to the back-out. A setup failure counts from the lower of zero and its base slack, a hold failure by its slack, and the configured guard band stands in where no spread was measured. An endpoint that passed setup in the base and is missing from the result counts as failing, so it sends the round to the back-out. The judge folders are written by the test. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
+| `test_rebuilt_nets_tool.py` | The merged-net measurement tool. A two-net merge (with a coupling capacitor that the SPEF names from the other net), a chain of three buffers listed out of order and a routed net with a loop give the Elmore delays, path resistances and ratios worked by hand. An unreadable SPEF or change-list line, a removed buffer or routed net that is missing, a sink without a pin capacitance and a missing file each fail with a message and write nothing. |
 | `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. |
 | `test_check_changes.py` | `pwrec check CONFIG CHANGES` on the routed reduced block refuses a list with a wrong from-master with exit code 2 and writes nothing, and accepts the empty list. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
@@ -47,6 +48,7 @@ The inputs are in `tests/cases`:
 | `removal`, `side_load`, `shared_slack`, `hold_cell`, `policy` | Export folders (`func_slow`, `func_fast` and `typical`) of hand-made netlists, and the SPEF of the removal case. |
 | `ci_gate` | A bar table of the reduced pass, a start DEF and the dont-touch column of its export. |
 | `leakage` | The script that builds the two leakage databases (their netlists are written by the test itself), their SDC, SPEF and configuration. |
+| `rebuilt_nets` | Start and routed SPEFs, change lists and pin tables of a two-net merge and a three-buffer chain, and their broken copies. |
 
 The export times were taken from the ASAP7 Liberty tables with the 5%
 derates, and each test first checks that its case still has the
