@@ -142,9 +142,10 @@ that is judged on fresh extraction. It runs in seven steps.
    route give merged nets the same allowance: the slow-corner timers read
    the joined networks with the late factor, the fast-corner timers with
    the early one. The defaults, 2.0 and 0.5, are the 95th and 5th
-   percentiles of the ratio of routed to joined Elmore delay over the
-   3,705 sinks of the 640 nets merged in the release run's first route
-   (95th percentile 1.5 to 2.1 in each fanout class). The correlation
+   percentiles (1.90 and 0.47, rounded up) of the ratio of routed to
+   joined Elmore delay over the 3,702 sinks of the 640 nets merged in the
+   release run's first route whose joined Elmore delay is above 0.05 ps
+   (95th percentile 1.6 to 2.0 in each fanout class). The correlation
    against OpenSTA on the start, which times a merged net on its joined
    network, takes both factors as 1.
 4. Recovery and sweep. Violations left by the relaxation are repaired by
