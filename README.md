@@ -65,7 +65,7 @@ section Configuration):
 | blocks/imgpipe/ | RTL, constraints, flow settings, model, testbench and pwrec configurations of the test block |
 | designs/, signoff/ | the block's description and sign-off configuration |
 | tests/ | unit tests written from the specification, their cases, and the planted faults |
-| tools/ | the stock flow runner, the bound on the leakage cut, the placement picture and the pass summary |
+| tools/ | the stock flow runner, the bound on the leakage cut, the placement picture, the pass summary and the merged-net measurement |
 | runs/ | run records, report excerpts and placement pictures |
 
 The project needs OpenROAD, Yosys, Verilator, OpenROAD-flow-scripts with the
