@@ -141,8 +141,8 @@ that is judged on fresh extraction. It runs in seven steps.
    load all come from the scaled network. The OpenSTA checks before the
    route give merged nets the same allowance: the slow-corner timers read
    the joined networks with the late factor, the fast-corner timers with
-   the early one. The defaults, 2.0 and 0.5, are the 95th and 5th
-   percentiles (1.90 and 0.47, rounded up) of the ratio of routed to
+   the early one. The defaults, 2.0 and 0.5, are near the 95th and 5th
+   percentiles (1.90 and 0.47) of the ratio of routed to
    joined Elmore delay over the 3,702 sinks of the 640 nets merged in the
    release run's first route whose joined Elmore delay is above 0.05 ps
    (95th percentile 1.6 to 2.0 in each fanout class). The correlation
