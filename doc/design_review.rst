@@ -288,3 +288,18 @@ cover marked open has not landed yet.
        changes, one route, every bar met in ``runs/imgpipe_pass4.md``) and
        the review case of finding 3 (``make review-cases``), whose forced
        miss lies far outside the reduced block's spread of under 1 ps.
+   * - 25
+     - Found in the release run. The in-place closure after the second
+       route checked only that each swap helped its own endpoint and did not
+       raise the other check's negative slack. Its 42 Vt changes took the
+       32 failing endpoints to three, but those three had passed before the
+       closure (+0.19 ps to -0.12 ps on ``u_cfg.hold_coef[53][3]``), slowed
+       by faster cells that loaded a shared driver. The closed result
+       missed six bars and the Vt-only list was delivered.
+     - high
+     - A closure swap is kept only if its check's negative slack summed
+       over every scenario falls and no endpoint newly fails either check.
+       After each sweep the timers list what still fails, and the next
+       sweep works on that list, up to ``route.closure_sweeps`` sweeps.
+     - ``tests/test_closure_sweeps.py``, and ``tools/close_round.py`` on the
+       release run's second round (``runs/imgpipe_closure_replay.md``).
