@@ -157,6 +157,17 @@ def test_kept_swap_closes_its_endpoint(close, tmp_path):
     assert pool.endpoint_calls == 1
 
 
+def test_swap_that_helps_only_another_endpoint_is_undone(close):
+    print("u1 leaves ff_a/D where it was and gives ff_c/D, failing in the start too, 2 ps: undone")
+    slacks = {("func_slow", "ff_a/D"): (-2.0, 15.0), ("func_slow", "ff_c/D"): (-3.0, 15.0)}
+    start = {("func_slow", "ff_a/D"): (10.0, 15.0), ("func_slow", "ff_c/D"): (-3.0, 15.0)}
+    pool = FakePool({"u1": INV + "R"}, slacks, {"u1": {("func_slow", "ff_c/D", "setup"): 2.0}},
+                    {("func_slow", "ff_a/D", "setup"): ["u1"]})
+    swaps, closed = close(pool, start)
+    assert swaps == [] and closed is None
+    assert pool.reverted == [Edit("vt", "u1", INV + "R", INV + "L")]
+
+
 # Swaps that hurt another endpoint
 
 NEWLY_FAILING = {

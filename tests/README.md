@@ -32,6 +32,8 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_correlation.py` | Timer correlation. A slower arc under another clock's worst arrival still reaches the endpoint's slack, an inverter's critical fall edge takes the fall delay change and its own setup time, a removed buffer's driver sees the joined net's effective capacitance, well below its total on a resistive wire, and a chain of three hold buffers removed in one trial gives the driver the same effective load and the far registers the same arrivals and slews as three removals committed one at a time. The driver waveform on a joined net's pi model reproduces OpenSTA's effective capacitance, driver slew, far-sink slew and wire delay as its report_dcalc gave them for a BUFx6f_L on imgpipe, and the far flops of the removal case take the joined waveform's slew, not the sum of the two nets' slew degradations. |
 | `test_judge_signoff.py` | The SPEF that the timers and the judge read equals sign-off's at SS, TT and FF, apart from its date. The judge's slew, capacitance and fanout counts equal those of `signoff run signoff/imgpipe_reduced.toml --only electrical` on the reduced block's routed database, in both modes at SS, TT and FF, with the worst pin's value and limit within sign-off's four digits. `compare` has an electrical row for every mode and corner, and a base judged without the typical corner fails them. Marked `signoff`; it needs the reduced block's stock-flow result and takes about 80 s. |
 | `test_shallow_closure.py` | In-place closure before the back-out. A routed round whose only misses are timing bars, with every failing endpoint within the round's measured spread at its corner role, is closed in place, and a deeper miss, a miss beyond its own corner's spread, or any other failed bar goes to the back-out. A setup failure counts from the lower of zero and its base slack, a hold failure by its slack, and the configured guard band stands in where no spread was measured. An endpoint that passed setup in the base and is missing from the result counts as failing, so it sends the round to the back-out. The judge folders are written by the test. |
+| `test_closure_sweeps.py` | In-place Vt closure on fake timers whose slacks move a fixed amount per Vt step. A swap is kept only if its endpoint gains, its check's negative slack summed over the scenarios falls, no endpoint newly fails either check and the other check's negative slack does not grow. The next sweep works on what the timers list, and the closure stops after `route.closure_sweeps` sweeps or a sweep that keeps nothing. A setup failure that failed in the start is closed to its start slack only. |
+| `test_rebuilt_nets.py` | The allowance for the rebuilt merged net. A scaled RC network multiplies every resistance and keeps the capacitance, and the joined SPEF fragment does the same for every `*RES` value. The slow and typical timers read the late fragment and the fast timers the early one, or one fragment with unit factors. The defaults and ranges of `rebuilt_net_late`, `rebuilt_net_early` and `closure_sweeps`. On the removal case a late factor of 2 gives the far flops the slew and wire delay of the driver's waveform on the joined network with its resistance doubled, and an early factor of 0.5 gives no larger early slew. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
 | `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. |
 | `test_check_changes.py` | `pwrec check CONFIG CHANGES` on the routed reduced block refuses a list with a wrong from-master with exit code 2 and writes nothing, and accepts the empty list. |
