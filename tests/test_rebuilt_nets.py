@@ -183,12 +183,8 @@ def test_merged_section_takes_the_scale_directly(mapped_spef):
 
 # Configuration
 
-def optimize_keys(text, lines):
-    return text.replace("max_touched_nets = 500\n", "max_touched_nets = 500\n" + "".join(f"{line}\n" for line in lines))
-
-
-def route_keys(text, lines):
-    return text.replace("[route]\nmax_rounds = 2\n", "[route]\nmax_rounds = 2\n" + "".join(f"{line}\n" for line in lines))
+def add_keys(text, anchor, lines):
+    return text.replace(anchor, anchor + "".join(f"{line}\n" for line in lines))
 
 
 @pytest.fixture
@@ -198,7 +194,7 @@ def configs(case_copy, monkeypatch):
 
     def write(name, optimize=(), route=()):
         text = (folder / "good.toml").read_text()
-        changed = route_keys(optimize_keys(text, optimize), route)
+        changed = add_keys(add_keys(text, "max_touched_nets = 500\n", optimize), "[route]\nmax_rounds = 2\n", route)
         assert changed.count("\n") == text.count("\n") + len(optimize) + len(route)
         (folder / name).write_text(changed)
         return folder / name
