@@ -43,7 +43,8 @@ ci:
 	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
 
 # tests that judge or replay the reduced block's routed database
-UNIT_ROUTED = tests/test_judge_signoff.py tests/test_dont_touch_nets.py tests/test_check_changes.py
+UNIT_ROUTED = tests/test_judge_signoff.py tests/test_dont_touch_nets.py tests/test_check_changes.py \
+  tests/test_failing_endpoints.py
 
 unit-early:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model $(UNIT_ROUTED:%=--ignore=%)

@@ -297,9 +297,9 @@ cover marked open has not landed yet.
        by faster cells that loaded a shared driver. The closed result
        missed six bars and the Vt-only list was delivered.
      - high
-     - A closure swap is kept only if its check's negative slack summed
-       over every scenario falls and no endpoint newly fails either check.
-       After each sweep the timers list what still fails, and the next
+     - A closure swap is kept only if every endpoint below zero slack
+       after it, in either check and any scenario, was below zero before
+       and has lost no slack. After each sweep the timers list what still fails, and the next
        sweep works on that list, up to ``route.closure_sweeps`` sweeps.
      - ``tests/test_closure_sweeps.py``, and ``tools/close_round.py`` on the
        release run's second round (``runs/imgpipe_closure_replay.md``).

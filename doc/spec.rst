@@ -189,13 +189,13 @@ that is judged on fresh extraction. It runs in seven steps.
 
    The closure walks each failing endpoint's path and steps one cell at a
    time one Vt lower for setup or higher for hold, until the endpoint
-   reaches zero slack or its start slack, where that is lower. A swap is
-   kept only if its endpoint gains, the negative slack of its own check
-   summed over every scenario falls, no endpoint newly fails either check,
-   and the other check's negative slack does not grow. A faster cell loads
-   its driver more, so a swap that helps one path can slow a neighbour;
-   without the second and third conditions the release run's closure took
-   three passing endpoints to -0.39 ps. After each sweep the timers list
+   reaches zero slack (for setup, its start slack where that is lower). A
+   swap is kept only if its endpoint gains and every endpoint below zero
+   slack after it, in either check and any scenario, was below zero
+   before and has lost no slack. A faster cell loads its driver more, so a
+   swap that helps one path can slow a neighbour. Without that condition
+   the release run's closure took three passing endpoints to -0.39 ps.
+   After each sweep the timers list
    what still fails, and the next sweep works on that list, up to
    ``route.closure_sweeps`` sweeps or until a sweep keeps no swap.
 

@@ -2,6 +2,7 @@
 
 import fnmatch
 import glob
+import math
 import os
 import re
 import tomllib
@@ -220,15 +221,25 @@ def _load(path):
         raise ConfigError(f"{path}: route.max_rounds must be 1 or 2")
     if config.optimize.timer_update_every < 1:
         raise ConfigError(f"{path}: optimize.timer_update_every must be at least 1")
-    if not isinstance(config.optimize.workers, int) or not 1 <= config.optimize.workers <= 16:
+    if not _whole(config.optimize.workers) or not 1 <= config.optimize.workers <= 16:
         raise ConfigError(f"{path}: optimize.workers must be a whole number from 1 to 16")
-    if not isinstance(config.route.closure_sweeps, int) or not 1 <= config.route.closure_sweeps <= 10:
+    if not _whole(config.route.closure_sweeps) or not 1 <= config.route.closure_sweeps <= 10:
         raise ConfigError(f"{path}: route.closure_sweeps must be a whole number from 1 to 10")
     late, early = config.optimize.rebuilt_net_late, config.optimize.rebuilt_net_early
-    if not isinstance(late, (int, float)) or not isinstance(early, (int, float)) or not 0 < early <= 1 <= late:
+    if not _real(late) or not _real(early) or not 0 < early <= 1 <= late:
         raise ConfigError(f"{path}: optimize.rebuilt_net_early must lie in (0, 1] and rebuilt_net_late at 1 or more")
     config.optimize.forced_edits = _forced_edits(config.optimize.forced_edits, path)
     return config
+
+
+def _whole(value):
+    # TOML's true and false are ints to Python
+    return isinstance(value, int) and not isinstance(value, bool)
+
+
+def _real(value):
+    return (isinstance(value, (int, float)) and not isinstance(value, bool)
+            and math.isfinite(value))
 
 
 def _forced_edits(lines, path):

@@ -1018,34 +1018,27 @@ def _vt_neighbour(master, library, lower):
     return target
 
 
-def _check_totals(pool):
-    """{check: (negative slack summed, failing endpoints counted)} over every timing scenario."""
-    figures = pool.command("wns_tns", names=pool.scenarios)
-    totals = {"setup": [0.0, 0], "hold": [0.0, 0]}
-    for values in figures.values():
-        totals["setup"][0] += -min(0.0, float(values["tns"]))
-        totals["setup"][1] += int(values["fails"])
-        totals["hold"][0] += -min(0.0, float(values["hold_tns"]))
-        totals["hold"][1] += int(values["hold_violations"])
-    return {key: tuple(value) for key, value in totals.items()}
+def _failing_state(pool):
+    """{(scenario, pin, check): slack} of every endpoint below zero slack, over every timing scenario."""
+    return pool.failing()
 
 
-def _closure_accepts(before_slack, after_slack, state, now, check_kind, epsilon=1e-3):
+def _closure_accepts(before_slack, after_slack, state, now, epsilon=1e-3):
     """True when a closure swap helps its endpoint and hurts no other.
 
-    The endpoint must gain, the negative slack of its own check summed over
-    every scenario must fall, no endpoint may newly fail either check, and
-    the other check's negative slack may not grow. A faster cell loads its
-    driver more, so a swap that helps one path can slow a neighbour: the
-    first closure of the release run took three endpoints from +0.19 ps to
-    -0.39 ps that way.
+    The endpoint must gain, and every endpoint below zero after the swap,
+    in either check and any scenario, must have been below zero before and
+    may not have lost slack. A faster cell loads its driver more, so a swap
+    that helps one path can slow a neighbour: the first closure of the
+    release run took three endpoints from +0.19 ps to -0.39 ps that way.
     """
-    other = "hold" if check_kind == "setup" else "setup"
-    return (after_slack > before_slack + epsilon
-            and now[check_kind][0] < state[check_kind][0] - epsilon * 0.1
-            and now[check_kind][1] <= state[check_kind][1]
-            and now[other][0] <= state[other][0] + epsilon
-            and now[other][1] <= state[other][1])
+    if after_slack <= before_slack + epsilon:
+        return False
+    for key, slack in now.items():
+        old = state.get(key)
+        if old is None or slack < old - epsilon:
+            return False
+    return True
 
 
 def _timer_failures(pool, base):
@@ -1100,7 +1093,7 @@ def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=
     with clock.step("vt closure"):
         with TimerPool(_timer_config(config, database), result_dir / "result.spef", work / "timers") as pool:
             masters = {}
-            state = _check_totals(pool)
+            state = _failing_state(pool)
             for sweep in range(1, sweeps + 1):
                 made = 0
                 for scenario, pin, check_kind in failing:
@@ -1124,8 +1117,8 @@ def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=
                         one = _one_edit(work / f"vt_{len(swaps) + 1}.txt", database, config, edit)
                         pool.apply(one)
                         after = _endpoint_slack(pool, scenario, pin, check_kind)
-                        now = _check_totals(pool)
-                        if not _closure_accepts(before, after, state, now, check_kind):
+                        now = _failing_state(pool)
+                        if not _closure_accepts(before, after, state, now):
                             pool.revert(one)
                             continue
                         state = now

@@ -7,6 +7,7 @@ import itertools
 import os
 import queue
 import re
+import shutil
 import subprocess
 import sys
 import threading
@@ -222,6 +223,14 @@ class Timer:
                 self._fail(f"reply to request {words[0]} while waiting for {sequence}: {line}")
             status, elapsed = words[1], words[2]
             payload = tcl_split(words[3])[0] if len(words) > 3 and words[3].strip() else ""
+            if status == "file":
+                reply_path = Path(payload)
+                try:
+                    payload = tcl_split(reply_path.read_text(encoding="utf-8"))[0]
+                    reply_path.unlink()
+                except (OSError, ValueError, IndexError) as error:
+                    self._fail(f"reply file {reply_path} of request {sequence} unreadable: {error}")
+                status = "ok"
             if status != "ok":
                 raise TimerError(self.scenario, f"request {sequence} failed: {payload}", list(self._tail))
             return parse_result(payload), int(elapsed)
@@ -705,6 +714,33 @@ class TimerPool:
                      for name in self.scenarios}
         self._gather(sequences)
         return {name: read_endpoints(folder / f"{name}.tsv") for name in self.scenarios}
+
+    def failing(self):
+        """{(scenario, pin, check): slack} of every endpoint below zero slack."""
+        folder = self.work_dir / f"failing.{next(self._request)}"
+        folder.mkdir(parents=True, exist_ok=True)
+        sequences = {name: self.timers[name].send("failing", str(folder / f"{name}.tsv"))
+                     for name in self.scenarios}
+        counts = self._gather(sequences)
+        state = {}
+        for name in self.scenarios:
+            path = folder / f"{name}.tsv"
+            with open(path, encoding="utf-8") as stream:
+                header = stream.readline().rstrip("\n").split("\t")
+                if header != ["check", "pin", "slack"]:
+                    raise TimerError(name, f"{path}: unexpected header {header}")
+                rows = 0
+                for number, line in enumerate(stream, start=2):
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != 3 or fields[0] not in ("setup", "hold"):
+                        raise TimerError(name, f"{path}:{number}: expected check, pin and slack")
+                    state[name, fields[1], fields[0]] = float(fields[2])
+                    rows += 1
+            reply = counts[name][0] if isinstance(counts[name], tuple) else counts[name]
+            if not isinstance(reply, dict) or reply.get("failing") != rows:
+                raise TimerError(name, f"{path}: {rows} rows against the reply {reply}")
+        shutil.rmtree(folder)
+        return state
 
     def violators(self):
         """{scenario: {(check, pin): (net, limit, value, slack)}} of every slew, capacitance and fanout violator."""

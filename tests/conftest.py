@@ -22,10 +22,6 @@ if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
 
-def pytest_configure(config):
-    config.addinivalue_line("markers", "signoff: runs signoff on the reduced block's routed database")
-
-
 def require(path):
     """Return path, or fail the test when it does not exist."""
     path = Path(path)
@@ -123,6 +119,7 @@ def make_session(asap7_library):
 # Routed review cases
 
 def pytest_configure(config):
+    config.addinivalue_line("markers", "signoff: runs signoff on the reduced block's routed database")
     config.addinivalue_line("markers", "review_cases: whole routed passes on the reduced block (make review-cases)")
 
 

@@ -98,6 +98,17 @@ class FakePool:
             self.masters[edit.inst] = edit.from_master
             self.reverted.append(edit)
 
+    def failing(self):
+        state = {}
+        for scenario in self.scenarios:
+            for pin in self.pins(scenario):
+                setup, hold = self.slack(scenario, pin)
+                if setup < 0.0:
+                    state[scenario, pin, "setup"] = setup
+                if hold < 0.0:
+                    state[scenario, pin, "hold"] = hold
+        return state
+
     def endpoints(self):
         self.endpoint_calls += 1
         return {scenario: {pin: self.slack(scenario, pin) for pin in self.pins(scenario)}
@@ -215,16 +226,17 @@ def test_swap_that_raises_summed_setup_negative_slack_is_undone(close, scenario)
     assert pool.reverted == [Edit("vt", "u1", INV + "R", INV + "L")]
 
 
-def test_summed_negative_slack_decides_and_not_each_failing_endpoint(close):
-    print("u1 gives ff_a/D 1 ps and costs ff_c/D, already failing, 0.5 ps: the sum falls, so it is kept")
+def test_swap_that_costs_an_already_failing_endpoint_is_undone(close):
+    print("u1 gives ff_a/D 1 ps and costs ff_c/D, already failing, 0.5 ps: undone, though the sum falls")
     slacks = {("func_slow", "ff_a/D"): (-2.0, 15.0), ("func_slow", "ff_c/D"): (-3.0, 15.0)}
     start = {("func_slow", "ff_a/D"): (10.0, 15.0), ("func_slow", "ff_c/D"): (-3.0, 15.0)}
     pool = FakePool({"u1": INV + "R"}, slacks,
                     {"u1": {("func_slow", "ff_a/D", "setup"): 1.0, ("func_slow", "ff_c/D", "setup"): -0.5}},
                     {("func_slow", "ff_a/D", "setup"): ["u1"]})
     swaps, _ = close(pool, start, sweeps=1)
-    assert swaps == [Edit("vt", "u1", INV + "R", INV + "L")]
-    assert pool.slack("func_slow", "ff_c/D")[0] == pytest.approx(-3.5)
+    assert swaps == []
+    assert pool.reverted == [Edit("vt", "u1", INV + "R", INV + "L")]
+    assert pool.slack("func_slow", "ff_c/D")[0] == pytest.approx(-3.0)
 
 
 OTHER_CHECK = {

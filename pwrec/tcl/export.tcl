@@ -508,6 +508,33 @@ proc pwrec::wns_tns {} {
   return $result
 }
 
+# Endpoints below zero slack, written to a file, since a long reply line
+# reaches the caller cut short
+proc pwrec::write_failing {path} {
+  pwrec::require_loaded
+  set worst [dict create]
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -slack_max 0 \
+                -group_path_count 1000000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set slack [sta::time_sta_ui [$end slack]]
+      if { ![pwrec::finite $slack] || $slack >= 0 } {
+        continue
+      }
+      set key [list $check [pwrec::db_pin_name [$end pin]]]
+      if { ![dict exists $worst $key] || $slack < [dict get $worst $key] } {
+        dict set worst $key $slack
+      }
+    }
+  }
+  set rows {}
+  dict for {key slack} $worst {
+    lappend rows [join [list {*}$key [pwrec::number $slack]] "\t"]
+  }
+  pwrec::write_lines $path {check pin slack} $rows
+  return [list failing [llength $rows]]
+}
+
 proc pwrec::check_types {} {
   pwrec::require_loaded
 

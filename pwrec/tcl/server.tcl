@@ -48,7 +48,7 @@ proc pwrec::dispatch {words} {
   set args [lrange $words 1 end]
   set usage {
     load 1 export 1 export_pins 2 cells 1 endpoints 1 apply 1 revert 1 revert_edit 1
-    removals 1 read_parasitics 1 wns_tns 0 check_types 0 leakage 0 slack 1 path_cells 2
+    removals 1 read_parasitics 1 wns_tns 0 failing 1 check_types 0 leakage 0 slack 1 path_cells 2
     write_db 1 master 1 violators 1 ping 0 quit 0
   }
   if { ![dict exists $usage $command] } {
@@ -79,6 +79,7 @@ proc pwrec::dispatch {words} {
       return [pwrec::read_parasitics {*}$args]
     }
     wns_tns { return [pwrec::wns_tns] }
+    failing { return [pwrec::write_failing {*}$args] }
     check_types { return [pwrec::check_types] }
     leakage { return [pwrec::leakage] }
     slack { return [pwrec::slack {*}$args] }
@@ -120,7 +121,19 @@ while { [gets stdin line] >= 0 } {
   set status [catch {pwrec::dispatch [lrange $words 1 end]} result options]
   set elapsed [expr { [clock milliseconds] - $started }]
   if { $status == 0 } {
-    puts "@@pwrec $sequence ok $elapsed [list $result]"
+    # OpenROAD's stdout drops part of a line beyond about 12 kB, so a
+    # long reply goes through a file
+    set reply [list $result]
+    if { [string length $reply] > 8000 } {
+      set path [file normalize "reply.[pid].$sequence.txt"]
+      set stream [open $path w]
+      fconfigure $stream -encoding utf-8
+      puts -nonewline $stream $reply
+      close $stream
+      puts "@@pwrec $sequence file $elapsed [list $path]"
+    } else {
+      puts "@@pwrec $sequence ok $elapsed $reply"
+    }
   } else {
     puts stderr [dict get $options -errorinfo]
     puts "@@pwrec $sequence error $elapsed [list [string map {"\n" " | "} $result]]"
