@@ -650,6 +650,14 @@ def optimize(config, design, lib, spef, pool=None, log=None):
     log(f"timing recovery reverted {reverted} steps, {stuck} accounts could not be recovered, "
         f"{stats['recovery']['seconds']} s")
 
+    # recalibrate on the recovered choices before spending slack again
+    if pool is not None and stats["relax"].get("timer_updates", 0):
+        phase = time.monotonic()
+        stats["resync"] = resync(session, config, pool)
+        stats["resync"]["seconds"] = round(time.monotonic() - phase, 2)
+        log(f"timer update after recovery: {stats['resync']['below_floor']} accounts below their floor, "
+            f"{stats['resync']['reverted']} more steps reverted, {stats['resync']['seconds']} s")
+
     # remove buffers
     phase = time.monotonic()
     stats["buffers"] = buffers.remove_buffers(session)
@@ -681,6 +689,24 @@ def optimize(config, design, lib, spef, pool=None, log=None):
         f"buffers {stats['buffers']['seconds']} s, sweep {stats['sweep']['seconds']} s, "
         f"{settings.workers} worker{'s' if settings.workers > 1 else ''}")
     return OptimizeResult(edits=edits, reasons=reasons, stats=stats, session=session)
+
+
+def resync(session, config, pool):
+    """Rebase the engine on OpenSTA's timing of the recovered choices and recover again.
+
+    The recovery's reverts speed up paths that were the worst at the last
+    timer update. Where a side path from another launching register takes
+    over, its slack comes from gaps measured against paths with a different
+    clock reconvergence credit, so the engine can see slack that OpenSTA does
+    not. The removals and the sweep would spend it, so the engine takes
+    OpenSTA's slack of the recovered choices first.
+    """
+    from .relax import timer_update
+    applied = timer_update(session, config, pool, None, 0, label="recovered")
+    below = len(session.ledger.violations())
+    reverted, stuck = recover(session)
+    pool.revert(applied)
+    return {"below_floor": below, "reverted": reverted, "unrecovered": stuck}
 
 
 def collect_reasons(session):

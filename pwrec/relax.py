@@ -336,7 +336,7 @@ def relax(session, config, pool=None):
     return stats
 
 
-def timer_update(session, config, pool, applied, iteration):
+def timer_update(session, config, pool, applied, iteration, label=None):
     """Send the choices so far to the timer processes and recalibrate from their re-export."""
     from .changes import ChangeList, sha256_file, write_changes
     from .engine import option
@@ -351,7 +351,8 @@ def timer_update(session, config, pool, applied, iteration):
             raise ValueError("the configuration names no start database for timer updates")
         sha = sha256_file(database)
     edits = [edit for edit in session.edits() if edit.kind != "remove"]
-    path = folder / f"changes.{iteration:03d}.txt"
+    tag = label or f"{iteration:03d}"
+    path = folder / f"changes.{tag}.txt"
     write_changes(path, ChangeList(sha, str(database), str(option(config, "name", default="")), edits))
     if applied is not None:
         pool.revert(applied)
@@ -360,10 +361,11 @@ def timer_update(session, config, pool, applied, iteration):
     # Re-export every pin. A change moves the slack of its whole fan-in cone
     # as well as the arrivals downstream, and the engine's base is slack.
     names = list(session.design.pin_names)
-    out_root = folder / f"export.{iteration:03d}"
+    out_root = folder / f"export.{tag}"
     pool.export_pins(names, out_root)
     session.design.refresh(out_root)
     timer.rebase()
     timer.refresh_endpoints()
-    session.log(f"timer update after iteration {iteration}: {len(edits)} edits, {len(names)} pins re-exported")
+    session.log(f"timer update after {label or f'iteration {iteration}'}: {len(edits)} edits, "
+                f"{len(names)} pins re-exported")
     return path
