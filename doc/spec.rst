@@ -509,9 +509,11 @@ In-place Vt closure                             5 min
 =============================================== ==========
 
 A full timer update with re-export at 160,000 pins takes about a minute.
-With the default of 40 iterations and an update every 8, a pass makes five
-updates, about 5 minutes, and leaves 10 minutes for the delta-timed
-iterations, buffer removal, recovery and the sweep. Detailed routing of an
+One more update follows the timing recovery, so that buffer removal and the
+sweep start from OpenSTA's slack of the recovered choices. With the default
+of 40 iterations and an update every 8, a pass makes six updates, about 6
+minutes, and leaves 9 minutes for the delta-timed iterations, buffer
+removal, recovery and the sweep. Detailed routing of an
 ECO on a routed ASAP7 block takes about 2 minutes per 10,000 cells however
 small the change, about 10 minutes at 48,000 cells. Replay, placement of
 the resized cells, fill and incremental global routing take the rest of the

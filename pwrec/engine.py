@@ -655,7 +655,7 @@ def optimize(config, design, lib, spef, pool=None, log=None):
         phase = time.monotonic()
         stats["resync"] = resync(session, config, pool)
         stats["resync"]["seconds"] = round(time.monotonic() - phase, 2)
-        log(f"timer update after recovery: {stats['resync']['below_floor']} accounts below their floor, "
+        log(f"recovery on OpenSTA's timing: {stats['resync']['below_floor']} accounts below their floor, "
             f"{stats['resync']['reverted']} more steps reverted, {stats['resync']['seconds']} s")
 
     # remove buffers
@@ -702,7 +702,7 @@ def resync(session, config, pool):
     OpenSTA's slack of the recovered choices first.
     """
     from .relax import timer_update
-    applied = timer_update(session, config, pool, None, 0, label="recovered")
+    applied = timer_update(session, config, pool, None, 0, label="recovery")
     below = len(session.ledger.violations())
     reverted, stuck = recover(session)
     pool.revert(applied)

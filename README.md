@@ -153,18 +153,19 @@ built, or a weakness found on the way, with its reason.
    51 ps short, with 188 new slew violators on one merged net. The back-out
    and closure came within 0.39 ps, and the Vt-only list was delivered. The
    engine has no model or margin for a rebuilt merged net.
-3. **The OpenSTA check reverts 9.9% of the engine's edits on the reduced
-   block.** The target is under 5% on both blocks. On imgpipe the release
-   run's check reverted 154 of 6,914 edits (2.2%), against 963 of 7,055
-   (13.7%) before merged nets were timed from the driver's waveform. On the
-   reduced block it reverts 43 of 433 (CI run 9), against 30 of 423 (7.1%)
-   before, though it now leaves no endpoint below its floor where six were
-   left before. The engine moves each pin's slack by its worst path only,
-   so it misses a change of startpoint that carries a different clock
-   reconvergence credit, which is what the reduced block's remaining
-   misses show (`runs/imgpipe_correlation.md`). The relaxation does not
-   converge on imgpipe. From the third iteration its leakage alternates,
-   so the configuration keeps two iterations.
+3. **The OpenSTA check meets its share on the reduced block by a thin
+   margin.** The target is under 5% on both blocks. On the reduced block
+   the check now reverts 21 of 436 edits (4.8%), against 28 of 435 (6.4%)
+   before the engine took OpenSTA's timing again after its timing recovery.
+   On imgpipe the release run's check reverted 154 of 6,914 edits (2.2%),
+   a figure from before that change, which has not been run at full size.
+   The engine moves each pin's slack by its worst path only, so it misses a
+   change of startpoint that carries a different clock reconvergence
+   credit. That is what the reduced block's remaining misses show (eight
+   endpoints in each mode, five of them `wr_addr` registers of the line
+   store, `runs/imgpipe_correlation.md`). The relaxation does not converge on
+   imgpipe. From the third iteration its leakage alternates, so the
+   configuration keeps two iterations.
 4. **Thin margins on the delivered results.** Pass 4's closed result has
    +0.45 ps of setup slack at SS (baseline +3.44) and +4.0 ps of hold slack
    at FF (baseline +13.85). Both bars are met.

@@ -30,6 +30,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_design.py` | The export folders load, and a `nets.tsv` without its `dont_touch` column is refused. |
 | `test_routing_cost.py` | Review case 12. A downsizing that saves less than the price of the nets it touches is refused with the reason `price`, a Vt change pays nothing, and the cap on touched nets holds. |
 | `test_correlation.py` | Timer correlation. A slower arc under another clock's worst arrival still reaches the endpoint's slack, an inverter's critical fall edge takes the fall delay change and its own setup time, a removed buffer's driver sees the joined net's effective capacitance, well below its total on a resistive wire, and a chain of three hold buffers removed in one trial gives the driver the same effective load and the far registers the same arrivals and slews as three removals committed one at a time. The driver waveform on a joined net's pi model reproduces OpenSTA's effective capacitance, driver slew, far-sink slew and wire delay as its report_dcalc gave them for a BUFx6f_L on imgpipe, and the far flops of the removal case take the joined waveform's slew, not the sum of the two nets' slew degradations. |
+| `test_resync.py` | Timer update after the recovery. A gate's worst slack moves from one input's path to the other's, and the engine carries the gain to a second register that OpenSTA gives less. After `resync` on the re-export that a stand-in for the timers returns, the engine stands on OpenSTA's slack at both registers and the timers are back at the start. |
 | `test_judge_signoff.py` | The SPEF that the timers and the judge read equals sign-off's at SS, TT and FF, apart from its date. The judge's slew, capacitance and fanout counts equal those of `signoff run signoff/imgpipe_reduced.toml --only electrical` on the reduced block's routed database, in both modes at SS, TT and FF, with the worst pin's value and limit within sign-off's four digits. `compare` has an electrical row for every mode and corner, and a base judged without the typical corner fails them. Marked `signoff`; it needs the reduced block's stock-flow result and takes about 80 s. |
 | `test_shallow_closure.py` | In-place closure before the back-out. A routed round whose only misses are timing bars, with every failing endpoint within the round's measured spread at its corner role, is closed in place, and a deeper miss, a miss beyond its own corner's spread, or any other failed bar goes to the back-out. A setup failure counts from the lower of zero and its base slack, a hold failure by its slack, and the configured guard band stands in where no spread was measured. An endpoint that passed setup in the base and is missing from the result counts as failing, so it sends the round to the back-out. The judge folders are written by the test. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
