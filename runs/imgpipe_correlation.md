@@ -242,6 +242,80 @@ stopped there. The configuration
 therefore keeps two iterations. The twelve took 19.9 minutes; two took
 3.1 minutes in the recorded pass.
 
+## Recovery after the last timer update
+
+A reduced-block pass at commit `d3c9edc` (work folder
+`build/pwrec/imgpipe_reduced_rb` of the main checkout) proposed 435 edits,
+and in OpenSTA 22 endpoint checks fell below their floor, all setup at the
+slow corner. The check reverted 28 edits (6.4%), among them the Vt raises
+of `_2971_` to `_2980_` and `_4140_` to `_4142_`. The list was taken apart
+in the `share` worktree: `pwrec correlate` on it (`build/pwrec/corr_before`),
+OpenSTA path reports at the start, at the last timer update and after the
+list, and the engine rerun with its own view of every endpoint kept
+(`build/diag`). The rerun gave the same 435 edits and the same 22 misses.
+
+Two causes were found, both a change of the worst path's launching
+register:
+
+| endpoint | launch at the update, credit | launch after the list, credit | engine (ps) | OpenSTA (ps) |
+|---|---|---|---|---|
+| `line_sum[0][4]` | `pix_rst_n` (input), 0 ps | `prod[0][8]`, 24.9 ps | 7.83 | 1.92 |
+| `line_sum[0][9]` | as above | as above | 8.53 | 2.86 |
+| `wr_addr[3]` | `u_cfg.width[0]` (`width[1]` after the recovery), 38.6 ps | `cur_group[1]`, 31.1 ps | 8.07 | 1.20 |
+
+**Stale base after the recovery.** The last timer update came after the
+sixteenth iteration, with 255 accounts below their floor. At that point
+`line_sum[0][4]` stood at -25.6 ps on a path from the input `pix_rst_n`.
+The recovery's 48 reverts sped that path up, and the path from
+`prod[0][8]` took over. The engine saw the slack rise as far as the gaps
+along the `prod[0][8]` path allowed, but those gaps were measured against
+paths to other registers, with other reconvergence credits. Timed from the
+start in one trial, the engine gives 1.74 ps against OpenSTA's 1.92 ps, so
+the error lay in the base, not in the delay changes. The sweep then spent
+the slack that only the engine saw (`_3506_`, `_3513_` and `_3551_` on that
+path). The engine now updates the timers once more after the recovery,
+takes OpenSTA's slack of the recovered choices as its base and recovers
+again before it removes buffers and sweeps (commit `7af3b37`).
+`tests/test_resync.py` times a side path taking over at a shared gate and
+checks that the engine then stands on the re-exported slack.
+
+**A smaller credit on the new path (not fixed).** `wr_addr[3]` is captured
+on `clkbuf_leaf_6`. At the start, at the last update and on the recovered
+choices (23.9 ps) its worst path came from a `u_cfg.width` register on the
+same leaf, with 38.6 ps of credit. The sweep raised `_2167_` (R to L) on the path from
+`cur_group[1]`, which hangs on `clkbuf_leaf_7` and shares only
+`clkbuf_1_1__f` with the capture, for 31.1 ps of credit. The gaps along
+that path at `_2176_` and `_2177_` do not show the 7.5 ps difference, so
+the engine kept the endpoint 6.4 to 6.9 ps above OpenSTA, and the same
+holds for `wr_addr[4]` to `wr_addr[7]` and `cur_group[5]` through
+`place241`. The timer update after the recovery does not reach it, since
+the change of startpoint happens within the sweep. An endpoint correction
+was tried that walks back the arcs setting the engine's value to their
+launching register and charges the credit lost against the base's
+launching register. On the list above the engine's own worst path to
+`wr_addr[3]` came from `u_cfg.width[5]`, not from `cur_group[1]`, so the
+correction missed the case, and it made 155 setup checks at func_slow
+pessimistic by over 1 ps (17 before), so it was dropped.
+
+| figure | before (`imgpipe_reduced_rb`, `d3c9edc`) | after (`reduced_share`, `7af3b37`) |
+|---|---|---|
+| engine edits | 435 | 436 |
+| endpoint checks below their floor in round 1 | 22 | 16 |
+| reverted by the OpenSTA check | 28 (6.4%) | 21 (4.8%) |
+| timer updates in the relaxation and after it | 2 | 3 (5.1 s more) |
+| TT standard-cell leakage cut | 41.87% | 42.63% |
+| bars, delivered | every bar met, round 1 | every bar met, round 1 |
+| Vt-only list cut | 36.40% | 37.13% |
+| pass time, shared machine | 10.6 min | 12.2 min |
+
+The after column is a pass with the configuration of `reduced.toml`, its
+work folder and thread count changed (`build/pwrec/reduced_share` of the
+`share` worktree). The check's share is under the specification's 5% by
+one edit. The eight endpoints left below their floor in each mode are the
+five `wr_addr` registers, `cur_group[5]` and `cur_group[3]`, all of the
+second cause, and `line_sum[0][26]` by 0.03 ps. The full-size block was not
+run with this change.
+
 ## Not done or unchecked
 
 - The engine is still off by more than 1 ps on a third of the reduced
