@@ -303,3 +303,31 @@ cover marked open has not landed yet.
        sweep works on that list, up to ``route.closure_sweeps`` sweeps.
      - ``tests/test_closure_sweeps.py``, and ``tools/close_round.py`` on the
        release run's second round (``runs/imgpipe_closure_replay.md``).
+   * - 26
+     - Found by the test of the timers' failing-endpoint list. A reply line
+       of 17 kB from a timer process came back with part of it missing at
+       about 12 kB, so names and figures in a long reply could be wrong
+       without an error. Path-cell lists of long paths with many side loads
+       can reach that length.
+     - medium
+     - A reply over 8 kB goes through a file that the timer process writes
+       and the caller reads and deletes, and a missing or unreadable reply
+       file is an error. The failing-endpoint list is always written to a
+       file and its row count checked against the reply.
+     - ``tests/test_failing_endpoints.py``, which failed on the 17 kB reply
+       before the change.
+   * - 27
+     - Found in the release run. The router rebuilds a merged net as one
+       tree over all its pins, and on ``net1963`` a far sink's path
+       resistance went from 1.7 to 4.3 kOhm, with 188 new slew violators
+       after the route. The joined start networks that the engine and
+       OpenSTA timed gave no hint of it.
+     - high
+     - Late timing of a merged net scales the joined network's resistance
+       by 2.0 and early timing by 0.5, near the 95th and 5th percentiles of
+       the routed-to-joined Elmore ratio over the release run's 3,702
+       merged-net sinks, in the engine and in the OpenSTA checks before the
+       route.
+     - ``tests/test_rebuilt_nets.py``, ``tools/rebuilt_nets.py`` with
+       ``runs/rebuilt_nets.md``, and the fifth imgpipe pass
+       (``runs/imgpipe_pass5.md``).
