@@ -103,6 +103,18 @@ so the pass routed once, in 7.3 minutes. The list held 303 Vt changes,
 3 downsizings and 95 removals, and round 1 was delivered at 3.279 uW, a
 cut of 41.3%, ahead of the Vt-only list at 3.700 uW.
 
+With the allowance for the rebuilt merged net (late resistance times 2,
+early times 0.5), the stricter in-place closure and the timer update after
+the timing recovery (CI run 11, commit `b7d611c`), the OpenSTA check
+reverted 21 of the engine's 436 edits (4.8%). The list held 318 Vt
+changes, 4 downsizings and 94 removals, the first route met every bar, and
+round 1 was delivered at 3.203 uW, a cut of 42.6%, ahead of the Vt-only
+list at 3.510 uW:
+
+    pwrec: timer check reverted 21 of 436 edits
+    pwrec timer: joined the parasitics of 88 merged nets, resistance times 2 late and 0.5 early
+    pwrec: delivery: round1 meets every bar with 3.203 uW; vt_only meets every bar with 3.510 uW
+
 The relaxation took 45 s of the engine's 73 s. Timing recovery took 12 s,
 against 275 s on the earlier block, which started below zero slack. The
 two routes dominate the pass.
@@ -140,6 +152,7 @@ left the input check to the pass.
 | 8 | `06db1d6` | shared with a full-size pass's engine | about 8 | 9.4 | 19.5 min |
 | 9 | `0430687` | 5 to 8, beside a full-size pass's engine | 10.2 | 7.3 | 18.4 min |
 | 10 | `063a76d` | beside two sign-off runs with drc | 12.0 | 6.0 | 18.6 min |
+| 11 | `b7d611c` | beside a full-size pass's engine | 9.1 | 6.6 | 16.4 min |
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
