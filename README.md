@@ -76,33 +76,41 @@ pytest, which `.ci/run` installs.
 
 The bars are judged on the full-size image pipeline (imgpipe, 49,077 cells
 and twelve SRAMs) against its frozen RVT baseline, by signoff 1.6d in fresh
-processes on each delivered database and its GDS. Two full-size results
-stand. The release run (`runs/imgpipe_release.md`) ran pwrec 1.0, the code
-of commit `0430687`, from a clean checkout. Its routed rounds missed, and
-it delivered the Vt-only list, 5,471 Vt changes on the start layout. Pass
-4 (`runs/imgpipe_pass4.md`) ran the code of commit `fcaedd0`, which
-lacks the merged-net timing of release 1.0, and delivered 5,426 Vt
-changes, 65 downsizings and 1,064 buffer removals, 987 of them among the
-1,616 hold buffers, after one route and an in-place closure.
+processes on each delivered database and its GDS. Pass 5
+(`runs/imgpipe_pass5.md`) ran the code of commit `b147f16` and delivered
+5,574 Vt changes, 138 downsizings, one upsizing and 1,197 buffer removals,
+1,080 of them among the baseline's 1,616 hold buffers, after two routes
+and an in-place closure of 15 Vt changes. The release run
+(`runs/imgpipe_release.md`, pwrec 1.0, commit `0430687`, clean checkout)
+delivered the Vt-only list, because its removals failed after the route.
+The head of the branch adds one engine step to `b147f16`, a timer update
+after the timing recovery, which was run on the reduced block only.
 
-| bar | release run, Vt-only list | pass 4, with removals |
+| bar | pass 5, with removals | release run, Vt-only list |
 |---|---|---|
-| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 19.92 uW (-69.0%); pass's own 78.53 to 22.82 uW (-70.9%) | met: signoff CORE class 64.24 to 18.36 uW (-71.4%); pass's own 78.53 to 21.10 uW (-73.1%) |
-| setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +3.47 ps at SS | met: slack 36 of 36, worst setup +0.45 ps at SS (baseline +3.44) |
-| zero hold violations in every mode and corner | met: worst hold +13.85 ps at FF | met: worst hold +4.0 ps at FF (baseline +13.85) |
-| slew, capacitance and fanout no more than the baseline's | met: 150 / 69 / 32 slew pins at SS / TT / FF against 153 / 71 / 32 | met: 127 / 45 / 0 |
-| routing violations within a rerun with no edits | met: no wire changed; signoff routing passes | met: 0 router violations, reference 0; signoff routing passes |
-| standard-cell area no larger | met: 6,457.8 um2, unchanged | met: 6,376.2 um2 against 6,457.8 |
+| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 19.86 uW (-69.1%); pass's own 78.53 to 22.67 uW (-71.1%) | met: signoff CORE class 64.24 to 19.92 uW (-69.0%); pass's own 78.53 to 22.82 uW (-70.9%) |
+| setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +0.35 ps at SS (baseline +3.44) | met: slack 36 of 36, worst setup +3.47 ps at SS |
+| zero hold violations in every mode and corner | met: worst hold +5.06 ps at FF (baseline +13.85) | met: worst hold +13.85 ps at FF |
+| slew, capacitance and fanout no more than the baseline's | met: 127 / 45 / 0 slew pins at SS / TT / FF against 153 / 71 / 32 | met: 150 / 69 / 32 |
+| routing violations within a rerun with no edits | met: 0 router violations, reference 0; signoff routing passes | met: no wire changed; signoff routing passes |
+| standard-cell area no larger | met: 6,362.8 um2 against 6,457.8 | met: 6,457.8 um2, unchanged |
 | legal placement, logic equal, frozen ports and outline | met: placement, equiv, frozen and parasitics pass | met: the same |
-| no new DRC marker | met: signoff drc passes (52 of 256 windows, seeded as for the baseline); 15,012 unjudged markers in 12 rules that stock blocks break, as on the baseline | met: drc passes; 14,987 unjudged markers against the baseline's 15,012 |
-| grid, LVS and IR drop | fail as on the baseline: the same 151 VSS pins cut off at the right core edge (known issue 8) | fail as on the baseline: the same 151 VSS pins |
-| under one hour per pass at 48,000 cells | missed: 131.4 minutes, two routes, loaded machine | missed: 110.5 minutes, one route, loaded machine |
+| no new DRC marker | met: signoff drc passes (52 of 256 windows); 15,002 unjudged markers in 12 rules that stock blocks break, against the baseline's 15,012 | met: drc passes; 15,012 unjudged markers |
+| dont-touch objects unchanged | met: 26 cells, none changed | met |
+| grid, LVS and IR drop | fail as on the baseline: the same 151 VSS pins cut off at the right core edge (known issue 8) | fail as on the baseline |
+| OpenSTA check reverts under 5% of the engine's edits | met: 161 of 6,994 (2.3%) | met: 154 of 6,914 (2.2%) |
+| under one hour per pass at 48,000 cells | missed: 99.0 minutes, two routes, partly loaded machine | missed: 131.4 minutes, two routes, loaded machine |
 | entropy coder and the second netlist drop of the pipeline | open: second release, not built | |
 
+Pass 4 (`runs/imgpipe_pass4.md`, code of `fcaedd0`, before the merged-net
+timing of release 1.0) cut 71.4% in signoff with 1,064 removals, and stays
+as a record.
+
 The reduced block in CI (2,629 cells at 500 ps) meets every bar with one
-route, with a leakage cut of 41.3% (5.583 to 3.279 uW, the pass's own
-judgement), in CI runs 9 and 10 of commits `0430687` and `063a76d`, which took 18.4
-and 18.6 minutes (see `runs/imgpipe_reduced.md` and known issue 13).
+route, with a leakage cut of 42.6% (5.583 to 3.203 uW, the pass's own
+judgement), and its OpenSTA check reverts 21 of 436 edits (4.8%), in CI
+run 11 of commit `b7d611c`, which took 16.4 minutes
+(`runs/imgpipe_reduced.md`).
 
 ## Release 1.0
 
@@ -118,12 +126,12 @@ those that hold every safety bar. `pwrec --version` prints it, and
 On imgpipe, the release run from a clean checkout rebuilt the baseline
 byte for byte and delivered a result that meets every bar that the
 baseline meets, with a leakage cut of 69.0% in signoff (70.9% by the
-pass's own judgement). That result is the Vt-only list. The removals and downsizings of release
-1.0 failed after the route on nets that removals had merged (known issue
-2), and the earlier code of pass 4 is the one whose delivered result keeps
-them. Open: the hour per pass (known issue 1), the reduced block's OpenSTA
-check share (known issue 3), a model of the rebuilt merged net (known
-issue 2) and the second release.
+pass's own judgement). That result is the Vt-only list. The removals and
+downsizings of release 1.0 failed after the route on nets that removals
+had merged. The code after the release gives a merged net an allowance
+for the router's rebuilt net and closes in place without hurting other
+endpoints, and pass 5 delivered its removals under every bar. Open: the
+hour per pass (known issue 1) and the second release.
 
 ## Known issues
 
@@ -139,26 +147,30 @@ built, or a weakness found on the way, with its reason.
    place saved pass 4 its second route, and it still took 110.5 minutes on
    a loaded machine (48.5 in the engine, 38.2 in one route). The release
    run took 131.4 minutes with two routes, 44.5 of them in the engine
-   (`runs/imgpipe_release.md`). On an idle machine a pass with one route
-   takes about 75 minutes. Meeting the hour needs a compiled or vectorized
-   timer core.
-2. **Removals are judged on the start's joined networks, and the router
-   rebuilds merged nets.** A removal merges two nets, and the engine and
-   OpenSTA time the merged net from the two start nets' parasitics joined
-   at the buffer's pins. The router lays it out afresh, with longer wires
-   and higher slews. In pass 2 a removed buffer tree in front of 130
-   line-store registers left 52 endpoints up to 37 ps short after the
-   route. In the release run, whose engine agrees with OpenSTA on the
-   start, 1,298 removals reached the route, and 71 endpoints fell up to
-   51 ps short, with 188 new slew violators on one merged net. The back-out
-   and closure came within 0.39 ps, and the Vt-only list was delivered. The
-   engine has no model or margin for a rebuilt merged net.
+   (`runs/imgpipe_release.md`), and pass 5 99.0 minutes with two routes,
+   41.9 of them in the engine (`runs/imgpipe_pass5.md`). On an idle
+   machine a pass with one route takes about 75 minutes. Meeting the hour
+   needs a compiled or vectorized timer core.
+2. **The rebuilt merged net is an allowance, not a model.** A removal
+   merges two nets, and the router lays the merged net out afresh. Late
+   timing now scales the joined start networks' resistance by 2 and early
+   timing by 0.5, near the 95th and 5th percentiles of the routed-to-joined
+   Elmore ratio in the release run's first route (`runs/rebuilt_nets.md`).
+   At those factors 3.9% of the measured sinks still lie above the late
+   one and 6.2% below the early one, and the ratio is one of Elmore
+   delays, from one route of one block. In pass 5 the first route still
+   missed by 5 endpoints (10.4 ps at most), against 71 (51.3 ps) in the
+   release run, and a back-out and a second route followed. The OpenSTA
+   checks before the route read the late factor in the slow-corner timers
+   and the early one in the fast-corner timers, so slow-corner hold and
+   fast-corner setup on merged nets are timed there with the wrong factor.
+   The engine applies each factor to its own check at both corners.
 3. **The OpenSTA check meets its share on the reduced block by a thin
    margin.** The target is under 5% on both blocks. On the reduced block
    the check now reverts 21 of 436 edits (4.8%), against 28 of 435 (6.4%)
    before the engine took OpenSTA's timing again after its timing recovery.
-   On imgpipe the release run's check reverted 154 of 6,914 edits (2.2%),
-   a figure from before that change, which has not been run at full size.
+   On imgpipe pass 5's check reverted 161 of 6,994 edits (2.3%), with the
+   code before that change, which has not yet been run at full size.
    The engine moves each pin's slack by its worst path only, so it misses a
    change of startpoint that carries a different clock reconvergence
    credit. That is what the reduced block's remaining misses show (eight
@@ -166,9 +178,13 @@ built, or a weakness found on the way, with its reason.
    store, `runs/imgpipe_correlation.md`). The relaxation does not converge on
    imgpipe. From the third iteration its leakage alternates, so the
    configuration keeps two iterations.
-4. **Thin margins on the delivered results.** Pass 4's closed result has
-   +0.45 ps of setup slack at SS (baseline +3.44) and +4.0 ps of hold slack
-   at FF (baseline +13.85). Both bars are met.
+4. **Thin margins on the delivered results.** Pass 5's closed result has
+   +0.35 ps of setup slack at SS (baseline +3.44) and +5.06 ps of hold
+   slack at FF (baseline +13.85), and pass 4's +0.45 and +4.0 ps. Both bars
+   are met. The closure stops at zero slack and may spend hold slack at FF
+   on a setup fix, as long as no endpoint goes below zero: in the replay
+   on the release run's second round it took FF hold from +2.86 to
+   +1.03 ps (`runs/imgpipe_closure_replay.md`).
 5. **The optimizer does not use the measured guard band.** Each routed
    round measures the spread on untouched endpoints (5.2 to 5.4 ps slow,
    2.4 to 2.7 ps fast in pass 2) and the back-out uses it, but the engine
@@ -212,12 +228,13 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI has little margin on its aim of twenty minutes.** Runs 9 and 10,
-   from clean clones of commits `0430687` and `063a76d` (whose pwrec code
-   differs by one comment) on a shared machine, took 18.4 and 18.6 minutes: 10 to 12 in the
-   reduced block's flow and 6 to 7.3 in the pass, which now routes once. Runs 6 to 8 of earlier code took 19.5 to 23.6
-   minutes, because their pass routed twice (`runs/imgpipe_reduced.md`).
-   A busier machine moves the time by several minutes.
+13. **CI has little margin on its aim of twenty minutes.** Run 11, from a
+   clean clone of commit `b7d611c` beside a full-size pass's engine, took
+   16.4 minutes: 9.1 in the reduced block's flow and 6.6 in the pass, which
+   routes once. Runs 9 and 10 took 18.4 and 18.6 minutes, and runs 6 to 8
+   of earlier code, whose pass routed twice, 19.5 to 23.6
+   (`runs/imgpipe_reduced.md`). A busier machine moves the time by several
+   minutes.
 14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the
@@ -238,3 +255,12 @@ built, or a weakness found on the way, with its reason.
    exit code 3 instead of refusing the configuration. The review cases met
    this when the reduced block was rebuilt, until their forced edits were
    retargeted.
+18. **Timer replies were cut short.** OpenROAD's standard output dropped
+   part of a 17 kB reply line at about 12 kB, with no error. A reply over
+   8 kB now goes through a file (commit `b147f16`). Passes before that
+   commit could have read a wrong cell list for a long path with many side
+   loads. None is known to have done so, and none was rerun to find out.
+19. **The hold buffers kept.** Pass 5 removes 1,080 of the baseline's 1,616
+   hold buffers. Of the 536 kept, 397 sit on nets of SRAM pins, which the
+   edit policy leaves alone, 16 on port nets, 122 were refused for hold or
+   setup within the guard band, and one was reverted by the back-out.
