@@ -265,14 +265,17 @@ cover marked open has not landed yet.
        joined networks, but after the route 52 endpoints failed setup by up
        to 37 ps.
      - high
-     - None in the engine yet. The back-out reverted the tree's removals
-       and resizes (47 edits) and the second round met every bar. A
-       high-fanout merged net is rebuilt by the router, which the joined
-       network does not model.
-     - ``runs/imgpipe_pass2.md``. Open in the engine. In the release run,
-       whose engine agrees with OpenSTA on the start, 1,298 removals
-       reached the route and 71 endpoints fell up to 51 ps short, and the
-       Vt-only list was delivered (``runs/imgpipe_release.md``).
+     - The back-out reverted the tree's removals and resizes (47 edits)
+       and the second round met every bar. A high-fanout merged net is
+       rebuilt by the router, which the joined network does not model. The
+       engine and the OpenSTA checks now give merged nets an allowance for
+       the rebuilt net (finding 27).
+     - ``runs/imgpipe_pass2.md``. In the release run, whose engine agreed
+       with OpenSTA on the start, 1,298 removals reached the route and 71
+       endpoints fell up to 51 ps short (``runs/imgpipe_release.md``). With
+       the allowance, pass 5's first route missed by 5 endpoints and
+       10.4 ps, and its result kept 1,197 removals under every bar
+       (``runs/imgpipe_pass5.md``).
    * - 24
      - Found in the third imgpipe pass. The first route left seven endpoint
        checks at most 2.2 ps below their bar, inside the measured reroute
