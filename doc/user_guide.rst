@@ -671,6 +671,22 @@ and among those the one with the lowest standard-cell leakage.
   more, where a buffer tree was removed or nets were merged (61.7 ps, from
   +50.4 to -11.3 ps, on the example), and the back-out handles those, not
   the guard band.
+* If a routed round of an earlier pass missed by a few setup endpoints,
+  you can close that round in place without a new pass:
+
+  .. code-block:: text
+
+     python3 tools/close_round.py CONFIG WORK/round2 WORK/base/judge WORK/null/route.json --out OUT
+
+  It runs the same in-place closure as a pass, keeps the dont-touch cells
+  that the round's judgement lists, judges the closed database afresh and
+  prints the bars. Exit code 0 means every bar is met. The closed
+  database is ``OUT/closed/result.odb``, and its Vt changes are listed in
+  ``OUT/closed/swaps.tsv``.
+* If a routed round failed on merged nets (sinks of a removed buffer's
+  nets far slower than before the route), raise
+  ``optimize.rebuilt_net_late`` so that the engine keeps fewer removals on
+  long merged nets.
 * To keep particular cells out of the pass, add their instance patterns to
   ``dont_touch``.
 
