@@ -31,7 +31,7 @@ guard band Slack, in ps, that every accepted move must leave on each
 Commands
 --------
 
-You run pwrec as ``pwrec COMMAND ARGUMENTS``. ``replay`` and ``compare``
+You run pwrec as ``pwrec COMMAND ARGUMENTS``. ``replay``, ``judge`` and ``compare``
 need the libraries, constraints and dont-touch patterns of the block, so
 they take its configuration too.
 
@@ -49,7 +49,8 @@ they take its configuration too.
    * - ``pwrec run CONFIG``
      - As ``check``.
      - The whole work folder, from one pass: export, optimize, apply, judge
-       and back out.
+       and back out, and ``pass.log``, a copy of the pass's standard output
+       and standard error.
    * - ``pwrec optimize CONFIG``
      - As ``check``.
      - ``export/``, ``start.spef``, ``changes.txt``, ``changes_vt.txt``,
@@ -59,6 +60,11 @@ they take its configuration too.
        names.
      - ``OUT/result.odb``, ``result.def``, ``result.spef`` and
        ``route.json``.
+   * - ``pwrec judge CONFIG ODB SPEF OUT``
+     - The configuration, a routed database and its parasitics.
+     - ``OUT/judge.json``, ``endpoints_SCENARIO.tsv`` for each timed
+       scenario, and the settings and log of each timer under ``OUT``.
+       ``OUT`` must not be the folder of the database.
    * - ``pwrec compare CONFIG BASE RESULT``
      - Two judged result folders.
      - ``RESULT/compare/bars.tsv`` and ``endpoint_changes.tsv``, and a
@@ -91,9 +97,16 @@ A round folder of a pass becomes one once sign-off has been run on its
 database. ``compare`` reads both folders and times both databases in fresh
 OpenSTA sessions, one for each mode and corner, with each folder's own
 parasitics. It writes one row per bar to ``bars.tsv``, and one row to
-``endpoint_changes.tsv`` for every endpoint that passes setup or hold in
-one folder and fails it in the other. A bar that cannot be judged is
-written as ``not judged`` and counts as missed.
+``endpoint_changes.tsv`` for every endpoint and check (setup or hold) that
+passes in one folder and fails in the other, or that fails in the result
+and is missing from the base. A bar that cannot be judged is written as
+``not judged`` and counts as missed.
+
+``endpoint_changes.tsv`` has the columns ``scenario``, ``check``
+(``setup`` or ``hold``), ``pin``, ``base_slack`` and ``result_slack``, with
+slack in ps to three decimals and ``-`` where the endpoint is missing or
+unconstrained on that side. Rows are sorted by scenario, check and pin. An
+endpoint fails a check when its slack is below zero.
 
 Method
 ------
@@ -263,7 +276,9 @@ when it next runs. ``route.json`` gives the number of held nets as
 constraints of every mode that the judgement used, and lists the driver and
 sink pins and the routed shapes of every dont-touch net and the master and
 place of every dont-touch cell in ``dont_touch/base.tsv`` and
-``dont_touch/result.tsv`` under the result. The dont-touch bar fails if any
+``dont_touch/result.tsv`` under the result. Its dont-touch cells are those
+of the database flags, the SDC and the ``dont_touch`` patterns of the
+configuration, so ``compare`` needs the configuration. The dont-touch bar fails if any
 of them differs, or if an object is dont-touch on one side only. Note that
 the imgpipe SDC makes only cells dont-touch (the synchronizers and the
 clock mux), so imgpipe has no dont-touch net unless one is added.
