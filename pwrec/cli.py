@@ -51,6 +51,33 @@ def _replay(args):
     return EXIT_OK
 
 
+def _judge(args):
+    from pwrec.judge import JudgeError, judge
+    from pwrec.replay import ReplayError, load_settings
+    config = config_module.load(args.config)
+    odb = config_module.Path(args.odb).resolve()
+    spef = config_module.Path(args.spef).resolve()
+    out = config_module.Path(args.out).resolve()
+    for path, what in ((odb, "database"), (spef, "parasitics")):
+        if not path.is_file():
+            raise InputError(f"{what} {path} not found")
+    if out == odb.parent:
+        raise InputError(f"output folder {out} is the folder of the database")
+    try:
+        settings = load_settings(config)
+    except ReplayError as error:
+        raise InputError(str(error)) from None
+
+    # Judge has no bars, so failing slack still ends with 0. A timer that
+    # cannot run ends with 3, as any other step that fails.
+    try:
+        judge(odb, spef, settings, out)
+    except JudgeError as error:
+        print(f"pwrec judge: {error}", file=sys.stderr)
+        return EXIT_FAILED
+    return EXIT_OK
+
+
 def _compare(args):
     from pwrec.compare import compare, write_tables
     config = config_module.load(args.config)
@@ -96,6 +123,13 @@ def main(argv=None):
     command.add_argument("start")
     command.add_argument("out")
     command.set_defaults(handler=_replay)
+
+    command = commands.add_parser("judge", help="time a routed database on its parasitics in fresh timers")
+    command.add_argument("config")
+    command.add_argument("odb")
+    command.add_argument("spef")
+    command.add_argument("out")
+    command.set_defaults(handler=_judge)
 
     command = commands.add_parser("compare", help="compare two judged results bar by bar")
     command.add_argument("config")

@@ -137,20 +137,9 @@ def judge(odb, spef, config, out_dir, jobs=None, timeout=None):
 
 
 def main(argv=None):
-    import argparse
+    from pwrec.cli import main as command_main
 
-    parser = argparse.ArgumentParser(prog="pwrec judge")
-    parser.add_argument("config")
-    parser.add_argument("odb")
-    parser.add_argument("spef")
-    parser.add_argument("out")
-    arguments = parser.parse_args(argv)
-    try:
-        judge(arguments.odb, arguments.spef, arguments.config, arguments.out)
-    except JudgeError as error:
-        print(f"pwrec judge: {error}", file=sys.stderr)
-        return 1
-    return 0
+    return command_main(["judge"] + list(sys.argv[1:] if argv is None else argv))
 
 
 if __name__ == "__main__":
