@@ -86,6 +86,36 @@ def _finite(value):
     return value if isinstance(value, float) and math.isfinite(value) else None
 
 
+def _fails(slack):
+    return slack is not None and slack < 0
+
+
+def _endpoint_changes(scenario, base, result):
+    """Rows for every endpoint and check that passes on one side and fails on the other.
+
+    Slack is None where the endpoint is missing or unconstrained. An
+    endpoint that passes in the base and is missing from the result counts
+    as failing there, as in the setup bar. One that fails in the result and
+    is missing from the base is listed too.
+    """
+    changes = []
+    for pin in sorted(set(base) | set(result)):
+        for index, check in enumerate(("setup", "hold")):
+            before = _finite(base[pin][index]) if pin in base else None
+            after = _finite(result[pin][index]) if pin in result else None
+            if pin not in base:
+                changed = _fails(after)
+            elif pin not in result:
+                changed = not _fails(before)
+            else:
+                changed = _fails(before) != _fails(after)
+            if changed:
+                changes.append({"scenario": scenario, "check": check, "pin": pin,
+                                "base_slack": before, "result_slack": after,
+                                "fails": pin not in result or _fails(after)})
+    return changes
+
+
 def _number(figures, key, where):
     value = figures.get(key)
     if isinstance(value, bool) or not isinstance(value, (int, float)):
@@ -99,7 +129,8 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
     Every row has bar, scenario, base, result, met and note. A file that
     is missing or unreadable makes its row fail. failing_endpoints lists
     the endpoints that passed setup in the base and fail in the result,
-    and every endpoint that fails hold in the result.
+    and every endpoint that fails hold in the result. endpoint_changes
+    holds the rows of endpoint_changes.tsv.
     """
     rows = []
 
@@ -142,7 +173,7 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
         row("standard-cell area no larger", "typical", "-", "-", False, str(error))
 
     # timing and electrical, per scenario
-    new_failures = {}
+    endpoint_changes = []
     failing_endpoints = []
     scenarios = sorted(set(base["scenarios"]) | set(result["scenarios"]))
     for name in scenarios:
@@ -163,20 +194,20 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
         try:
             old_slacks = _read_endpoints(base_dir / before.get("endpoint_file", f"endpoints_{name}.tsv"))
             new_slacks = _read_endpoints(result_dir / after.get("endpoint_file", f"endpoints_{name}.tsv"))
-            failing = sorted(pin for pin, (setup, hold) in old_slacks.items()
-                             if setup >= 0 and new_slacks.get(pin, (-math.inf,))[0] < 0)
-            new_failures[name] = [(pin, old_slacks[pin][0], new_slacks[pin][0] if pin in new_slacks else None)
-                                  for pin in failing]
-            for pin, old, new in new_failures[name]:
-                failing_endpoints.append({"scenario": name, "pin": pin, "check": "setup",
-                                          "base_slack": _finite(old), "result_slack": new})
+            changes = _endpoint_changes(name, old_slacks, new_slacks)
+            endpoint_changes += changes
+            failing = [item for item in changes
+                       if item["check"] == "setup" and item["fails"] and item["pin"] in old_slacks]
+            for item in failing:
+                failing_endpoints.append({key: item[key] for key in ("scenario", "pin", "check", "base_slack",
+                                                                      "result_slack")})
             for pin, (setup, hold) in sorted(new_slacks.items()):
                 if hold < 0:
                     failing_endpoints.append({"scenario": name, "pin": pin, "check": "hold",
                                               "base_slack": _finite(old_slacks.get(pin, (None, None))[1]),
                                               "result_slack": hold})
             passed = sum(1 for setup, hold in old_slacks.values() if setup >= 0)
-            note = "" if not failing else f"{len(failing)} endpoints, first {failing[0]}"
+            note = "" if not failing else f"{len(failing)} endpoints, first {failing[0]['pin']}"
             row(bar, name, f"{passed} pass", f"{len(failing)} fail", not failing, note)
         except (CompareError, OSError) as error:
             row(bar, name, "-", "-", False, str(error))
@@ -240,13 +271,14 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
     except (dont_touch.DontTouchError, OSError) as error:
         row(dont_touch.BAR, "-", "-", "-", False, str(error))
 
-    return _finish(rows, new_failures, failing_endpoints)
+    return _finish(rows, endpoint_changes, failing_endpoints)
 
 
-def _finish(rows, new_failures, failing_endpoints):
+def _finish(rows, endpoint_changes, failing_endpoints):
+    endpoint_changes = sorted(endpoint_changes, key=lambda item: (item["scenario"], item["check"], item["pin"]))
     return {"met": bool(rows) and all(item["met"] for item in rows), "bars": rows,
-            "failing_endpoints": failing_endpoints, "new_failures": new_failures,
-            "text": format_report(rows, new_failures)}
+            "failing_endpoints": failing_endpoints, "endpoint_changes": endpoint_changes,
+            "text": format_report(rows, endpoint_changes)}
 
 
 def write_tables(comparison, out_dir):
@@ -259,10 +291,14 @@ def write_tables(comparison, out_dir):
             stream.write("\t".join([item["bar"], item["scenario"], _cell(item["base"]), _cell(item["result"]),
                                      "yes" if item["met"] else "no", item["note"]]) + "\n")
     with open(out_dir / "endpoint_changes.tsv", "w", encoding="utf-8") as stream:
-        stream.write("scenario\tpin\tbase_setup\tresult_setup\n")
-        for name, failures in sorted(comparison.get("new_failures", {}).items()):
-            for pin, old, new in failures:
-                stream.write(f"{name}\t{pin}\t{old:.3f}\t{'-' if new is None else f'{new:.3f}'}\n")
+        stream.write("scenario\tcheck\tpin\tbase_slack\tresult_slack\n")
+        for item in comparison.get("endpoint_changes", []):
+            stream.write("\t".join([item["scenario"], item["check"], item["pin"], _slack(item["base_slack"]),
+                                     _slack(item["result_slack"])]) + "\n")
+
+
+def _slack(value):
+    return "-" if value is None else f"{value:.3f}"
 
 
 def _cell(value):
@@ -271,7 +307,7 @@ def _cell(value):
     return str(value)
 
 
-def format_report(rows, new_failures):
+def format_report(rows, endpoint_changes, shown=20):
     table = [("bar", "scenario", "base", "result", "met", "note")]
     table += [(item["bar"], item["scenario"], _cell(item["base"]), _cell(item["result"]),
                "yes" if item["met"] else "NO", item["note"]) for item in rows]
@@ -280,12 +316,20 @@ def format_report(rows, new_failures):
     for line in table:
         lines.append(("  ".join(text.ljust(width) for text, width in zip(line[:5], widths)) +
                       "  " + line[5]).rstrip())
-    for name, failures in sorted(new_failures.items()):
-        if failures:
-            lines.append("")
-            lines.append(f"endpoints that passed setup in the base and fail in {name}:")
-            lines += [f"  {pin}  {old:.3f} -> {'missing' if new is None else f'{new:.3f}'}"
-                      for pin, old, new in failures]
+
+    # endpoint changes by scenario and check, the first few of each
+    groups = {}
+    for item in endpoint_changes:
+        groups.setdefault((item["scenario"], item["check"]), []).append(item)
+    for (scenario, check), items in groups.items():
+        failing = sum(1 for item in items if item["fails"])
+        lines.append("")
+        lines.append(f"endpoints whose {check} changed in {scenario}: {failing} now fail, "
+                     f"{len(items) - failing} now pass")
+        lines += [f"  {item['pin']}  {_slack(item['base_slack'])} -> {_slack(item['result_slack'])}"
+                  for item in items[:shown]]
+        if len(items) > shown:
+            lines.append(f"  {len(items) - shown} more in endpoint_changes.tsv")
     met = bool(rows) and all(item["met"] for item in rows)
     failed = sum(1 for item in rows if not item["met"])
     lines.append("")

@@ -104,7 +104,7 @@ def _comparison(base, result, failed=()):
         if not any(item["bar"] == bar and item["scenario"] == scenario for item in rows):
             row(bar, scenario, False)
     return {"met": all(item["met"] for item in rows), "bars": rows, "failing_endpoints": failing_endpoints,
-            "new_failures": {}, "text": ""}
+            "endpoint_changes": [], "text": ""}
 
 
 def _guard(slow, fast):
