@@ -85,7 +85,7 @@ def _compare(args):
         if not (config_module.Path(folder) / "judge.json").is_file():
             raise InputError(f"{folder}: not a judged result (no judge.json)")
     reference = args.route_reference or config.work / "null" / "route.json"
-    result = compare(args.base, args.result, route_reference=reference)
+    result = compare(args.base, args.result, route_reference=reference, dont_touch=config.dont_touch)
     write_tables(result, config_module.Path(args.result) / "compare")
     print(result["text"])
     return EXIT_OK if result.get("met", False) else EXIT_MISSED

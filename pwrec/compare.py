@@ -123,14 +123,16 @@ def _number(figures, key, where):
     return value
 
 
-def compare(base_judge_dir, result_judge_dir, route_reference=None):
+def compare(base_judge_dir, result_judge_dir, route_reference=None, dont_touch=()):
     """Judge a result against its base, one row per bar.
 
     Every row has bar, scenario, base, result, met and note. A file that
     is missing or unreadable makes its row fail. failing_endpoints lists
     the endpoints that passed setup in the base and fail in the result,
     and every endpoint that fails hold in the result. endpoint_changes
-    holds the rows of endpoint_changes.tsv.
+    holds the rows of endpoint_changes.tsv. dont_touch takes the instance
+    patterns of the configuration, which the dont-touch row adds to the
+    flags of the databases and the constraints.
     """
     rows = []
 
@@ -265,11 +267,11 @@ def compare(base_judge_dir, result_judge_dir, route_reference=None):
         row("router violations within the no-edit rerun", "-", "-", "-", False, str(error))
 
     # dont-touch nets and cells, read afresh from both databases
-    from pwrec import dont_touch
+    from pwrec import dont_touch as held
     try:
-        row(dont_touch.BAR, "-", *dont_touch.check(base_dir, result_dir))
-    except (dont_touch.DontTouchError, OSError) as error:
-        row(dont_touch.BAR, "-", "-", "-", False, str(error))
+        row(held.BAR, "-", *held.check(base_dir, result_dir, patterns=list(dont_touch)))
+    except (held.DontTouchError, OSError) as error:
+        row(held.BAR, "-", "-", "-", False, str(error))
 
     return _finish(rows, endpoint_changes, failing_endpoints)
 
@@ -344,9 +346,18 @@ def main(argv=None):
     parser.add_argument("base")
     parser.add_argument("result")
     parser.add_argument("--route-reference", help="route.json of the no-edit rerun, or its folder")
+    parser.add_argument("--config", help="configuration whose dont_touch patterns the dont-touch row adds")
     parser.add_argument("--json", help="also write the comparison to this file")
     arguments = parser.parse_args(argv)
-    outcome = compare(arguments.base, arguments.result, arguments.route_reference)
+    patterns = []
+    if arguments.config:
+        from pwrec import config as config_module
+        try:
+            patterns = config_module.load(arguments.config).dont_touch
+        except config_module.ConfigError as error:
+            print(f"pwrec compare: {error}", file=sys.stderr)
+            return 2
+    outcome = compare(arguments.base, arguments.result, arguments.route_reference, dont_touch=patterns)
     print(outcome["text"])
     if arguments.json:
         with open(arguments.json, "w", encoding="utf-8") as stream:

@@ -17,11 +17,13 @@ class DontTouchError(RuntimeError):
     pass
 
 
-def write_table(judge_dir, out_dir, label, timeout=TIMEOUT):
+def write_table(judge_dir, out_dir, label, patterns=(), timeout=TIMEOUT):
     """Write OUT/LABEL.tsv for the database of a judged folder, in a fresh OpenROAD.
 
     The database and the constraints of every mode are the ones that the
-    judgement read, taken from its scenario settings files.
+    judgement read, taken from its scenario settings files. Instances whose
+    names match one of the patterns (Tcl string match) count as dont-touch
+    too.
     """
     judge_dir = Path(judge_dir)
     settings = sorted(path for path in (judge_dir / "settings").glob("*.tcl")
@@ -34,7 +36,8 @@ def write_table(judge_dir, out_dir, label, timeout=TIMEOUT):
     if table.exists():
         table.unlink()
     settings_file = out_dir / f"{label}.tcl"
-    write_tcl_settings(settings_file, {"table_file": str(table), "settings_files": [str(path) for path in settings]})
+    write_tcl_settings(settings_file, {"table_file": str(table), "settings_files": [str(path) for path in settings],
+                                       "dont_touch_patterns": list(patterns)})
     log_path = out_dir / f"{label}.log"
     try:
         code = run_openroad("dont-touch", TCL_DIR / "dont_touch.tcl", settings_file, log_path,
@@ -108,9 +111,10 @@ def differences(base, result):
     return found
 
 
-def check(base_dir, result_dir, out_dir=None):
+def check(base_dir, result_dir, out_dir=None, patterns=()):
     """One bar row (base, result, met, note) for the dont-touch nets and cells.
 
+    patterns are the dont_touch instance patterns of the configuration.
     Tables go to out_dir, by default RESULT/dont_touch.
     """
     out_dir = Path(out_dir) if out_dir else Path(result_dir) / "dont_touch"
@@ -119,7 +123,7 @@ def check(base_dir, result_dir, out_dir=None):
     except OSError:
         out_dir = Path(tempfile.mkdtemp(prefix="pwrec_dont_touch_"))
     with ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {label: pool.submit(write_table, folder, out_dir, label)
+        futures = {label: pool.submit(write_table, folder, out_dir, label, patterns)
                    for label, folder in (("base", base_dir), ("result", result_dir))}
         tables = {label: read_table(future.result()) for label, future in futures.items()}
     base, result = tables["base"], tables["result"]

@@ -151,9 +151,9 @@ def _replay(changes_path, start, out_dir, config, force_route=False):
     return replay(changes_path, start, out_dir, config, force_route=force_route)
 
 
-def _compare(base_dir, result_dir, route_reference):
+def _compare(base_dir, result_dir, route_reference, dont_touch=()):
     from pwrec.compare import compare
-    return compare(base_dir, result_dir, route_reference=route_reference)
+    return compare(base_dir, result_dir, route_reference=route_reference, dont_touch=dont_touch)
 
 
 def _baseline(config, work, clock):
@@ -1175,7 +1175,7 @@ def run_pass(config):
             _replay(changes_path, config.database, round_dir, config)
         with clock.step(f"judge round {round_number}"):
             _judge(round_dir / "result.odb", round_dir / "result.spef", config, round_dir / "judge")
-        comparison = _compare(base_judge, round_dir / "judge", route_reference)
+        comparison = _compare(base_judge, round_dir / "judge", route_reference, config.dont_touch)
         _keep_comparison(comparison, round_dir)
         figures[f"round{round_number}"] = _bar_summary(comparison)
         figures[f"guard_band_round{round_number}"] = _measure_guard(config, base_judge, round_dir, edits, result)
@@ -1215,7 +1215,7 @@ def run_pass(config):
     with clock.step("vt-only replay"):
         _replay(vt_path, config.database, vt_dir, config)
         _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
-    vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference)
+    vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference, config.dont_touch)
     _keep_comparison(vt_comparison, vt_dir)
     figures["vt_only"] = _bar_summary(vt_comparison)
 
@@ -1287,7 +1287,7 @@ def _close_in_place(config, routed, comparison, work, clock, base_judge, route_r
         extract_spef(_timer_config(config, closed_dir / "result.odb"), closed_dir / "result.spef",
                      closed_dir / "logs")
         _judge(closed_dir / "result.odb", closed_dir / "result.spef", config, closed_dir / "judge")
-    closed_comparison = _compare(base_judge, closed_dir / "judge", route_reference)
+    closed_comparison = _compare(base_judge, closed_dir / "judge", route_reference, config.dont_touch)
     _keep_comparison(closed_comparison, closed_dir)
     figures[name] = _bar_summary(closed_comparison)
     return closed_dir, closed_comparison

@@ -82,7 +82,7 @@ def main():
     shutil.copy(args.round / "route.json", result / "route.json")
     extract_spef(_timer_config(config, result / "result.odb"), result / "result.spef", result / "logs")
     _judge(result / "result.odb", result / "result.spef", config, result / "judge")
-    comparison = _compare(args.base, result / "judge", args.route_reference)
+    comparison = _compare(args.base, result / "judge", args.route_reference, config.dont_touch)
     (result / "swaps.tsv").write_text("".join(f"{edit.kind}\t{edit.inst}\t{edit.from_master}\t{edit.to_master}\n"
                                               for edit in swaps), encoding="utf-8")
     print(comparison["text"])

@@ -177,9 +177,10 @@ proc dont_touch::release {net} {
 # Dont-touch table of a judged database
 #
 # Run on its own, this file reads the database and the constraints of every
-# mode that a judgement used (its scenario settings files), and writes one
-# row for each pin and routed shape of every dont-touch net, and for the
-# master and placement of every dont-touch instance.
+# mode that a judgement used (its scenario settings files), marks the
+# instances that match the configured patterns, and writes one row for each
+# pin and routed shape of every dont-touch net, and for the master and
+# placement of every dont-touch instance.
 if {[info exists table_file]} {
   proc dont_touch::fail {message} {
     puts "pwrec dont-touch: failed: $message"
@@ -246,8 +247,26 @@ if {[info exists table_file]} {
     dont_touch::read_mode $mode_name {*}$constraints
   }
 
-  # Write the rows
+  # Mark the configured instance patterns in memory only
   set block [ord::get_db_block]
+  if {![info exists dont_touch_patterns]} {
+    set dont_touch_patterns {}
+  }
+  set marked 0
+  if {[llength $dont_touch_patterns] > 0} {
+    foreach inst [$block getInsts] {
+      foreach pattern $dont_touch_patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $inst setDoNotTouch 1
+          incr marked
+          break
+        }
+      }
+    }
+  }
+  puts "pwrec dont-touch: [llength $dont_touch_patterns] configured patterns match $marked instances"
+
+  # Write the rows
   set stream [open $table_file.part w]
   puts $stream "kind\tname\titem"
   set net_count 0
