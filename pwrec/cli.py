@@ -30,7 +30,7 @@ def _check(args):
 def _run(args):
     from pwrec.run import run_pass
     config = config_module.load(args.config)
-    summary = run_pass(config)
+    summary = run_pass(config, log=args.log)
     return EXIT_OK if summary.get("met", False) else EXIT_MISSED
 
 
@@ -145,6 +145,17 @@ def main(argv=None):
     command.set_defaults(handler=_correlate)
 
     args = parser.parse_args(argv)
+    if args.command != "run":
+        return _dispatch(args)
+
+    # copy the pass's output to WORK/pass.log, trace included
+    from pwrec.tee import PassLog
+    with PassLog() as log:
+        args.log = log
+        return _dispatch(args)
+
+
+def _dispatch(args):
     try:
         return args.handler(args)
     except (ConfigError, ChangeListError, InputError) as error:

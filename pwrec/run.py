@@ -1137,10 +1137,12 @@ def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=
 
 # Whole pass
 
-def run_pass(config):
+def run_pass(config, log=None):
     check(config)
     work = config.work
     work.mkdir(parents=True, exist_ok=True)
+    if log is not None:
+        log.open(work / "pass.log")
     clock = Clock()
     figures = {"command": "run", "version": __version__, "design": config.name, "start": str(config.database),
                "guard_band_ps": config.guard_band_ps,
