@@ -76,7 +76,8 @@ Every command ends with one of four exit codes.
 Code Meaning
 ==== ===================================================================
 0    Success. For ``run``, every bar that the pass judges is met, and for
-     ``compare`` every bar.
+     ``compare`` every bar. ``judge`` judges no bar, so it ends with 0
+     once every scenario has been timed, whatever the slack.
 1    A bar is missed. ``run`` still writes its result, ``pass.json`` and
      the reasons.
 2    Bad input or configuration. Nothing has been written.
@@ -84,6 +85,10 @@ Code Meaning
      a missing report section, a line that does not parse). No result is
      delivered.
 ==== ===================================================================
+
+``run`` opens ``pass.log`` once its inputs have passed their checks and
+writes each line to it as the line is printed, so the file is whole
+whichever code the pass ends with.
 
 ``replay`` copies the start database into ``OUT``, applies the edits, places
 the resized cells with every other cell locked, restores fill, reconnects
@@ -106,7 +111,9 @@ and is missing from the base. A bar that cannot be judged is written as
 (``setup`` or ``hold``), ``pin``, ``base_slack`` and ``result_slack``, with
 slack in ps to three decimals and ``-`` where the endpoint is missing or
 unconstrained on that side. Rows are sorted by scenario, check and pin. An
-endpoint fails a check when its slack is below zero.
+endpoint fails a check when its slack is below zero. An endpoint that
+passes in the base and is missing from the result counts as failing
+there, in this table and in the bar on passing endpoints.
 
 Method
 ------

@@ -196,10 +196,13 @@ One command runs the whole pass:
 
 .. code-block:: text
 
-   python3 -m pwrec run CONFIG > pass.log 2>&1; echo "exit $?"
+   python3 -m pwrec run CONFIG; echo "exit $?"
 
-The pass prints its progress to standard output and writes no log of its
-own, so keep the output in a file as above. It checks the inputs again,
+The pass prints its progress to standard output and copies every line that
+it prints, standard error and a final trace included, to ``WORK/pass.log``
+as it goes. The log is opened once the inputs have passed their checks, so
+a pass refused for bad input (exit code 2) writes none, and it is whole
+whatever code the pass ends with. It checks the inputs again,
 judges the start database (one OpenSTA process for each mode at SS, FF
 and TT, six for two modes, as in every judgement), extracts it and loads it into the five processes
 of the timer pool, exports the timing,
@@ -277,10 +280,12 @@ Every output lies under the work folder.
        by ``pass.json`` ``delivered`` (``closed/compare/bars.tsv`` when the
        closed result is delivered).
    * - ``roundN/compare/endpoint_changes.tsv``
-     - Every endpoint that passed setup at the start and fails in the result,
-       with both slacks. It is empty when no endpoint newly fails setup.
-       Hold failures are counted in the ``no hold violation`` rows of
-       ``bars.tsv`` only.
+     - One row for every endpoint and check (``setup`` or ``hold``) that
+       passes at the start and fails in the result, or the other way round,
+       with both slacks in ps. An endpoint that fails in the result and is
+       missing from the start is listed too. ``-`` stands for a missing or
+       unconstrained endpoint. The table is empty when no endpoint changed
+       sides.
    * - ``vt_only/``
      - The Vt-only list replayed and judged, in the same layout as a round.
    * - ``backoutN/``
@@ -300,6 +305,8 @@ Every output lies under the work folder.
        routed.
    * - ``pass.json``
      - The record of the pass (below).
+   * - ``pass.log``
+     - Everything that the pass printed, in the order it was printed.
    * - ``timers/``, ``logs/``
      - The logs of the OpenSTA processes (one per scenario) and of
        extraction.
@@ -561,10 +568,12 @@ in the judgement folder and in its parent. The routing reference is
 ``compare`` writes ``compare/bars.tsv`` and ``endpoint_changes.tsv`` inside
 ``RESULT_JUDGE`` and exits with code 1 when a bar is missed.
 
-Note that the dont-touch row covers the dont-touch marks of the database
-and the SDC only, not the ``dont_touch`` patterns of the configuration.
-To check that the cells of your own patterns kept their master and place,
-run the pass summary with the start DEF:
+The dont-touch row covers the dont-touch marks of the database and the
+SDC, and the ``dont_touch`` patterns of ``CONFIG``, matched with Tcl
+``string match`` as everywhere else. Both databases are read afresh, and
+the objects are listed in ``dont_touch/base.tsv`` and
+``dont_touch/result.tsv`` inside ``RESULT_JUDGE``. The pass summary checks
+the same cells once more, on the delivered layout against the start DEF:
 
 .. code-block:: text
 
@@ -583,7 +592,7 @@ commands:
 .. code-block:: text
 
    python3 -m pwrec replay CONFIG LIST START OUT
-   python3 -m pwrec.judge CONFIG OUT/result.odb OUT/result.spef OUT/judge
+   python3 -m pwrec judge CONFIG OUT/result.odb OUT/result.spef OUT/judge
    python3 -m pwrec compare CONFIG WORK/base/judge OUT/judge
 
 ``START`` must be the database whose SHA-256 the list's header gives, and
@@ -609,8 +618,12 @@ same standard-cell leakage as the pass's Vt-only result:
    standard-cell leakage at least 15% below base           typical   5582684.060       3727214.555    yes  cut 33.24%
    router violations within the no-edit rerun              -         0                 -              yes  no wire changed since the start
 
-``pwrec.judge`` has no entry in the ``pwrec`` command and exits with code 1
-on a failure.
+``judge`` judges no bar, so it exits with code 0 once every scenario has
+been timed, even when the slack is negative, and leaves the bars to
+``compare``. It exits with code 2, and writes nothing, when the database or
+the parasitics are missing, the configuration is bad or ``OUT`` is the
+folder of the database, and with code 3 when a timer fails.
+``python3 -m pwrec.judge`` runs the same command.
 
 When a bar is missed or a pass stops
 ------------------------------------
@@ -630,7 +643,7 @@ Code What to do
 ==== ========================================================================
 
 After exit code 3, read the log of the step that failed. The step is the
-last ``pwrec: step`` line of your pass log, and its log is one of
+last ``pwrec: step`` line of ``WORK/pass.log``, and its log is one of
 ``timers/SCENARIO.log``, ``roundN/replay.log``,
 ``roundN/detailed_route.log`` or ``roundN/judge/judge_SCENARIO.log``. Once
 the cause is fixed, run the pass again. The judged start and the empty
@@ -658,7 +671,8 @@ and among those the one with the lowest standard-cell leakage.
   cut on sign-off's figure before deciding, because the two differ (see
   the specification, section `Leakage agreement <spec.rst#leakage-agreement>`_).
 * If a safety bar is missed in the delivered result, do not sign it off.
-  ``endpoint_changes.tsv`` names the failing setup endpoints, and
+  ``endpoint_changes.tsv`` names the endpoints that newly fail setup or
+  hold, and
   ``backoutN/electrical.tsv``, written only when there were any, the new
   electrical violators. Replay
   ``changes_vt.txt`` by hand, or a list from which you have removed the
@@ -709,8 +723,6 @@ The following points of the specification are not yet what the tool does.
 * ``compare`` takes pwrec's own judgement folders and reads their figures.
   It does not time the databases again and does not check its leakage sum
   against sign-off's.
-* ``endpoint_changes.tsv`` lists new setup failures only.
 * The time of the empty list's route counts in ``wall_seconds`` when the
   pass has to make it.
-* The dont-touch row of ``compare`` does not cover the ``dont_touch``
-  patterns of the configuration.
+

@@ -212,55 +212,50 @@ built, or a weakness found on the way, with its reason.
    bench. The DRC deck ran on 52 of the die's 256 windows only. The
    flow's `make lvs` fails as installed; signoff's lvs traces metal only,
    since asap7 has no LVS deck.
-10. **Tool gaps found by following the user guide.**
-   `endpoint_changes.tsv` lists new setup failures only. `run` writes its
-   log to standard output only. There is no `pwrec` command to judge a hand replay
-   (`python3 -m pwrec.judge` does it). `compare`'s dont-touch row ignores
-   the configuration's `dont_touch` patterns.
-11. **The stock flow needed two workarounds.** Its power recovery called
+10. **The stock flow needed two workarounds.** Its power recovery called
    `report_power` without a scene and stopped with STA-0103 under CORNERS
    (a global-route hook names the first scene), and dont-touch on the
    synchronizers stopped the tree builder (ODB-0370) and hold repair
    (RSZ-3009), so the owner's dont-touch set binds sign-off and pwrec only.
-12. **Block figures.** The reduced block has 2,629 standard cells with
+11. **Block figures.** The reduced block has 2,629 standard cells with
    2-bit pixels, but fills only about a quarter of its core outside the
    SRAMs, below the plan's 65%, because the 42 um SRAMs set its die. A
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-13. **CI has little margin on its aim of twenty minutes.** Run 11, from a
+12. **CI has little margin on its aim of twenty minutes.** Run 11, from a
    clean clone of commit `b7d611c` beside a full-size pass's engine, took
    16.4 minutes: 9.1 in the reduced block's flow and 6.6 in the pass, which
    routes once. Runs 9 and 10 took 18.4 and 18.6 minutes, and runs 6 to 8
    of earlier code, whose pass routed twice, 19.5 to 23.6
    (`runs/imgpipe_reduced.md`). A busier machine moves the time by several
    minutes.
-14. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
+13. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the
    relaxation's fan-in and back-propagation terms and the timers' apply in
    Tcl have no unit case, and a whole reduced pass for each fault would not
    fit in CI. Each row gives its reason.
-15. **The second release is not built:** the entropy coder and the second
+14. **The second release is not built:** the entropy coder and the second
    netlist drop of the pipeline.
-16. **A full-size pass needs about 25 GB.** The engine's process keeps
+15. **A full-size pass needs about 25 GB.** The engine's process keeps
    about 9 GB through the routes, the five timers take about 7.5 GB while
    they run, and the ECO route of imgpipe peaked at 14 to 16 GB. Beside the
    stock flow's detailed route (11 to 15 GB) on the 47 GB machine, the
    kernel's out-of-memory killer stopped the flow during the release run
    (`runs/imgpipe_release.md`).
-17. **A forced edit on a missing instance is found late.** The test aid
+16. **A forced edit on a missing instance is found late.** The test aid
    `optimize.forced_edits` is checked against the database only at replay,
    after the engine and the OpenSTA checks, and the pass then stops with
    exit code 3 instead of refusing the configuration. The review cases met
    this when the reduced block was rebuilt, until their forced edits were
    retargeted.
-18. **Timer replies were cut short.** OpenROAD's standard output dropped
+17. **Timer replies were cut short.** OpenROAD's standard output dropped
    part of a 17 kB reply line at about 12 kB, with no error. A reply over
    8 kB now goes through a file (commit `b147f16`). Passes before that
    commit could have read a wrong cell list for a long path with many side
    loads. None is known to have done so, and none was rerun to find out.
-19. **The hold buffers kept.** Pass 5 removes 1,080 of the baseline's 1,616
+18. **The hold buffers kept.** Pass 5 removes 1,080 of the baseline's 1,616
    hold buffers. Of the 536 kept, 397 sit on nets of SRAM pins, which the
    edit policy leaves alone, 16 on port nets, 122 were refused for hold or
    setup within the guard band, and one was reverted by the back-out.
