@@ -202,7 +202,7 @@ The pass prints its progress to standard output and copies every line that
 it prints, standard error and a final trace included, to ``WORK/pass.log``
 as it goes. The log is opened once the inputs have passed their checks, so
 a pass refused for bad input (exit code 2) writes none, and it is whole
-whatever code the pass ends with. It checks the inputs again,
+whatever code the pass ends with. The pass checks the inputs again,
 judges the start database (one OpenSTA process for each mode at SS, FF
 and TT, six for two modes, as in every judgement), extracts it and loads it into the five processes
 of the timer pool, exports the timing,
