@@ -40,6 +40,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. |
 | `test_check_changes.py` | `pwrec check CONFIG CHANGES` on the routed reduced block refuses a list with a wrong from-master with exit code 2 and writes nothing, and accepts the empty list. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
+| `test_tool_gaps.py` | `pwrec judge` on a missing configuration, database or SPEF, or with OUT equal to the database's folder, exits with code 2 and writes nothing. A pass that gets past its input checks and stops with exit code 3 leaves `pass.log` holding exactly the lines it printed on both streams, and none of an earlier pass, while a pass stopped by a missing database writes none. `endpoint_changes.tsv` of two hand-made judgements has one row for each new setup or hold failure, fixed failure and failure missing or unconstrained in the base, in ps to three decimals and sorted, and none for an endpoint that passes or fails on both sides. `compare` hands the configuration's `dont_touch` patterns to the dont-touch tables of both databases, seen through a stand-in for OpenROAD. |
 
 The inputs are in `tests/cases`:
 
