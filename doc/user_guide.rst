@@ -725,4 +725,3 @@ The following points of the specification are not yet what the tool does.
   against sign-off's.
 * The time of the empty list's route counts in ``wall_seconds`` when the
   pass has to make it.
-
