@@ -275,7 +275,9 @@ cover marked open has not landed yet.
        endpoints fell up to 51 ps short (``runs/imgpipe_release.md``). With
        the allowance, pass 5's first route missed by 5 endpoints and
        10.4 ps, and its result kept 1,197 removals under every bar
-       (``runs/imgpipe_pass5.md``).
+       (``runs/imgpipe_pass5.md``). Pass 6's first route missed by 8
+       endpoints and 11.5 ps, and its result kept 1,174 removals under
+       every bar (``runs/imgpipe_pass6.md``).
    * - 24
      - Found in the third imgpipe pass. The first route left seven endpoint
        checks at most 2.2 ps below their bar, inside the measured reroute
@@ -332,5 +334,5 @@ cover marked open has not landed yet.
        merged-net sinks, in the engine and in the OpenSTA checks before the
        route.
      - ``tests/test_rebuilt_nets.py``, ``tools/rebuilt_nets.py`` with
-       ``runs/rebuilt_nets.md``, and the fifth imgpipe pass
-       (``runs/imgpipe_pass5.md``).
+       ``runs/rebuilt_nets.md``, and the fifth and sixth imgpipe passes
+       (``runs/imgpipe_pass5.md``, ``runs/imgpipe_pass6.md``).

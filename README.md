@@ -76,30 +76,35 @@ pytest, which `.ci/run` installs.
 
 The bars are judged on the full-size image pipeline (imgpipe, 49,077 cells
 and twelve SRAMs) against its frozen RVT baseline, by signoff 1.6d in fresh
-processes on each delivered database and its GDS. Pass 5
-(`runs/imgpipe_pass5.md`) ran the code of commit `b147f16` and delivered
-5,574 Vt changes, 138 downsizings, one upsizing and 1,197 buffer removals,
-1,080 of them among the baseline's 1,616 hold buffers, after two routes
-and an in-place closure of 15 Vt changes. The release run
-(`runs/imgpipe_release.md`, pwrec 1.0, commit `0430687`, clean checkout)
-delivered the Vt-only list, because its removals failed after the route.
-The head of the branch adds one engine step to `b147f16`, a timer update
-after the timing recovery, which was run on the reduced block only.
+processes on each delivered database and its GDS. Pass 6
+(`runs/imgpipe_pass6.md`) ran the code of commit `5ec7aea`, whose engine,
+timers and route are those of `b7d611c`, on a baseline rebuilt byte for
+byte from committed files. It delivered 5,567 Vt changes, 137 downsizings
+and 1,174 buffer removals, 1,073 of them among the baseline's 1,616 hold
+buffers, after two routes and an in-place closure of 24 Vt changes.
+Pass 5 (`runs/imgpipe_pass5.md`, commit `b147f16`, without the timer
+update after the timing recovery) and the release run
+(`runs/imgpipe_release.md`, pwrec 1.0, commit `0430687`, which delivered
+the Vt-only list) stand as records. The commits after `5ec7aea` add
+`pwrec judge`, `pass.log`, the hold rows of `endpoint_changes.tsv` and the
+configuration's patterns in the dont-touch bar. They leave the engine, the
+timers and the route alone, and were run on the reduced block only
+(CI run 13).
 
-| bar | pass 5, with removals | release run, Vt-only list |
+| bar | pass 6, head engine | pass 5 |
 |---|---|---|
-| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 19.86 uW (-69.1%); pass's own 78.53 to 22.67 uW (-71.1%) | met: signoff CORE class 64.24 to 19.92 uW (-69.0%); pass's own 78.53 to 22.82 uW (-70.9%) |
-| setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +0.35 ps at SS (baseline +3.44) | met: slack 36 of 36, worst setup +3.47 ps at SS |
-| zero hold violations in every mode and corner | met: worst hold +5.06 ps at FF (baseline +13.85) | met: worst hold +13.85 ps at FF |
-| slew, capacitance and fanout no more than the baseline's | met: 127 / 45 / 0 slew pins at SS / TT / FF against 153 / 71 / 32 | met: 150 / 69 / 32 |
-| routing violations within a rerun with no edits | met: 0 router violations, reference 0; signoff routing passes | met: no wire changed; signoff routing passes |
-| standard-cell area no larger | met: 6,362.8 um2 against 6,457.8 | met: 6,457.8 um2, unchanged |
-| legal placement, logic equal, frozen ports and outline | met: placement, equiv, frozen and parasitics pass | met: the same |
-| no new DRC marker | met: signoff drc passes (52 of 256 windows); 15,002 unjudged markers in 12 rules that stock blocks break, against the baseline's 15,012 | met: drc passes; 15,012 unjudged markers |
+| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 19.95 uW (-68.9%); pass's own 78.53 to 22.73 uW (-71.1%) | met: signoff 19.86 uW (-69.1%); pass's own 22.67 uW (-71.1%) |
+| setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +0.69 ps at SS (baseline +3.44) | met: worst setup +0.35 ps |
+| zero hold violations in every mode and corner | met: worst hold +5.35 ps at FF (baseline +13.85) | met: +5.06 ps |
+| slew, capacitance and fanout no more than the baseline's | met: 129 / 45 / 0 slew pins at SS / TT / FF against 153 / 71 / 32 | met: 127 / 45 / 0 |
+| routing violations within a rerun with no edits | met: 0 router violations, reference 0; signoff routing passes | met |
+| standard-cell area no larger | met: 6,364.6 um2 against 6,457.8 | met: 6,362.8 um2 |
+| legal placement, logic equal, frozen ports and outline | met: placement, equiv, frozen and parasitics pass | met |
+| no new DRC marker | met: signoff drc passes (52 of 256 windows); 15,017 unjudged markers in 12 rules that stock blocks break, against the baseline's 15,012 | met: 15,002 unjudged markers |
 | dont-touch objects unchanged | met: 26 cells, none changed | met |
 | grid, LVS and IR drop | fail as on the baseline: the same 151 VSS pins cut off at the right core edge (known issue 8) | fail as on the baseline |
-| OpenSTA check reverts under 5% of the engine's edits | met: 161 of 6,994 (2.3%) | met: 154 of 6,914 (2.2%) |
-| under one hour per pass at 48,000 cells | missed: 99.0 minutes, two routes, partly loaded machine | missed: 131.4 minutes, two routes, loaded machine |
+| OpenSTA check reverts under 5% of the engine's edits | met: 172 of 6,992 (2.5%) | met: 161 of 6,994 (2.3%) |
+| under one hour per pass at 48,000 cells | missed: 154.4 minutes, two routes, slower machine | missed: 99.0 minutes, two routes |
 | entropy coder and the second netlist drop of the pipeline | open: second release, not built | |
 
 Pass 4 (`runs/imgpipe_pass4.md`, code of `fcaedd0`, before the merged-net
@@ -110,7 +115,8 @@ The reduced block in CI (2,629 cells at 500 ps) meets every bar with one
 route, with a leakage cut of 42.6% (5.583 to 3.203 uW, the pass's own
 judgement), and its OpenSTA check reverts 21 of 436 edits (4.8%), in CI
 run 11 of commit `b7d611c`, which took 16.4 minutes
-(`runs/imgpipe_reduced.md`).
+(`runs/imgpipe_reduced.md`). CI run 13 of commit `deccf3a` gave the same
+figures in 27.5 minutes, on a slower machine beside the stock flow.
 
 ## Release 1.0
 
@@ -130,7 +136,7 @@ pass's own judgement). That result is the Vt-only list. The removals and
 downsizings of release 1.0 failed after the route on nets that removals
 had merged. The code after the release gives a merged net an allowance
 for the router's rebuilt net and closes in place without hurting other
-endpoints, and pass 5 delivered its removals under every bar. Open: the
+endpoints, and passes 5 and 6 delivered their removals under every bar. Open: the
 hour per pass (known issue 1) and the second release.
 
 ## Known issues
@@ -148,9 +154,12 @@ built, or a weakness found on the way, with its reason.
    a loaded machine (48.5 in the engine, 38.2 in one route). The release
    run took 131.4 minutes with two routes, 44.5 of them in the engine
    (`runs/imgpipe_release.md`), and pass 5 99.0 minutes with two routes,
-   41.9 of them in the engine (`runs/imgpipe_pass5.md`). On an idle
-   machine a pass with one route takes about 75 minutes. Meeting the hour
-   needs a compiled or vectorized timer core.
+   41.9 of them in the engine (`runs/imgpipe_pass5.md`). Pass 6, on a
+   slower machine and otherwise idle, took 154.4 minutes with two routes:
+   51.0 in the engine and 31.2 and 30.7 in the routes
+   (`runs/imgpipe_pass6.md`). On an idle machine like pass 5's a pass with
+   one route takes about 75 minutes. Meeting the hour needs a compiled or
+   vectorized timer core and a single route.
 2. **The rebuilt merged net is an allowance, not a model.** A removal
    merges two nets, and the router lays the merged net out afresh. Late
    timing now scales the joined start networks' resistance by 2 and early
@@ -159,8 +168,12 @@ built, or a weakness found on the way, with its reason.
    At those factors 3.9% of the measured sinks still lie above the late
    one and 6.2% below the early one, and the ratio is one of Elmore
    delays, from one route of one block. In pass 5 the first route still
-   missed by 5 endpoints (10.4 ps at most), against 71 (51.3 ps) in the
-   release run, and a back-out and a second route followed. The OpenSTA
+   missed by 5 endpoints (10.4 ps at most) and in pass 6 by 8 (11.5 ps),
+   against 71 (51.3 ps) in the release run, and a back-out and a second
+   route followed each time. The second route is no safer than the first:
+   in pass 6 `u_cfg.bus_rdata[0]` went from -11.5 to -45.0 ps after the
+   back-out had reverted four edits on its path, and the in-place closure
+   had to recover it. The OpenSTA
    checks before the route read the late factor in the slow-corner timers
    and the early one in the fast-corner timers, so slow-corner hold and
    fast-corner setup on merged nets are timed there with the wrong factor.
@@ -169,18 +182,19 @@ built, or a weakness found on the way, with its reason.
    margin.** The target is under 5% on both blocks. On the reduced block
    the check now reverts 21 of 436 edits (4.8%), against 28 of 435 (6.4%)
    before the engine took OpenSTA's timing again after its timing recovery.
-   On imgpipe pass 5's check reverted 161 of 6,994 edits (2.3%), with the
-   code before that change, which has not yet been run at full size.
-   The engine moves each pin's slack by its worst path only, so it misses a
+   On imgpipe pass 6's check, with that change, reverted 172 of 6,992
+   edits (2.5%), and pass 5's, without it, 161 of 6,994 (2.3%), so the
+   change did not lower the share at full size. The engine moves each pin's slack by its worst path only, so it misses a
    change of startpoint that carries a different clock reconvergence
    credit. That is what the reduced block's remaining misses show (eight
    endpoints in each mode, five of them `wr_addr` registers of the line
    store, `runs/imgpipe_correlation.md`). The relaxation does not converge on
    imgpipe. From the third iteration its leakage alternates, so the
    configuration keeps two iterations.
-4. **Thin margins on the delivered results.** Pass 5's closed result has
-   +0.35 ps of setup slack at SS (baseline +3.44) and +5.06 ps of hold
-   slack at FF (baseline +13.85), and pass 4's +0.45 and +4.0 ps. Both bars
+4. **Thin margins on the delivered results.** Pass 6's closed result has
+   +0.69 ps of setup slack at SS (baseline +3.44) and +5.35 ps of hold
+   slack at FF (baseline +13.85), pass 5's +0.35 and +5.06 ps, and pass
+   4's +0.45 and +4.0 ps. Both bars
    are met. The closure stops at zero slack and may spend hold slack at FF
    on a setup fix, as long as no endpoint goes below zero: in the replay
    on the release run's second round it took FF hold from +2.86 to
@@ -209,7 +223,10 @@ built, or a weakness found on the way, with its reason.
    checks fail on it and on the result alike; why the stock grid leaves
    those rails unconnected was not traced.
 9. **signoff checks not run:** coverage, mutants and gatesim on the block's
-   bench. The DRC deck ran on 52 of the die's 256 windows only. The
+   bench. The DRC deck ran on 52 of the die's 256 windows only. In those
+   windows pass 6's result has 15,017 markers in the 12 rules that signoff
+   does not judge, five more than the baseline, and they were not compared
+   with the baseline's rule by rule. The
    flow's `make lvs` fails as installed; signoff's lvs traces metal only,
    since asap7 has no LVS deck.
 10. **The stock flow needed two workarounds.** Its power recovery called
@@ -229,7 +246,9 @@ built, or a weakness found on the way, with its reason.
    routes once. Runs 9 and 10 took 18.4 and 18.6 minutes, and runs 6 to 8
    of earlier code, whose pass routed twice, 19.5 to 23.6
    (`runs/imgpipe_reduced.md`). A busier machine moves the time by several
-   minutes.
+   minutes. Runs 12 and 13, on a slower machine beside the stock flow's
+   rebuild of the full-size baseline, took 28.4 and 27.5 minutes, and no
+   run of the head has been timed on an idle machine.
 13. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the
@@ -255,7 +274,8 @@ built, or a weakness found on the way, with its reason.
    8 kB now goes through a file (commit `b147f16`). Passes before that
    commit could have read a wrong cell list for a long path with many side
    loads. None is known to have done so, and none was rerun to find out.
-18. **The hold buffers kept.** Pass 5 removes 1,080 of the baseline's 1,616
-   hold buffers. Of the 536 kept, 397 sit on nets of SRAM pins, which the
-   edit policy leaves alone, 16 on port nets, 122 were refused for hold or
-   setup within the guard band, and one was reverted by the back-out.
+18. **The hold buffers kept.** Pass 6 removes 1,073 of the baseline's 1,616
+   hold buffers, and pass 5 removed 1,080. Of the 543 that pass 6 keeps,
+   397 sit on nets of SRAM pins, which the edit policy leaves alone, 16 on
+   port nets, 122 were refused for hold or setup within the guard band, and
+   8 were reverted by the back-out.

@@ -153,6 +153,14 @@ left the input check to the pass.
 | 9 | `0430687` | 5 to 8, beside a full-size pass's engine | 10.2 | 7.3 | 18.4 min |
 | 10 | `063a76d` | beside two sign-off runs with drc | 12.0 | 6.0 | 18.6 min |
 | 11 | `b7d611c` | beside a full-size pass's engine | 9.1 | 6.6 | 16.4 min |
+| 12 | `41f7fb5` | beside the stock full-size flow on seven cores | 14.0 | 13.4 | 28.4 min |
+| 13 | `deccf3a` | beside the stock full-size flow on seven cores | 14.7 | 11.8 | 27.5 min |
+
+Runs 12 and 13 ran on a slower machine (15 cores, Xeon at 2.00 GHz),
+each beside the stock flow's rebuild of the full-size baseline, and both
+miss the aim. Their passes met every bar with the same cut as run 11
+(42.63%), and run 13 is the first with `pwrec judge`, `pass.log` and the
+hold rows of `endpoint_changes.tsv`.
 
 Runs 2 to 4 meet the aim of twenty minutes with little margin, and run 1
 shows how far a busy machine moves it. Run 4 ran the latest pass code
