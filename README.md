@@ -16,6 +16,9 @@ kept in [doc/design_review.rst](doc/design_review.rst).
 A block owner's guide to running a pass and judging its result is
 [doc/user_guide.rst](doc/user_guide.rst). It was followed step by step on a
 clean clone of commit `05e3d01`, and its worked example comes from that run.
+Its later parts on `pwrec judge`, `pass.log` and the dont-touch patterns in
+`compare` were not followed by hand. Unit tests cover them, and CI run 13
+wrote the reduced pass's `pass.log`.
 
 ## Running it
 
@@ -87,9 +90,10 @@ update after the timing recovery) and the release run
 (`runs/imgpipe_release.md`, pwrec 1.0, commit `0430687`, which delivered
 the Vt-only list) stand as records. The commits after `5ec7aea` add
 `pwrec judge`, `pass.log`, the hold rows of `endpoint_changes.tsv` and the
-configuration's patterns in the dont-touch bar. They leave the engine, the
-timers and the route alone, and were run on the reduced block only
-(CI run 13).
+configuration's patterns in the dont-touch bar. The engine, the timers
+and the route are unchanged, imgpipe's configuration has no dont-touch
+pattern, and those commits were run on the reduced block only (CI
+run 13).
 
 | bar | pass 6, head engine | pass 5 |
 |---|---|---|
