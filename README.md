@@ -186,7 +186,7 @@ built, or a weakness found on the way, with its reason.
    margin.** The target is under 5% on both blocks. On the reduced block
    the check now reverts 21 of 436 edits (4.8%), against 28 of 435 (6.4%)
    before the engine took OpenSTA's timing again after its timing recovery.
-   On imgpipe pass 6's check, with that change, reverted 172 of 6,992
+   On imgpipe, pass 6's check, with that change, reverted 172 of 6,992
    edits (2.5%), and pass 5's, without it, 161 of 6,994 (2.3%), so the
    change did not lower the share at full size. The engine moves each pin's slack by its worst path only, so it misses a
    change of startpoint that carries a different clock reconvergence
