@@ -119,8 +119,9 @@ The reduced block in CI (2,629 cells at 500 ps) meets every bar with one
 route, with a leakage cut of 42.6% (5.583 to 3.203 uW, the pass's own
 judgement), and its OpenSTA check reverts 21 of 436 edits (4.8%), in CI
 run 11 of commit `b7d611c`, which took 16.4 minutes
-(`runs/imgpipe_reduced.md`). CI run 13 of commit `deccf3a` gave the same
-figures in 27.5 minutes, on a slower machine beside the stock flow.
+(`runs/imgpipe_reduced.md`). CI runs 13 and 14 (commits `deccf3a` and
+`75de4b4`) gave the same figures in 27.5 and 31.0 minutes on a slower
+machine (known issue 12).
 
 ## Release 1.0
 
@@ -244,15 +245,17 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-12. **CI has little margin on its aim of twenty minutes.** Run 11, from a
+12. **CI misses its aim of twenty minutes on the current machine.** Run 11, from a
    clean clone of commit `b7d611c` beside a full-size pass's engine, took
    16.4 minutes: 9.1 in the reduced block's flow and 6.6 in the pass, which
    routes once. Runs 9 and 10 took 18.4 and 18.6 minutes, and runs 6 to 8
    of earlier code, whose pass routed twice, 19.5 to 23.6
    (`runs/imgpipe_reduced.md`). A busier machine moves the time by several
    minutes. Runs 12 and 13, on a slower machine beside the stock flow's
-   rebuild of the full-size baseline, took 28.4 and 27.5 minutes, and no
-   run of the head has been timed on an idle machine.
+   rebuild of the full-size baseline, took 28.4 and 27.5 minutes, and run
+   14 of commit `75de4b4`, alone on that machine, 31.0 minutes: 17.3 in the
+   reduced block's flow and 12.9 in the pass. The flow and the pass's
+   route set the time, and neither was shortened.
 13. **Six planted faults are listed misses.** F10, F11, F14, F16, F18 and
    F21 in `tests/faults/table.tsv` pass every check: the macro test of a
    pad or ring cell, a recovery's refusal kind, the predicted hold TNS, the

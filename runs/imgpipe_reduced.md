@@ -155,10 +155,13 @@ left the input check to the pass.
 | 11 | `b7d611c` | beside a full-size pass's engine | 9.1 | 6.6 | 16.4 min |
 | 12 | `41f7fb5` | beside the stock full-size flow on seven cores | 14.0 | 13.4 | 28.4 min |
 | 13 | `deccf3a` | beside the stock full-size flow on seven cores | 14.7 | 11.8 | 27.5 min |
+| 14 | `75de4b4` | 2 to 7, nothing else running | 17.3 | 12.9 | 31.0 min |
 
-Runs 12 and 13 ran on a slower machine (15 cores, Xeon at 2.00 GHz),
-each beside the stock flow's rebuild of the full-size baseline, and both
-miss the aim. Their passes met every bar with the same cut as run 11
+Runs 12 to 14 ran on a slower machine (15 cores, Xeon at 2.00 GHz),
+runs 12 and 13 beside the stock flow's rebuild of the full-size baseline
+and run 14 with nothing else running, and all three miss the aim. Run 14's
+flow took longer than those of the loaded runs, so the machine's speed
+varies as well. Their passes met every bar with the same cut as run 11
 (42.63%), and run 13 is the first with `pwrec judge`, `pass.log` and the
 hold rows of `endpoint_changes.tsv`.
 
