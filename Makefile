@@ -100,7 +100,7 @@ imgpipe2:
 	test $$lvt -eq 0 && test $$rvt -eq 0
 
 # stock flow, both baseline configurations of the entropy coder
-PERIOD_ENTCODER ?= 600
+PERIOD_ENTCODER ?= 690
 entcoder:
 	$(PYTHON) tools/flow.py entcoder lvt --period $(PERIOD_ENTCODER) --cores $(CORES) & lvt=$$!; \
 	$(PYTHON) tools/flow.py entcoder rvt --period $(PERIOD_ENTCODER) --cores $(CORES) & rvt=$$!; \

@@ -40,7 +40,7 @@ Clocks
 ========= ================ ============================================
 Clock     Period           Use
 ========= ================ ============================================
-core_clk  600 ps (full),   core, selected when test_mode is 0
+core_clk  690 ps (full),   core, selected when test_mode is 0
           330 ps (reduced)
 test_clk  as core_clk      core, selected when test_mode is 1
 out_clk   500 ps           FIFO read side and the output port
@@ -235,12 +235,12 @@ words out                at most one per out_clk cycle
 ======================== =====================================================
 
 In the worst case all symbols have codes of MAX_LEN bits. The full block then
-packs 12 bits per core cycle, which is 0.375 words per cycle or 0.63 words per
-ns at 600 ps, and the output takes 2 words per ns at 500 ps. Such a stream runs
+packs 12 bits per core cycle, which is 0.375 words per cycle or 0.54 words per
+ns at 690 ps, and the output takes 2 words per ns at 500 ps. Such a stream runs
 at one symbol per core cycle with in_ready high throughout, as long as
 out_ready is high. The reduced block packs 7 of 16 bits per 330 ps cycle,
 which is 1.33 words per ns. Frames of one symbol each give one word per beat,
-1.67 words per ns in the full block, which the output still takes. A core
+1.45 words per ns in the full block, which the output still takes. A core
 clock faster than out_clk would fill the FIFO with such frames, and in_ready
 would then pace the input at the output's rate.
 
@@ -520,10 +520,10 @@ that wraps after it does not matter.
 An entry that the read side frees can be read again only after a round trip.
 The new read pointer reaches the write side, and the write into the entry
 follows, within three core cycles. The new write pointer then reaches the read
-side, and the read follows, within three out_clk cycles. That is 3 x 600 + 3 x
-500 = 3,300 ps, or 6.6 out_clk cycles. An entry can thus carry a new word
-every 3,300 ps at the latest, and the read side can take a word on every
-out_clk cycle when the FIFO holds at least 7 entries. The full block's depth
+side, and the read follows, within three out_clk cycles. That is 3 x 690 + 3 x
+500 = 3,570 ps, or 7.14 out_clk cycles. An entry can thus carry a new word
+every 3,570 ps at the latest, and the read side can take a word on every
+out_clk cycle when the FIFO holds at least 8 entries. The full block's depth
 of 8 meets that. The reduced block's depth of 4 carries 4 words
 per 3 x 330 + 3 x 500 = 2,490 ps, or 1.61 words per ns, which is above its
 worst-case rate of 1.33 words per ns. The testbench shows this figure to be
@@ -635,7 +635,9 @@ SS is -38.99 ps with the RVT primary Vt, on 58 endpoints of the table's
 write decode, and -60.26 ps with LVT, on the lookup. Routing therefore
 cost about 58 ps more than the estimate after the tree showed. At the rate
 of 0.78 ps per ps, a routed slack of +5% needs a period of about 690 ps,
-and the block is to be run again there before its baseline is frozen. The
+and the full block's core period was set there (CORE_PERIOD in the flow
+settings and the constraints' default), with both configurations run again
+before its baseline is frozen. The
 reduced block's 330 ps is still the planned figure.
 
 Cell estimate
@@ -930,7 +932,7 @@ as the table above sets out, and the read must be taken at the first edge
 after the write and return the value written. Each reset is held for 6 ns,
 which is at least four cycles of every clock.
 
-The core period comes from +period_ns, and is 600 ps (330 ps reduced) if it
+The core period comes from +period_ns, and is 690 ps (330 ps reduced) if it
 is not given. out_clk runs at 500 ps and bus_clk at 1000 ps, at phase offsets
 to the core clock. The core clock that test_mode leaves unselected runs at an
 unrelated period, 1.29 times the core period for test_clk in func mode and

@@ -5,12 +5,12 @@ kit = "asap7"
 cells = 25000
 
 [timing]
-max_delay_ns = 0.6
+max_delay_ns = 0.69
 
 # clocks
 [[timing.clock]]
 name = ["core_clk", "test_clk"]
-period_ns = 0.6
+period_ns = 0.69
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]

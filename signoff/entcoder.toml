@@ -10,12 +10,12 @@ BASE = "rvt"
 [[mode]]
 name = "func"
 sdc = ["blocks/entcoder/sdc/entcoder.sdc"]
-vars = { CORE_PERIOD = "600" }
+vars = { CORE_PERIOD = "690" }
 
 [[mode]]
 name = "test"
 sdc = ["blocks/entcoder/sdc/entcoder.sdc"]
-vars = { CORE_PERIOD = "600" }
+vars = { CORE_PERIOD = "690" }
 
 [files]
 synth = "build/entcoder/$BASE/results/asap7/entcoder/base/1_2_yosys.v"

@@ -14,7 +14,7 @@ export VERILOG_FILES = $(addprefix $(DROP1_DIR)/rtl/,async_fifo.sv skid_buffer.s
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(BLOCK_DIR)/sdc/entcoder.sdc
 export ENTCODER_SDC = $(SDC_FILE)
-export CORE_PERIOD ?= 600
+export CORE_PERIOD ?= 690
 
 # libraries and corners
 export ASAP7_USE_VT ?= RVT LVT SLVT

@@ -5,7 +5,7 @@
 source /opt/signoff/sdc.tcl
 
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
-set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 600}]
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 690}]
 set out_period 500
 set bus_period 1000
 

@@ -11,7 +11,7 @@ module entcoder_tb;
 `else
   localparam int SYMBOLS = 256, MAX_LEN = 12, WORD = 32;
   localparam string VARIANT = "full";
-  localparam real DEFAULT_CORE_PERIOD = 0.6;
+  localparam real DEFAULT_CORE_PERIOD = 0.69;
 `endif
   localparam int SYM_BITS = $clog2(SYMBOLS);
   localparam int BITS_W = $clog2(WORD) + 1;
