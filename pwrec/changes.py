@@ -233,3 +233,64 @@ def write_changes(path, changelist):
     temporary.write_text("\n".join(lines) + "\n", encoding="utf-8")
     os.replace(temporary, path)
     return path
+
+
+def _swap(inst, start, final):
+    """The one edit from a start master to a final master, or None when they are the same."""
+    if start == final:
+        return None
+    kind = "vt" if _flavor_split(start)[0] == _flavor_split(final)[0] else "size"
+    return Edit(kind, inst, start, final)
+
+
+def compose(edits, reverted=(), closure=()):
+    """One edit list from the start: edits, less the reverted ones, with in-place Vt changes on top.
+
+    edits is a list from the start, reverted the edits of it that a back-out
+    took out before the route, and closure the Vt changes made in place
+    after it, in order, each from the master that the cell then had. A
+    change on an edited cell becomes one edit from its start master to the
+    final one, and a change on an unedited cell one edit from its start
+    master. A cell that ends on its start master carries no edit. Swaps keep
+    the order of edits, then come the cells that only the closure changed,
+    then the removals.
+    """
+    by_inst = {edit.inst: edit for edit in edits}
+    dropped = set()
+    for edit in reverted:
+        if by_inst.get(edit.inst) != edit:
+            raise ChangeListError(f"reverted edit '{edit.line()}' is not in the list")
+        dropped.add(edit.inst)
+
+    start = {}
+    final = {}
+    order = []
+    removals = []
+    for edit in edits:
+        if edit.inst in dropped:
+            start[edit.inst] = edit.from_master
+        elif edit.is_removal:
+            removals.append(edit)
+        else:
+            start[edit.inst] = edit.from_master
+            final[edit.inst] = edit.to_master
+            order.append(edit.inst)
+
+    removed = {edit.inst for edit in removals}
+    for number, change in enumerate(closure, start=1):
+        where = f"closure change {number} ({change.line()})"
+        if change.kind != "vt":
+            raise ChangeListError(f"{where}: an in-place change must be a vt edit")
+        if change.inst in removed:
+            raise ChangeListError(f"{where}: {change.inst} is a removed buffer")
+        master = final.get(change.inst, start.get(change.inst))
+        if master is None:
+            start[change.inst] = master = change.from_master
+        if change.from_master != master:
+            raise ChangeListError(f"{where}: {change.inst} has master {master} there")
+        final[change.inst] = change.to_master
+        if change.inst not in order:
+            order.append(change.inst)
+
+    swaps = [_swap(inst, start[inst], final[inst]) for inst in order]
+    return [edit for edit in swaps if edit is not None] + removals
