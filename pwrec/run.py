@@ -10,7 +10,7 @@ from pathlib import Path
 
 from pwrec import __version__
 from pwrec import changes as changes_module
-from pwrec.changes import ChangeList, Edit, read_changes, sha256_file, write_changes
+from pwrec.changes import ChangeList, Edit, compose, read_changes, sha256_file, write_changes
 from pwrec.cli import InputError
 from pwrec.config import ConfigError, check_files
 
@@ -1173,6 +1173,10 @@ def run_pass(config, log=None):
                                if key != "removal_neighbours"})
     edits = list(result.edits)
 
+    # what each result folder was built from: the back-out's reverts before its route, then in-place changes
+    built = {}
+    reverted_so_far = []
+
     # The empty change list goes through the same route, once per baseline.
     # A replay of it that is already under way is waited for only before the
     # first comparison, so that the first round is routed beside it.
@@ -1191,6 +1195,7 @@ def run_pass(config, log=None):
             shutil.rmtree(round_dir)
         with clock.step(f"replay round {round_number}"):
             _replay(changes_path, config.database, round_dir, config)
+        built[round_dir.name] = (list(reverted_so_far), [])
         with clock.step(f"judge round {round_number}"):
             _judge(round_dir / "result.odb", round_dir / "result.spef", config, round_dir / "judge")
         if not route_reference.is_file():
@@ -1208,7 +1213,7 @@ def run_pass(config, log=None):
         guard = figures[f"guard_band_round{round_number}"]
         if _shallow_timing_miss(config, base_judge, round_dir, comparison, guard):
             closed = _close_in_place(config, round_dir, comparison, work, clock, base_judge, route_reference,
-                                     result, figures, f"closed_round{round_number}")
+                                     result, figures, f"closed_round{round_number}", built)
             if closed is not None and _failed_safety_bars(closed[1]) == 0:
                 delivered, comparison = closed
                 closed_early = True
@@ -1219,13 +1224,14 @@ def run_pass(config, log=None):
         figures[f"reverted_round{round_number}"] = len(reverted)
         if not reverted:
             break
+        reverted_so_far += reverted
         edits = [edit for edit in edits if edit not in reverted]
         changes_path = _write_changes(work / f"changes_round{round_number + 1}.txt", config, digest, edits)
 
     # in-place Vt closure after the last route
     if not comparison.get("met") and not closed_early:
         closed = _close_in_place(config, delivered, comparison, work, clock, base_judge, route_reference, result,
-                                 figures, "closed")
+                                 figures, "closed", built)
         if closed is not None and _failed_bars(closed[1]) <= _failed_bars(comparison):
             delivered, comparison = closed
 
@@ -1247,6 +1253,12 @@ def run_pass(config, log=None):
         else (vt_dir, vt_comparison)
     progress(f"delivery: {delivery['why']}")
 
+    # one list from the start that rebuilds the delivered masters and removals
+    sources = ([], []) if delivered == vt_dir else built[delivered.name]
+    first = read_changes(vt_path).edits if delivered == vt_dir else result.edits
+    figures["delivered_changes"] = write_delivered_changes(config, work, digest, first, *sources,
+                                                           delivered / "result.odb", clock)
+
     shutil.copy(delivered / "result.odb", work / "result.odb")
     shutil.copy(delivered / "result.def", work / "result.def")
     figures["delivered"] = delivered.name
@@ -1256,8 +1268,39 @@ def run_pass(config, log=None):
     _record(work, figures)
     print(comparison["text"])
     progress(f"pass done in {figures['wall_seconds'] / 60:.1f} min, delivered {delivered.name}, "
-             f"bars {'met' if figures['met'] else 'missed'}")
+             f"bars {'met' if figures['met'] else 'missed'}, list {DELIVERED_CHANGES}")
     return figures
+
+
+DELIVERED_CHANGES = "delivered_changes.txt"
+
+
+def write_delivered_changes(config, work, digest, edits, reverted, closure, delivered_odb, clock):
+    """Compose, write and check the delivered list; return its record for pass.json.
+
+    The list is edits, the list of the first route, less what the back-out
+    reverted before the delivered route, with the in-place changes after
+    it. The start's instances with the list applied must carry the masters
+    of the delivered database, and the instances that it lacks must be the
+    list's removals, fill aside. A difference is a fault of the pass, which
+    then stops before it delivers anything.
+    """
+    from pwrec.instances import apply_edits, differences, read_instances
+    try:
+        edits = compose(edits, reverted, closure)
+        path = _write_changes(work / DELIVERED_CHANGES, config, digest, edits)
+        with clock.step("delivered list check"):
+            expected = apply_edits(read_instances(config.database), edits)
+            lines, summary = differences(expected, read_instances(delivered_odb))
+    except changes_module.ChangeListError as error:
+        raise RuntimeError(f"the delivered list cannot be composed: {error}") from None
+    if lines:
+        shown = "\n".join(lines[:20])
+        raise RuntimeError(f"{path} does not rebuild {delivered_odb}, instances that differ: {len(lines)}\n{shown}")
+    counts = {kind: sum(edit.kind == kind for edit in edits) for kind in ("vt", "size", "remove")}
+    progress(f"delivered list {path.name}: {counts['vt']} vt, {counts['size']} size, {counts['remove']} remove, "
+             f"the delivered masters of {summary['instances'][1]} instances")
+    return {"path": path.name, "edits": counts, "instances_matched": summary["instances"][1]}
 
 
 def _shallow_timing_miss(config, base_judge, round_dir, comparison, guard):
@@ -1284,8 +1327,12 @@ def _shallow_timing_miss(config, base_judge, round_dir, comparison, guard):
     return True
 
 
-def _close_in_place(config, routed, comparison, work, clock, base_judge, route_reference, result, figures, name):
-    """Vt closure on a routed result, judged afresh; returns (folder, comparison) or None."""
+def _close_in_place(config, routed, comparison, work, clock, base_judge, route_reference, result, figures, name,
+                    built):
+    """Vt closure on a routed result, judged afresh; returns (folder, comparison) or None.
+
+    built[name] records the routed round's reverts and the swaps, in order.
+    """
     library = _library(config, cache_dir=work / "cache")
     session = result.session
     frozen = {session.design.inst_names[inst] for inst in set(session.book.policy) | set(session.ignored)}
@@ -1294,6 +1341,7 @@ def _close_in_place(config, routed, comparison, work, clock, base_judge, route_r
     figures["closure_swaps" if name == "closed" else f"{name}_swaps"] = len(swaps)
     if closed is None:
         return None
+    built[name] = (built[routed.name][0], list(swaps))
     closed_dir = work / name
     if closed_dir.exists():
         shutil.rmtree(closed_dir)

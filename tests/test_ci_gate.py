@@ -123,3 +123,32 @@ def test_dont_touch_swap_removal_and_move_fail(tmp_path):
     status, output = dont_touch_case(tmp_path / "move", moved)
     assert status == 1
     assert "u_rd_ptr_sync.meta[0]$_SDFF_PN0_ changed" in output
+
+
+def pass_folder(work, listed=True):
+    """A work folder with a pass record, its delivered folder's bars and, if listed, the delivered list."""
+    import json
+    (work / "closed" / "compare").mkdir(parents=True)
+    shutil.copy(CASE / "bars.tsv", work / "closed" / "compare" / "bars.tsv")
+    (work / "closed" / "compare" / "report.txt").write_text("every bar met but the leakage cut\n")
+    figures = {"design": "imgpipe_reduced", "delivered": "closed", "met": False, "wall_seconds": 600.0,
+               "edits": {"vt": 3, "size": 1, "remove": 2}, "guard_band_ps": {"slow": 7.0, "fast": 7.0},
+               "steps": {"optimize": 120.0}}
+    if listed:
+        figures["delivered_changes"] = {"path": "delivered_changes.txt", "edits": {"vt": 4, "size": 1, "remove": 1},
+                                        "instances_matched": 2600}
+        (work / "delivered_changes.txt").write_text("# pwrec changes 1\n")
+    (work / "pass.json").write_text(json.dumps(figures))
+    completed = subprocess.run(GATE + [str(work), "--gate", "--allow-miss", LEAKAGE], capture_output=True,
+                               text=True, timeout=60)
+    return completed.returncode, completed.stdout + completed.stderr
+
+
+def test_summary_names_the_delivered_list(tmp_path):
+    status, output = pass_folder(tmp_path / "listed")
+    assert status == 0, output
+    assert "delivered list " in output and "delivered_changes.txt, edits {'vt': 4" in output
+
+    status, output = pass_folder(tmp_path / "unlisted", listed=False)
+    assert status == 1, output
+    assert "names no delivered change list" in output

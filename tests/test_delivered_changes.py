@@ -140,6 +140,50 @@ def test_instance_table_is_read_strictly():
             parse_table(text)
 
 
+# The pass's own step, with a stand-in for the database reader
+
+class FakeConfig:
+    name = "imgpipe"
+    database = Path("start.odb")
+
+
+class FakeClock:
+    def step(self, name):
+        class Step:
+            def __enter__(self):
+                return self
+
+            def __exit__(self, *exc):
+                return False
+        return Step()
+
+
+def test_pass_writes_and_checks_the_delivered_list(tmp_path, monkeypatch):
+    from pwrec import instances, run
+
+    tables = {"start.odb": table(START_TABLE, fill=[("fill_1", "FILLER_ASAP7_75t_R")]),
+              "closed.odb": table(DELIVERED_TABLE, fill=[("fill_2", "FILLER_ASAP7_75t_L")])}
+    monkeypatch.setattr(instances, "read_instances", lambda path: tables[Path(path).name])
+
+    record = run.write_delivered_changes(FakeConfig(), tmp_path, START_SHA, ROUND, REVERTED, CLOSURE,
+                                         Path("closed.odb"), FakeClock())
+    assert record == {"path": "delivered_changes.txt", "edits": {"vt": 3, "size": 1, "remove": 1},
+                      "instances_matched": 8}
+    changes = read_changes(tmp_path / "delivered_changes.txt", expected_sha256=START_SHA)
+    assert changes.edits == compose(ROUND, REVERTED, CLOSURE)
+
+    # a delivered database that the list does not rebuild stops the pass
+    tables["closed.odb"] = table(dict(DELIVERED_TABLE, u_h="OR2x2_ASAP7_75t_L"))
+    with pytest.raises(RuntimeError, match="instances that differ: 1\nu_h: OR2x2_ASAP7_75t_SL"):
+        run.write_delivered_changes(FakeConfig(), tmp_path, START_SHA, ROUND, REVERTED, CLOSURE,
+                                    Path("closed.odb"), FakeClock())
+
+    # and so do pieces that do not compose, as a fault of the pass rather than of its input
+    with pytest.raises(RuntimeError, match="cannot be composed"):
+        run.write_delivered_changes(FakeConfig(), tmp_path, START_SHA, ROUND, [], CLOSURE[3:4],
+                                    Path("closed.odb"), FakeClock())
+
+
 # compare_masters on small databases
 
 NETLIST = """module rebuild (clk, d, q);

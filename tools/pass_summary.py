@@ -6,7 +6,8 @@
 Every bar of the delivered result must be met, except those named with
 --allow-miss, which are printed as listed misses. A bar table that is
 missing, unreadable or lacks a bar family fails, and so does a dont-touch
-instance of the start that the delivered layout no longer holds as it was.
+instance of the start that the delivered layout no longer holds as it was,
+or a pass record that names no delivered change list.
 """
 
 import argparse
@@ -155,6 +156,14 @@ def main():
             print(f"pass: {figures['design']}, delivered {figures['delivered']}, "
                   f"bars {'met' if figures['met'] else 'MISSED'}, {figures['wall_seconds'] / 60:.1f} min")
             print(f"pass: edits {figures['edits']}, guard band {figures['guard_band_ps']} ps")
+
+            # the one list from the start that rebuilds the delivered result
+            listed = figures.get("delivered_changes")
+            if not listed or not (work / listed["path"]).is_file():
+                failures.append(f"{pass_json} names no delivered change list, or it is missing")
+            else:
+                print(f"pass: delivered list {work / listed['path']}, edits {listed['edits']}, "
+                      f"masters of {listed['instances_matched']} instances matched")
             for step, seconds in figures["steps"].items():
                 print(f"pass: step {step:<24} {seconds / 60:6.1f} min")
             if report.is_file():
