@@ -49,8 +49,9 @@ they take its configuration too.
    * - ``pwrec run CONFIG``
      - As ``check``.
      - The whole work folder, from one pass: export, optimize, apply, judge
-       and back out, and ``pass.log``, a copy of the pass's standard output
-       and standard error.
+       and back out, ``delivered_changes.txt``, the one list from the start
+       that rebuilds the delivered result, and ``pass.log``, a copy of the
+       pass's standard output and standard error.
    * - ``pwrec optimize CONFIG``
      - As ``check``.
      - ``export/``, ``start.spef``, ``changes.txt``, ``changes_vt.txt``,
@@ -218,6 +219,10 @@ that is judged on fresh extraction. It runs in seven steps.
    After each sweep the timers list
    what still fails, and the next sweep works on that list, up to
    ``route.closure_sweeps`` sweeps or until a sweep keeps no swap.
+
+   Whichever result is delivered, its edits, less the back-out's reverts and
+   with the closure's Vt changes composed onto them, are written as one
+   list from the start (section Delivered change list).
 
 The timers of a pass time the slow and fast corners only, and the typical
 process gives leakage. Setup and hold at the typical corner are judged by
@@ -646,22 +651,25 @@ Work folder
 Every output of a pass goes under ``work``. A pass refuses a work folder
 that holds the start database itself.
 
-======================== ==================================================
-Path                     Content
-======================== ==================================================
-``export/SCENARIO/``     Export files of one scenario (``func_slow`` ...).
-``export/typical/``      Leakage and cell data from the typical process.
-``start.spef``           Parasitics extracted from the start database.
-``changes.txt``          The change list.
-``changes_vt.txt``       The Vt-only change list, closed on the start layout.
-``reasons.tsv``          The reason record.
-``round1/``, ``round2/`` Replayed database, DEF, SPEF and judgement of each round.
-``vt_only/``             Replayed database and judgement of the Vt-only list,
-                         when it is delivered.
-``result.odb``           The delivered database.
-``pass.json``            Figures of the pass: edits, guard band, touched-net
-                         price and cap, the list delivered, step times.
-======================== ==================================================
+========================= ====================================================
+Path                      Content
+========================= ====================================================
+``export/SCENARIO/``      Export files of one scenario (``func_slow`` ...).
+``export/typical/``       Leakage and cell data from the typical process.
+``start.spef``            Parasitics extracted from the start database.
+``changes.txt``           The change list.
+``changes_vt.txt``        The Vt-only change list, closed on the start layout.
+``reasons.tsv``           The reason record.
+``round1/``, ``round2/``  Replayed database, DEF, SPEF and judgement of each round.
+``vt_only/``              Replayed database and judgement of the Vt-only list,
+                          when it is delivered.
+``result.odb``            The delivered database.
+``delivered_changes.txt`` The delivered change list, one list from the start
+                          that rebuilds ``result.odb``.
+``pass.json``             Figures of the pass: edits, guard band, touched-net
+                          price and cap, the folder delivered and its list
+                          (``delivered_changes``), step times.
+========================= ====================================================
 
 Export files
 ------------
@@ -754,6 +762,46 @@ on a dont-touch, clock-network, fixed, macro or port-net object. A cell
 with a pin on a dont-touch net counts as dont-touch, and a port-net object
 is a buffer whose input or output net reaches a top-level port. Replay names
 the first such line and writes nothing.
+
+Delivered change list
+~~~~~~~~~~~~~~~~~~~~~
+
+A delivered result can come from several steps: the first route's list, a
+back-out that reverts some of its edits before the next route, and an
+in-place closure whose Vt changes are made in the timers on that route's
+database. Every pass therefore writes ``delivered_changes.txt``, one change
+list from the start database, in the format above and with the start's
+SHA-256 in its header, that rebuilds the delivered result. It holds, in
+this order:
+
+* the swaps of the first route's list that the back-out did not revert
+  before the delivered route. Where the in-place closure changed such a
+  cell, its edit runs from the start master to the closure's last master,
+  as a ``size`` edit if the two differ in size and as a ``vt`` edit if not.
+* a ``vt`` edit from the start master to the closure's last master for
+  each cell that only the closure changed, reverted cells included,
+* the removals of the first list that the back-out did not revert.
+
+A cell that ends on its start master gets no edit. The closure never
+changes a removed buffer, since the routed database no longer holds it.
+
+When the Vt-only list is delivered, the delivered list is ``changes_vt.txt``
+itself. Before the pass delivers anything, it reads the start and the
+delivered database in OpenROAD, applies the list to the start's instances
+and requires the delivered masters and removed instances exactly. Fill and
+decap cells (LEF class ``CORE SPACER``) are left out of that match, because
+every routed replay places them afresh. A difference, or a closure change
+whose from-master is not the master that the cell had there, stops the pass
+with exit code 3. ``pass.json`` names the list under ``delivered_changes``
+with its edits by kind and the number of instances matched.
+
+``pwrec replay`` of the delivered list on a fresh copy of the start routes
+it again. The masters and the removed instances are the delivered ones, and
+``tools/compare_masters.py DELIVERED REPLAYED --start START`` checks that on
+the two databases (exit code 1 on any difference, 2 if a database cannot be
+read). The router can lay the touched nets differently from the delivered
+route, so a rebuilt result is judged again like any other replay, and it
+must hold every bar that the delivered result holds.
 
 Reason record
 -------------

@@ -256,6 +256,13 @@ Every output lies under the work folder.
      - The list of the second round, after the back-out, when there is one.
    * - ``changes_vt.txt``
      - The Vt-only list, closed on the start layout.
+   * - ``delivered_changes.txt``
+     - The one list from the start that rebuilds the delivered result: the
+       edits of the first round less the back-out's reverts, with the
+       in-place Vt changes composed onto them, or the Vt-only list when
+       that is delivered. The pass has matched it against the delivered
+       masters and removals. See the specification, section
+       `Delivered change list <spec.rst#delivered-change-list>`_.
    * - ``reasons.tsv``
      - One row for every cell that was considered and left short of its
        cheapest candidate, with the move refused and why. Columns in the
@@ -328,6 +335,10 @@ Every output lies under the work folder.
      - Edits by kind in ``changes.txt``, the list of the first round. It
        does not count what was delivered, which lacks the back-out's
        reverts and holds the in-place changes.
+   * - ``delivered_changes``
+     - The delivered list (``path``), its edits by kind, and the number of
+       instances, fill aside, whose masters it gave exactly as the
+       delivered database has them.
    * - ``stats``
      - The engine's figures, among them the list before the OpenSTA checks
        (``stats.edits``), what each check reverted, and the touched nets.
@@ -582,8 +593,10 @@ the same cells once more, on the delivered layout against the start DEF:
 
    python3 tools/pass_summary.py WORK --start-def START_DIR/6_final.def
 
-It prints the step times and the delivered bar table, then the number of
-dont-touch instances checked and changed (22 and 0 on the example).
+It prints the delivered list, the step times and the delivered bar table,
+then the number of dont-touch instances checked and changed (22 and 0 on
+the example). A pass record that names no delivered list, or names one that
+is missing, fails the gate.
 
 Replaying a list by hand
 ------------------------
@@ -627,6 +640,26 @@ been timed, even when the slack is negative, and leaves the bars to
 the parasitics are missing, the configuration is bad or ``OUT`` is the
 folder of the database, and with code 3 when a timer fails.
 ``python3 -m pwrec.judge`` runs the same command.
+
+To rebuild the delivered result from the start, replay
+``delivered_changes.txt`` and check the rebuilt database against the
+delivered one:
+
+.. code-block:: text
+
+   python3 -m pwrec replay CONFIG WORK/delivered_changes.txt START OUT
+   python3 tools/compare_masters.py WORK/result.odb OUT/result.odb --start START
+
+``compare_masters`` reads each database in its own OpenROAD process and
+prints, for each, its instances, its fill and decap cells, and how many of
+the start's instances it has removed or given another master. It names
+every instance that one side lacks or that has another master on each side,
+and exits with code 1 if there is any, 0 if there is none and 2 if a
+database cannot be read. Fill and decap cells are counted by master and not
+matched, because every routed replay places them afresh. The replay routes
+the touched nets again, and the router may lay them differently from the
+delivered route, so judge and compare ``OUT`` as above before you rely on
+the rebuilt result.
 
 When a bar is missed or a pass stops
 ------------------------------------
@@ -678,8 +711,9 @@ and among those the one with the lowest standard-cell leakage.
   hold, and
   ``backoutN/electrical.tsv``, written only when there were any, the new
   electrical violators. Replay
-  ``changes_vt.txt`` by hand, or a list from which you have removed the
-  edits on the failing paths, and judge it as above.
+  ``changes_vt.txt`` by hand, or a copy of ``delivered_changes.txt`` from
+  which you have removed the edits on the failing paths, and judge it as
+  above.
 * If routing moved untouched endpoints more than the guard band, the
   ``guard_band_roundN`` spread shows it. Raise ``guard_band_ps``, or lower
   ``max_touched_nets`` or raise ``touched_net_price_pw`` so that fewer nets
@@ -707,9 +741,10 @@ and among those the one with the lowest standard-cell leakage.
 * To keep particular cells out of the pass, add their instance patterns to
   ``dont_touch``.
 
-Note that a result closed in place (``closed/``) is written straight from
-the timer, and no change list from the start gives it. Its swaps are kept
-only as one-edit lists (``closure_closed/vt_N.txt``) against the round's database.
+A result closed in place (``closed/``) is written straight from the timer,
+and the closure's swaps are one-edit lists against the round's database
+(``closure_closed/vt_N.txt``). The list from the start that gives it is
+``delivered_changes.txt``, as for every delivered result.
 
 Limits and known issues
 -----------------------

@@ -38,7 +38,8 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_rebuilt_nets.py` | The allowance for the rebuilt merged net. A scaled RC network multiplies every resistance and keeps the capacitance, and the joined SPEF fragment does the same for every `*RES` value. The slow and typical timers read the late fragment and the fast timers the early one, or one fragment with unit factors. The defaults and ranges of `rebuilt_net_late`, `rebuilt_net_early` and `closure_sweeps`. On the removal case a late factor of 2 gives the far flops the slew and wire delay of the driver's waveform on the joined network with its resistance doubled, and an early factor of 0.5 gives no larger early slew. |
 | `test_tools.py` | The sum of signoff's power table refuses a table of another format. |
 | `test_rebuilt_nets_tool.py` | The merged-net measurement tool. A two-net merge (with a coupling capacitor that the SPEF names from the other net), a chain of three buffers listed out of order and a routed net with a loop give the Elmore delays, path resistances and ratios worked by hand. An unreadable SPEF or change-list line, a removed buffer or routed net that is missing, a sink without a pin capacitance and a missing file each fail with a message and write nothing. |
-| `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. |
+| `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. The summary prints the delivered list that the pass record names, and a record that names none fails. |
+| `test_delivered_changes.py` | The delivered list. On eight cells, the first route's list, the back-out's reverts and the closure's Vt changes compose into one edit per cell from its start master: a Vt edit with a closure step, a size edit with a Vt change on top, a reverted edit changed again, an unedited cell stepped twice, a cell back at its start master with no edit, and the kept removal last. Applied to the start's instances, the list gives the delivered masters and removal. A closure change from a master that the cell did not have, on a removed buffer or of another kind, and a revert that is not in the list are refused. The pass's step writes the list with the start's SHA-256, and stops with an internal failure when the delivered masters differ. `tools/compare_masters.py` on four small databases matches a rebuilt one whose fill differs, names a master that differs and the start's buffer that the delivered one lacks, and fails on a missing or unreadable database. |
 | `test_check_changes.py` | `pwrec check CONFIG CHANGES` on the routed reduced block refuses a list with a wrong from-master with exit code 2 and writes nothing, and accepts the empty list. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
 | `test_tool_gaps.py` | `pwrec judge` on a missing configuration, database or SPEF, or with OUT equal to the database's folder, exits with code 2 and writes nothing. A pass that gets past its input checks and stops with exit code 3 leaves `pass.log` holding exactly the lines it printed on both streams, and none of an earlier pass, while a pass stopped by a missing database writes none. `endpoint_changes.tsv` of two hand-made judgements has one row for each new setup or hold failure, fixed failure and failure missing or unconstrained in the base, in ps to three decimals and sorted, and none for an endpoint that passes or fails on both sides. `compare` hands the configuration's `dont_touch` patterns to the dont-touch tables of both databases, seen through a stand-in for OpenROAD. |
