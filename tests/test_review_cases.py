@@ -78,9 +78,13 @@ def masters(database, names):
     return {name: None if master == "-" else master for name, master in found.items()}
 
 
-def list_instances(path):
+def read_changes_edits(path):
     from pwrec.changes import read_changes
-    return {edit.inst: edit for edit in read_changes(require(path)).edits}
+    return read_changes(require(path)).edits
+
+
+def list_instances(path):
+    return {edit.inst: edit for edit in read_changes_edits(path)}
 
 
 def missed(summary, leakage=True):
@@ -98,6 +102,33 @@ def with_forced(folder, entries):
     text = (folder / "good.toml").read_text()
     path.write_text(text.replace("[optimize]\n", f"[optimize]\nforced_edits = {json.dumps(entries)}\n"))
     return path
+
+
+def run_tool(arguments, timeout=3600):
+    """Run a pwrec command or tool from the top folder, with its output echoed; return code and output."""
+    environment = dict(os.environ)
+    environment["PYTHONPATH"] = str(ROOT) + os.pathsep + environment.get("PYTHONPATH", "")
+    completed = subprocess.run([sys.executable, *map(str, arguments)], cwd=ROOT, env=environment,
+                               capture_output=True, text=True, timeout=timeout)
+    output = completed.stdout + completed.stderr
+    for line in output.splitlines():
+        if line.startswith(("compare_masters:", "pwrec replay:", "pwrec judge:")) or "every bar" in line:
+            report(line)
+    return completed.returncode, output
+
+
+def def_nets(path):
+    """{net name: its DEF statement} from the NETS section of a DEF."""
+    text = Path(path).read_text()
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = text.find("END NETS", start.end()) if start else -1
+    assert start and end > 0, f"{path}: no NETS section"
+    nets = {}
+    for statement in text[start.end():end].split(";"):
+        words = statement.split()
+        if len(words) >= 2 and words[0] == "-":
+            nets[words[1]] = " ".join(words)
+    return nets
 
 
 def show_rounds(figures):
@@ -142,6 +173,11 @@ def test_bad_forced_edit_is_refused(case_copy, entries, words):
         assert word in str(error.value)
 
 
+@pytest.fixture(scope="module")
+def backout_pass():
+    return run_pass("backout")
+
+
 # Review finding 3. The downsizing of _2968_ (INVx3 to INVx1, SLVT), which drives
 # place240 and through it every cur_word register of the line store, is added
 # after the OpenSTA check, so it reaches the route unchecked. On the start
@@ -153,8 +189,8 @@ def test_bad_forced_edit_is_refused(case_copy, entries, words):
 # it is a goal rather than a safety bar and the forced edit and its repair spend
 # part of it.
 @pytest.mark.review_cases
-def test_backout_reverts_forced_downsizing_within_two_rounds():
-    config, work, figures, log = run_pass("backout")
+def test_backout_reverts_forced_downsizing_within_two_rounds(backout_pass):
+    config, work, figures, log = backout_pass
     forced = config.optimize.forced_edits[0]
     show_rounds(figures)
 
@@ -183,6 +219,106 @@ def test_backout_reverts_forced_downsizing_within_two_rounds():
     assert masters(work / "result.odb", [forced.inst])[forced.inst] == forced.from_master
     assert missed(figures[delivered], leakage=False) == [], missed(figures[delivered])
 
+
+def check_rebuild(name, config, work, figures):
+    """Replay a pass's delivered list on the start, match masters and removals, judge it; return the bar rows."""
+    from pwrec.changes import read_changes, sha256_file
+    from tools.pass_summary import read_bars
+
+    listed = figures["delivered_changes"]
+    path = require(work / listed["path"])
+    report(f"{name}: delivered {figures['delivered']}, list {path.name} with {listed['edits']}")
+    changes = read_changes(path, expected_sha256=sha256_file(config.database))
+
+    # replay it on the start with its route
+    rebuilt = work.parent / f"{name}_rebuild"
+    if rebuilt.exists():
+        shutil.rmtree(rebuilt)
+    started = time.monotonic()
+    code, output = run_tool(["-m", "pwrec", "replay", config.path, path, config.database, rebuilt])
+    assert code == 0, output[-3000:]
+    report(f"{name}: replay took {(time.monotonic() - started) / 60:.1f} min")
+
+    # the same masters and removals as the delivered database, and the start differs from both
+    compare = ROOT / "tools" / "compare_masters.py"
+    code, output = run_tool([compare, work / "result.odb", rebuilt / "result.odb", "--start", config.database])
+    assert code == 0, output
+    code, output = run_tool([compare, config.database, work / "result.odb"])
+    assert code == 1, f"the start and the delivered database compared equal:\n{output}"
+
+    # the wires, which a second route may lay differently
+    delivered_nets, rebuilt_nets = def_nets(work / "result.def"), def_nets(rebuilt / "result.def")
+    moved = sorted(net for net in set(delivered_nets) | set(rebuilt_nets)
+                   if delivered_nets.get(net) != rebuilt_nets.get(net))
+    report(f"{name}: {len(moved)} of {len(delivered_nets)} nets routed differently ({', '.join(moved[:5])})")
+
+    # judged again
+    code, output = run_tool(["-m", "pwrec", "judge", config.path, rebuilt / "result.odb", rebuilt / "result.spef",
+                             rebuilt / "judge"])
+    assert code == 0, output[-3000:]
+    code, output = run_tool(["-m", "pwrec", "compare", config.path, work / "base" / "judge", rebuilt / "judge"])
+    assert code in (0, 1), output[-3000:]
+    rows = read_bars(rebuilt / "judge" / "compare" / "bars.tsv")
+    for row in rows:
+        if row["bar"].startswith(LEAKAGE_BAR) or row["met"] != "yes":
+            report(f"{name} rebuilt: {row['bar']} ({row['scenario']}): {row['base']} -> {row['result']} "
+                   f"{row['met']} {row['note']}")
+    return changes, rows
+
+
+def safety_misses(rows):
+    return [f"{row['bar']} ({row['scenario']})" for row in rows
+            if row["met"] != "yes" and not row["bar"].startswith(LEAKAGE_BAR)]
+
+
+# Review finding 30. The forced back-out above delivers a result whose route
+# replayed the first list less the back-out's reverts. Its delivered list,
+# replayed on a fresh copy of the start with its own route, must give the
+# same masters and removed instances, fill aside, and the rebuilt result,
+# judged again, must hold every safety bar.
+@pytest.mark.review_cases
+def test_delivered_list_rebuilds_the_backout_result(backout_pass):
+    config, work, figures, log = backout_pass
+    changes, rows = check_rebuild("backout", config, work, figures)
+
+    # one list from the start, without the reverted forced edit
+    forced = config.optimize.forced_edits[0]
+    assert forced.inst not in {edit.inst for edit in changes.edits}
+    if figures["delivered"] == "round2":
+        assert changes.edits == read_changes_edits(work / "changes_round2.txt")
+    assert safety_misses(rows) == [], f"the rebuilt result misses {safety_misses(rows)}"
+
+
+# Review finding 30, closed in place. A Vt raise of _3889_ (NOR2x1, SLVT to
+# RVT), which drives the select input of twelve AO32 cells in front of stage
+# 0's window registers, is forced past the OpenSTA check, and the case
+# allows one routed round. The route leaves those endpoints failing setup,
+# no back-out follows, and the in-place closure must close them with Vt
+# changes in the timers on the routed database. The delivered list must
+# compose those changes onto the first list, and rebuild the closed result.
+@pytest.mark.review_cases
+def test_delivered_list_rebuilds_a_closed_result():
+    config, work, figures, log = run_pass("closure")
+    forced = config.optimize.forced_edits[0]
+    show_rounds(figures)
+    assert setup_missed_at_slow(figures["round1"]), f"round 1 met setup: {missed(figures['round1'])}"
+    assert figures.get("closure_swaps", 0) > 0, "the closure made no Vt change"
+    assert figures["delivered"] == "closed", (
+        f"delivered {figures['delivered']}, which missed {missed(figures[figures['delivered']])}")
+
+    changes, rows = check_rebuild("closure", config, work, figures)
+
+    # the closure's changes are in the list, each as one edit from the start master
+    first = {edit.inst: edit for edit in read_changes_edits(work / "changes.txt")}
+    composed = [edit for edit in changes.edits if first.get(edit.inst) != edit]
+    gone = sorted(set(first) - {edit.inst for edit in changes.edits})
+    report(f"closure: {figures['closure_swaps']} in-place changes gave {len(composed)} edits that changes.txt "
+           f"lacks or has otherwise, and took {len(gone)} cells back to their start masters "
+           f"({', '.join(gone[:5])})")
+    assert composed or gone, "the delivered list is the first list, without the closure"
+    final = {edit.inst: edit for edit in changes.edits}
+    report(f"closure: {forced.inst} is {final[forced.inst].line() if forced.inst in final else 'at its start master'}")
+    assert safety_misses(rows) == [], f"the rebuilt result misses {safety_misses(rows)}"
 
 # Review finding 11. _2968_ is downsized as in the case above and place240, the
 # buffer that splits its load, is removed, so the INVx1 drives every cur_word
@@ -217,3 +353,7 @@ def test_unclosable_path_delivers_vt_only_list():
     assert figures["delivered"] == "vt_only", (
         f"delivered {figures['delivered']}, which missed {missed(figures[figures['delivered']])}")
     assert masters(work / "result.odb", [forced.inst])[forced.inst] == forced.from_master
+
+    # the delivered list is the Vt-only list itself
+    assert list_instances(work / figures["delivered_changes"]["path"]) == list_instances(work / "changes_vt.txt")
+
