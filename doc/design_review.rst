@@ -7,7 +7,7 @@ illegal or over-budget result. Findings 1 to 10 came from the review, and
 findings 11 to 13 were found afterwards by reading the plan again. The plan
 was fixed for all of them, and the fixes are set out in the pwrec
 specification, sections Method, Bars, Guard band and Pass time and memory.
-Findings 14 to 29 were found later, on the reduced block, in the full-size
+Findings 14 to 30 were found later, on the reduced block, in the full-size
 passes, by the timer correlation, by the planted faults or by reading what
 had been built. Each names where it was found.
 
@@ -377,6 +377,29 @@ cover marked open has not landed yet.
        ``test_timer_apply.py``, ``test_conditional_arcs.py`` and
        ``test_price_unit.py``, and ``tests/faults/table.tsv`` run by
        ``make faults`` (22 caught, 3 equivalent).
+   * - 30
+     - Found after the review, by reading what had been built. A result
+       delivered after a back-out and an in-place closure was built in
+       three steps: the first list, a second route of that list less the
+       reverted edits, and Vt changes made in the timers on the second
+       route's database and written from there. The closure's changes
+       existed only as one-edit lists against that database, and no single
+       change list replayed on a fresh copy of the start rebuilt the
+       delivered result.
+     - high
+     - Every pass writes ``delivered_changes.txt``, one list from the start:
+       the first list less the back-out's reverts, with each closure change
+       composed into one edit from the cell's start master to its final
+       master, or the Vt-only list when that is delivered. The pass applies
+       it to the start's instances and stops with exit code 3 unless it
+       gives the delivered masters and removals exactly, fill aside.
+       ``tools/compare_masters.py`` checks two databases the same way.
+     - ``tests/test_delivered_changes.py``, and ``tests/test_review_cases.py``
+       (``make review-cases``): the delivered lists of the forced back-out
+       case and of a case closed in place, replayed on the start, give the
+       delivered masters and removals and meet every bar when judged again
+       (run record Routed review cases on imgpipe_reduced, section Delivered
+       lists).
 
 entcoder plan
 -------------

@@ -661,6 +661,20 @@ the touched nets again, and the router may lay them differently from the
 delivered route, so judge and compare ``OUT`` as above before you rely on
 the rebuilt result.
 
+On the review case that is closed in place (run record Routed review cases
+on imgpipe_reduced, section Delivered lists, commit ``52e6dcd``), the
+delivered list of 418 edits held three that the closure had composed onto
+the first list. Its replay took 7.3 minutes, every net was routed as in the
+delivered result, the judgement met every bar at the delivered leakage, and
+``compare_masters`` printed:
+
+.. code-block:: text
+
+   compare_masters: first .../closure/result.odb: 3627 instances, 5053 fill and decap, 94 removed and 324 with another master than the start
+   compare_masters: second .../closure_rebuild/result.odb: 3627 instances, 5053 fill and decap, 94 removed and 324 with another master than the start
+   compare_masters: fill counts differ for DECAPx2_ASAP7_75t_L, DECAPx2_ASAP7_75t_R, DECAPx4_ASAP7_75t_L, DECAPx4_ASAP7_75t_R, FILLERxp5_ASAP7_75t_L, FILLERxp5_ASAP7_75t_R (not matched)
+   compare_masters: every instance has the same master in both, fill aside
+
 When a bar is missed or a pass stops
 ------------------------------------
 

@@ -59,7 +59,7 @@ section Configuration):
 | `make reduced-correlation` | the engine's slack against OpenSTA's on the routed reduced block, a check off by more than 1 ps listed as a miss |
 | `make imgpipe-reduced` | the reduced block's stock flow only, up to its final report (`tools/flow.py --target gds` adds the GDS) |
 | `make faults` | plants and checks the fault table |
-| `make review-cases` | the forced back-out and unclosable-path passes on the reduced block, outside CI (about 30 minutes) |
+| `make review-cases` | the forced back-out, closure and unclosable-path passes on the reduced block, with the first two delivered lists replayed and matched, outside CI (about 80 minutes on three cores) |
 | `make full-gds PASS=FOLDER` | streams a full-size pass's delivered DEF to GDS for signoff's drc and lvs |
 
 | folder | content |
@@ -68,7 +68,7 @@ section Configuration):
 | blocks/imgpipe/ | RTL, constraints, flow settings, model, testbench and pwrec configurations of the test block |
 | designs/, signoff/ | the block's description and sign-off configuration |
 | tests/ | unit tests written from the specification, their cases, and the planted faults |
-| tools/ | the stock flow runner, the bound on the leakage cut, the placement picture, the pass summary and the merged-net measurement |
+| tools/ | the stock flow runner, the bound on the leakage cut, the placement picture, the pass summary, the merged-net measurement and the comparison of two databases' masters |
 | runs/ | run records, report excerpts and placement pictures |
 
 The project needs OpenROAD, Yosys, Verilator, OpenROAD-flow-scripts with the
