@@ -213,8 +213,18 @@ built, or a weakness found on the way, with its reason.
    database no longer holds a removed buffer, so the back-out reverts
    removals next to a failing path or on a net with a new electrical
    violator for the next round without timing them. A closed result's
-   in-place Vt changes exist only as one-edit lists against the round's
-   database, so no single list from the start rebuilds it.
+   in-place Vt changes are made in the timers on the round's database, so
+   every pass now composes them onto the delivered round's edits into one
+   list from the start, `delivered_changes.txt`, and checks it against the
+   delivered masters and removals before delivering. In `make review-cases`
+   at commit `52e6dcd`, the lists of the forced back-out case and of a case
+   closed in place were replayed on a fresh copy of the start. Each gave the
+   delivered masters and removed instances (`tools/compare_masters.py`),
+   every net as delivered and every bar met on the new judgement
+   (`runs/review_cases.md`). The closed result keeps the fill placed for
+   the old Vt of the cells that the closure changed, so its rebuild differs
+   in the flavor of three fill cells. No full-size pass has run with the
+   list, and CI's reduced pass writes it but does not replay it.
 7. **The first full-size delivery was broken.** The Vt-only replay ran an
    incremental global route and left 12,919 nets unrouted; the pass's own
    judgement read the same incomplete parasitics and passed it. signoff's
