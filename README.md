@@ -63,7 +63,7 @@ section Configuration):
 | `make reduced-correlation` | the engine's slack against OpenSTA's on the routed reduced block, a check off by more than 1 ps listed as a miss |
 | `make imgpipe-reduced` | the reduced block's stock flow only, up to its final report (`tools/flow.py --target gds` adds the GDS) |
 | `make faults` | plants and checks the fault table |
-| `make review-cases` | the forced back-out and unclosable-path passes on the reduced block, outside CI (about 30 minutes) |
+| `make review-cases` | the forced back-out, closure and unclosable-path passes on the reduced block, with the first two delivered lists replayed and matched, outside CI (about 80 minutes on three cores) |
 | `make full-gds PASS=FOLDER` | streams a full-size pass's delivered DEF to GDS for signoff's drc and lvs |
 
 | folder | content |
@@ -74,7 +74,7 @@ section Configuration):
 | blocks/entcoder/ | RTL, constraints, flow settings, model, vectors and testbench of the entropy coder |
 | designs/, signoff/ | each block's description and sign-off configuration |
 | tests/ | unit tests written from the specification, their cases, and the planted faults |
-| tools/ | the stock flow runner and its summary, the bound on the leakage cut, the placement picture, the pass summary and the merged-net measurement |
+| tools/ | the stock flow runner and its summary, the bound on the leakage cut, the placement picture, the pass summary, the merged-net measurement and the comparison of two databases' masters |
 | runs/ | run records, report excerpts and placement pictures |
 
 The project needs OpenROAD, Yosys, Verilator, OpenROAD-flow-scripts with the
@@ -253,8 +253,18 @@ built, or a weakness found on the way, with its reason.
    database no longer holds a removed buffer, so the back-out reverts
    removals next to a failing path or on a net with a new electrical
    violator for the next round without timing them. A closed result's
-   in-place Vt changes exist only as one-edit lists against the round's
-   database, so no single list from the start rebuilds it.
+   in-place Vt changes are made in the timers on the round's database, so
+   every pass now composes them onto the delivered round's edits into one
+   list from the start, `delivered_changes.txt`, and checks it against the
+   delivered masters and removals before delivering. In `make review-cases`
+   at commit `52e6dcd`, the lists of the forced back-out case and of a case
+   closed in place were replayed on a fresh copy of the start. Each gave the
+   delivered masters and removed instances (`tools/compare_masters.py`),
+   every net as delivered and every bar met on the new judgement
+   (`runs/review_cases.md`). The closed result keeps the fill placed for
+   the old Vt of the cells that the closure changed, so its rebuild differs
+   in the flavor of three fill cells. No full-size pass has run with the
+   list, and CI's reduced pass writes it but does not replay it.
 7. **The first full-size delivery was broken.** The Vt-only replay ran an
    incremental global route and left 12,919 nets unrouted; the pass's own
    judgement read the same incomplete parasitics and passed it. signoff's
