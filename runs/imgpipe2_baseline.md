@@ -153,5 +153,13 @@ were not compared, and a second whole build remains to be run.
 
 ## Bound on the gain
 
-The bound is taken, as on drop 1, from the first pass's export of the
-baseline with `tools/bound.py`, and is added here once that pass has run.
+`tools/bound.py blocks/imgpipe2/pwrec/full.toml` on the export of the first
+pass (commit `29dd12b`), which reads the frozen baseline unchanged:
+
+    bound: standard-cell leakage 69.760 uW over CORE cells
+    bound: 5120 of 5379 low-Vt cells have slack for one Vt step (guard 7.0 ps)
+    bound: they hold 60.072 uW (86.1%); one step saves at most 54.133 uW (77.6%) against the 15% bar
+
+The leakage here is pwrec's own at default activity, against signoff's
+55.90 uW under the bench's workload. Shared slack is ignored, so the figure
+bounds the gain from above and forecasts nothing.
