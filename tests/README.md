@@ -40,6 +40,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_rebuilt_nets_tool.py` | The merged-net measurement tool. A two-net merge (with a coupling capacitor that the SPEF names from the other net), a chain of three buffers listed out of order and a routed net with a loop give the Elmore delays, path resistances and ratios worked by hand. An unreadable SPEF or change-list line, a removed buffer or routed net that is missing, a sink without a pin capacitance and a missing file each fail with a message and write nothing. |
 | `test_ci_gate.py` | The CI gate on the reduced pass. A bar table whose only miss is the leakage cut passes. Any other missed bar, a new bar kind that is missed, a missing bar family, an unreadable line or a missing table fails, and so does a dont-touch instance that the delivered DEF lost, resized or moved. The summary prints the delivered list that the pass record names, and a record that names none fails. |
 | `test_delivered_changes.py` | The delivered list. On eight cells, the first route's list, the back-out's reverts and the closure's Vt changes compose into one edit per cell from its start master: a Vt edit with a closure step, a size edit with a Vt change on top, a reverted edit changed again, an unedited cell stepped twice, a cell back at its start master with no edit, and the kept removal last. Applied to the start's instances, the list gives the delivered masters and removal. A closure change from a master that the cell did not have, on a removed buffer or of another kind, and a revert that is not in the list are refused. The pass's step writes the list with the start's SHA-256, and stops with an internal failure when the delivered masters differ. `tools/compare_masters.py` on four small databases matches a rebuilt one whose fill differs, names a master that differs and the start's buffer that the delivered one lacks, and fails on a missing or unreadable database. |
+| `test_delivered_list_spec.py` | The delivered list, from the specification. On thirteen cells, the first route's list, the back-out's reverts and the closure's Vt steps compose into the list derived by hand: kept swaps run from the start master to the closure's last master as size or vt edits, cells that only the closure changed get one vt edit, reverted cells and a reverted removal included, cells back on their start master get none, and the kept removals come last. The pass writes the list with the format line and the start's SHA-256, and its record names the list, its edits by kind and the 14 instances matched. Through `pwrec run` on a stand-in pass, a delivered database with other fill passes the match, and a master, a removal, a tap cell or an added instance that differs, or a closure change from a master that the cell did not have, ends with exit code 3. `tools/compare_masters.py` matches a rebuild with other fill, names each of those differences with exit code 1, and gives exit code 2 for a missing or unreadable database. The case builds its eight databases in OpenROAD in a few seconds. |
 | `test_check_changes.py` | `pwrec check CONFIG CHANGES` on the routed reduced block refuses a list with a wrong from-master with exit code 2 and writes nothing, and accepts the empty list. |
 | `test_cli.py` | `pwrec check` on a bad or missing configuration exits with code 2, a message on standard error and nothing written. `pwrec compare` on a missing folder fails. |
 | `test_tool_gaps.py` | `pwrec judge` on a missing configuration, database or SPEF, or with OUT equal to the database's folder, exits with code 2 and writes nothing. A pass that gets past its input checks and stops with exit code 3 leaves `pass.log` holding exactly the lines it printed on both streams, and none of an earlier pass, while a pass stopped by a missing database writes none. `endpoint_changes.tsv` of two hand-made judgements has one row for each new setup or hold failure, fixed failure and failure missing or unconstrained in the base, in ps to three decimals and sorted, and none for an endpoint that passes or fails on both sides. `compare` hands the configuration's `dont_touch` patterns to the dont-touch tables of both databases, seen through a stand-in for OpenROAD. |
@@ -65,6 +66,7 @@ The inputs are in `tests/cases`:
 | `macro` | A LEF of its own (a row site, buffers named `fakeram_buf_x2` and `x4`, a memory, an analog block, a pad and logic blocks) with one file for each conflicting master, Liberty fragments of the three corners and of the blocks, the script that links the databases (their netlists are written by the test), a configuration and an export folder. |
 | `apply` | The script that builds the change-list database (its netlist and SPEF are written by the test), its SDC and configuration. |
 | `rebuilt_nets` | Start and routed SPEFs, change lists and pin tables of a two-net merge and a three-buffer chain, and their broken copies. |
+| `delivered_list` | The start table of the delivered-list case, with its fill and tap cells, the first route's list, the back-out's reverts, the closure's Vt steps in order, the delivered list derived from them by hand, the fill of the delivered and rebuilt databases, a configuration and SDC, and the scripts that build a database from the netlist that the test writes and list its instances. The lists' start SHA-256 is a placeholder, since the test builds the start. |
 
 The export times were taken from the ASAP7 Liberty tables with the 5%
 derates, and each test first checks that its case still has the
