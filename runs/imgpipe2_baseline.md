@@ -66,7 +66,7 @@ the log and the database was not traced, as on drop 1.
 
 `repair_timing -recover_power 100` ran in the global-route stage for 939 s
 and ended at the close of its candidate list, with 1,002 instances resized
-and the estimated worst setup slack at +96 ps:
+and the estimated worst setup slack at +0.096 ps (the log is in ps):
 
     5400 |     -0.0% |      991 |    0.096 | g_stage[0].u_filter.line_sum[0][97]$_DFFE_PP_/D
     [INFO RSZ-0141] Resized 1002 instances.
@@ -143,13 +143,18 @@ The sha256 of the RVT `6_final.odb` from the first clean clone is
 `5ac5261f8c4a84084d212628c284daebcb99b9e11608679a0ad509bf8d4a082a`.
 A second build of the RVT configuration, from another clean clone of the
 same commit, was stopped by the kernel's out-of-memory killer in its
-detailed route, in the third optimization iteration, while sign-off and CI
-runs went beside it. Up to that point it matched the first build: its
-`2_floorplan.odb`, `3_place.odb`, `4_cts.odb` and `5_1_grt.odb` have the
-first build's sha256, and its router passed through the same violation
-counts. Its `1_2_yosys.v` differs only in the `src` attributes, which
-name the RTL by a path relative to the clone. The two `6_final.odb` files
-were not compared, and a second whole build remains to be run.
+detailed route while sign-off and CI runs went beside it. Up to that point
+its `2_floorplan.odb`, `3_place.odb`, `4_cts.odb` and `5_1_grt.odb` had
+the first build's sha256. The same clone's flow was then resumed with
+`python3 tools/flow.py imgpipe2 rvt --period 1000 --cores 5`, which kept
+its finished stages and ran the detailed route and the finish again
+(103.0 minutes of detailed route beside two entropy coder routes and a
+pass). Its `6_final.odb` has the first build's sha256:
+
+    5ac5261f8c4a84084d212628c284daebcb99b9e11608679a0ad509bf8d4a082a  build/imgpipe2/rvt/results/asap7/imgpipe2/base/6_final.odb
+
+Its `1_2_yosys.v` differs from the first build's only in the `src`
+attributes, which name the RTL by a path relative to the clone.
 
 ## Bound on the gain
 
