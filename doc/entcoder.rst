@@ -636,8 +636,15 @@ write decode, and -60.26 ps with LVT, on the lookup. Routing therefore
 cost about 58 ps more than the estimate after the tree showed. At the rate
 of 0.78 ps per ps, a routed slack of +5% needs a period of about 690 ps,
 and the full block's core period was set there (CORE_PERIOD in the flow
-settings and the constraints' default), with both configurations run again
-before its baseline is frozen. The
+settings and the constraints' default).
+
+At 690 ps the routed worst setup slack at SS is -22.54 ps with RVT, on 27
+endpoints of the lookup, and -3.42 ps with LVT. That is 16.5 and 56.8 ps
+better than at 600 ps, against the 70 ps forecast, because the stock power
+recovery at global route spends the added slack down to about +1 ps on its
+estimates before routing. The RVT result, at -3.3% of the period, is the
+block's baseline. A longer period would be spent in the same way, so it
+would not bring the routed slack nearer +5%. The
 reduced block's 330 ps is still the planned figure.
 
 Cell estimate
@@ -966,7 +973,8 @@ the same for entcoder_reduced) on commit 1d9e0ff, whose testbench and vectors
 are those of commit 08fa521. The design check passed 14 of 14 items on each
 block. The bench check passed 13 of 13 items on the full block at the 600 ps
 core period and 14 of 14 on the reduced one at 330 ps, and every run printed
-BENCH PASS. The counts are those that each run prints before it passes.
+BENCH PASS. On commit 28dec95, at the full block's 690 ps, the design check
+passed 14 of 14 items and the bench check 13 of 13. The counts are those that each run prints before it passes.
 Frames delivered include the one-beat frames that fill the pipeline in
 +test=commit, which the model does not number, and only the frames that the
 model fixes are compared word by word.

@@ -153,35 +153,35 @@ hour per pass (known issue 1) and the second release.
 ## Second release
 
 The second release is to meet every bar on two blocks that pwrec has not
-been tuned on. Both are written and pass their benches in signoff. Drop 2
-of the pipeline has a frozen baseline. The entropy coder's first routed
-run missed its setup forecast, so its baseline is not frozen yet (known
-issue 23). No pass has run on either, so the bars are open on both, and
-`pwrec --version` still gives 1.0.
+been tuned on. Both are written, pass their benches in signoff and have
+frozen baselines. No pass has been judged on either yet, so the bars are
+open on both, and `pwrec --version` still gives 1.0.
 
 | block | drop 2 of imgpipe (`runs/imgpipe2_baseline.md`) |
 |---|---|
 | design | three filter stages of 5x5, 5x5 and 6x5 taps, 13 SRAM line buffers |
 | bench | signoff design 14 of 14 and bench 12 of 12 (drop 1 unchanged) |
-| baseline | RVT of two configurations, 54,176 cells, 60.9% of the core, 1000 ps |
+| baseline | RVT of two configurations, 54,176 cells, 60.9% of the core, 1000 ps, frozen at commit `f7c6f0e` |
 | setup and hold | -5.02 ps at SS on a bus read path (known issue 19); hold +16.87 ps at FF |
 | CORE leakage at TT | 55.90 uW (SRAMs 1,675.7 uW) |
 | grid, lvs, ir | pass |
 | other checks | placement, routing, parasitics, power, equiv, size and drc pass; electrical 260 / 53 / 54 slew pins; crossings and structure fail (known issue 20) |
 | flow time | 156.6 minutes on five cores, beside other runs |
-| passes | none yet |
+| second build | same `6_final.odb` sha256 from a second clean clone |
+| bound on the gain | one Vt step saves at most 77.6% of pwrec's 69.76 uW |
+| passes | the first is running |
 
 | block | entcoder (`runs/entcoder_baseline.md`) |
 |---|---|
 | design | canonical Huffman coder of 256 symbols, codes up to 12 bits, 32-bit packer, table of flip-flops, no SRAM |
-| bench | signoff design 14 of 14 and bench 13 of 13; the reduced block's smoke run in `make unit` |
-| stock run | RVT and LVT at 600 ps, 33,975 cells (RVT), 63.4% of the core |
-| setup and hold | -38.99 ps at SS, 58 endpoints (RVT; LVT -60.26 ps); hold +16.86 ps at FF |
-| CORE leakage at TT | 54.99 uW (RVT; LVT 75.01) |
+| bench | signoff design 14 of 14 and bench 13 of 13 at 690 ps; the reduced block's smoke run in `make unit` |
+| baseline | RVT of two configurations, 33,851 cells, 63.3% of the core, 690 ps |
+| setup and hold | -22.54 ps at SS on 27 endpoints of the lookup (known issue 23); hold +14.40 ps at FF |
+| CORE leakage at TT | 53.95 uW (LVT 73.33) |
 | grid, lvs, ir | pass |
-| other checks | placement, routing, parasitics, power, equiv, structure, size and drc pass; electrical 99 / 0 / 30 slew pins and one capacitance pin; crossings fails on the FIFO path behind the clock mux's select, as on drop 2 (known issue 20) |
-| flow time | 150.0 minutes on five cores, beside other runs |
-| baseline | not frozen: a run at about 690 ps comes first |
+| other checks | placement, routing, parasitics, power, equiv, structure, size and drc pass; electrical 78 / 17 / 26 slew pins; crossings fails on the FIFO path behind the clock mux's select, as on drop 2 (known issue 20) |
+| flow time | 133.1 minutes on five cores, beside other runs |
+| second build | running |
 | passes | none yet |
 
 ## Known issues
@@ -338,10 +338,12 @@ built, or a weakness found on the way, with its reason.
    `.ci/run` was not run.
 14. **The second release is not built.** The pipeline's second drop and
    the entropy coder are written, pass their benches and have frozen
-   baselines, but no pwrec pass has run on either, so none of the bars is
-   shown on them. Of the release's findings, a single delivered change
-   list from the start, a converging relaxation and CI under twenty
-   minutes are open (known issues 3, 6 and 12).
+   baselines, but no pwrec pass on either has been judged, so none of the
+   bars is shown on them. Of the release's findings, a converging
+   relaxation and CI under twenty minutes are open (known issues 3 and 12).
+   Every pass now writes one delivered list from the start, which has been
+   replayed on the reduced block's review cases but not at full size
+   (known issue 6).
 15. **A full-size pass needs about 25 GB.** The engine's process keeps
    about 9 GB through the routes, the five timers take about 7.5 GB while
    they run, and the ECO route of imgpipe peaked at 14 to 16 GB. Beside the
@@ -393,12 +395,15 @@ built, or a weakness found on the way, with its reason.
    because no run sends enough lines under the reset kernel. Drop 2's
    bench sends ten lines in its pixel-reset run and catches it. Drop 1's
    vectors stay frozen.
-23. **The entropy coder has no baseline yet.** Its period of 600 ps came
-   from two runs to the clock tree, which forecast +19 ps after routing.
-   The routed RVT result has -38.99 ps at SS on 58 endpoints (the table's
-   write decode), inside the 10% band but far from the aim of +5%, and the
-   LVT one -60.26 ps, just outside it (`runs/entcoder_baseline.md`). Both
-   configurations are to run again at about 690 ps before the freeze.
+23. **The entropy coder's baseline misses setup.** At the first period of
+   600 ps the routed RVT result missed by 38.99 ps. At 690 ps it misses by
+   22.54 ps at SS on 27 endpoints of the lookup (LVT by 3.42 ps, leaking
+   36% more), inside the 10% band. The stock power recovery at global route
+   spends the slack that a longer period gives, down to about +1 ps on its
+   estimates, and routing costs about 23 ps after it, so no period brings
+   the routed slack to the aim of +5% with RECOVER_POWER on
+   (`runs/entcoder_baseline.md`). A pass is held to no worse WNS and TNS
+   and no newly failing endpoint.
 24. **The entropy coder is larger than the requirements' 25,000 cells.**
    Synthesis gives 35,549 cells and the routed block 33,975, against the
    plan's estimate of 23,600, because the kit has no mux cell and no
@@ -408,9 +413,7 @@ built, or a weakness found on the way, with its reason.
    changes the design to fit a count. The bench leaves two hand-made faults
    uncaught and the plan's FIFO rate formula overstates the reduced block's
    margin (the entropy coder specification, section Verification).
-25. **Neither new block has been built twice.** Drop 2's second clean-clone
-   build matched the first through global route, database for database,
-   and was then stopped by the out-of-memory killer in its detailed route
-   beside sign-off and CI runs. The coder's second build was stopped to
-   free memory. The `6_final.odb` digests of two builds are not compared
-   for either block.
+25. **The entropy coder has not been built twice yet.** Drop 2's second
+   clean-clone build, resumed after the out-of-memory killer had stopped its
+   detailed route, gave the frozen `6_final.odb` exactly. The coder's second
+   build at 690 ps is running, and its digest is not yet compared.

@@ -1,92 +1,146 @@
-# entcoder stock flow at 600 ps
+# entcoder stock flow baseline
 
 The entropy coder (`blocks/entcoder`, top `entcoder`) went through the stock
-ORFS flow for asap7 in two configurations at a core period of 600 ps, side
+ORFS flow for asap7 in two configurations at a core period of 690 ps, side
 by side with five cores each and other runs beside them, from a clean clone
-of commit `08fa521`. Both had all three Vts allowed, CORNERS slow and fast,
+of commit `28dec95`. Both had all three Vts allowed, CORNERS slow and fast,
 a hold margin of 15 ps, every repair step on and RECOVER_POWER at 100, at a
 CORE_UTILIZATION of 62. They differ only in the primary Vt. `make entcoder`
-rebuilds them. The period came from two runs to the clock tree (section
-Timing of the entcoder specification), which forecast about +19 ps after
-routing.
+rebuilds them.
 
-The routed result missed that forecast by about 58 ps, so this run does
-not give the baseline. The block is not frozen, and no pwrec pass has run
-on it.
+The baseline is the RVT configuration. Both lie inside the 10% band, and
+RVT leaks 26% less than LVT. No pwrec pass had run on the block when this
+record was committed.
 
 ## Configurations
 
 Figures are from signoff 1.6d in fresh processes (`signoff run
 signoff/entcoder.toml -D BASE=lvt|rvt`); the leakage is the CORE-class sum
-of signoff's `power/instances.tsv` under the bench's workload.
+of signoff's `power/instances.tsv` under the bench's workload
+(`tools/signoff_leakage.py`).
 
 | configuration | std cells | std-cell area (um2) | setup WS SS (ps) | setup failing endpoints | TNS (ps) | hold WS FF (ps) | TT CORE leakage (uW) | slew pins SS / TT / FF |
 |---|---|---|---|---|---|---|---|---|
-| lvt | 33,867 | 4,790.8 | -60.26 | 17 | -704.5 | +17.42 | 75.01 | 126 / 62 / 76 |
-| rvt | 33,975 | 4,804.2 | -38.99 | 58 | -482.4 | +16.86 | 54.99 | 99 / 0 / 30 |
+| lvt | 33,736 | 4,772.0 | -3.42 | 2 | -5.97 | +17.27 | 73.33 | 84 / 20 / 26 |
+| rvt | 33,851 | 4,792.7 | -22.54 | 27 | -269.3 | +14.40 | 53.95 | 78 / 17 / 26 |
 
-Both are hold-clean in both modes. The RVT result lies inside the 10% band
-(-6.5% of the period) and the LVT result just outside it (-10.04%), and
-neither comes near the aim of +5%. The worst RVT path is the table's write
-decode in the builder, where a NAND2x1 drives nine enables with a 174 ps
-slew:
+Cells by flavor in the RVT result are 25,081 RVT, 3,362 LVT and 5,408 SLVT,
+beside 37,554 tap, end-cap, fill and decap cells. The cells cover 63.3% of
+the core (4,792.7 of 7,629.1 um2). No pin breaks a capacitance limit, and
+neither Liberty nor the constraints limit fanout.
 
-    fail setup/func/SS: -0.038991 ns (at least 0), u_build.entry_index[7]$_DFF_P_/Q to u_build.entries[2007]$_DFFE_PP_/D; 58 of 6047 endpoints miss, by 0.4824 ns in all
-         9    8.2331    0.1742    0.2127    0.7092 ^ _50180_/Y (NAND2x1_ASAP7_75t_R)
+## Period
 
-The worst LVT path is the lookup, `u_in_slice.out_data[2]` to
-`lookup_code[0]`. The review of the plan had found both the builder's
-count path and the lookup undercounted. The probe after the tree at 560 ps
-read -11.9 ps, from which +19 ps was forecast at 600 ps, so routing took
-about 58 ps more than the tree's estimate showed.
+The period was first set at 600 ps from two runs to the clock tree. That
+routed run missed setup by 38.99 ps (RVT, 58 endpoints of the table's write
+decode) and 60.26 ps (LVT, on the lookup), so the period was raised by the
+58 ps that routing had cost beyond the tree's forecast, at the probes' rate
+of 0.78 ps of slack per ps of period, to 690 ps (the entropy coder
+specification, section Timing).
 
-The stock power recovery ran for 2,703 s in the global-route stage (RVT)
-and ended at the close of its candidate list with 3,346 instances resized.
-The post-tree repair inserted 67 hold buffers and the global-route stage
-one more; the database holds 68.
+At 690 ps the routed slack rose by 16.5 ps (RVT) and 56.8 ps (LVT), not by
+the 70 ps forecast. The stock power recovery at global route spends the
+setup slack that the longer period gives. It ran down to +0.88 ps on its
+global-route estimates, and routing then cost the RVT result 23 ps. A
+longer period would be spent in the same way, so the routed slack cannot
+be brought to +5% with RECOVER_POWER on. The RVT result lies at -3.3% of
+the period, inside the band of 10%.
 
-## Sign-off of the RVT result
+| scenario | setup WS (ps) | hold WS (ps) |
+|---|---|---|
+| func SS | -22.54 | +29.87 |
+| func TT | +87.06 | +19.12 |
+| func FF | +126.24 | +14.40 |
+| test SS | -22.54 | +29.87 |
+| test TT | +87.06 | +19.12 |
+| test FF | +126.24 | +14.40 |
 
-| check | RVT at 600 ps |
+The TT and FF setup figures are those of the output ports (out_rst_n to
+out_valid), which the port budget binds. The worst SS path is the lookup,
+in which the input slice's symbol register drives the 256:1 code mux
+through two buffers with fanouts of 23 and 82:
+
+    fail setup/func/SS: -0.022537 ns (at least 0), u_in_slice.out_data[1]$_DFFE_PP_/Q to lookup_code[8]$_DFFE_PP_/D; 27 of 6047 endpoints miss, by 0.2693 ns in all
+        82   54.7885    0.0891    0.0581    0.4929 v place2690/Y (BUFx6f_ASAP7_75t_L)
+
+The LVT result's two failing endpoints are on the same lookup
+(`u_in_slice.out_data[0]` to `lookup_len[1]`).
+
+## Why the stock power recovery stopped
+
+`repair_timing -recover_power 100` ran in the global-route stage for 1,627 s,
+resized 3,406 instances and left the estimated worst setup slack at +0.883
+ps (the log is in ps). Its last hundred iterations still resized 80 cells,
+so it did not stop on 500 rejected moves in a row but at the close of its
+candidate list:
+
+    6100 |     -0.1% |     3402 |    0.883 | u_fifo.store[2][5]$_DFFE_PP_/D
+    [INFO RSZ-0141] Resized 3406 instances.
+
+It times on global-route estimates, and nothing repairs after it, so what
+it leaves goes to the router as it is.
+
+## Hold buffers
+
+The repair after the tree inserted 70 hold buffers and the global-route
+stage 4 more. The database holds 74.
+
+## Sign-off of the baseline
+
+| check | RVT at 690 ps |
 |---|---|
-| slack | fail: setup -38.99 ps at SS in both modes; hold passes |
-| electrical | fail: 99 / 0 / 30 slew pins over at SS / TT / FF, one capacitance pin at FF (95.4 fF against 92.2) |
+| slack | fail: setup -22.54 ps at SS in both modes on 27 endpoints (inside the 10% band); hold passes |
+| electrical | fail: 78 / 17 / 26 slew pins over at SS / TT / FF; capacitance passes |
 | clocks, sdc, constrained, exceptions, corners, parasitics | pass |
-| placement | pass (4 of 4), cells fill 63.4% of the core |
+| placement | pass (4 of 4), cells fill 63.3% of the core |
 | routing | pass (4 of 4), 0 router violations |
 | antenna | N/A: the kit has no antenna rules |
-| grid, lvs, ir | pass (7 of 7, 7 of 7, 2 of 2) |
-| power | pass (23.93 mW under the workload) |
-| equiv, structure, size | pass (35,549 cells after synthesis, against 25,000 planned and the check's limit of 1.5 times that) |
+| grid, lvs, ir | pass (7 of 7, 7 of 7, 2 of 2); IR drop 0.48% on VDD and VSS |
+| power | pass (21.43 mW under the workload) |
+| equiv, structure, size | pass (31,914 cells without buffers and ties, against 25,000 planned and the check's limit of 37,500) |
 | frozen | N/A: nothing is frozen |
 | crossings | fail: the FIFO's words reach the output slice through logic behind the clock mux's select, which the check takes as a possible glitch, as on both imgpipe drops |
-| drc | pass (3 of 3) on 36 of the die's 81 windows, with 14,423 unjudged markers in 11 rules that stock blocks break (LVT: 14,246 in 12 rules) |
+| drc | pass (3 of 3) on 36 of the die's 81 windows, with 14,341 unjudged markers in 10 rules that stock blocks break |
+| design, bench | pass (14 of 14, 13 of 13) at 690 ps on commit `28dec95` |
 
-The flow's final report ran its IR-drop analysis with every VDD and VSS
-shape connected.
+The LVT configuration went through the same checks but grid, lvs, ir,
+drc, design and bench, with the same outcomes and its own figures above.
+Those six were not run on it, since it is not the baseline.
 
-## Flow time
+## Flow time and reproducibility
 
 | stage | RVT elapsed (min) | CPU (min) | peak (GB) |
 |---|---|---|---|
-| synthesis | 2.2 | 2.1 | 0.8 |
-| floorplan, taps, grid | 1.6 | 1.7 | 0.9 |
-| placement | 6.9 | 9.7 | 1.3 |
-| clock tree and hold repair | 2.7 | 4.5 | 1.4 |
-| global route, repair, power recovery | 57.9 | 93.9 | 1.7 |
-| detailed route | 75.9 | 271.8 | 10.6 |
-| fill, final report, GDS | 2.6 | 3.0 | 1.9 |
-| whole flow | 150.0 | | |
+| synthesis | 1.6 | 1.6 | 0.8 |
+| floorplan, taps, grid | 1.8 | 1.8 | 0.9 |
+| placement | 6.8 | 9.1 | 1.3 |
+| clock tree and hold repair | 2.7 | 3.8 | 1.4 |
+| global route, repair, power recovery | 46.4 | 82.8 | 1.6 |
+| detailed route | 70.1 | 253.5 | 9.5 |
+| fill, final report, GDS | 2.7 | 3.1 | 1.9 |
+| whole flow | 133.1 | | |
 
-The LVT flow took 147.2 minutes. The sha256 of the RVT `6_final.odb` is
-`fa808969261e6ae69fa8546e364a1c212fb5d4e61d8cf31e402575ad24b4a059`. A
-second build from another clean clone was started and then stopped to
-free memory for the routes beside it, so no second digest exists.
+The LVT flow took 133.2 minutes. The sha256 of the RVT `6_final.odb` is
 
-## Next
+    73fc90c725d35cdec84f5b62586d4dc631bb2970246ce1528e2dba60aa39df52
 
-The routed slack lay 58 ps below the forecast from the tree at 560 ps,
-so a routed run at a longer period is needed before the freeze. With the
-probes' rate of 0.78 ps of slack for each ps of period, +5% needs about
-690 ps. The plan's Timing section and the constraints' default then
-change with it, and both configurations run again from a clean clone.
+A second build of the RVT configuration from another clean clone of the
+same commit was started beside the first and paused during its global
+route to free memory for the routes beside it. Its digest is not yet
+compared.
+
+## Bound on the gain
+
+The bound is taken, as on both imgpipe drops, from the first pass's export
+of the baseline with `tools/bound.py`, and is added here once that pass
+has run.
+
+## First run at 600 ps
+
+The run at 600 ps, from a clean clone of commit `08fa521`, gave RVT 33,975
+cells at 63.4% of the core, setup -38.99 ps at SS on 58 endpoints, hold
++16.86 ps, CORE leakage 54.99 uW and slew 99 / 0 / 30 pins, and LVT -60.26
+ps on 17 endpoints and 75.01 uW. Its stock recovery resized 3,346
+instances in 2,703 s. Every other sign-off check had the outcome that the
+table above gives, with drc passing on 36 of 81 windows. Its databases were
+replaced by the run at 690 ps.
