@@ -175,14 +175,15 @@ open on both, and `pwrec --version` still gives 1.0.
 |---|---|
 | design | canonical Huffman coder of 256 symbols, codes up to 12 bits, 32-bit packer, table of flip-flops, no SRAM |
 | bench | signoff design 14 of 14 and bench 13 of 13 at 690 ps; the reduced block's smoke run in `make unit` |
-| baseline | RVT of two configurations, 33,851 cells, 63.3% of the core, 690 ps |
+| baseline | RVT of two configurations, 33,851 cells, 63.3% of the core, 690 ps, frozen at commit `04fd919` |
 | setup and hold | -22.54 ps at SS on 27 endpoints of the lookup (known issue 23); hold +14.40 ps at FF |
 | CORE leakage at TT | 53.95 uW (LVT 73.33) |
 | grid, lvs, ir | pass |
 | other checks | placement, routing, parasitics, power, equiv, structure, size and drc pass; electrical 78 / 17 / 26 slew pins; crossings fails on the FIFO path behind the clock mux's select, as on drop 2 (known issue 20) |
 | flow time | 133.1 minutes on five cores, beside other runs |
 | second build | running |
-| passes | none yet |
+| bound on the gain | one Vt step saves at most 79.5% of pwrec's 59.52 uW |
+| passes | the first is running |
 
 ## Known issues
 

@@ -131,9 +131,16 @@ compared.
 
 ## Bound on the gain
 
-The bound is taken, as on both imgpipe drops, from the first pass's export
-of the baseline with `tools/bound.py`, and is added here once that pass
-has run.
+`tools/bound.py blocks/entcoder/pwrec/full.toml` on the export of the
+first pass (commit `04fd919`), which reads the frozen baseline unchanged:
+
+    bound: standard-cell leakage 59.517 uW over CORE cells
+    bound: 8377 of 8770 low-Vt cells have slack for one Vt step (guard 7.0 ps)
+    bound: they hold 52.515 uW (88.2%); one step saves at most 47.302 uW (79.5%) against the 15% bar
+
+The leakage here is pwrec's own at default activity, against signoff's
+53.95 uW under the bench's workload. Shared slack is ignored, so the figure
+bounds the gain from above and forecasts nothing.
 
 ## First run at 600 ps
 
