@@ -584,6 +584,17 @@ The five timer processes take about 3 GB each. The router takes about
 The empty-list reference route belongs to the baseline and is not part of
 any pass.
 
+Nothing reads the start's judgement before the first routed round is
+compared, and nothing reads the Vt-only list's replay and judgement before
+the delivery is chosen. With ``overlap_judgements = true`` the pass runs
+the start's judgement beside the export and the optimization, and the
+Vt-only list's replay and judgement beside the routed rounds. The change
+lists and the results do not change, but six more OpenSTA processes share
+the machine with the timers, and a replay and six more with the router. At
+48,000 cells each of them takes about as much memory as a timer, so the
+setting is meant for small blocks such as the one that CI runs, and the
+default is off.
+
 Configuration
 -------------
 
@@ -601,6 +612,7 @@ other environment variables are expanded. An unknown key is an error.
    dont_use = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"]
    dont_touch = []                 # instance patterns added to the database and SDC flags
    threads = 14
+   overlap_judgements = false      # judge the start and the Vt-only list beside other steps
 
    [guard_band_ps]
    slow = 7.0

@@ -104,6 +104,12 @@ The whole format is given in the specification, section
        OpenSTA processes per mode (slow and fast) and one at the typical
        corner, five for two modes, and each gets an equal share of the
        threads.
+   * - ``overlap_judgements``
+     - false
+     - Runs the start's judgement beside the optimization and the Vt-only
+       list's replay and judgement beside the route. The results are the
+       same. It adds up to seven OpenROAD processes to the timers and the
+       router, so use it on small blocks only.
    * - ``guard_band_ps.slow``, ``.fast``
      - 7.0
      - Slack in ps that every accepted move must leave on each endpoint it

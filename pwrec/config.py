@@ -17,7 +17,7 @@ class ConfigError(Exception):
 ROLES = ("slow", "typical", "fast")
 
 TOP_KEYS = {"name", "database", "work", "rc_rules", "set_rc", "dont_use", "dont_touch",
-            "threads", "guard_band_ps", "mode", "corner", "optimize", "route"}
+            "threads", "overlap_judgements", "guard_band_ps", "mode", "corner", "optimize", "route"}
 MODE_KEYS = {"name", "sdc", "vars"}
 CORNER_KEYS = {"name", "role", "liberty", "macro_liberty"}
 OPTIMIZE_KEYS = {"max_iterations", "timer_update_every", "touched_net_price_pw", "max_touched_nets",
@@ -74,6 +74,7 @@ class Config:
     corners: list
     optimize: Optimize = field(default_factory=Optimize)
     route: Route = field(default_factory=Route)
+    overlap_judgements: bool = False
 
     def corner(self, role):
         for corner in self.corners:
@@ -216,7 +217,10 @@ def _load(path):
         corners=corners,
         optimize=Optimize(**optimize),
         route=Route(**route),
+        overlap_judgements=data.get("overlap_judgements", False),
     )
+    if not isinstance(config.overlap_judgements, bool):
+        raise ConfigError(f"{path}: overlap_judgements must be true or false")
     if config.route.max_rounds not in (1, 2):
         raise ConfigError(f"{path}: route.max_rounds must be 1 or 2")
     if config.optimize.timer_update_every < 1:

@@ -5,6 +5,7 @@ import hashlib
 import json
 import shutil
 import subprocess
+import threading
 import time
 from pathlib import Path
 
@@ -145,6 +146,9 @@ def check(config, changes_path=None):
                 raise InputError(str(error)) from None
             except ReplayError as error:
                 raise InputError(f"{changes_path}: {error}") from None
+
+    # hand the parsed library on, so that a pass reads the Liberty files once
+    facts["library"] = library
     return facts
 
 
@@ -202,8 +206,11 @@ def _baseline(config, work, clock):
     return base / "judge", digest
 
 
-def optimize_step(config, work, clock, macros=()):
-    """Extract, export, optimize; write the change lists and reasons."""
+def optimize_step(config, work, clock, macros=(), library=None):
+    """Extract, export, optimize; write the change lists and reasons.
+
+    library is the one that the input check parsed, or None to load it here.
+    """
     from pwrec.design import Design
     from pwrec.engine import optimize
     from pwrec.reasons import write_reasons
@@ -214,7 +221,10 @@ def optimize_step(config, work, clock, macros=()):
     with clock.step("extraction"):
         spef_path = extract_spef(config, work / "start.spef", work / "logs")
     with clock.step("library"):
-        library = _library(config, cache_dir=work / "cache", macros=macros)
+        if library is None:
+            library = _library(config, cache_dir=work / "cache", macros=macros)
+        else:
+            library.mark_macros(macros)
 
     rebuilt_net = (config.optimize.rebuilt_net_late, config.optimize.rebuilt_net_early)
     with TimerPool(config, spef_path, work / "timers", rebuilt_net=rebuilt_net) as pool:
@@ -301,7 +311,8 @@ def run_optimize(config):
     work = config.work
     work.mkdir(parents=True, exist_ok=True)
     clock = Clock()
-    _, _, result, counts = optimize_step(config, work, clock, macros=facts.get("macros", ()))
+    _, _, result, counts = optimize_step(config, work, clock, macros=facts.get("macros", ()),
+                                         library=facts.get("library"))
     # a pass's own record in the same folder is left alone
     _record(work, {"command": "optimize", "edits": counts, "steps": clock.steps,
                    "wall_seconds": clock.total(), "stats": _plain({key: value for key, value in result.stats.items() if key != "removal_neighbours"})},
@@ -1151,23 +1162,75 @@ def vt_closure(config, result_dir, comparison, work, clock, library, base_judge=
 
 # Whole pass
 
+class Beside:
+    """Steps that run in threads beside the pass, each joined where its result is first needed."""
+
+    def __init__(self):
+        self.threads = []
+
+    def start(self, name, function, *args):
+        outcome = {}
+
+        def target():
+            try:
+                outcome["value"] = function(*args)
+            except BaseException as error:
+                outcome["error"] = error
+
+        thread = threading.Thread(target=target, name=name, daemon=True)
+        thread.start()
+        self.threads.append(thread)
+
+        def join():
+            thread.join()
+            if "error" in outcome:
+                raise outcome["error"]
+            return outcome["value"]
+        return join
+
+    def close(self):
+        # wait for every step, so that none leaves its OpenROAD processes behind a failed pass
+        for thread in self.threads:
+            thread.join()
+
+
 def run_pass(config, log=None):
     facts = check(config)
     work = config.work
     work.mkdir(parents=True, exist_ok=True)
     if log is not None:
         log.open(work / "pass.log")
+    beside = Beside()
+    try:
+        return _pass_steps(config, work, facts, beside)
+    finally:
+        beside.close()
+
+
+def _pass_steps(config, work, facts, beside):
     clock = Clock()
     figures = {"command": "run", "version": __version__, "design": config.name, "start": str(config.database),
                "guard_band_ps": config.guard_band_ps,
                "touched_net_price_pw": config.optimize.touched_net_price_pw,
-               "max_touched_nets": config.optimize.max_touched_nets}
+               "max_touched_nets": config.optimize.max_touched_nets,
+               "overlap_judgements": config.overlap_judgements}
 
-    base_judge, digest = _baseline(config, work, clock)
+    # The start's judgement is first read after the optimization and the
+    # Vt-only list's after the routed rounds, so with overlap_judgements
+    # each runs in a thread beside the steps before that.
+    if config.overlap_judgements:
+        baseline = beside.start("baseline judgement", _baseline, config, work, clock)
+        digest = sha256_file(config.database)
+    else:
+        base_judge, digest = _baseline(config, work, clock)
     route_reference = work / "null" / "route.json"
     figures["start_sha256"] = digest
 
-    changes_path, vt_path, result, counts = optimize_step(config, work, clock, macros=facts.get("macros", ()))
+    changes_path, vt_path, result, counts = optimize_step(config, work, clock, macros=facts.get("macros", ()),
+                                                          library=facts.get("library"))
+    if config.overlap_judgements:
+        vt_only = beside.start("vt-only replay", _vt_only, config, work, clock, vt_path)
+        base_judge, _ = baseline()
     figures["edits"] = counts
     figures["stats"] = _plain({key: value for key, value in result.stats.items()
                                if key != "removal_neighbours"})
@@ -1236,12 +1299,7 @@ def run_pass(config, log=None):
             delivered, comparison = closed
 
     # Vt-only list on the start layout, which keeps every wire, judged every pass
-    vt_dir = work / "vt_only"
-    if vt_dir.exists():
-        shutil.rmtree(vt_dir)
-    with clock.step("vt-only replay"):
-        _replay(vt_path, config.database, vt_dir, config)
-        _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
+    vt_dir = vt_only() if config.overlap_judgements else _vt_only(config, work, clock, vt_path)
     vt_comparison = _compare(base_judge, vt_dir / "judge", route_reference, config.dont_touch)
     _keep_comparison(vt_comparison, vt_dir)
     figures["vt_only"] = _bar_summary(vt_comparison)
@@ -1270,6 +1328,17 @@ def run_pass(config, log=None):
     progress(f"pass done in {figures['wall_seconds'] / 60:.1f} min, delivered {delivered.name}, "
              f"bars {'met' if figures['met'] else 'missed'}, list {DELIVERED_CHANGES}")
     return figures
+
+
+def _vt_only(config, work, clock, vt_path):
+    """Replay the Vt-only list on the start and judge it; return its folder."""
+    vt_dir = work / "vt_only"
+    if vt_dir.exists():
+        shutil.rmtree(vt_dir)
+    with clock.step("vt-only replay"):
+        _replay(vt_path, config.database, vt_dir, config)
+        _judge(vt_dir / "result.odb", vt_dir / "result.spef", config, vt_dir / "judge")
+    return vt_dir
 
 
 DELIVERED_CHANGES = "delivered_changes.txt"

@@ -30,6 +30,7 @@ def test_valid_configuration_loads(cases):
     assert config.optimize.touched_net_price_pw == 100.0
     assert config.optimize.max_touched_nets == 500
     assert config.route.max_rounds == 2
+    assert config.overlap_judgements is False
     assert config.scenarios() == ["func_slow", "func_fast", "test_slow", "test_fast"]
 
     # three flavors at each corner, and the SRAM view at every corner
@@ -81,3 +82,14 @@ def test_mode_without_constraints_is_refused(cases):
     with pytest.raises(ConfigError) as error:
         load(cases / "mode_no_sdc.toml")
     assert "needs name and sdc" in str(error.value)
+
+
+def test_overlap_judgements_takes_true_or_false(cases):
+    text = (cases / "good.toml").read_text().replace("threads = 2", "threads = 2\noverlap_judgements = true")
+    (cases / "overlap.toml").write_text(text)
+    assert load(cases / "overlap.toml").overlap_judgements is True
+
+    (cases / "overlap_word.toml").write_text(text.replace("overlap_judgements = true", 'overlap_judgements = "yes"'))
+    with pytest.raises(ConfigError) as error:
+        load(cases / "overlap_word.toml")
+    assert "overlap_judgements must be true or false" in str(error.value)

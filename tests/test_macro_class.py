@@ -142,6 +142,14 @@ def test_lef_class_alone_makes_a_macro(tmp_path, monkeypatch):
     for inst in ("u_ram", "u_bias", "u_pad"):
         assert engine.book.policy[engine.design.inst_index[inst]] == "macro", inst
 
+    # a pass hands the check's own parsed library to the engine, unmarked until then
+    handed = facts["library"]
+    assert sorted(handed.cells) == sorted(library.cells)
+    assert not any(handed.cell(master).is_macro for master in ("bias_gen", "pad_io", "tall_buf"))
+    handed.mark_macros(facts["macros"])
+    assert all(handed.cell(master).is_macro and handed.candidates(master) == [] for master in GOOD_MACROS)
+    assert handed.candidates("fakeram_buf_x4") == library.candidates("fakeram_buf_x4")
+
 
 def test_memory_group_on_core_master_stops_check(tmp_path):
     message = refused(tmp_path / "case", "core_memory.lef", {"u_tag": "tagmem_x1"})
