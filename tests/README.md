@@ -15,7 +15,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 
 | File | Covers |
 |---|---|
-| `test_config.py` | A valid configuration loads, with the brace pattern of the specification's example. An unknown key, a missing or repeated corner role, a Liberty pattern that matches nothing and an unset variable each raise ConfigError naming the file, and nothing is written. |
+| `test_config.py` | A valid configuration loads, with the brace pattern of the specification's example. An unknown key, a missing or repeated corner role, a Liberty pattern that matches nothing and an unset variable each raise ConfigError naming the file, and nothing is written. `overlap_judgements` is off unless set, and takes only true or false. |
 | `test_changes.py` | Round trip of a change list, header first with the start SHA-256, the empty list, and refusal with file and line of a bad header, a wrong SHA-256, three fields, an unknown kind, a repeated instance, a removal before a swap and an edit before the header. |
 | `test_library.py` | Families of sizes and flavors of one function, candidates no wider than the start cell and never dont-use, equal width across flavors, leakage order SLVT over LVT over RVT, and fakeram7_256x32 as a macro of 128.9 uW that is never a candidate. |
 | `test_leakage_bar.py` | Finding 1. Two tiny databases (three inverters, then the same with tie, tap, decap, filler and SRAM instances) are judged in OpenROAD. The standard-cell sum counts CORE instances only, the SRAM leakage is reported beside it, and `compare` judges the bar without the SRAM. |
@@ -27,7 +27,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_ledger.py` | Finding 7. Path P at +6 ps through A and B, where each Vt step costs about 4 ps. Exactly one step is taken, and the refusal of the other names P, its mode, corner and slack. |
 | `test_hold_multiplier.py` | Finding 8. A BUFx2_L that misses hold by 2 ps moves to a higher Vt under the relaxation, never to SLVT. |
 | `test_reasons.py` | Every considered cell left unchanged has a reason row from the specification's list, with the policy reasons (dont_touch, clock, port, macro, fixed) on the matching cells and the refusing endpoint on a timing reason. |
-| `test_macro_class.py` | A master is a macro by its LEF class or a memory group in Liberty, never by its name. Small databases linked from the case's own LEF export each master's class, site and height. A memory from another generator (class BLOCK, with a memory group), an analog block, a pad and a logic block ten rows high are macros, and a CORE buffer named `fakeram_buf_x4` is an ordinary cell with candidates. `pwrec check` exits with code 2, names the master and both statements and writes nothing for a memory group on a CORE master, for a BLOCK master on a row site or one row high that Liberty describes as a buffer, also when it has no instance, and for a BLOCK master with no Liberty cell. |
+| `test_macro_class.py` | A master is a macro by its LEF class or a memory group in Liberty, never by its name. Small databases linked from the case's own LEF export each master's class, site and height. A memory from another generator (class BLOCK, with a memory group), an analog block, a pad and a logic block ten rows high are macros, and a CORE buffer named `fakeram_buf_x4` is an ordinary cell with candidates. `pwrec check` exits with code 2, names the master and both statements and writes nothing for a memory group on a CORE master, for a BLOCK master on a row site or one row high that Liberty describes as a buffer, also when it has no instance, and for a BLOCK master with no Liberty cell. The input check hands its parsed library on unmarked, and marking the check's macros in it gives the engine the same candidates as a library loaded afresh. |
 | `test_design.py` | The export folders load, and a `nets.tsv` without its `dont_touch` column is refused. |
 | `test_routing_cost.py` | Review case 12. A downsizing that saves less than the price of the nets it touches is refused with the reason `price`, a Vt change pays nothing, and the cap on touched nets holds. |
 | `test_correlation.py` | Timer correlation. A slower arc under another clock's worst arrival still reaches the endpoint's slack, an inverter's critical fall edge takes the fall delay change and its own setup time, a removed buffer's driver sees the joined net's effective capacitance, well below its total on a resistive wire, and a chain of three hold buffers removed in one trial gives the driver the same effective load and the far registers the same arrivals and slews as three removals committed one at a time. The driver waveform on a joined net's pi model reproduces OpenSTA's effective capacitance, driver slew, far-sink slew and wire delay as its report_dcalc gave them for a BUFx6f_L on imgpipe, and the far flops of the removal case take the joined waveform's slew, not the sum of the two nets' slew degradations. |
@@ -52,6 +52,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_timer_apply.py` | The timers' apply and revert of a change list, on a database built from a netlist of eight ASAP7 cells. Every timer takes the Vt change, the downsizing and the removal, the buffer's sinks join its input net with both wires, and reverting the list gives back the start export exactly. The back-out's one-edit lists revert alone, the removal putting the buffer back between the nets it joined. |
 | `test_conditional_arcs.py` | The MAJx2 has three conditional arcs from each input, one for each state of the other two. For every candidate, corner, arc and input edge the engine's late delay and slew are those of the slowest conditional arc and its early ones those of the fastest, as OpenSTA takes them. |
 | `test_price_unit.py` | The price unit of the multipliers is the leakage that one step down saves per ps of delay that it costs a movable cell, taken from the slow tables, and lies within the figures of the case's own cells (equal to it with one movable cell). |
+| `test_beside.py` | Steps run beside a pass. A step's value comes back where it is joined, its error is raised there, and closing waits for a step that nothing joined. |
 
 The inputs are in `tests/cases`:
 
