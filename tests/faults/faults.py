@@ -4,13 +4,18 @@
 """Draw faults into copies of the tool and the constraints, and check that each is caught.
 
   faults.py draw --seed N --count K [--only FILE ...]   add K rows a target file to table.tsv
-  faults.py run [--only ID ...] [--jobs J]              plant each row in a fresh copy and run its check
+  faults.py run [--only ID ...] [--jobs J] [--layout-ready FILE]
+                                                        plant each row in a fresh copy and run its check
 
 A row's line is found by its text, nearest the line where it was drawn. A
 row leaves the table only when that text is gone from the file or the
 planted copy does not build, and its status then says why. A row is caught
 when its check fails on the planted copy; the check must pass on a clean
 copy first. A row that no check catches stays in as a listed miss.
+
+Rows whose check reads the routed reduced block run after the others. With
+--layout-ready they wait until FILE exists, so that the rest can run beside
+the stock flow that builds the block.
 """
 
 import argparse
@@ -55,6 +60,10 @@ TARGETS = {
     "blocks/imgpipe/sdc/imgpipe.sdc":
         "signoff run signoff/imgpipe_reduced.toml --only sdc,exceptions,constrained --out build/faults/signoff",
 }
+# checks that read the routed reduced block from the build folder
+LAYOUT_TARGETS = ("pwrec/tcl/check.tcl", "blocks/imgpipe/sdc/imgpipe.sdc")
+LAYOUT_WAIT_SECONDS = 3600
+
 SCOPES = {
     "pwrec/engine.py": ("recover", "_best_revert", "previous_step"),
 }
@@ -236,11 +245,15 @@ def copy_tree(target):
     shutil.copytree(ROOT, target, ignore=ignore, symlinks=True)
 
     # the signoff and check rows read the routed reduced block from the build folder
-    build = target / "build"
-    build.mkdir()
+    (target / "build").mkdir()
+    link_layout(target)
+
+
+def link_layout(target):
     source = ROOT / "build" / "imgpipe_reduced"
-    if source.exists():
-        (build / "imgpipe_reduced").symlink_to(source.resolve())
+    link = target / "build" / "imgpipe_reduced"
+    if source.exists() and not link.is_symlink():
+        link.symlink_to(source.resolve())
 
 
 def locate(path, row):
@@ -306,7 +319,19 @@ def try_row(row, work):
         shutil.rmtree(copy, ignore_errors=True)
 
 
-def run(only, jobs):
+def wait_for(path):
+    """True once path exists, False after LAYOUT_WAIT_SECONDS."""
+    deadline = time.monotonic() + LAYOUT_WAIT_SECONDS
+    if not path.exists():
+        print(f"faults: waiting for {path} before the rows on the routed block", flush=True)
+    while not path.exists():
+        if time.monotonic() > deadline:
+            return False
+        time.sleep(5)
+    return True
+
+
+def run(only, jobs, layout_ready=None):
     rows = read_table()
     if not rows:
         print("faults: table.tsv has no rows")
@@ -327,37 +352,48 @@ def run(only, jobs):
     for row in active:
         row["check"] = TARGETS[row["file"]]
 
-    # each check passes on a clean copy first
+    # rows without the layout first, then the rows that read the routed block
+    caught, missed, listed, left = [], [], [], []
     clean = work / "clean"
     copy_tree(clean)
-    for command in sorted({row["check"] for row in active}):
-        status, seconds = run_check(clean, command, work / "clean.log")
-        if status != 0:
-            print(f"faults: FAIL, the check fails on a clean copy: {command} (see {work / 'clean.log'})")
-            return 1
-        print(f"faults: clean copy passes {' '.join(command.split()[:4])} ... in {seconds:.0f} s", flush=True)
-    shutil.rmtree(clean, ignore_errors=True)
+    for needs_layout in (False, True):
+        rows_now = [row for row in active if (row["file"] in LAYOUT_TARGETS) == needs_layout]
+        if not rows_now:
+            continue
+        if needs_layout:
+            if layout_ready and not wait_for(Path(layout_ready)):
+                print(f"faults: FAIL, {layout_ready} did not appear within {LAYOUT_WAIT_SECONDS} s")
+                return 1
+            link_layout(clean)
 
-    caught, missed, listed, left = [], [], [], []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {pool.submit(try_row, row, work): row for row in active}
-        for future in concurrent.futures.as_completed(futures):
-            row = futures[future]
-            verdict, seconds, note = future.result()
-            where = f"{row['id']} {row['file']}:{row['line']} {row['operator']}"
-            if verdict == "left":
-                row["status"] = note
-                left.append(row)
-                print(f"faults: {where}: {note}; the row leaves the table", flush=True)
-            elif verdict == "caught":
-                caught.append(row)
-                print(f"faults: {where}: caught at {note} ({seconds:.0f} s)", flush=True)
-            elif row["status"].startswith("listed miss"):
-                listed.append(row)
-                print(f"faults: {where}: missed at {note}, {row['status']} ({seconds:.0f} s)", flush=True)
-            else:
-                missed.append(row)
-                print(f"faults: {where}: MISSED at {note} ({seconds:.0f} s)", flush=True)
+        # each check passes on a clean copy first
+        for command in sorted({row["check"] for row in rows_now}):
+            status, seconds = run_check(clean, command, work / "clean.log")
+            if status != 0:
+                print(f"faults: FAIL, the check fails on a clean copy: {command} (see {work / 'clean.log'})")
+                return 1
+            print(f"faults: clean copy passes {' '.join(command.split()[:4])} ... in {seconds:.0f} s", flush=True)
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+            futures = {pool.submit(try_row, row, work): row for row in rows_now}
+            for future in concurrent.futures.as_completed(futures):
+                row = futures[future]
+                verdict, seconds, note = future.result()
+                where = f"{row['id']} {row['file']}:{row['line']} {row['operator']}"
+                if verdict == "left":
+                    row["status"] = note
+                    left.append(row)
+                    print(f"faults: {where}: {note}; the row leaves the table", flush=True)
+                elif verdict == "caught":
+                    caught.append(row)
+                    print(f"faults: {where}: caught at {note} ({seconds:.0f} s)", flush=True)
+                elif row["status"].startswith("listed miss"):
+                    listed.append(row)
+                    print(f"faults: {where}: missed at {note}, {row['status']} ({seconds:.0f} s)", flush=True)
+                else:
+                    missed.append(row)
+                    print(f"faults: {where}: MISSED at {note} ({seconds:.0f} s)", flush=True)
+    shutil.rmtree(clean, ignore_errors=True)
 
     # a row that left keeps its reason in the table
     if left:
@@ -386,10 +422,11 @@ def main():
     command = commands.add_parser("run")
     command.add_argument("--only", nargs="*")
     command.add_argument("--jobs", type=int, default=3)
+    command.add_argument("--layout-ready", help="file whose existence means that the routed reduced block is built")
     args = parser.parse_args()
     if args.command == "draw":
         return draw(args.seed, args.count, args.only)
-    return run(args.only, args.jobs)
+    return run(args.only, args.jobs, args.layout_ready)
 
 
 if __name__ == "__main__":
