@@ -18,21 +18,26 @@ test: unit
 unit:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model blocks/entcoder/model blocks/entcoder/tb
 
-# CI: the unit and model tests that need no layout beside the reduced
-# block's stock flow, then the tests on its routed database, the planted
-# faults, the timer correlation and one pass side by side. The correlation
-# writes into a folder of its own and shares only the library cache, whose
-# files are replaced whole.
+# CI: the unit and model tests and the planted faults that need no layout
+# beside the reduced block's stock flow, then the tests on its routed
+# database, the faults that read it, the timer correlation and one pass side
+# by side. The faults wait for build/layout.ready, which is written once the
+# flow has passed. The correlation writes into a folder of its own and
+# shares only the library cache, whose files are replaced whole. The flow
+# and the pass set CI's time, so the jobs beside them run at a lower
+# priority and take only the cores that those two leave.
 ci:
 	mkdir -p build
-	$(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
+	rm -f build/layout.ready
+	nice -n 10 $(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
+	nice -n 10 $(PYTHON) tests/faults/faults.py run --jobs 1 --layout-ready build/layout.ready > build/faults.log 2>&1 & faults=$$!; \
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CI_CORES); flow=$$?; \
 	wait $$unit; unit=$$?; tail -3 build/unit.log; \
-	test $$unit -eq 0 || { cat build/unit.log; echo "ci: unit tests failed"; exit 1; }; \
-	test $$flow -eq 0
-	PWREC_TEST_THREADS=4 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
-	$(MAKE) --no-print-directory faults FAULT_JOBS=1 > build/faults.log 2>&1 & faults=$$!; \
-	$(MAKE) --no-print-directory reduced-correlation > build/correlation.log 2>&1 & correlation=$$!; \
+	test $$unit -eq 0 || { cat build/unit.log; kill $$faults; echo "ci: unit tests failed"; exit 1; }; \
+	test $$flow -eq 0 || { kill $$faults; exit 1; }; \
+	touch build/layout.ready; \
+	PWREC_TEST_THREADS=4 nice -n 10 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory reduced-correlation > build/correlation.log 2>&1 & correlation=$$!; \
 	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
 	wait $$correlation; correlation=$$?; cat build/correlation.log; \
 	wait $$routed; routed=$$?; cat build/unit_routed.log; \
@@ -42,7 +47,8 @@ ci:
 	test $$pass -eq 0 || { echo "ci: the reduced pass failed"; exit 1; }; \
 	test $$faults -eq 0 || { echo "ci: a planted fault was missed"; exit 1; }
 
-# tests that judge or replay the reduced block's routed database
+# tests that judge or replay the reduced block's routed database, each file
+# in its own process beside the others
 UNIT_ROUTED = tests/test_judge_signoff.py tests/test_dont_touch_nets.py tests/test_check_changes.py \
   tests/test_failing_endpoints.py
 
@@ -51,21 +57,30 @@ unit-early:
 	  $(UNIT_ROUTED:%=--ignore=%)
 
 unit-routed:
-	$(PYTHON) -m pytest -q -p no:cacheprovider $(UNIT_ROUTED)
+	mkdir -p build/unit_routed
+	pids=; for test in $(UNIT_ROUTED); do \
+	  $(PYTHON) -m pytest -q -p no:cacheprovider $$test > build/unit_routed/$$(basename $$test .py).log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for test in $(UNIT_ROUTED); do echo "unit-routed: $$test"; cat build/unit_routed/$$(basename $$test .py).log; done; \
+	exit $$status
 
 # The empty change list's route runs beside the pass, which waits for it
 # only to compare its first round with the start. The pass checks its
 # inputs first and exits 1 when a bar is missed; the gate then decides, and
-# only the leakage cut may be a listed miss.
+# only the leakage cut may be a listed miss. Sign-off's equiv and frozen
+# checks run beside the gate.
 reduced-pass:
 	$(PYTHON) tools/null_route.py $(REDUCED_CONFIG) --threads 4 & null=$$!; \
 	$(PYTHON) -m pwrec run $(REDUCED_CONFIG) & pass=$$!; \
 	wait $$null || { echo "reduced-pass: the empty change list's route failed"; kill $$pass; exit 1; }; \
 	wait $$pass; status=$$?; test $$status -le 1
-	$(PYTHON) tools/pass_summary.py $(REDUCED_PASS) --gate --allow-miss "standard-cell leakage" \
-	  --start-def $(REDUCED_FLOW)/6_final.def
 	signoff run signoff/imgpipe_reduced.toml -D ODB=$(REDUCED_PASS)/result.odb --only equiv,frozen \
-	  --out build/signoff/imgpipe_reduced_pass
+	  --out build/signoff/imgpipe_reduced_pass > build/signoff_pass.log 2>&1 & signoff=$$!; \
+	$(PYTHON) tools/pass_summary.py $(REDUCED_PASS) --gate --allow-miss "standard-cell leakage" \
+	  --start-def $(REDUCED_FLOW)/6_final.def; gate=$$?; \
+	wait $$signoff; signoff=$$?; cat build/signoff_pass.log; \
+	test $$gate -eq 0 && test $$signoff -eq 0
 
 # The engine's slack against OpenSTA's on a probe list; a check off by more
 # than the tolerance (exit 1) is reported and listed, a crash fails CI.
