@@ -7,9 +7,9 @@ illegal or over-budget result. Findings 1 to 10 came from the review, and
 findings 11 to 13 were found afterwards by reading the plan again. The plan
 was fixed for all of them, and the fixes are set out in the pwrec
 specification, sections Method, Bars, Guard band and Pass time and memory.
-Findings 14 to 30 were found later, on the reduced block, in the full-size
-passes, by the timer correlation, by the planted faults or by reading what
-had been built. Each names where it was found.
+Findings 14 to 31 were found later, on the reduced block, in the full-size
+passes, by the timer correlation, by the planted faults, by reading what
+had been built or by timing CI. Each names where it was found.
 
 A finding is high when a pass could deliver a result that breaks a bar or a
 requirement, and medium when it wastes a pass or leaves a bar unshown. A
@@ -400,6 +400,28 @@ cover marked open has not landed yet.
        delivered masters and removals and meet every bar when judged again
        (run record Routed review cases on imgpipe_reduced, section Delivered
        lists).
+   * - 31
+     - Found after the review, by timing CI step by step. CI on the reduced
+       block missed its twenty minutes, and its critical path was the stock
+       flow followed by the pass. On four loaded CPUs the pass spent 81 s
+       judging the start and 38 s replaying and judging the Vt-only list,
+       one after another with the optimization and the route, although
+       nothing reads either until round 1 is judged. It also parsed the
+       Liberty files in Python twice (52 s for the second time), and the
+       routed tests, one after another in one process, took 598 s, so a
+       faster pass would have waited for them.
+     - medium
+     - ``overlap_judgements`` runs the start's judgement beside the export
+       and optimization and the Vt-only list's beside the route. It is on
+       for the reduced block only, because at full size it would add six
+       OpenSTA processes to the timers' and the router's memory. The input
+       check hands its parsed library to the engine. CI runs the routed
+       test files side by side, the faults that need no layout beside the
+       flow and the jobs beside the flow and the pass at a lower priority.
+     - ``tests/test_beside.py`` and ``tests/test_config.py``. The reduced
+       pass with and without the setting gave the same change lists and
+       bars in 842 s against 1,128 s, and the CI rehearsals (run record
+       imgpipe_reduced pass, section Critical path).
 
 entcoder plan
 -------------

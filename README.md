@@ -28,14 +28,15 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the unit and model tests that need no layout beside the reduced
-image pipeline's stock ORFS flow, then, side by side, the tests that judge
-or replay the routed block, the timer correlation on it (in
-`build/pwrec/imgpipe_reduced_correlate`), one whole `pwrec run` pass,
-which prints its bar table, and the faults listed in
-`tests/faults/table.tsv`.
-`.ci/run` installs numpy and pytest first. The flow takes every core of
-the machine and the pass twelve threads. CI
+It runs the unit and model tests and the planted faults that need no
+layout beside the reduced image pipeline's stock ORFS flow. Once the flow
+has passed, four processes run the tests that judge or replay the routed
+block side by side, beside the faults that read the block (the fault table
+is `tests/faults/table.tsv`), the timer correlation on it (in
+`build/pwrec/imgpipe_reduced_correlate`) and one whole `pwrec run` pass,
+which prints its bar table. `.ci/run` installs numpy and pytest first. The
+flow takes every core of the machine and the pass twelve threads, and the
+jobs beside them run at a lower priority. CI
 fails on a crash, bad input, a failing test, a correlation that cannot run,
 a planted fault that no check catches and that is not listed as a miss, and
 on any bar of the reduced pass except the leakage cut, which may be missed

@@ -275,14 +275,100 @@ library cache. The pass stays the longest job. A warm library cache saved
 only 7 s in the engine's load (15 s against 22 s), so it is not built ahead
 of the pass.
 
-Nothing else in the pass can go without changing what it does or what CI
-checks. The baseline judgement and the Vt-only replay could run beside the
-optimization and the route, for about 1.5 minutes, but at full size they
-would add their timers to the engine's and the router's memory (known
-issue 15). The flow (17.3 minutes in run 14) and the pass (12.9) keep CI
-near 30 minutes on this machine, which is an estimate, since CI has not
-been run on these commits. Run 14's flow on 15 cores took as long as these
-four-core runs, which was not looked into further.
+The baseline judgement and the Vt-only replay could run beside the
+optimization and the route, but at full size they would add their
+processes to the engine's and the router's memory (known issue 15). The
+section Critical path below measures that and the other cuts again and
+makes them for the reduced block only. Run 14's flow on 15 cores took as
+long as these four-core runs, which was not looked into further.
+
+## Critical path
+
+Every job of CI was timed again at commit `29dd12b`, whose CI code main's
+`dbeba73` kept, on a clean build of the reduced block. Each job ran alone,
+one after another, under `taskset -c 0-3`, while stock flows of the entropy
+coder and of drop 2 and a full-size pass on drop 2 held the machine at a
+load average of 15 to 32. Elapsed times are therefore inflated, and the
+CPU seconds, from `/usr/bin/time`, are the firmer figure. The flow wrote
+the same `6_final.odb` as before (`7d5c01d1...`).
+
+| job | beside it in CI | elapsed (s) | CPU (s) |
+|---|---|---|---|
+| stock flow, 18 steps | unit tests | 1,092 | 2,209 |
+| unit and model tests without layout | flow | 157 | 202 |
+| pass with the empty list's route, gate, equiv and frozen | the four below | 1,128 | 3,643 |
+| routed tests, one process: judge and sign-off, dont-touch replay, change-list check, failing endpoints | pass | 598 (107, 390, 62, 39) | 1,722 |
+| planted faults, one job | pass | 349 | 606 |
+| timer correlation | pass | 55 | 123 |
+
+CI's critical path is the flow followed by the pass, and everything else
+waited beside one of them. Of the flow's 2,209 CPU seconds, 1,231 went to
+the detailed route (388 s elapsed) and 401 to the global route with its
+repair and power recovery (198 s). The other 16 steps took 470 s, mostly
+on one core. Each of the 14 OpenROAD steps among them first reads the 32
+Liberty files of both corners, which took 18 s (18 CPU seconds) in an
+OpenROAD run of its own on the same CPUs, so about 250 s of the 470 is
+library reading. Those steps shape the start database and were left as
+the stock flow has them.
+
+Inside the pass, each step waited for the one before:
+
+| step | at `29dd12b` (s) | with the cuts (s) |
+|---|---|---|
+| input check, with the Liberty files read in Python | about 26 | 26 |
+| baseline judgement, own extraction and six OpenSTA processes | 81 | beside (82) |
+| extraction | 23 | 17 |
+| Liberty files read in Python again for the engine | 52 | 0 |
+| timers loading | 54 | 60 |
+| export | 17 | 11 |
+| optimization (relaxation 117 s, recovery 43, buffers 42, sweep 48) | 264 | 266 |
+| OpenSTA checks and sweep | 25 | 16 |
+| route of round 1 | 442 | 360 |
+| judgement of round 1 | 26 | 24 |
+| comparisons, guard band and delivery | 29 | 28 |
+| Vt-only replay and judgement | 38 | beside (70) |
+| pass after the input check (`pass.json`) | 1,052 | 782 |
+| gate, then equiv and frozen | about 50 | 34, side by side |
+| `make reduced-pass` | 1,128 | 842 |
+
+The input check's time was taken from the timestamped log of the second
+run. The clock of `pass.json` starts after it, and the gate follows the
+pass, so the first run's figures for both are what is left of the whole.
+The start's judgement is first read after round 1 is judged, and the
+Vt-only list's when the delivery is chosen, so the pass had been waiting
+for neither. The engine parsed the same Liberty files that the input check
+had just parsed, because only the engine's copy went through the cache,
+and a clean checkout has no cache. The route of round 1 varies with the
+load on the four CPUs, which the empty list's route shares until it ends.
+
+The cuts, none of which changes what a check judges:
+
+- `overlap_judgements = true` in `blocks/imgpipe/pwrec/reduced.toml` runs
+  the start's judgement beside the extraction, export and optimization,
+  and the Vt-only list's replay and judgement beside the route (pwrec
+  specification, section Pass time and memory). The default stays off for
+  the full-size blocks.
+- The input check hands its parsed library to the engine, so a pass reads
+  the Liberty files in Python once.
+- The four routed test files run side by side, each in its own process
+  (`make unit-routed`), in 403 s on four loaded CPUs against 598 s one
+  after another, so that the faster pass does not wait for them.
+- The 20 planted faults without layout run beside the flow, and only F07
+  and F19, which read the routed block, wait for it (`faults.py run
+  --layout-ready`). On four loaded CPUs the first part took 225 s and the
+  second 150 s, with 22 rows caught as before.
+- Sign-off's equiv and frozen rows run beside the gate.
+- The jobs beside the flow and the pass run at `nice -n 10`, so that the
+  flow and the pass keep the cores that they can use.
+
+The change list, the Vt-only list, the delivered list and the 43 bars of
+round 1 were the same, line for line, with the cuts as without them, and
+the pass delivered round 1 at 3.203 uW (42.63%) again.
+
+`optimize.workers` was tried as well. With four workers on four CPUs the
+recovery took 46.8 s and the sweep 48.3 s, against 44.3 s and 42.1 s with
+one, for the same change list, because each forked worker's trial travels
+back through a pipe. The reduced configuration keeps one worker.
 
 ## Gate on a bad input
 
