@@ -372,7 +372,10 @@ Every output lies under the work folder.
      - The folder whose database is ``result.odb``, and whether it meets
        every bar.
    * - ``steps``, ``wall_seconds``
-     - Seconds per step, and the whole pass.
+     - Seconds per step, and the whole pass from after the input check.
+   * - ``overlap_judgements``
+     - Whether the two judgements ran beside other steps. If so, their
+       steps overlap others, and the steps add up to more than the whole.
 
 The per-step times let you see where a slow pass spent its time. The budget
 of each step at 48,000 cells is in the specification, section
