@@ -23,21 +23,19 @@ unit:
 # database, the faults that read it, the timer correlation and one pass side
 # by side. The faults wait for build/layout.ready, which is written once the
 # flow has passed. The correlation writes into a folder of its own and
-# shares only the library cache, whose files are replaced whole. The flow
-# and the pass set CI's time, so the jobs beside them run at a lower
-# priority and take only the cores that those two leave.
+# shares only the library cache, whose files are replaced whole.
 ci:
 	mkdir -p build
 	rm -f build/layout.ready
-	nice -n 10 $(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
-	nice -n 10 $(PYTHON) tests/faults/faults.py run --jobs 1 --layout-ready build/layout.ready > build/faults.log 2>&1 & faults=$$!; \
+	$(MAKE) --no-print-directory unit-early > build/unit.log 2>&1 & unit=$$!; \
+	$(PYTHON) tests/faults/faults.py run --jobs 1 --layout-ready build/layout.ready > build/faults.log 2>&1 & faults=$$!; \
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CI_CORES); flow=$$?; \
 	wait $$unit; unit=$$?; tail -3 build/unit.log; \
 	test $$unit -eq 0 || { cat build/unit.log; kill $$faults; echo "ci: unit tests failed"; exit 1; }; \
 	test $$flow -eq 0 || { kill $$faults; exit 1; }; \
 	touch build/layout.ready; \
-	PWREC_TEST_THREADS=4 nice -n 10 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory reduced-correlation > build/correlation.log 2>&1 & correlation=$$!; \
+	PWREC_TEST_THREADS=4 $(MAKE) --no-print-directory unit-routed > build/unit_routed.log 2>&1 & routed=$$!; \
+	$(MAKE) --no-print-directory reduced-correlation > build/correlation.log 2>&1 & correlation=$$!; \
 	$(MAKE) --no-print-directory reduced-pass; pass=$$?; \
 	wait $$correlation; correlation=$$?; cat build/correlation.log; \
 	wait $$routed; routed=$$?; cat build/unit_routed.log; \
