@@ -416,12 +416,14 @@ cover marked open has not landed yet.
        for the reduced block only, because at full size it would add six
        OpenSTA processes to the timers' and the router's memory. The input
        check hands its parsed library to the engine. CI runs the routed
-       test files side by side, the faults that need no layout beside the
-       flow and the jobs beside the flow and the pass at a lower priority.
+       test files side by side and the faults that need no layout beside
+       the flow.
      - ``tests/test_beside.py`` and ``tests/test_config.py``. The reduced
        pass with and without the setting gave the same change lists and
-       bars in 842 s against 1,128 s, and the CI rehearsals (run record
-       imgpipe_reduced pass, section Critical path).
+       bars in 842 s against 1,128 s on four loaded CPUs. Two CI rehearsals
+       on a loaded machine took 31.0 and 31.8 minutes, the first failing
+       on time-outs at a lower priority, so twenty minutes is not shown
+       (run record imgpipe_reduced pass, section Critical path).
 
 entcoder plan
 -------------

@@ -302,30 +302,32 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-12. **CI misses its aim of twenty minutes on the current machine.** Run 11, from a
-   clean clone of commit `b7d611c` beside a full-size pass's engine, took
-   16.4 minutes: 9.1 in the reduced block's flow and 6.6 in the pass, which
-   routes once. Runs 9 and 10 took 18.4 and 18.6 minutes, and runs 6 to 8
-   of earlier code, whose pass routed twice, 19.5 to 23.6
-   (`runs/imgpipe_reduced.md`). A busier machine moves the time by several
-   minutes. Runs 12 and 13, on a slower machine beside the stock flow's
-   rebuild of the full-size baseline, took 28.4 and 27.5 minutes, and run
-   14 of commit `75de4b4`, alone on that machine, 31.0 minutes: 17.3 in the
-   reduced block's flow and 12.9 in the pass. Every step of the flow up to
-   its final report shapes the start database, and about a quarter of the
-   flow goes to each OpenROAD step's reading of the Liberty files. Only the
-   GDS merge, which nothing in CI reads, was left out (8 s), and the pass
-   now routes its first round beside the empty change list's route instead
-   of waiting for it (a 60 s wait on four cores). The pass's optimization
-   and its replays, each of which routes the whole die again, set the rest,
-   so CI is expected at about 30 minutes on that machine
-   (`runs/imgpipe_reduced.md`, section Where CI's time goes). Run 15, from a
-   clean clone of commit `3e8ba31` with an empty HOME, passed in 43.2
-   minutes beside three stock-flow routes and two other runs: 22.3 in the
-   flow, the reduced cut 42.63%, 306 early tests, 13 routed tests, and 22
-   of the fault table's rows caught. No CI run has been timed on an idle
-   machine since run 14, and no run has come under twenty minutes on this
-   machine.
+12. **CI misses its aim of twenty minutes on the current machine.** Run 11,
+   from a clean clone of commit `b7d611c` on the earlier machine, took 16.4
+   minutes, and runs 12 to 15 on the current one took 27.5 to 43.2, run 14
+   with nothing else running 31.0 (`runs/imgpipe_reduced.md`, section CI
+   time). Timed job by job at commit `29dd12b` on four CPUs beside other
+   runs, CI's critical path is the stock flow (1,092 s, 2,209 CPU seconds)
+   followed by the pass with its gate and sign-off rows (1,128 s), and every
+   other job waits beside one of them. The flow's steps shape the start
+   database and stay as they are. The pass now judges the start beside its
+   optimization and the Vt-only list beside its route
+   (`overlap_judgements`, on for the reduced block only), and reads the
+   Liberty files in Python once. CI runs the four routed test files side
+   by side and the faults that need no layout beside the flow. On the same
+   four CPUs the pass with its gate and sign-off rows then took 842 s, 286 s
+   less, with the same change lists and bars, and the routed tests 403 s
+   against 598. Two rehearsals from clean clones with an empty HOME ran
+   beside full-size passes, stock routes and sign-off runs at load averages
+   up to 63 and 45. The first, of commit `4e412d1`, ran the side jobs at a
+   lower priority, and two change-list checks passed their 300 s time-out,
+   so it failed after 31.0 minutes. The second, of commit `73f6a4c` at
+   normal priority, passed in 31.8 minutes: 15.4 in the flow and 16.4 in
+   the pass with its gate, with the reduced cut at 42.63%, 358 early tests,
+   13 routed tests and 22 fault rows caught (`runs/imgpipe_reduced.md`,
+   section Critical path). No run has come under twenty minutes on this
+   machine, and none has been timed on it idle with the cuts, so the gain
+   on an idle machine is not shown by a run.
 13. **Planted faults.** The fault table holds 25 rows, and `make faults
    FAULT_JOBS=2` on commit `acb0f3b` caught 22 of them in 3.4 minutes.
    F01, F11 and F15 stand as equivalent, so no row is a listed miss.

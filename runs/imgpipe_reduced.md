@@ -157,6 +157,7 @@ left the input check to the pass.
 | 12 | `41f7fb5` | beside the stock full-size flow on seven cores | 14.0 | 13.4 | 28.4 min |
 | 13 | `deccf3a` | beside the stock full-size flow on seven cores | 14.7 | 11.8 | 27.5 min |
 | 14 | `75de4b4` | 2 to 7, nothing else running | 17.3 | 12.9 | 31.0 min |
+| 15 | `3e8ba31` | beside three stock-flow routes and two other runs | 22.3 | 19.5 | 43.2 min |
 
 Runs 12 to 14 ran on a slower machine (15 cores, Xeon at 2.00 GHz),
 runs 12 and 13 beside the stock flow's rebuild of the full-size baseline
@@ -358,8 +359,6 @@ The cuts, none of which changes what a check judges:
   --layout-ready`). On four loaded CPUs the first part took 225 s and the
   second 150 s, with 22 rows caught as before.
 - Sign-off's equiv and frozen rows run beside the gate.
-- The jobs beside the flow and the pass run at `nice -n 10`, so that the
-  flow and the pass keep the cores that they can use.
 
 The change list, the Vt-only list, the delivered list and the 43 bars of
 round 1 were the same, line for line, with the cuts as without them, and
@@ -367,8 +366,61 @@ the pass delivered round 1 at 3.203 uW (42.63%) again.
 
 `optimize.workers` was tried as well. With four workers on four CPUs the
 recovery took 46.8 s and the sweep 48.3 s, against 44.3 s and 42.1 s with
-one, for the same change list, because each forked worker's trial travels
-back through a pipe. The reduced configuration keeps one worker.
+one, for the same change list. The reduced configuration keeps one worker.
+
+### Rehearsals
+
+CI was rehearsed twice on the cuts, each time with `.ci/run` in a fresh
+clone and an empty HOME. The load averages are those sampled once a minute
+during the run.
+
+| commit | beside it | load average | flow (min) | pass (min) | whole CI |
+|---|---|---|---|---|---|
+| `4e412d1` | drop 2's stock detailed route and full-size pass, another flow's global route, and from the 13th minute two sign-off runs of the entropy coder, with up to 30 GB in swap | 9 to 63 | 12.4 | 14.9 | failed after 31.0 min |
+| `73f6a4c` | full-size passes on drop 2 and the entropy coder, a full-size optimization of imgpipe, another pass's timers, the entropy coder's stock route and a sign-off DRC | 6 to 45 | 15.4 | 15.2 | passed in 31.8 min |
+
+The first rehearsal ran the jobs beside the flow and the pass at `nice -n
+10`. The pass, its gate and its sign-off rows were done 1,703 s after the
+start, but with the load at 45 to 63 the routed tests at the lower priority
+took until 1,861 s: the dont-touch replay 1,108 s and the judgement test
+786 s, and both cases of `tests/test_check_changes.py` passed the 300 s
+time-out of their `pwrec check`, whose replay check took 120 s to read the
+database. CI failed with `ci: a test on the routed reduced block failed`.
+Commit `73f6a4c` runs every job at normal priority again, and the time-out
+was left as it is.
+
+The second rehearsal passed. Its pass delivered round 1 at 3.203 uW
+(42.63%) with 21 of 436 edits reverted by the OpenSTA check, as before, and
+every bar met. 358 early tests passed, the 13 routed tests passed (the
+longest, the dont-touch replay, in 759 s, which ended before the pass), the
+correlation ran with 468 checks above the tolerance as in run 15, and 22
+fault rows were caught. The flow wrote the same `6_final.odb` again. After
+the flow, the pass with its gate and sign-off rows took 984 s and set the
+end of CI.
+
+| step of the second rehearsal | elapsed (s) |
+|---|---|
+| flow, beside the unit tests and the faults without layout | 929 |
+| input check | 33 |
+| extraction | 56 |
+| timers loading | 91 |
+| export | 25 |
+| optimization (relaxation 136 s) | 293 |
+| OpenSTA checks and sweep | 24 |
+| route of round 1 | 371 |
+| judgement, comparisons and delivery | 49 |
+| gate, equiv and frozen | 40 |
+| whole CI | 1,908 |
+
+No rehearsal came under twenty minutes, because the machine was loaded
+throughout. The flow alone took 12.4 and 15.4 minutes, no more than in runs
+12 to 15 on this machine (14.0 to 22.3), and the pass after it 15 to 16
+minutes. In the second rehearsal the flow's two global placements took 60
+and 62 s with 206 and 198 CPU seconds on 15 threads, against 29 and 42 s on
+four CPUs in the timing above, which was not looked into further. The cut
+of the critical path rests on the timing of the pass on four CPUs, 286 s
+for the same results, and no CI run has been timed on an idle machine with
+it.
 
 ## Gate on a bad input
 
