@@ -104,6 +104,12 @@ The whole format is given in the specification, section
        OpenSTA processes per mode (slow and fast) and one at the typical
        corner, five for two modes, and each gets an equal share of the
        threads.
+   * - ``overlap_judgements``
+     - false
+     - Runs the start's judgement beside the optimization and the Vt-only
+       list's replay and judgement beside the route. The results are the
+       same. It adds up to seven OpenROAD processes to the timers and the
+       router, so use it on small blocks only.
    * - ``guard_band_ps.slow``, ``.fast``
      - 7.0
      - Slack in ps that every accepted move must leave on each endpoint it
@@ -366,7 +372,10 @@ Every output lies under the work folder.
      - The folder whose database is ``result.odb``, and whether it meets
        every bar.
    * - ``steps``, ``wall_seconds``
-     - Seconds per step, and the whole pass.
+     - Seconds per step, and the whole pass from after the input check.
+   * - ``overlap_judgements``
+     - Whether the two judgements ran beside other steps. If so, their
+       steps overlap others, and the steps add up to more than the whole.
 
 The per-step times let you see where a slow pass spent its time. The budget
 of each step at 48,000 cells is in the specification, section
