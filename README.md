@@ -307,7 +307,9 @@ built, or a weakness found on the way, with its reason.
    from a clean clone of commit `b7d611c` on the earlier machine, took 16.4
    minutes, and runs 12 to 15 on the current one took 27.5 to 43.2, run 14
    with nothing else running 31.0 (`runs/imgpipe_reduced.md`, section CI
-   time). Timed job by job at commit `29dd12b` on four CPUs beside other
+   time). CI of commit `4b860c1` (the code of `3e8ba31`), run on this
+   machine from a clean checkout once nothing else was running, passed in
+   1,307 s (21.8 minutes). Timed job by job at commit `29dd12b` on four CPUs beside other
    runs, CI's critical path is the stock flow (1,092 s, 2,209 CPU seconds)
    followed by the pass with its gate and sign-off rows (1,128 s), and every
    other job waits beside one of them. The flow's steps shape the start
