@@ -184,7 +184,7 @@ open on both, and `pwrec --version` still gives 1.0.
 | flow time | 133.1 minutes on five cores, beside other runs |
 | second build | running |
 | bound on the gain | one Vt step saves at most 79.5% of pwrec's 59.52 uW |
-| passes | the first is running |
+| passes | a first pass from commit `04fd919` was stopped in its relaxation, at the 26th of 40 iterations, to free memory; its empty change list's route is kept (0 router violations) |
 
 ## Known issues
 
