@@ -182,7 +182,7 @@ open on both, and `pwrec --version` still gives 1.0.
 | grid, lvs, ir | pass |
 | other checks | placement, routing, parasitics, power, equiv, structure, size and drc pass; electrical 78 / 17 / 26 slew pins; crossings fails on the FIFO path behind the clock mux's select, as on drop 2 (known issue 20) |
 | flow time | 133.1 minutes on five cores, beside other runs |
-| second build | running |
+| second build | same `6_final.odb` sha256 from a second clean clone |
 | bound on the gain | one Vt step saves at most 79.5% of pwrec's 59.52 uW |
 | passes | a first pass from commit `04fd919` was stopped in its relaxation, at the 26th of 40 iterations, to free memory; its empty change list's route is kept (0 router violations) |
 
@@ -419,7 +419,3 @@ built, or a weakness found on the way, with its reason.
    changes the design to fit a count. The bench leaves two hand-made faults
    uncaught and the plan's FIFO rate formula overstates the reduced block's
    margin (the entropy coder specification, section Verification).
-25. **The entropy coder has not been built twice yet.** Drop 2's second
-   clean-clone build, resumed after the out-of-memory killer had stopped its
-   detailed route, gave the frozen `6_final.odb` exactly. The coder's second
-   build at 690 ps is running, and its digest is not yet compared.

@@ -124,10 +124,13 @@ The LVT flow took 133.2 minutes. The sha256 of the RVT `6_final.odb` is
 
     73fc90c725d35cdec84f5b62586d4dc631bb2970246ce1528e2dba60aa39df52
 
-A second build of the RVT configuration from another clean clone of the
-same commit was started beside the first and paused during its global
-route to free memory for the routes beside it. Its digest is not yet
-compared.
+A second build of the RVT configuration, `python3 tools/flow.py entcoder
+rvt --period 690 --cores 4` in another clean clone of the same commit, ran
+beside the first. It was paused twice with SIGSTOP, in its global route
+and in its detailed route, to free memory for the runs beside it, so its
+279.6 minutes say nothing of the flow's speed. Its `6_final.odb` has the
+first build's sha256, and its `1_2_yosys.v` differs only in the `src`
+attributes, which name the RTL by a path relative to the clone.
 
 ## Bound on the gain
 
