@@ -132,6 +132,15 @@ and in its detailed route, to free memory for the runs beside it, so its
 first build's sha256, and its `1_2_yosys.v` differs only in the `src`
 attributes, which name the RTL by a path relative to the clone.
 
+## Routing reference
+
+The empty change list's replay (`python3 tools/null_route.py
+blocks/entcoder/pwrec/full.toml`, from a clean clone of commit `04fd919`, beside the first
+pass) routed the whole die again from the start's guides in 37.6 minutes
+with 0 router violations, and its `route.json` carries the start's sha256.
+That count is the reference for the routing bar of every pass on this
+baseline. The rerouted layout's slack was not judged.
+
 ## Bound on the gain
 
 `tools/bound.py blocks/entcoder/pwrec/full.toml` on the export of the

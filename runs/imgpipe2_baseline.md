@@ -156,6 +156,15 @@ pass). Its `6_final.odb` has the first build's sha256:
 Its `1_2_yosys.v` differs from the first build's only in the `src`
 attributes, which name the RTL by a path relative to the clone.
 
+## Routing reference
+
+The empty change list's replay (`python3 tools/null_route.py
+blocks/imgpipe2/pwrec/full.toml`, from a clean clone of commit `29dd12b`, beside the first
+pass) routed the whole die again from the start's guides in 55.0 minutes
+with 0 router violations, and its `route.json` carries the start's sha256.
+That count is the reference for the routing bar of every pass on this
+baseline. The rerouted layout's slack was not judged.
+
 ## Bound on the gain
 
 `tools/bound.py blocks/imgpipe2/pwrec/full.toml` on the export of the first
