@@ -328,8 +328,12 @@ built, or a weakness found on the way, with its reason.
    normal priority, passed in 31.8 minutes: 15.4 in the flow and 16.4 in
    the pass with its gate, with the reduced cut at 42.63%, 358 early tests,
    13 routed tests and 22 fault rows caught (`runs/imgpipe_reduced.md`,
-   section Critical path). No run has come under twenty minutes on this
-   machine, and none has been timed on it idle with the cuts, so the gain
+   section Critical path). A rehearsal of commit `7c295cc`, with the
+   delivered-list tests added, passed in 39.3 minutes beside a full-size
+   pass's route, a stock-flow route and a full-size optimization: 16.9 in
+   the flow and 20.5 in the pass, with the reduced cut at 42.63%, 358 early
+   tests, 13 routed tests and 22 fault rows caught. No run has come under
+   twenty minutes on this machine, and none has been timed on it idle with the cuts, so the gain
    on an idle machine is not shown by a run.
 13. **Planted faults.** The fault table holds 25 rows, and `make faults
    FAULT_JOBS=2` on commit `acb0f3b` caught 22 of them in 3.4 minutes.
