@@ -343,6 +343,49 @@ constraint. A rising :math:`\mu_a` must reward a slower arc. With a plus
 sign, a hold cell that misses by 2 ps would be pushed toward SLVT as its
 multiplier grew, and hold would get worse.
 
+Relaxation record
+~~~~~~~~~~~~~~~~~
+
+Every ``optimize`` and ``run`` writes ``relax/iterations.tsv`` in the work
+folder, one row per relaxation iteration, so that you can see whether the
+relaxation has settled. Slacks are the engine's own, after the iteration's
+choices and before any timer update that follows it. The multiplier columns
+describe the multipliers that priced the iteration, in price units (the
+leakage that one step down saves per ps of delay that it costs a typical
+movable cell). A change column is the sum of the absolute changes since the
+previous iteration divided by the sum of the values, and reads ``-`` in the
+first row.
+
+================================== ============================================
+Column                             Meaning
+================================== ============================================
+``iteration``                      Iteration number, from 1.
+``swaps``                          Cells whose master the iteration changed.
+``vt_changes``, ``size_changes``   Of those, Vt changes and changes of size.
+``returned``                       Of those, cells that went back to the master
+                                   they had before the previous iteration.
+``below_floor``                    Ledger accounts below their floor.
+``leakage_pw``                     Engine TT leakage, macros included.
+``cell_leakage_pw``                The same, standard cells only.
+``worst_setup_ps``                 Worst setup slack at the slow corner.
+``worst_hold_ps``                  Worst hold slack at the fast corner.
+``SCENARIO_setup_wns_ps``,         Worst and total negative setup slack of each
+``SCENARIO_setup_tns_ps``          slow scenario.
+``SCENARIO_hold_wns_ps``,          Worst and total negative hold slack of each
+``SCENARIO_hold_tns_ps``           fast scenario.
+``setup_priced``, ``setup_sum``,   Setup multipliers above zero, their sum and
+``setup_max``                      the largest.
+``hold_priced``, ``hold_sum``,     The same for the hold multipliers.
+``hold_max``
+``multiplier_change``              Change of the endpoint multipliers.
+``weight_change``                  Change of the arc weights that priced the
+                                   cells.
+``seconds``                        Time of the iteration.
+``timer_update``                   1 if a timer update followed the iteration.
+``rebased_below_floor``,           Accounts below their floor and worst setup
+``rebased_worst_setup_ps``         slack on OpenSTA's timing after that update.
+================================== ============================================
+
 Routing cost
 ~~~~~~~~~~~~
 
@@ -660,6 +703,8 @@ Path                      Content
 ``changes.txt``           The change list.
 ``changes_vt.txt``        The Vt-only change list, closed on the start layout.
 ``reasons.tsv``           The reason record.
+``relax/iterations.tsv``  One row per relaxation iteration (section
+                          Relaxation record).
 ``round1/``, ``round2/``  Replayed database, DEF, SPEF and judgement of each round.
 ``vt_only/``              Replayed database and judgement of the Vt-only list,
                           when it is delivered.

@@ -249,11 +249,15 @@ class Session:
             self.book.refuse(inst, master, refusal)
         return accepted
 
-    def engine_leakage(self):
+    def engine_leakage(self, cells_only=False):
+        """Typical leakage of the current choices in pW; cells_only leaves the macros out."""
         removed = self.timer.removed
+        policy = self.book.policy
         total = 0.0
         for inst, master in enumerate(self.timer.masters):
             if inst in removed or inst in self.ignored:
+                continue
+            if cells_only and policy.get(inst) == "macro":
                 continue
             try:
                 total += self.leakage(master)
@@ -632,7 +636,8 @@ def optimize(config, design, lib, spef, pool=None, log=None):
     session = Session(design, lib, spef, settings, log)
     log = session.log
     stats = {"instances": len(design.inst_names), "movable": len(session.movable),
-             "leakage_before_pw": session.engine_leakage()}
+             "leakage_before_pw": session.engine_leakage(),
+             "cell_leakage_before_pw": session.engine_leakage(cells_only=True)}
     log(f"{len(session.movable)} of {len(design.inst_names)} cells can move, "
         f"engine leakage {stats['leakage_before_pw'] / 1e6:.4f} uW")
 
@@ -677,6 +682,7 @@ def optimize(config, design, lib, spef, pool=None, log=None):
     reasons = collect_reasons(session)
     stats["iterations"] = stats["relax"].get("iterations", 0)
     stats["leakage_after_pw"] = session.engine_leakage()
+    stats["cell_leakage_after_pw"] = session.engine_leakage(cells_only=True)
     stats["edits"] = {kind: sum(1 for e in edits if e.kind == kind) for kind in ("vt", "size", "remove")}
     stats["touched_nets"] = len(session.touched_nets)
     stats["predicted"] = session.timer.summary()

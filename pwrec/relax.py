@@ -99,6 +99,23 @@ class Multipliers:
                 shortfall = floor + 0.25 * self.window - timer.hold[k][pin]
                 values[pin] = max(0.0, values.get(pin, 0.0) + step * shortfall)
 
+    def snapshot(self):
+        table = {("setup", k): dict(values) for k, values in self.setup.items()}
+        table.update((("hold", k), dict(values)) for k, values in self.hold.items())
+        return table
+
+    def statistics(self, previous=None):
+        """Endpoint multipliers in price units: how many are priced, their sum and largest, and the change."""
+        unit = self.unit or 1.0
+        figures = {}
+        for check, table in (("setup", self.setup), ("hold", self.hold)):
+            values = [value for k in table for value in table[k].values()]
+            figures[f"{check}_priced"] = sum(1 for value in values if value > 0.0)
+            figures[f"{check}_sum"] = sum(values) / unit
+            figures[f"{check}_max"] = max(values, default=0.0) / unit
+        figures["multiplier_change"] = _relative_change(self.snapshot(), previous)
+        return figures
+
     def distribute(self):
         """Arc weights {inst: [late weight, early weight] per arc} and slew sensitivities.
 
@@ -186,6 +203,27 @@ class Multipliers:
         for pin, value in slope.items():
             entry = sense.setdefault(pin, [0.0, 0.0])
             entry[column] += value
+
+
+def _relative_change(now, before):
+    """Sum of absolute changes over the sum of the new values, of two {key: {item: value}} tables."""
+    if before is None:
+        return None
+    moved = total = 0.0
+    for key, values in now.items():
+        old = before.get(key, {})
+        for item, value in values.items():
+            moved += abs(value - old.get(item, 0.0))
+            total += abs(value)
+        for item, value in old.items():
+            if item not in values:
+                moved += abs(value)
+    return moved / total if total > 0.0 else (0.0 if moved == 0.0 else None)
+
+
+def _flat_weights(weights):
+    return {"arcs": {(inst, index, column): value for inst, row in weights.items()
+                     for index, pair in enumerate(row) for column, value in enumerate(pair) if value}}
 
 
 def local_choice(session, inst, weights, sense, slow_k, fast_k, sizes_allowed):
@@ -291,10 +329,16 @@ def relax(session, config, pool=None):
     movable = sorted(session.movable, key=timer.level.__getitem__)
     applied = None
     history = []
+    earlier = list(timer.masters)
+    multipliers_before = weights_before = None
     session.log(f"relaxation: {iterations} iterations, price unit {unit:.1f} pW/ps")
     for iteration in range(iterations):
         started = time.monotonic()
         weights, sense = multipliers.distribute()
+        figures = multipliers.statistics(multipliers_before)
+        arc_weights = _flat_weights(weights)
+        figures["weight_change"] = _relative_change(arc_weights, weights_before)
+        multipliers_before, weights_before = multipliers.snapshot(), arc_weights
 
         # choose every cell in topological order
         swaps = {}
@@ -302,6 +346,11 @@ def relax(session, config, pool=None):
             choice = local_choice(session, inst, weights, sense, slow_k, fast_k, sizes_allowed)
             if choice != timer.masters[inst]:
                 swaps[inst] = choice
+
+        # count the kinds of change, and the cells that go back to the master they had before
+        sized = sum(1 for inst, master in swaps.items() if session.is_size_change(timer.masters[inst], master))
+        returned = sum(1 for inst, master in swaps.items() if master == earlier[inst])
+        earlier = list(timer.masters)
 
         # time the batch and take it
         if swaps:
@@ -313,19 +362,38 @@ def relax(session, config, pool=None):
         summary = timer.summary()
         worst_setup = min((summary[timer.scenarios[k]]["setup_wns"] for k in slow), default=0.0)
         worst_hold = min((summary[timer.scenarios[k]]["hold_wns"] for k in fast), default=0.0)
-        history.append({"iteration": iteration + 1, "swaps": len(swaps), "below_floor": deficit,
-                        "leakage_pw": round(session.engine_leakage(), 1),
-                        "worst_setup_ps": round(worst_setup, 3), "worst_hold_ps": round(worst_hold, 3),
-                        "seconds": round(time.monotonic() - started, 2)})
-        session.log(f"relaxation {iteration + 1}: {len(swaps)} swaps, {deficit} accounts below floor, "
-                    f"leakage {history[-1]['leakage_pw'] / 1e6:.4f} uW, worst setup {worst_setup:.2f} ps, "
-                    f"worst hold {worst_hold:.2f} ps, {history[-1]['seconds']} s")
+        row = {"iteration": iteration + 1, "swaps": len(swaps), "vt_changes": len(swaps) - sized,
+               "size_changes": sized, "returned": returned, "below_floor": deficit,
+               "leakage_pw": round(session.engine_leakage(), 1),
+               "cell_leakage_pw": round(session.engine_leakage(cells_only=True), 1),
+               "worst_setup_ps": round(worst_setup, 3), "worst_hold_ps": round(worst_hold, 3)}
+        for k in slow:
+            row[f"{timer.scenarios[k]}_setup_wns_ps"] = round(summary[timer.scenarios[k]]["setup_wns"], 3)
+            row[f"{timer.scenarios[k]}_setup_tns_ps"] = round(summary[timer.scenarios[k]]["setup_tns"], 3)
+        for k in fast:
+            row[f"{timer.scenarios[k]}_hold_wns_ps"] = round(summary[timer.scenarios[k]]["hold_wns"], 3)
+            row[f"{timer.scenarios[k]}_hold_tns_ps"] = round(summary[timer.scenarios[k]]["hold_tns"], 3)
+        for key, value in figures.items():
+            row[key] = value if value is None or isinstance(value, int) else round(value, 4)
+        row["seconds"] = round(time.monotonic() - started, 2)
+        row["timer_update"] = 0
+        history.append(row)
+        session.log(f"relaxation {iteration + 1}: {len(swaps)} swaps ({sized} sizes, {returned} back), "
+                    f"{deficit} accounts below floor, cell leakage {row['cell_leakage_pw'] / 1e6:.4f} uW, "
+                    f"worst setup {worst_setup:.2f} ps, worst hold {worst_hold:.2f} ps, "
+                    f"setup multipliers {figures['setup_priced']} summing to {figures['setup_sum']:.1f} units, "
+                    f"{row['seconds']} s")
 
         # resynchronize with the timer processes
         if pool is not None and ((iteration + 1) % settings.timer_update_every == 0 or
                                  iteration + 1 == iterations):
             applied = timer_update(session, config, pool, applied, iteration + 1)
             stats["timer_updates"] += 1
+            rebased = timer.summary()
+            row["timer_update"] = 1
+            row["rebased_below_floor"] = len(ledger.violations())
+            row["rebased_worst_setup_ps"] = round(min((rebased[timer.scenarios[k]]["setup_wns"] for k in slow),
+                                                      default=0.0), 3)
         if not swaps and iteration > 0:
             break
         multipliers.update(iteration)
@@ -334,6 +402,20 @@ def relax(session, config, pool=None):
     if pool is not None and applied is not None:
         pool.revert(applied)
     return stats
+
+
+def write_iterations(path, history):
+    """Write the relaxation's record, one row per iteration, as a TSV file."""
+    columns = [] if history else ["iteration"]
+    for row in history:
+        columns.extend(key for key in row if key not in columns)
+    lines = ["\t".join(columns)]
+    for row in history:
+        lines.append("\t".join("-" if row.get(key) is None else str(row[key]) for key in columns))
+    path = Path(path)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+    return path
 
 
 def timer_update(session, config, pool, applied, iteration, label=None):

@@ -206,6 +206,7 @@ def optimize_step(config, work, clock, macros=()):
     """Extract, export, optimize; write the change lists and reasons."""
     from pwrec.design import Design
     from pwrec.engine import optimize
+    from pwrec.relax import write_iterations
     from pwrec.reasons import write_reasons
     from pwrec.spef import read_spef
     from pwrec.timer import TimerPool, extract_spef
@@ -224,6 +225,7 @@ def optimize_step(config, work, clock, macros=()):
         with clock.step("optimize"):
             spef = read_spef(spef_path)
             result = optimize(config, design, library, spef, pool)
+        write_iterations(work / "relax" / "iterations.tsv", result.stats["relax"].get("history", []))
         neighbours = _removal_neighbours(design, result.edits)
         result.stats["removal_neighbours"] = neighbours
         cone = _cone_function(result.session)
