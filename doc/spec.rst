@@ -137,7 +137,8 @@ that is judged on fresh extraction. It runs in seven steps.
    arrivals and required times are its base, and delay changes from the
    Liberty tables are propagated through the graph. Every
    ``optimize.timer_update_every`` iterations the choices are sent to the
-   timer processes, which update and re-export the changed cones.
+   timer processes, which update and re-export the changed cones. Section
+   Multiplier update sets out how the multipliers move between iterations.
 3. Buffer removal. Eligible buffers are tried in order of leakage gain.
    Each removal is timed with the extracted RC networks of its input and
    output nets joined at the buffer's pins, because the merged net keeps
@@ -342,6 +343,46 @@ The hold term carries a minus sign because hold is a minimum-delay
 constraint. A rising :math:`\mu_a` must reward a slower arc. With a plus
 sign, a hold cell that misses by 2 ps would be pushed toward SLVT as its
 multiplier grew, and hold would get worse.
+
+Multiplier update
+~~~~~~~~~~~~~~~~~
+
+The multipliers are kept per endpoint and scenario, for setup at the slow
+corner and hold at the fast corner, in price units. A price unit is the
+median, over a sample of movable cells, of the typical leakage that one step
+down saves per ps of slow-corner delay that it costs. With ``g`` the guard
+band of the corner and the window ``w = 3g``, an endpoint starts at one unit
+at its floor, falling to zero at ``w`` above it. After iteration ``k``
+(from 1) its multiplier moves by ``unit / (w √k)`` per ps of shortfall,
+where the shortfall is its floor plus ``w/4`` less its slack, clipped to
+``±w``. A multiplier never falls below zero, and one iteration moves it by
+at most ``unit / √k``. Without the clip, the first iteration's choices,
+which can leave a path hundreds of ps below its floor, priced an endpoint
+at many units at once.
+
+Each iteration distributes the endpoint multipliers onto the arcs, from the
+endpoints back toward the launching registers. The flow of an output pin is
+the sum over its net's sinks, and it is shared among the arcs into the pin
+in proportion to ``exp(-gap / 5 ps)``, where the gap is how far an arc's
+arrival lies below the pin's worst. A register's clock-to-output arcs take
+the flow of its outputs, and the flow ends there, so a launching register
+is priced like any other cell of its path. The arc weights and slew
+sensitivities that price iteration ``k`` are the mean of the ``k``
+distributions so far. Each distribution conserves flow at every cell, so
+the mean does too.
+
+The mean is what makes the relaxation settle. A single distribution gives an
+endpoint's flow to its worst path of the moment. The cells of the path that
+was worst before then lose their weight, fall back to low leakage and make
+that path the worst again, so the choices swing between two states. A
+launching register with no weight goes to its lowest-leakage flavor, and
+the endpoints it launches stay below their floors while their multipliers
+rise without end. ``runs/relax_convergence.md`` shows both on the reduced
+block and on imgpipe.
+
+The relaxation stops after ``optimize.max_iterations`` iterations, or
+earlier once an iteration changes no cell while no account is below its
+floor.
 
 Relaxation record
 ~~~~~~~~~~~~~~~~~

@@ -88,15 +88,20 @@ class Multipliers:
         ledger = self.session.ledger
         timer = self.session.timer
         step = self.unit / self.window / math.sqrt(iteration + 1.0)
+        window = self.window
+
+        # Clip the shortfall to one window. After the first iteration a path can
+        # stand hundreds of ps below its floor, and an unclipped step would then
+        # price its endpoint at many units at once.
         for k in self.slow:
             values = self.setup[k]
             for pin, floor in ledger.floor_setup[k].items():
-                shortfall = floor + 0.25 * self.window - timer.setup[k][pin]
+                shortfall = min(window, max(-window, floor + 0.25 * window - timer.setup[k][pin]))
                 values[pin] = max(0.0, values.get(pin, 0.0) + step * shortfall)
         for k in self.fast:
             values = self.hold[k]
             for pin, floor in ledger.floor_hold[k].items():
-                shortfall = floor + 0.25 * self.window - timer.hold[k][pin]
+                shortfall = min(window, max(-window, floor + 0.25 * window - timer.hold[k][pin]))
                 values[pin] = max(0.0, values.get(pin, 0.0) + step * shortfall)
 
     def snapshot(self):
@@ -121,9 +126,10 @@ class Multipliers:
 
         Each output pin's multiplier, the sum over its net's sinks, is split
         over the arcs into it by their criticality, so the flow into every
-        node equals the flow out of it. The slew sensitivity of an input pin
-        is the multiplier-weighted change of downstream delay per ps of its
-        slew, propagated back one arc at a time.
+        node equals the flow out of it. A register's clock-to-output arcs
+        take the flow of its outputs, and it ends there. The slew sensitivity
+        of an input pin is the multiplier-weighted change of downstream delay
+        per ps of its slew, propagated back one arc at a time.
         """
         timer = self.session.timer
         weights = {}
@@ -141,8 +147,9 @@ class Multipliers:
         column = 0 if late else 1
         for inst in reversed(timer.order):
             outputs = timer.inst_outputs[inst]
-            if not outputs or inst in timer.removed or timer.is_sequential[inst]:
+            if not outputs or inst in timer.removed:
                 continue
+            register = timer.is_sequential[inst]
             out_flow, out_slope = {}, {}
             for output in outputs:
                 net = timer.pin_net[output]
@@ -181,6 +188,8 @@ class Multipliers:
             master = timer.masters[inst]
             for index, ((source, target), (d_late, d_early, s_out)) in enumerate(zip(arcs, values)):
                 row[index][column] += share[index]
+                if register:
+                    continue
                 flow[source] = flow.get(source, 0.0) + share[index]
                 downstream = out_slope.get(target, 0.0)
                 if share[index] == 0.0 and downstream == 0.0:
@@ -203,6 +212,33 @@ class Multipliers:
         for pin, value in slope.items():
             entry = sense.setdefault(pin, [0.0, 0.0])
             entry[column] += value
+
+
+def blend(mean, weights, sense, share):
+    """Move the mean arc weights and slew sensitivities the given share of the way to a new distribution.
+
+    A mean of distributions that each conserve flow conserves it too.
+    """
+    if mean is None:
+        return ({inst: [list(pair) for pair in row] for inst, row in weights.items()},
+                {pin: list(pair) for pin, pair in sense.items()})
+    mean_weights, mean_sense = mean
+    keep = 1.0 - share
+    for inst in set(mean_weights) | set(weights):
+        new = weights.get(inst)
+        old = mean_weights.get(inst)
+        if old is None:
+            mean_weights[inst] = [[share * late, share * early] for late, early in new]
+        elif new is None:
+            mean_weights[inst] = [[keep * late, keep * early] for late, early in old]
+        else:
+            mean_weights[inst] = [[keep * a + share * b, keep * c + share * d]
+                                  for (a, c), (b, d) in zip(old, new)]
+    for pin in set(mean_sense) | set(sense):
+        late, early = mean_sense.get(pin, (0.0, 0.0))
+        new_late, new_early = sense.get(pin, (0.0, 0.0))
+        mean_sense[pin] = [keep * late + share * new_late, keep * early + share * new_early]
+    return mean_weights, mean_sense
 
 
 def _relative_change(now, before):
@@ -330,11 +366,17 @@ def relax(session, config, pool=None):
     applied = None
     history = []
     earlier = list(timer.masters)
-    multipliers_before = weights_before = None
+    multipliers_before = weights_before = mean = None
     session.log(f"relaxation: {iterations} iterations, price unit {unit:.1f} pW/ps")
     for iteration in range(iterations):
         started = time.monotonic()
-        weights, sense = multipliers.distribute()
+        # Price the cells with the mean of every distribution so far. The flow
+        # of an endpoint goes to its worst path of the moment, so a fresh
+        # distribution alone leaves the path that was worst before with no
+        # weight, its cells fall back to low leakage, and it is worst again in
+        # the next iteration.
+        mean = blend(mean, *multipliers.distribute(), 1.0 / (iteration + 1.0))
+        weights, sense = mean
         figures = multipliers.statistics(multipliers_before)
         arc_weights = _flat_weights(weights)
         figures["weight_change"] = _relative_change(arc_weights, weights_before)
@@ -394,7 +436,9 @@ def relax(session, config, pool=None):
             row["rebased_below_floor"] = len(ledger.violations())
             row["rebased_worst_setup_ps"] = round(min((rebased[timer.scenarios[k]]["setup_wns"] for k in slow),
                                                       default=0.0), 3)
-        if not swaps and iteration > 0:
+        # stop once nothing moves and every account is whole, since the
+        # multipliers of an account below its floor still rise
+        if not swaps and iteration > 0 and not deficit:
             break
         multipliers.update(iteration)
     stats["history"] = history

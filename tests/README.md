@@ -50,6 +50,7 @@ signoff on four cores for about 80 s (`-m "not signoff"` leaves it out).
 | `test_backprop.py` | Back-propagation of the multipliers. On two paths that meet at a NAND2, the flow into every cell equals the flow out, at both corners. A weak inverter off the late path, timed or hanging on an unconstrained input, carries no late flow, yet its slew sets the NAND2's late output slew, and its input pin's sensitivity matches the weighted change of the downstream delay that the slow tables give, as do those of the NAND2's input and of the buffer that drives only the endpoint. |
 | `test_timer_apply.py` | The timers' apply and revert of a change list, on a database built from a netlist of eight ASAP7 cells. Every timer takes the Vt change, the downsizing and the removal, the buffer's sinks join its input net with both wires, and reverting the list gives back the start export exactly. The back-out's one-edit lists revert alone, the removal putting the buffer back between the nets it joined. |
 | `test_conditional_arcs.py` | The MAJx2 has three conditional arcs from each input, one for each state of the other two. For every candidate, corner, arc and input edge the engine's late delay and slew are those of the slowest conditional arc and its early ones those of the fastest, as OpenSTA takes them. |
+| `test_relax_convergence.py` | Convergence of the relaxation. A register drives branches of six and five inverters into a NAND2 and a flop at +40 ps: the choices stop changing within twelve iterations, the endpoint keeps its floor and leakage falls, where a fresh distribution of the flow each iteration swung both branches between SLVT and RVT for good. The mean of two distributions passes the endpoint's whole multiplier through the NAND2, with each branch's share the mean of its two shares. A launching register's clock-to-output arc carries its endpoint's multiplier, so the register keeps a flavor that holds the endpoint's floor. One iteration moves an endpoint's multiplier by at most one price unit over the square root of the iteration, far above or below its floor. The record has the specification's columns. |
 | `test_price_unit.py` | The price unit of the multipliers is the leakage that one step down saves per ps of delay that it costs a movable cell, taken from the slow tables, and lies within the figures of the case's own cells (equal to it with one movable cell). |
 
 The inputs are in `tests/cases`:
