@@ -74,7 +74,7 @@ section Configuration):
 | blocks/entcoder/ | RTL, constraints, flow settings, model, vectors and testbench of the entropy coder |
 | designs/, signoff/ | each block's description and sign-off configuration |
 | tests/ | unit tests written from the specification, their cases, and the planted faults |
-| tools/ | the stock flow runner and its summary, the bound on the leakage cut, the placement picture, the pass summary, the merged-net measurement and the comparison of two databases' masters |
+| tools/ | the stock flow runner and its summary, the bound on the leakage cut, the placement picture, the pass summary, the merged-net measurement, the comparison of two databases' masters, the relaxation on a saved export and the leakage that a change list saves |
 | runs/ | run records, report excerpts and placement pictures |
 
 The project needs OpenROAD, Yosys, Verilator, OpenROAD-flow-scripts with the
