@@ -382,7 +382,10 @@ block and on imgpipe.
 
 The relaxation stops after ``optimize.max_iterations`` iterations, or
 earlier once an iteration changes no cell while no account is below its
-floor.
+floor. The default of 24 comes from the imgpipe curve. By the seventeenth
+iteration the cells that change have fallen to about 0.5% of the movable
+ones, and 40 iterations lowered the engine's leakage after the sweep by
+only 2.9% more than 24, for 10 more minutes.
 
 Relaxation record
 ~~~~~~~~~~~~~~~~~
@@ -646,9 +649,11 @@ In-place Vt closure                             5 min
 A full timer update with re-export at 160,000 pins takes about a minute.
 One more update follows the timing recovery, so that buffer removal and the
 sweep start from OpenSTA's slack of the recovered choices. With the default
-of 40 iterations and an update every 8, a pass makes six updates, about 6
-minutes, and leaves 9 minutes for the delta-timed iterations, buffer
-removal, recovery and the sweep. Detailed routing of an
+of 24 iterations and an update every 8, a pass makes four updates, about 4
+minutes, and leaves 11 minutes for the delta-timed iterations, buffer
+removal, recovery and the sweep. On imgpipe they took far longer. With 24
+iterations and an update every 6 the engine took 62 minutes, 34 of them in
+the relaxation (``runs/relax_convergence.md``). Detailed routing of an
 ECO on a routed ASAP7 block takes about 2 minutes per 10,000 cells however
 small the change, about 10 minutes at 48,000 cells. Replay, placement of
 the resized cells, fill and incremental global routing take the rest of the
@@ -701,7 +706,7 @@ other environment variables are expanded. An unknown key is an error.
    macro_liberty = ["$PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib"]
 
    [optimize]
-   max_iterations = 40
+   max_iterations = 24
    timer_update_every = 8
    touched_net_price_pw = 30.0     # leakage a size change or removal must save per net it touches
    max_touched_nets = 4000         # 0 means no cap

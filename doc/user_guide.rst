@@ -117,7 +117,7 @@ The whole format is given in the specification, section
        Every pattern must match a file, and ``{a,b}`` alternatives are
        allowed.
    * - ``optimize.max_iterations``
-     - 40
+     - 24
      - Relaxation iterations.
    * - ``optimize.timer_update_every``
      - 8

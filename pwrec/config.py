@@ -42,7 +42,7 @@ class Corner:
 
 @dataclass
 class Optimize:
-    max_iterations: int = 40
+    max_iterations: int = 24
     timer_update_every: int = 8
     touched_net_price_pw: float = 30.0
     max_touched_nets: int = 4000

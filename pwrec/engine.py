@@ -37,7 +37,7 @@ def option(config, *path, default=None):
 @dataclass
 class EngineSettings:
     guard_band: dict = field(default_factory=lambda: {"slow": 7.0, "fast": 7.0})
-    max_iterations: int = 40
+    max_iterations: int = 24
     timer_update_every: int = 8
     touched_net_price_pw: float = 0.0
     max_touched_nets: int = 0
@@ -59,7 +59,7 @@ class EngineSettings:
             guard = {"slow": float(option(guard, "slow")), "fast": float(option(guard, "fast"))}
         settings = cls(
             guard_band={key: float(value) for key, value in guard.items()},
-            max_iterations=int(option(config, "optimize", "max_iterations", default=40)),
+            max_iterations=int(option(config, "optimize", "max_iterations", default=24)),
             timer_update_every=int(option(config, "optimize", "timer_update_every", default=8)),
             touched_net_price_pw=float(option(config, "optimize", "touched_net_price_pw", default=0.0)),
             max_touched_nets=int(option(config, "optimize", "max_touched_nets", default=0)),
