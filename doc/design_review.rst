@@ -7,7 +7,7 @@ illegal or over-budget result. Findings 1 to 10 came from the review, and
 findings 11 to 13 were found afterwards by reading the plan again. The plan
 was fixed for all of them, and the fixes are set out in the pwrec
 specification, sections Method, Bars, Guard band and Pass time and memory.
-Findings 14 to 30 were found later, on the reduced block, in the full-size
+Findings 14 to 31 were found later, on the reduced block, in the full-size
 passes, by the timer correlation, by the planted faults or by reading what
 had been built. Each names where it was found.
 
@@ -400,6 +400,31 @@ cover marked open has not landed yet.
        delivered masters and removals and meet every bar when judged again
        (run record Routed review cases on imgpipe_reduced, section Delivered
        lists).
+   * - 31
+     - Found after the review, in the relaxation's per-iteration record on
+       the reduced block and on imgpipe. From the third iteration the
+       choices swung between two states. On the reduced block, from the
+       sixth iteration on, 82 to 99% of the cells that an iteration changed
+       went back to the master they had two iterations before. From the
+       eighth on the arc weights changed by 64 to 72% per iteration, while
+       the endpoint multipliers changed by 4 to 16%. Each iteration gave an endpoint's flow to its worst path of the
+       moment, so the path that lost it fell back to low leakage. Launching
+       registers got no flow and went to RVT, so the accounts of their
+       endpoints never cleared and their multipliers rose without end. The
+       imgpipe configuration kept two iterations, and the recovery and the
+       sweep did the rest.
+     - medium
+     - The arc weights that price iteration k are the mean of the k
+       distributions so far. A register's clock-to-output arcs take the
+       flow of its outputs. An endpoint's shortfall is clipped to three
+       guard bands, so one iteration moves its multiplier by at most one
+       price unit over the square root of k. The relaxation stops early
+       only when no cell moves and no account is below its floor. The
+       engine writes ``relax/iterations.tsv`` on every run. On imgpipe's
+       curve the default became 24 iterations, whose change list the
+       engine puts 31% below that of the two iterations before.
+     - ``tests/test_relax_convergence.py``, whose six cases of the method
+       all failed before the change, and ``runs/relax_convergence.md``.
 
 entcoder plan
 -------------

@@ -233,9 +233,20 @@ built, or a weakness found on the way, with its reason.
    change of startpoint that carries a different clock reconvergence
    credit. That is what the reduced block's remaining misses show (eight
    endpoints in each mode, five of them `wr_addr` registers of the line
-   store, `runs/imgpipe_correlation.md`). The relaxation does not converge on
-   imgpipe. From the third iteration its leakage alternates, so the
-   configuration keeps two iterations.
+   store, `runs/imgpipe_correlation.md`). The relaxation swung between two
+   states from its third iteration, so imgpipe's configuration kept two
+   iterations. Since commit `160de48` it prices the cells with the mean of
+   its flows so far and gives launching registers their share, and it
+   settles (`runs/relax_convergence.md`). Its `pwrec optimize` checks
+   reverted 3 of 522 edits (0.6%) on the reduced block and 183 of 7,550
+   (2.4%) on imgpipe, where 24 iterations, now the default, left a change
+   list 31% below that of the two iterations before by the engine's
+   Liberty sum (10.47 against 15.11 uW). A `pwrec run` of it on the reduced block met every
+   bar with one route and cut 69.2%, against CI run 15's 42.6%. That code
+   has not been through CI, and no routed pass of it has run on imgpipe.
+   About 250 cells still move in every late iteration on imgpipe, and the
+   engine's worst slack swings between -33 and +0.5 ps, which the recovery
+   closes.
 4. **Thin margins on the delivered results.** Pass 6's closed result has
    +0.69 ps of setup slack at SS (baseline +3.44) and +5.35 ps of hold
    slack at FF (baseline +13.85), pass 5's +0.35 and +5.06 ps, and pass
@@ -340,8 +351,9 @@ built, or a weakness found on the way, with its reason.
    the entropy coder are written, pass their benches and have frozen
    baselines, but no pwrec pass has run on either, so none of the bars is
    shown on them. Of the release's findings, a single delivered change
-   list from the start, a converging relaxation and CI under twenty
-   minutes are open (known issues 3, 6 and 12).
+   list from the start and CI under twenty minutes are open (known issues
+   6 and 12), and the relaxation that now settles has not been routed at
+   full size (known issue 3).
 15. **A full-size pass needs about 25 GB.** The engine's process keeps
    about 9 GB through the routes, the five timers take about 7.5 GB while
    they run, and the ECO route of imgpipe peaked at 14 to 16 GB. Beside the
