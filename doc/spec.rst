@@ -137,7 +137,8 @@ that is judged on fresh extraction. It runs in seven steps.
    arrivals and required times are its base, and delay changes from the
    Liberty tables are propagated through the graph. Every
    ``optimize.timer_update_every`` iterations the choices are sent to the
-   timer processes, which update and re-export the changed cones.
+   timer processes, which update and re-export the changed cones. Section
+   Multiplier update sets out how the multipliers move between iterations.
 3. Buffer removal. Eligible buffers are tried in order of leakage gain.
    Each removal is timed with the extracted RC networks of its input and
    output nets joined at the buffer's pins, because the merged net keeps
@@ -342,6 +343,92 @@ The hold term carries a minus sign because hold is a minimum-delay
 constraint. A rising :math:`\mu_a` must reward a slower arc. With a plus
 sign, a hold cell that misses by 2 ps would be pushed toward SLVT as its
 multiplier grew, and hold would get worse.
+
+Multiplier update
+~~~~~~~~~~~~~~~~~
+
+The multipliers are kept per endpoint and scenario, for setup at the slow
+corner and hold at the fast corner, in price units. A price unit is the
+median, over a sample of movable cells, of the typical leakage that one step
+down saves per ps of slow-corner delay that it costs. With ``g`` the guard
+band of the corner and the window ``w = 3g``, an endpoint starts at one unit
+at its floor, falling to zero at ``w`` above it. After iteration ``k``
+(from 1) its multiplier moves by ``unit / (w √k)`` per ps of shortfall,
+where the shortfall is its floor plus ``w/4`` less its slack, clipped to
+``±w``. A multiplier never falls below zero, and one iteration moves it by
+at most ``unit / √k``. Without the clip, the first iteration's choices,
+which can leave a path hundreds of ps below its floor, priced an endpoint
+at many units at once.
+
+Each iteration distributes the endpoint multipliers onto the arcs, from the
+endpoints back toward the launching registers. The flow of an output pin is
+the sum over its net's sinks, and it is shared among the arcs into the pin
+in proportion to ``exp(-gap / 5 ps)``, where the gap is how far an arc's
+arrival lies below the pin's worst. A register's clock-to-output arcs take
+the flow of its outputs, and the flow ends there, so a launching register
+is priced like any other cell of its path. The arc weights and slew
+sensitivities that price iteration ``k`` are the mean of the ``k``
+distributions so far. Each distribution conserves flow at every cell, so
+the mean does too.
+
+The mean is what makes the relaxation settle. A single distribution gives an
+endpoint's flow to its worst path of the moment. The cells of the path that
+was worst before then lose their weight, fall back to low leakage and make
+that path the worst again, so the choices swing between two states. A
+launching register with no weight goes to its lowest-leakage flavor, and
+the endpoints it launches stay below their floors while their multipliers
+rise without end. ``runs/relax_convergence.md`` shows both on the reduced
+block and on imgpipe.
+
+The relaxation stops after ``optimize.max_iterations`` iterations, or
+earlier once an iteration changes no cell while no account is below its
+floor. The default of 24 comes from the imgpipe curve. By the seventeenth
+iteration the cells that change have fallen to about 0.5% of the movable
+ones, and 40 iterations lowered the engine's leakage after the sweep by
+only 2.9% more than 24, for 10 more minutes.
+
+Relaxation record
+~~~~~~~~~~~~~~~~~
+
+Every ``optimize`` and ``run`` writes ``relax/iterations.tsv`` in the work
+folder, one row per relaxation iteration, so that you can see whether the
+relaxation has settled. Slacks are the engine's own, after the iteration's
+choices and before any timer update that follows it. The multiplier columns
+describe the multipliers that priced the iteration, in price units (the
+leakage that one step down saves per ps of delay that it costs a typical
+movable cell). A change column is the sum of the absolute changes since the
+previous iteration divided by the sum of the values, and reads ``-`` in the
+first row.
+
+================================== ============================================
+Column                             Meaning
+================================== ============================================
+``iteration``                      Iteration number, from 1.
+``swaps``                          Cells whose master the iteration changed.
+``vt_changes``, ``size_changes``   Of those, Vt changes and changes of size.
+``returned``                       Of those, cells that went back to the master
+                                   they had before the previous iteration.
+``below_floor``                    Ledger accounts below their floor.
+``leakage_pw``                     Engine TT leakage, macros included.
+``cell_leakage_pw``                The same, standard cells only.
+``worst_setup_ps``                 Worst setup slack at the slow corner.
+``worst_hold_ps``                  Worst hold slack at the fast corner.
+``SCENARIO_setup_wns_ps``,         Worst and total negative setup slack of each
+``SCENARIO_setup_tns_ps``          slow scenario.
+``SCENARIO_hold_wns_ps``,          Worst and total negative hold slack of each
+``SCENARIO_hold_tns_ps``           fast scenario.
+``setup_priced``, ``setup_sum``,   Setup multipliers above zero, their sum and
+``setup_max``                      the largest.
+``hold_priced``, ``hold_sum``,     The same for the hold multipliers.
+``hold_max``
+``multiplier_change``              Change of the endpoint multipliers.
+``weight_change``                  Change of the arc weights that priced the
+                                   cells.
+``seconds``                        Time of the iteration.
+``timer_update``                   1 if a timer update followed the iteration.
+``rebased_below_floor``,           Accounts below their floor and worst setup
+``rebased_worst_setup_ps``         slack on OpenSTA's timing after that update.
+================================== ============================================
 
 Routing cost
 ~~~~~~~~~~~~
@@ -562,9 +649,11 @@ In-place Vt closure                             5 min
 A full timer update with re-export at 160,000 pins takes about a minute.
 One more update follows the timing recovery, so that buffer removal and the
 sweep start from OpenSTA's slack of the recovered choices. With the default
-of 40 iterations and an update every 8, a pass makes six updates, about 6
-minutes, and leaves 9 minutes for the delta-timed iterations, buffer
-removal, recovery and the sweep. Detailed routing of an
+of 24 iterations and an update every 8, a pass makes four updates, about 4
+minutes, and leaves 11 minutes for the delta-timed iterations, buffer
+removal, recovery and the sweep. On imgpipe they took far longer. With 24
+iterations and an update every 6 the engine took 62 minutes, 34 of them in
+the relaxation (``runs/relax_convergence.md``). Detailed routing of an
 ECO on a routed ASAP7 block takes about 2 minutes per 10,000 cells however
 small the change, about 10 minutes at 48,000 cells. Replay, placement of
 the resized cells, fill and incremental global routing take the rest of the
@@ -629,7 +718,7 @@ other environment variables are expanded. An unknown key is an error.
    macro_liberty = ["$PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib"]
 
    [optimize]
-   max_iterations = 40
+   max_iterations = 24
    timer_update_every = 8
    touched_net_price_pw = 30.0     # leakage a size change or removal must save per net it touches
    max_touched_nets = 4000         # 0 means no cap
@@ -672,6 +761,8 @@ Path                      Content
 ``changes.txt``           The change list.
 ``changes_vt.txt``        The Vt-only change list, closed on the start layout.
 ``reasons.tsv``           The reason record.
+``relax/iterations.tsv``  One row per relaxation iteration (section
+                          Relaxation record).
 ``round1/``, ``round2/``  Replayed database, DEF, SPEF and judgement of each round.
 ``vt_only/``              Replayed database and judgement of the Vt-only list,
                           when it is delivered.

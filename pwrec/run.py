@@ -213,6 +213,7 @@ def optimize_step(config, work, clock, macros=(), library=None):
     """
     from pwrec.design import Design
     from pwrec.engine import optimize
+    from pwrec.relax import write_iterations
     from pwrec.reasons import write_reasons
     from pwrec.spef import read_spef
     from pwrec.timer import TimerPool, extract_spef
@@ -234,6 +235,7 @@ def optimize_step(config, work, clock, macros=(), library=None):
         with clock.step("optimize"):
             spef = read_spef(spef_path)
             result = optimize(config, design, library, spef, pool)
+        write_iterations(work / "relax" / "iterations.tsv", result.stats["relax"].get("history", []))
         neighbours = _removal_neighbours(design, result.edits)
         result.stats["removal_neighbours"] = neighbours
         cone = _cone_function(result.session)
