@@ -129,10 +129,12 @@ imgpipe-reduced:
 full:
 	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/full.toml
 
-# GDS of the delivered full-size result, for the DRC deck
+# GDS of a delivered full-size result, for the DRC deck (DESIGN=imgpipe2 or
+# entcoder for the other blocks)
 PLATFORM_ASAP7 = $(FLOW_HOME)/platforms/asap7
-BASE_OBJECTS = build/imgpipe/rvt/objects/asap7/imgpipe/base
-PASS ?= build/pwrec/imgpipe
+DESIGN ?= imgpipe
+BASE_OBJECTS = build/$(DESIGN)/rvt/objects/asap7/$(DESIGN)/base
+PASS ?= build/pwrec/$(DESIGN)
 full-gds:
 	mkdir -p $(PASS)/gds
 	cp $(PASS)/result.def $(PASS)/gds/result.def
@@ -141,7 +143,7 @@ full-gds:
 	  --lef-files $(abspath $(BASE_OBJECTS))/klayout_tech.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_ASAP7)/lef/fakeram7_256x32.lef $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-	cd $(PASS)/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=imgpipe \
+	cd $(PASS)/gds && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$$PWD/result.def -rd seal_file= -rd layer_map= -rd out_file=$$PWD/result.gds \
 	  -rd tech_file=$$PWD/klayout.lyt -rd in_files="$(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
 	  $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \

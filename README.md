@@ -65,7 +65,7 @@ section Configuration):
 | `make imgpipe-reduced` | the reduced block's stock flow only, up to its final report (`tools/flow.py --target gds` adds the GDS) |
 | `make faults` | plants and checks the fault table |
 | `make review-cases` | the forced back-out, closure and unclosable-path passes on the reduced block, with the first two delivered lists replayed and matched, outside CI (about 80 minutes on three cores) |
-| `make full-gds PASS=FOLDER` | streams a full-size pass's delivered DEF to GDS for signoff's drc and lvs |
+| `make full-gds DESIGN=BLOCK` | streams a full-size pass's delivered DEF (in `build/pwrec/BLOCK`, or `PASS=FOLDER`) to GDS for signoff's drc and lvs |
 
 | folder | content |
 |---|---|
@@ -128,7 +128,9 @@ judgement), and its OpenSTA check reverts 21 of 436 edits (4.8%), in CI
 run 11 of commit `b7d611c`, which took 16.4 minutes
 (`runs/imgpipe_reduced.md`). CI runs 13 and 14 (commits `deccf3a` and
 `75de4b4`) gave the same figures in 27.5 and 31.0 minutes on a slower
-machine (known issue 12).
+machine (known issue 12). Since the relaxation settles (commit `08a920c`),
+the reduced pass cuts 69.19% (5.583 to 1.720 uW) in one route, in a CI
+rehearsal of that commit.
 
 ## Release 1.0
 
@@ -155,8 +157,14 @@ hour per pass (known issue 1) and the second release.
 
 The second release is to meet every bar on two blocks that pwrec has not
 been tuned on. Both are written, pass their benches in signoff and have
-frozen baselines. No pass has been judged on either yet, so the bars are
-open on both, and `pwrec --version` still gives 1.0.
+frozen baselines. The first pass on drop 2, from commit `29dd12b` with the
+block's own configuration and the release defaults of that commit, meets
+every bar in signoff: CORE leakage 55.90 to 21.19 uW (-62.1%), setup
+-5.02 to -4.18 ps at SS with no new failing endpoint, hold +16.87 ps, the
+baseline's slew pins and no more (`runs/imgpipe2_pass1.md`). It delivered
+Vt changes only, and it ran before the relaxation that settles. No pass on
+the entropy coder has a result yet, so its bars are open, and `pwrec
+--version` still gives 1.0.
 
 | block | drop 2 of imgpipe (`runs/imgpipe2_baseline.md`) |
 |---|---|
@@ -170,7 +178,7 @@ open on both, and `pwrec --version` still gives 1.0.
 | flow time | 156.6 minutes on five cores, beside other runs |
 | second build | same `6_final.odb` sha256 from a second clean clone |
 | bound on the gain | one Vt step saves at most 77.6% of pwrec's 69.76 uW |
-| passes | the first is running |
+| first pass | every bar met in signoff; CORE leakage -62.1%, setup -4.18 ps, hold +16.87 ps, 4,923 Vt changes on the start layout, 345 minutes on a loaded machine (`runs/imgpipe2_pass1.md`) |
 
 | block | entcoder (`runs/entcoder_baseline.md`) |
 |---|---|
@@ -343,9 +351,13 @@ built, or a weakness found on the way, with its reason.
    delivered-list tests added, passed in 39.3 minutes beside a full-size
    pass's route, a stock-flow route and a full-size optimization: 16.9 in
    the flow and 20.5 in the pass, with the reduced cut at 42.63%, 358 early
-   tests, 13 routed tests and 22 fault rows caught. No run has come under
-   twenty minutes on this machine, and none has been timed on it idle with the cuts, so the gain
-   on an idle machine is not shown by a run.
+   tests, 13 routed tests and 22 fault rows caught. A rehearsal of commit
+   `08a920c`, with the relaxation that settles, passed in 26.0 minutes as
+   the machine emptied: 12.9 in the flow and 12.1 in the pass, which cut
+   69.19% in one route, with 365 early tests, 13 routed tests and 22 fault
+   rows caught. No run has come under twenty minutes on this machine, and
+   none has been timed on it idle with the cuts, so the gain on an idle
+   machine is not shown by a run.
 13. **Planted faults.** The fault table holds 25 rows, and `make faults
    FAULT_JOBS=2` on commit `acb0f3b` caught 22 of them in 3.4 minutes.
    F01, F11 and F15 stand as equivalent, so no row is a listed miss.
@@ -359,8 +371,10 @@ built, or a weakness found on the way, with its reason.
    `.ci/run` was not run.
 14. **The second release is not built.** The pipeline's second drop and
    the entropy coder are written, pass their benches and have frozen
-   baselines, but no pwrec pass on either has been judged, so none of the
-   bars is shown on them. Of the release's findings, CI under twenty
+   baselines. A first pass on drop 2 meets every bar in signoff with Vt
+   changes only, before the relaxation that settles was merged; no pass on
+   the entropy coder has a result, and the release run on both blocks with
+   the final code is not made. Of the release's findings, CI under twenty
    minutes is open (known issue 12), and the relaxation that now settles
    has not been routed at full size (known issue 3). Every pass now writes
    one delivered list from the start, which has been replayed on the
