@@ -448,3 +448,12 @@ built, or a weakness found on the way, with its reason.
    changes the design to fit a count. The bench leaves two hand-made faults
    uncaught and the plan's FIFO rate formula overstates the reduced block's
    margin (the entropy coder specification, section Verification).
+25. **The relaxation's local cost has gaps.** Its slew term looks up
+   sensitivities on output pins, where they are stored on input pins, so
+   it never applies. Taking them from the output net's sinks made the
+   reduced result slightly worse (1.215 against 1.198 uW), so it was left.
+   The capture register's setup time is not priced, and
+   `tests/test_hold_multiplier.py` sets `config.optimize.max_iterations`,
+   which the relaxation does not read. On imgpipe about 250 of 48,373
+   cells still move in each late iteration, and the recovery closes what
+   they leave (`runs/relax_convergence.md`).
