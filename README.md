@@ -355,7 +355,9 @@ built, or a weakness found on the way, with its reason.
    `08a920c`, with the relaxation that settles, passed in 26.0 minutes as
    the machine emptied: 12.9 in the flow and 12.1 in the pass, which cut
    69.19% in one route, with 365 early tests, 13 routed tests and 22 fault
-   rows caught. No run has come under twenty minutes on this machine, and
+   rows caught. A rehearsal of commit `1f61e5b` with nothing else
+   running passed in 1,269 s (21.1 minutes). No run has come under twenty
+   minutes on this machine, and
    none has been timed on it idle with the cuts, so the gain on an idle
    machine is not shown by a run.
 13. **Planted faults.** The fault table holds 25 rows, and `make faults
