@@ -295,6 +295,8 @@ class Script:
             self.check_tag_rule()
             carried = (self.held_lengths(), ACCEPT)
             self.pending = carried
+            # The core builds it before it codes the first beat, so later frames are fixed.
+            self.pending_settled = True
         if carried is not None:
             # A commit not yet acknowledged is built after the identity table.
             self.apply(*carried)

@@ -231,6 +231,12 @@ module entcoder_build #(
             step     <= '0;
             state    <= IDLE;
             identity <= 1'b0;
+            // A request that waited through the identity build is built
+            // next, before the lookup stage can take a beat.
+            if (identity && req_core && !ack) begin
+              active <= 1'b1;
+              state  <= PENDING;
+            end
             if (!identity) begin
               active  <= 1'b0;
               ack     <= req_core;

@@ -371,6 +371,9 @@ module entcoder_tb;
     last = recv_start[r] + recv_words[r] - 1;
     error = rx_flags[last][2];
     forever begin
+      // fail() ends the run only at the end of the time step
+      if (finished)
+        return;
       s = matched;
       if (s >= sent_count)
         fail($sformatf("a frame of %0d words with table %0d arrived that was never sent", recv_words[r], tag));
@@ -724,6 +727,15 @@ module entcoder_tb;
     in_last = next[8];
     in_empty = next[9];
     end_tables(t, $realtime);
+    if (with_commit) begin
+      // The core builds the committed table before it codes the first beat,
+      // so the frame offered across the release carries the first tag.
+      if (pending < 0 || pending_outcome != ACCEPT)
+        fail("the commit written in the core reset is not pending as accepted");
+      table_state[pending] = TABLE_ACTIVE;
+      table_tag[pending] = next_tag(0);
+      end_tables(pending, $realtime);
+    end
     core_rst_n = 1'b1;
     frames_before_reset = sent_count;
     losable_below = sent_count;
