@@ -593,9 +593,11 @@ row names unchecked.
        ``+test=core_reset``, ``+test=out_reset`` and ``+test=test_mode``
        apply those resets in mid-traffic, with a full FIFO and with
        out_ready low. ``+test=worst`` keeps in_ready high at the reduced
-       block's 330 ps, but in_ready falls at 295 ps, where the FIFO rate
-       that section Sizes derives from these latencies leaves room. That
-       rate is at least 13% too high (section Verification).
+       block's 330 ps and at 310 ps at every phase of core_clk against
+       out_clk, but in_ready falls at 300 ps at the phases at which their
+       edges coincide, where the FIFO rate that section Sizes derives from
+       these latencies leaves room. That rate is at least 13% too high, and
+       330 ps has about 6% of margin (section Verification).
    * - 8
      - The register map left writes to STATUS and PARAMS, CTRL bits 15:1 on
        read and a CTRL write of 0 unstated. PARAMS bits 15:8 overflow for a

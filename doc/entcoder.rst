@@ -304,22 +304,26 @@ reads go on. A read returns bus_rdata with bus_rvalid high in the cycle after
 the read is taken.
 
 The core changes all its status bits in one cycle, at the end of a commit's
-build or in the first cycle of a core reset, and at no other time. The bus
-side synchronizes them bit by bit, so a STATUS read within three bus_clk
-cycles of such a change can return a mix of old and new bits. busy falls at
-least one bus_clk cycle after the last of them has settled. A STATUS read
-taken after busy has read 0 therefore returns a state that the core had,
-unless core_rst_n fell within the three bus_clk cycles before the read.
+build or at the first core_clk edge at which core_rst_n is low, and at no
+other time. The bus side synchronizes them bit by bit, so a STATUS read
+within three bus_clk cycles of such a change can return a mix of old and new
+bits. busy falls at least one bus_clk cycle after the last of them has
+settled. A STATUS read taken after busy has read 0 therefore returns a state
+that the core had, unless the first core_clk edge at which core_rst_n was low
+came within the three bus_clk cycles before the read.
 
 Commits
 -------
 
-The core takes a request when it sees it in the core domain, is not
-building, and has no acknowledge out. In that cycle it raises its active flag
-(u_build.active), and it keeps the flag up through the wait for the frame
-end, the count step, the check step and the write step, until the build
-ends. The core starts the count of a committed table only while active is
-set, and it reads the holding registers only then.
+The core takes a request when it sees it in the core domain, has no
+acknowledge out, and is not building or ends the identity build in that
+cycle. In that cycle it raises its active flag (u_build.active), and it keeps
+the flag up through the wait for the frame end, the count step, the check step
+and the write step, until the build ends. The core starts the count of a
+committed table only while active is set. Its read register (u_build.read_len)
+loads a holding register on every core edge, and the build uses that value
+only while it reads (read_valid), which a committed build does only while
+active is set.
 
 The build has three steps. The core reads the lengths one symbol per cycle
 and counts them (N + 2 cycles), then computes first[l] for each length and
@@ -395,10 +399,12 @@ has already read. A consumer thus sees the cut frame's earlier words without
 out_last, followed by a new frame with out_first. Frames whose last word was
 written before the reset arrive whole. The input slice takes beats from the
 first cycle after the reset, and the lookup stage takes them once the
-identity build has finished, 2N + L + 8 cycles after the reset ends.
+identity build has finished, 2N + L + 8 cycles after the reset ends, or, with
+a commit pending, once the committed build that follows it has finished.
 
 A commit whose acknowledge the bus side has not yet seen when the core reset
-asserts is built after the reset, because its request is still high. A commit
+asserts is built after the reset, because its request is still high. The core
+builds it right after the identity build, before it codes the first beat. A commit
 that was already acknowledged is lost, since the reset brings back the
 identity table. LOADED then reads 0, and you must commit again.
 
@@ -439,8 +445,9 @@ u_build.active                core, bus synchronizer u_active_sync        core p
 u_build.status                core, bus synchronizer u_status_sync, six   core period
                                         bits
 u_regs.hold_len               bus, core held from the CTRL write until    core period
-                                        busy falls, read by the builder
-                                        only while active is set
+                                        busy falls, loaded on every core
+                                        edge and used only while a build
+                                        reads, with active set
 u_fifo.wr_gray                core, out Gray pointer, u_wr_ptr_sync       core period
 u_fifo.rd_gray                out, core Gray pointer, u_rd_ptr_sync       core period
 u_fifo.store                  core, out read only once the synchronized   core period
@@ -462,8 +469,8 @@ after the request reaches the core. Every read of a build comes before the
 build ends, in the count step for a refused table and in the count and write
 steps for an accepted one. busy falls at least three bus_clk cycles after the
 build ends. Between the CTRL write and that fall the bus refuses writes, so
-the builder never reads a holding register in a cycle in which it can
-change.
+the builder never uses a value that it loaded in a cycle in which the holding
+register could change.
 
 Reused modules
 --------------
@@ -881,11 +888,12 @@ statements of the plan about u_build.active are checked through the ports.
    * - After an output reset, out_valid stays low until a word written after
        the reset arrives.
      - out_valid must be low at the first four out_clk edges after out_rst_n
-       rises. A word written after the reset passes the write side's reset
-       synchronizer (two core edges), the write pointer's synchronizer (two
-       out_clk edges) and the output slice, so it cannot arrive earlier. A
-       word written before the reset that came out later would not be
-       caught by this check.
+       rises, at the clock periods of section Clocks. A word written after
+       the reset passes the write side's reset synchronizer (two core
+       edges), the write pointer's synchronizer (two out_clk edges) and the
+       output slice, so it cannot arrive earlier while two core_clk cycles
+       last at least one out_clk cycle. A word written before the reset
+       that came out later would not be caught by this check.
 
 =================================== ===========================================================
 Run                                 Content
@@ -915,7 +923,8 @@ Run                                 Content
 +test=core_reset +seed=4            core resets in mid-frame, during a commit build, during
                                     the identity build, two close together, one with whole
                                     frames in the FIFO and out_ready low, a commit written
-                                    while the core reset is held
+                                    while the core reset is held, with a frame offered across
+                                    the release that must carry the committed table and tag 1
 +test=out_reset +seed=5             output resets with a full FIFO and in mid-frame
 +test=bus_reset +seed=6             bus resets during traffic and reads, one during a commit
                                     build, one while a taken commit waits on an open frame,
@@ -967,14 +976,13 @@ clock-mux cells, and runs +test=smoke +seed=8 at the description's 330 ps. It
 fails if the build fails or if the run does not end with BENCH PASS within
 60 s. make unit and make unit-early run it with the model tests.
 
-Results. The figures below come from the bench check of both sign-off
-configurations (``signoff run signoff/entcoder.toml --only design,bench`` and
-the same for entcoder_reduced) on commit 1d9e0ff, whose testbench and vectors
-are those of commit 08fa521. The design check passed 14 of 14 items on each
-block. The bench check passed 13 of 13 items on the full block at the 600 ps
-core period and 14 of 14 on the reduced one at 330 ps, and every run printed
-BENCH PASS. On commit 28dec95, at the full block's 690 ps, the design check
-passed 14 of 14 items and the bench check 13 of 13. The counts are those that each run prints before it passes.
+Results. The figures below come from the design and bench checks of both
+sign-off configurations (``signoff run signoff/entcoder.toml --only
+design,bench`` and the same for entcoder_reduced) on the RTL, testbench and
+vectors of commit f3e5033. The design check passed 14 of 14 items on each
+block. The bench check passed 13 of 13 items on the full block at 690 ps and
+14 of 14 on the reduced one at 330 ps, and every run printed BENCH PASS. The
+counts are those that each run prints before it passes.
 Frames delivered include the one-beat frames that fill the pipeline in
 +test=commit, which the model does not number, and only the frames that the
 model fixes are compared word by word.
@@ -987,8 +995,8 @@ Full block  Beats Frames    Lost   Compared Symbols Words
 frames      2,491 36        0      36       2,320   463
 worst       5,073 55        0      55       5,066   1,939
 commit      705   55        1      20       586     166
-core_reset  530   22        1      20       447     122
-out_reset   1,488 12        4      12       901     296
+core_reset  530   22        1      21       447     119
+out_reset   1,488 13        3      13       368     296
 bus_reset   640   17        0      16       631     140
 test_mode   545   12        1      12       497     112
 =========== ===== ========= ====== ======== ======= =====
@@ -1001,7 +1009,7 @@ Reduced block Beats Frames    Lost   Compared Symbols Words
 frames        3,888 34        0      34       3,588   785
 worst         5,007 55        0      55       5,002   2,229
 commit        678   45        1      18       616     182
-core_reset    537   20        1      18       460     144
+core_reset    537   20        1      19       460     140
 out_reset     1,395 11        3      11       271     313
 bus_reset     731   15        0      14       694     162
 test_mode     474   12        1      12       436     117
@@ -1038,14 +1046,17 @@ section Commits that a withdrawn request gets no acknowledge nor the tag of a
 flush's second word (section Pipeline and rates).
 
 The FIFO figure of section Sizes is optimistic. The reduced bench's
-+test=worst +seed=2, run outside sign-off with +period_ns, keeps in_ready high
-through the 4,096-symbol frame at 330 ps and at 300 ps, but in_ready falls at
-295 ps (171 beats into the run) and at 290 ps (251 beats into it). At 295 ps the worst
-case needs 7 / 16 words per cycle, or 1.48 words per ns, and the formula of
-section Sizes gives 4 words per 3 x 295 + 3 x 500 = 2,385 ps, or 1.68 words
-per ns. The formula thus overstates the rate by at least 13%, and it puts the
-lowest period at 244 ps where the bench finds it between 295 and 300 ps. The
-reduced block's 330 ps therefore has about 10% of margin in its period for
-the worst case, not the 26% that the formula implies. The testbench does not
-show which stage sets the limit. The full block's worst run holds at 600 ps
-and was not run at shorter periods.
++test=worst +seed=2, run outside sign-off with +period_ns and with the core
+clock's phase against out_clk moved in 10 ps steps through 500 ps, keeps
+in_ready high through the 4,096-symbol frame at every phase at 330 ps and at
+310 ps. At 300 ps in_ready falls at the phases at which core_clk edges
+coincide with out_clk edges, because a pointer synchronizer then takes its
+third edge, as section Reused modules allows. At the bench's own phase it
+falls at 295 ps (171 beats into the run) and at 290 ps (251 beats into it). At
+295 ps the worst case needs 7 / 16 words per cycle, or 1.48 words per ns, and
+the formula of section Sizes gives 4 words per 3 x 295 + 3 x 500 = 2,385 ps, or
+1.68 words per ns. The formula thus overstates the rate by at least 13%, and
+it puts the lowest period at 244 ps where in_ready holds at every phase only
+down to 310 ps. The reduced block's 330 ps therefore has about 6% of margin in
+its period for the worst case, not the 26% that the formula implies. The full
+block's worst run holds at 600 ps and was not run at shorter periods.

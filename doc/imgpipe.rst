@@ -45,7 +45,12 @@ constraints, so the figures above are the present ones. Every clock has a
 setup uncertainty of 20 ps and a hold uncertainty of 10 ps. The constraints
 place pix_clk and test_clk in physically exclusive groups, since the mux
 passes only one of them. test_mode must be static while the pixel side runs,
-because the mux is a plain AO22 and glitches when its select changes.
+because the mux is a plain AO22 and glitches when its select changes. Every
+pixel-side control flip-flop, the FIFO write side and the request
+synchronizer are reset by pix_rst_n, and the memory side runs on mem_clk. To
+change test_mode, hold pix_rst_n low for four cycles of every clock, change
+test_mode, and hold pix_rst_n low for four more cycles of the newly selected
+clock. The words in the FIFO are lost.
 
 Ports
 -----
@@ -105,6 +110,11 @@ cycles of latency (the window register and three pipeline registers) and
 stalls as a whole when its output is not taken. The first in_sof of a frame
 passes down the cascade with its pixel.
 
+With out_ready high the block takes one pixel per pixel cycle, except that
+in_ready falls for three cycles near the start of each line when WIDTH mod 4
+is 1, and for one cycle when it is 2, because a line-store word holds four
+pixels.
+
 With the reset configuration the centre tap is 1 and all others are 0, so a
 stage delays the image by TAPS/2 lines and TAPS/2 columns, with zeros along
 the top and left edges.
@@ -132,7 +142,10 @@ Address         Name       Access   Content
 =============== ========== ======== ==============================================
 
 A width of 1024 is written as 0x400, and since only bits 9:0 are kept it reads
-back as 0. A coefficient reads back sign-extended to 16 bits. For the full
+back as 0. A CTRL write with bit 0 clear has no effect, and CTRL bits 15:1
+read 0. Bits that the table does not name (SHIFT bits 15:4, COEF bits above
+COEF-1) are dropped on a write and read 0, except that a coefficient reads
+back sign-extended to 16 bits. For the full
 block the coefficients of stage s lie at 0x20*(s+1) to 0x20*(s+1)+24.
 
 The pixel-side configuration after a pixel reset is width 16, shift 0 and
@@ -160,8 +173,9 @@ Every domain has its own synchronous reset, active low. You must hold each
 reset for at least four cycles of every clock that it crosses into. No port
 accepts a transfer while the logic behind it is in reset: in_ready and
 bus_ready are low, and out_valid is low, for as long as their own reset is
-asserted. The three resets can be asserted alone, in any order and in the
-middle of traffic.
+asserted. A port takes a request at the first edge at which its reset is
+high, so no port has a hold-off. The three resets can be asserted alone, in
+any order and in the middle of traffic.
 
 ============ ============================================= =======================================
 Reset        Clears                                        Keeps
@@ -209,8 +223,13 @@ Clock crossings
 Every crossing goes through a two-flop synchronizer (sync2) or carries data
 held stable by one. The constraints bound each crossing with
 set_max_delay -ignore_clock_latency and remove its hold check, rather than
-cutting it. The FIFO and reset crossings are bounded by the memory period and
-the register crossings by the pixel period.
+cutting it. The FIFO crossings are bounded by the memory period and the
+register crossings by the pixel period. Each reset's path from its port to the
+synchronizer on the far side of the FIFO is bounded by one pixel period, and
+that bound counts the port's input delay (set_max_delay from pix_rst_n to
+mem_clk and from mem_rst_n to the pixel clocks). A reset is held for at least
+four cycles of every clock, so the far synchronizer sees it held for at least
+three pixel periods.
 
 ======================= ===================== ============================= ============
 Signal                  From, to              Scheme                        Bound
@@ -223,8 +242,10 @@ u_fifo.wr_gray          pixel, memory         Gray pointer, u_wr_ptr_sync   500 
 u_fifo.rd_gray          memory, pixel         Gray pointer, u_rd_ptr_sync   500 ps
 u_fifo.store            pixel, memory         read only once the            500 ps
                                               synchronized pointer shows it
-pix_rst_n               pixel, memory         synchronizer u_pix_rst_sync   500 ps
-mem_rst_n               memory, pixel         synchronizer u_mem_rst_sync   500 ps
+pix_rst_n               pixel, memory         synchronizer u_pix_rst_sync   pixel period
+                                                                            from the port
+mem_rst_n               memory, pixel         synchronizer u_mem_rst_sync   pixel period
+                                                                            from the port
 ======================= ===================== ============================= ============
 
 "Pixel" means pix_clk and test_clk alike. The holding registers are stable

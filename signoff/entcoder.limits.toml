@@ -58,7 +58,7 @@ reason = "the builder's active flag and the status bits, each synchronized bit b
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_len"]
-reason = "holding registers, which the bus does not write from the CTRL write until busy falls, read by the builder only while active is set"
+reason = "holding registers, which the bus does not write from the CTRL write until busy falls; the builder loads them on every core edge and uses the value only while a build reads, which a committed build does only while active is set"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -95,14 +95,17 @@ buffers, after two routes and an in-place closure of 24 Vt changes.
 Pass 5 (`runs/imgpipe_pass5.md`, commit `b147f16`, without the timer
 update after the timing recovery) and the release run
 (`runs/imgpipe_release.md`, pwrec 1.0, commit `0430687`, which delivered
-the Vt-only list) stand as records. The commits after `5ec7aea` add
-`pwrec judge`, `pass.log`, the hold rows of `endpoint_changes.tsv` and the
-configuration's patterns in the dont-touch bar. The engine, the timers
-and the route are unchanged, imgpipe's configuration has no dont-touch
-pattern, and those commits were run on the reduced block only (CI
-run 13).
+the Vt-only list) stand as records. The pass 6 column measures the code
+of `5ec7aea` with imgpipe's configuration as pass 6 ran it, two relaxation
+iterations, and is not a result of the head. The commits after `5ec7aea`
+add `pwrec judge`, `pass.log`, the hold rows of `endpoint_changes.tsv`, the
+configuration's patterns in the dont-touch bar, the delivered change list,
+CI's shorter path and the relaxation that settles, and they change
+pwrec/relax.py, engine.py, library.py, run.py and thirteen more files of
+pwrec. Commit `76c8568` raised imgpipe's `max_iterations` from 2 to 24. No
+routed pass of the head code has run on imgpipe (known issue 3).
 
-| bar | pass 6, head engine | pass 5 |
+| bar | pass 6 (code of `5ec7aea`, two relaxation iterations) | pass 5 |
 |---|---|---|
 | TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 19.95 uW (-68.9%); pass's own 78.53 to 22.73 uW (-71.1%) | met: signoff 19.86 uW (-69.1%); pass's own 22.67 uW (-71.1%) |
 | setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +0.69 ps at SS (baseline +3.44) | met: worst setup +0.35 ps |
@@ -253,7 +256,8 @@ built, or a weakness found on the way, with its reason.
    list 31% below that of the two iterations before by the engine's
    Liberty sum (10.47 against 15.11 uW). A `pwrec run` of it on the reduced block met every
    bar with one route and cut 69.2%, against CI run 15's 42.6%. That code
-   has not been through CI, and no routed pass of it has run on imgpipe.
+   passed CI at commit `25894f7`, and no routed pass of it has run on
+   imgpipe.
    About 250 cells still move in every late iteration on imgpipe, and the
    engine's worst slack swings between -33 and +0.5 ps, which the recovery
    closes.
@@ -356,10 +360,9 @@ built, or a weakness found on the way, with its reason.
    the machine emptied: 12.9 in the flow and 12.1 in the pass, which cut
    69.19% in one route, with 365 early tests, 13 routed tests and 22 fault
    rows caught. A rehearsal of commit `1f61e5b` with nothing else
-   running passed in 1,269 s (21.1 minutes). No run has come under twenty
-   minutes on this machine, and
-   none has been timed on it idle with the cuts, so the gain on an idle
-   machine is not shown by a run.
+   running passed in 1,269 s (21.1 minutes), and CI of commit `25894f7`,
+   which adds records only, in 1,338 s (22.3 minutes). No run has come
+   under twenty minutes on this machine.
 13. **Planted faults.** The fault table holds 25 rows, and `make faults
    FAULT_JOBS=2` on commit `acb0f3b` caught 22 of them in 3.4 minutes.
    F01, F11 and F15 stand as equivalent, so no row is a listed miss.
@@ -449,7 +452,8 @@ built, or a weakness found on the way, with its reason.
    symbols would give about 20,000 cells; it was not chosen, since it
    changes the design to fit a count. The bench leaves two hand-made faults
    uncaught and the plan's FIFO rate formula overstates the reduced block's
-   margin (the entropy coder specification, section Verification).
+   margin, which is about 6% at 330 ps (the entropy coder specification,
+   section Verification).
 25. **The relaxation's local cost has gaps.** Its slew term looks up
    sensitivities on output pins, where they are stored on input pins, so
    it never applies. Taking them from the output net's sinks made the
