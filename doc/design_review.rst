@@ -563,9 +563,9 @@ row names unchecked.
        Timing). The lookup took 490 ps against its estimate of 403 ps, and
        the period was set at 600 ps. The routed run at 600 ps missed by
        38.99 ps at SS (RVT), in the write decode. At 690 ps the routed
-       RVT baseline misses by 22.54 ps on the lookup, inside the 10%
-       band, since the stock power recovery spends the longer period's
-       slack.
+       RVT baseline meets setup with +4.02 ps on the lookup, below the
+       aim of +5%, since the stock power recovery spends the longer
+       period's slack.
    * - 6
      - The cell estimate added 15 to 25% for buffers and repair, a share
        that nothing supported. imgpipe's flow added 6.5% from synthesis to

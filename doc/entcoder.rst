@@ -645,13 +645,12 @@ of 0.78 ps per ps, a routed slack of +5% needs a period of about 690 ps,
 and the full block's core period was set there (CORE_PERIOD in the flow
 settings and the constraints' default).
 
-At 690 ps the routed worst setup slack at SS is -22.54 ps with RVT, on 27
-endpoints of the lookup, and -3.42 ps with LVT. That is 16.5 and 56.8 ps
-better than at 600 ps, against the 70 ps forecast, because the stock power
-recovery at global route spends the added slack down to about +1 ps on its
-estimates before routing. The RVT result, at -3.3% of the period, is the
-block's baseline. A longer period would be spent in the same way, so it
-would not bring the routed slack nearer +5%. The
+At 690 ps the routed worst setup slack at SS is +4.02 ps with RVT, on the
+lookup, and +2.78 ps with LVT, far below the 70 ps forecast, because the
+stock power recovery at global route spends the added slack down to about
++0.1 ps on its estimates before routing. The RVT result, at +0.6% of the
+period, is the block's baseline. A longer period would be spent in the same
+way, so it would not bring the routed slack nearer +5%. The
 reduced block's 330 ps is still the planned figure.
 
 Cell estimate
@@ -742,7 +741,8 @@ about 950 on some 140 nets with slew or capacitance violations, before its
 timing-driven passes. The tree and its repair then added 635 clock cells, 52
 hold buffers and 72 inserted or cloned cells, so the count after the tree at
 420 ps is 0.4% below synthesis. At 560 ps the timing-driven passes left
-fewer buffers, which gives 34,145. The reduced block synthesizes to 4,913 cells.
+fewer buffers, which gives 34,145. The RTL of the frozen baseline
+synthesizes to 35,514 cells, and the reduced block to 4,923.
 
 The full block is therefore about 40% above the requirements' figure of
 about 25,000 cells. The table, its enables and its lookup mux make up most

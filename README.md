@@ -58,7 +58,7 @@ section Configuration):
 | `make unit` | unit and model tests only |
 | `make imgpipe` | both stock configurations of the full-size block, from committed files (about 75 minutes each on six cores) |
 | `make imgpipe2` | both stock configurations of the pipeline's second drop, from committed files (about 160 minutes each on five cores) |
-| `make entcoder` | both stock configurations of the entropy coder, from committed files |
+| `make entcoder` | both stock configurations of the entropy coder, from committed files (about 35 minutes each on seven cores) |
 | `make full` | one pass on the frozen full-size baseline |
 | `make reduced-pass` | one pass on the routed reduced block, with the gate, equiv and frozen |
 | `make reduced-correlation` | the engine's slack against OpenSTA's on the routed reduced block, a check off by more than 1 ps listed as a miss |
@@ -76,7 +76,7 @@ section Configuration):
 | designs/, signoff/ | each block's description and sign-off configuration |
 | tests/ | unit tests written from the specification, their cases, and the planted faults |
 | tools/ | the stock flow runner and its summary, the bound on the leakage cut, the placement picture, the pass summary, the merged-net measurement, the comparison of two databases' masters, the relaxation on a saved export and the leakage that a change list saves |
-| runs/ | run records, report excerpts and placement pictures |
+| runs/ | run records, report excerpts, placement pictures, and `signoff.csv`, the figures that signoff's record check compares, written by `signoff run ... --record` |
 
 The project needs OpenROAD, Yosys, Verilator, OpenROAD-flow-scripts with the
 asap7 platform, signoff, tclsh and python3 3.11 or later with numpy and
@@ -119,7 +119,7 @@ routed pass of the head code has run on imgpipe (known issue 3).
 | grid, LVS and IR drop | fail as on the baseline: the same 151 VSS pins cut off at the right core edge (known issue 8) | fail as on the baseline |
 | OpenSTA check reverts under 5% of the engine's edits | met: 172 of 6,992 (2.5%) | met: 161 of 6,994 (2.3%) |
 | under one hour per pass at 48,000 cells | missed: 154.4 minutes, two routes, slower machine | missed: 99.0 minutes, two routes |
-| entropy coder and the second netlist drop of the pipeline | open: both blocks built and their baselines frozen, no pass run yet (section Second release) | |
+| entropy coder and the second netlist drop of the pipeline | open: both baselines frozen; drop 2's first pass meets every bar, the entropy coder has no pass result (section Second release) | |
 
 Pass 4 (`runs/imgpipe_pass4.md`, code of `fcaedd0`, before the merged-net
 timing of release 1.0) cut 71.4% in signoff with 1,064 removals, and stays
@@ -165,9 +165,10 @@ block's own configuration and the release defaults of that commit, meets
 every bar in signoff: CORE leakage 55.90 to 21.19 uW (-62.1%), setup
 -5.02 to -4.18 ps at SS with no new failing endpoint, hold +16.87 ps, the
 baseline's slew pins and no more (`runs/imgpipe2_pass1.md`). It delivered
-Vt changes only, and it ran before the relaxation that settles. No pass on
-the entropy coder has a result yet, so its bars are open, and `pwrec
---version` still gives 1.0.
+Vt changes only, and it ran before the relaxation that settles. The
+entropy coder's baseline was rebuilt after a fix to its table builder, and
+no pass on it has a result yet, so its bars are open. `pwrec --version`
+still gives 1.0.
 
 | block | drop 2 of imgpipe (`runs/imgpipe2_baseline.md`) |
 |---|---|
@@ -186,16 +187,17 @@ the entropy coder has a result yet, so its bars are open, and `pwrec
 | block | entcoder (`runs/entcoder_baseline.md`) |
 |---|---|
 | design | canonical Huffman coder of 256 symbols, codes up to 12 bits, 32-bit packer, table of flip-flops, no SRAM |
-| bench | signoff design 14 of 14 and bench 13 of 13 at 690 ps; the reduced block's smoke run in `make unit` |
-| baseline | RVT of two configurations, 33,851 cells, 63.3% of the core, 690 ps, frozen at commit `04fd919` |
-| setup and hold | -22.54 ps at SS on 27 endpoints of the lookup (known issue 23); hold +14.40 ps at FF |
-| CORE leakage at TT | 53.95 uW (LVT 73.33) |
+| bench | signoff design 14 of 14, bench 13 of 13, coverage, mutants and gatesim at 690 ps; the reduced block's smoke run in `make unit` |
+| baseline | RVT of two configurations, 33,979 cells, 63.1% of the core, 690 ps, built from commit `f3e5033` and frozen at commit `213d820` |
+| setup and hold | +4.02 ps at SS on the lookup, below the aim of +5% (known issue 23); hold +14.25 ps at FF |
+| CORE leakage at TT | 50.86 uW (LVT 77.56) |
 | grid, lvs, ir | pass |
-| other checks | placement, routing, parasitics, power, equiv, structure, size and drc pass; electrical 78 / 17 / 26 slew pins; crossings fails on the FIFO path behind the clock mux's select, as on drop 2 (known issue 20) |
-| flow time | 133.1 minutes on five cores, beside other runs |
+| other checks | placement, routing, parasitics, power, equiv, structure, size, rtl and drc pass; electrical 66 / 2 / 3 slew pins; crossings fails on the FIFO path behind the clock mux's select, as on drop 2 (known issue 20) |
+| flow time | 34.1 minutes on seven cores, beside the LVT flow |
 | second build | same `6_final.odb` sha256 from a second clean clone |
-| bound on the gain | one Vt step saves at most 79.5% of pwrec's 59.52 uW |
-| passes | a first pass from commit `04fd919` was stopped in its relaxation, at the 26th of 40 iterations, to free memory; its empty change list's route is kept (0 router violations) |
+| bound on the gain | one Vt step saves at most 78.6% of pwrec's 54.90 uW |
+| routing reference | the empty change list's full reroute gave 0 router violations (9.0 minutes) |
+| passes | none on this baseline; a first pass on the baseline before the builder's fix was stopped in its relaxation to free memory and gave no result |
 
 ## Known issues
 
@@ -326,11 +328,15 @@ built, or a weakness found on the way, with its reason.
    commit taken just before a pixel reset is lost;
    the block's specification tells software to commit again after a pixel
    reset rather than the RTL holding the request.
-12. **CI misses its aim of twenty minutes on the current machine.** Run 11,
-   from a clean clone of commit `b7d611c` on the earlier machine, took 16.4
-   minutes, and runs 12 to 15 on the current one took 27.5 to 43.2, run 14
+12. **CI time.** On the current machine (15 cores, AMD EPYC), a
+   rehearsal of commit `4e5f343` from a clean clone with an empty HOME
+   passed in 11.6 minutes beside both stock flows of the entropy coder
+   (run 16 of `runs/imgpipe_reduced.md`), under the aim of twenty minutes.
+   Run 11, from a clean clone of commit `b7d611c` on an earlier machine,
+   took 16.4 minutes. On the Xeon machine between the two, CI missed the
+   aim: runs 12 to 15 took 27.5 to 43.2 minutes, run 14
    with nothing else running 31.0 (`runs/imgpipe_reduced.md`, section CI
-   time). CI of commit `4b860c1` (the code of `3e8ba31`), run on this
+   time). CI of commit `4b860c1` (the code of `3e8ba31`), run on the Xeon
    machine from a clean checkout once nothing else was running, passed in
    1,307 s (21.8 minutes). Timed job by job at commit `29dd12b` on four CPUs beside other
    runs, CI's critical path is the stock flow (1,092 s, 2,209 CPU seconds)
@@ -361,8 +367,8 @@ built, or a weakness found on the way, with its reason.
    69.19% in one route, with 365 early tests, 13 routed tests and 22 fault
    rows caught. A rehearsal of commit `1f61e5b` with nothing else
    running passed in 1,269 s (21.1 minutes), and CI of commit `25894f7`,
-   which adds records only, in 1,338 s (22.3 minutes). No run has come
-   under twenty minutes on this machine.
+   which adds records only, in 1,338 s (22.3 minutes). No run came under
+   twenty minutes on that machine.
 13. **Planted faults.** The fault table holds 25 rows, and `make faults
    FAULT_JOBS=2` on commit `acb0f3b` caught 22 of them in 3.4 minutes.
    F01, F11 and F15 stand as equivalent, so no row is a listed miss.
@@ -435,17 +441,16 @@ built, or a weakness found on the way, with its reason.
    because no run sends enough lines under the reset kernel. Drop 2's
    bench sends ten lines in its pixel-reset run and catches it. Drop 1's
    vectors stay frozen.
-23. **The entropy coder's baseline misses setup.** At the first period of
-   600 ps the routed RVT result missed by 38.99 ps. At 690 ps it misses by
-   22.54 ps at SS on 27 endpoints of the lookup (LVT by 3.42 ps, leaking
-   36% more), inside the 10% band. The stock power recovery at global route
-   spends the slack that a longer period gives, down to about +1 ps on its
-   estimates, and routing costs about 23 ps after it, so no period brings
-   the routed slack to the aim of +5% with RECOVER_POWER on
-   (`runs/entcoder_baseline.md`). A pass is held to no worse WNS and TNS
-   and no newly failing endpoint.
+23. **The entropy coder's baseline has less setup slack than the aim.** At
+   the first period of 600 ps the routed RVT result missed by 38.99 ps. At
+   690 ps it meets setup with +4.02 ps at SS on the lookup, +0.6% of the
+   period (LVT +2.78 ps, leaking 52% more). The stock power recovery at
+   global route spends the slack that a longer period gives, down to about
+   +0.1 ps on its estimates, so no period brings the routed slack to the
+   aim of +5% with RECOVER_POWER on (`runs/entcoder_baseline.md`). A pass
+   is held to no worse WNS and TNS and no newly failing endpoint.
 24. **The entropy coder is larger than the requirements' 25,000 cells.**
-   Synthesis gives 35,549 cells and the routed block 33,975, against the
+   Synthesis gives 35,514 cells and the routed block 33,979, against the
    plan's estimate of 23,600, because the kit has no mux cell and no
    flip-flop with an enable, so each enable costs three cells and each mux
    bit about two. Nothing was cut to reach the figure. An alphabet of 128
@@ -463,3 +468,9 @@ built, or a weakness found on the way, with its reason.
    which the relaxation does not read. On imgpipe about 250 of 48,373
    cells still move in each late iteration, and the recovery closes what
    they leave (`runs/relax_convergence.md`).
+26. **Signoff's record check has a row for the entropy coder only.**
+   `runs/signoff.csv` holds the figures of the entropy coder's RVT
+   baseline. A whole sign-off run of any other configuration ends with
+   record in error, since it has no row to compare; the layouts of the
+   pipeline's drops were not rebuilt on the current machine to record
+   them. CI runs chosen checks only, and record is not among them.
