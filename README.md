@@ -330,8 +330,10 @@ built, or a weakness found on the way, with its reason.
    reset rather than the RTL holding the request.
 12. **CI time.** On the current machine (15 cores, AMD EPYC), a
    rehearsal of commit `4e5f343` from a clean clone with an empty HOME
-   passed in 11.6 minutes beside both stock flows of the entropy coder
-   (run 16 of `runs/imgpipe_reduced.md`), under the aim of twenty minutes.
+   passed in 11.6 minutes beside both stock flows of the entropy coder,
+   and one of commit `9db668a` with nothing else running in 9.5 minutes
+   (runs 16 and 17 of `runs/imgpipe_reduced.md`), under the aim of twenty
+   minutes.
    Run 11, from a clean clone of commit `b7d611c` on an earlier machine,
    took 16.4 minutes. On the Xeon machine between the two, CI missed the
    aim: runs 12 to 15 took 27.5 to 43.2 minutes, run 14
