@@ -1031,7 +1031,11 @@ written before the reset arrives whole, because the ports do not show when a
 frame's last word was written. In the runs above, each frame lost to a core
 reset alone had its earlier words arrive without out_last, which makes it a
 frame that the reset cut. The three frames that waited in the FIFO across the
-core reset of +test=core_reset all arrived.
+core reset of +test=core_reset all arrived. The table of the first frame
+after a core reset is checked only when the commit was written while the
+reset was held. After a reset that cuts a commit's build, that frame may
+carry either table, so a builder that coded it before the rebuilt commit
+would pass.
 
 Two faults put into copies of the RTL pass every run. In the first, the core
 raises the acknowledge for a request that a bus reset has withdrawn. The bus

@@ -458,7 +458,9 @@ built, or a weakness found on the way, with its reason.
    bit about two. Nothing was cut to reach the figure. An alphabet of 128
    symbols would give about 20,000 cells; it was not chosen, since it
    changes the design to fit a count. The bench leaves two hand-made faults
-   uncaught and the plan's FIFO rate formula overstates the reduced block's
+   uncaught, checks the table of the first frame after a core reset only
+   when the commit was written while the reset was held, not when the
+   reset cut a commit's build, and the plan's FIFO rate formula overstates the reduced block's
    margin, which is about 6% at 330 ps (the entropy coder specification,
    section Verification).
 25. **The relaxation's local cost has gaps.** Its slew term looks up
