@@ -125,9 +125,16 @@ entcoder:
 imgpipe-reduced:
 	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CORES)
 
-# one pass on the frozen full-size baseline
+# The full-size block's stock RVT flow, which is skipped when its inputs are
+# unchanged, then one pass on it, with the empty change list's route beside
+# the pass. The pass exits 1 when a bar is missed, and so does this target.
+FULL_CONFIG = blocks/imgpipe/pwrec/full.toml
 full:
-	$(PYTHON) -m pwrec run blocks/imgpipe/pwrec/full.toml
+	$(PYTHON) tools/flow.py imgpipe rvt --period $(PERIOD_FULL) --cores $(CORES)
+	$(PYTHON) tools/null_route.py $(FULL_CONFIG) --threads 4 & null=$$!; \
+	$(PYTHON) -m pwrec run $(FULL_CONFIG) & pass=$$!; \
+	wait $$null || { echo "full: the empty change list's route failed"; kill $$pass; exit 1; }; \
+	wait $$pass
 
 # GDS of a delivered full-size result, for the DRC deck (DESIGN=imgpipe2 or
 # entcoder for the other blocks)
