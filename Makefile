@@ -10,12 +10,17 @@ REDUCED_FLOW = build/imgpipe_reduced/rvt/results/asap7/imgpipe_reduced/base
 REDUCED_PASS = build/pwrec/imgpipe_reduced
 REDUCED_CONFIG = blocks/imgpipe/pwrec/reduced.toml
 FAULT_JOBS ?= 3
+# The reduced block's stock flow, which each target that reads its routed
+# database runs first; it is skipped when its inputs are unchanged, so in CI,
+# where the flow has already run, it only checks them.
+REDUCED_FLOW_RUN = $(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CORES)
 
 .PHONY: test unit unit-early unit-routed ci imgpipe imgpipe2 entcoder imgpipe-reduced reduced-pass reduced-correlation faults review-cases full full-gds
 
 test: unit
 
 unit:
+	$(REDUCED_FLOW_RUN)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests blocks/imgpipe/model blocks/entcoder/model blocks/entcoder/tb
 
 # CI: the unit and model tests and the planted faults that need no layout
@@ -69,6 +74,7 @@ unit-routed:
 # only the leakage cut may be a listed miss. Sign-off's equiv and frozen
 # checks run beside the gate.
 reduced-pass:
+	$(REDUCED_FLOW_RUN)
 	$(PYTHON) tools/null_route.py $(REDUCED_CONFIG) --threads 4 & null=$$!; \
 	$(PYTHON) -m pwrec run $(REDUCED_CONFIG) & pass=$$!; \
 	wait $$null || { echo "reduced-pass: the empty change list's route failed"; kill $$pass; exit 1; }; \
@@ -83,14 +89,17 @@ reduced-pass:
 # The engine's slack against OpenSTA's on a probe list; a check off by more
 # than the tolerance (exit 1) is reported and listed, a crash fails CI.
 reduced-correlation:
+	$(REDUCED_FLOW_RUN)
 	$(PYTHON) -m pwrec correlate $(REDUCED_CONFIG) --out build/pwrec/imgpipe_reduced_correlate; status=$$?; \
 	test $$status -le 1 || exit $$status
 
 faults:
+	$(REDUCED_FLOW_RUN)
 	$(PYTHON) tests/faults/faults.py run --jobs $(FAULT_JOBS)
 
 # forced back-out and unclosable-path passes on the reduced block, outside CI
 review-cases:
+	$(REDUCED_FLOW_RUN)
 	$(PYTHON) -m pytest -q -s -p no:cacheprovider -m review_cases tests/test_review_cases.py
 
 # stock flow, both baseline configurations of the full block
@@ -123,7 +132,7 @@ entcoder:
 	test $$lvt -eq 0 && test $$rvt -eq 0
 
 imgpipe-reduced:
-	$(PYTHON) tools/flow.py imgpipe_reduced rvt --period $(PERIOD_REDUCED) --cores $(CORES)
+	$(REDUCED_FLOW_RUN)
 
 # The full-size block's stock RVT flow, which is skipped when its inputs are
 # unchanged, then one pass on it, with the empty change list's route beside

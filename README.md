@@ -55,17 +55,25 @@ section Configuration):
 | target | does |
 |---|---|
 | `make ci` | the CI run above |
-| `make unit` | unit and model tests only |
+| `make unit` | unit and model tests, after the reduced block's stock flow, whose routed database four of the test files read |
 | `make imgpipe` | both stock configurations of the full-size block, from committed files (about 75 minutes each on six cores) |
 | `make imgpipe2` | both stock configurations of the pipeline's second drop, from committed files (about 160 minutes each on five cores) |
 | `make entcoder` | both stock configurations of the entropy coder, from committed files (about 35 minutes each on seven cores) |
-| `make full` | one pass on the frozen full-size baseline |
+| `make full` | the full-size block's stock RVT flow, then one pass on it with the empty change list's route beside it; it exits non-zero when the pass misses a bar |
 | `make reduced-pass` | one pass on the routed reduced block, with the gate, equiv and frozen |
 | `make reduced-correlation` | the engine's slack against OpenSTA's on the routed reduced block, a check off by more than 1 ps listed as a miss |
 | `make imgpipe-reduced` | the reduced block's stock flow only, up to its final report (`tools/flow.py --target gds` adds the GDS) |
 | `make faults` | plants and checks the fault table |
 | `make review-cases` | the forced back-out, closure and unclosable-path passes on the reduced block, with the first two delivered lists replayed and matched, outside CI (about 80 minutes on three cores) |
 | `make full-gds DESIGN=BLOCK` | streams a full-size pass's delivered DEF (in `build/pwrec/BLOCK`, or `PASS=FOLDER`) to GDS for signoff's drc and lvs |
+
+Each target that reads a routed block runs that block's stock flow first
+(`unit`, `reduced-pass`, `reduced-correlation`, `faults` and `review-cases`
+the reduced block's, `full` the full-size block's RVT configuration), so
+that none needs a database left by another target. `tools/flow.py` skips
+a flow whose inputs (the RTL, constraints and flow settings that it reads,
+the Vt order and the period) are those of its last finished run, and
+redoes it whole when any of them changed.
 
 | folder | content |
 |---|---|
