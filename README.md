@@ -94,39 +94,32 @@ pytest, which `.ci/run` installs.
 
 The bars are judged on the full-size image pipeline (imgpipe, 49,077 cells
 and twelve SRAMs) against its frozen RVT baseline, by signoff 1.6d in fresh
-processes on each delivered database and its GDS. Pass 6
-(`runs/imgpipe_pass6.md`) ran the code of commit `5ec7aea`, whose engine,
-timers and route are those of `b7d611c`, on a baseline rebuilt byte for
-byte from committed files. It delivered 5,567 Vt changes, 137 downsizings
-and 1,174 buffer removals, 1,073 of them among the baseline's 1,616 hold
-buffers, after two routes and an in-place closure of 24 Vt changes.
-Pass 5 (`runs/imgpipe_pass5.md`, commit `b147f16`, without the timer
-update after the timing recovery) and the release run
-(`runs/imgpipe_release.md`, pwrec 1.0, commit `0430687`, which delivered
-the Vt-only list) stand as records. The pass 6 column measures the code
-of `5ec7aea` with imgpipe's configuration as pass 6 ran it, two relaxation
-iterations, and is not a result of the head. The commits after `5ec7aea`
-add `pwrec judge`, `pass.log`, the hold rows of `endpoint_changes.tsv`, the
-configuration's patterns in the dont-touch bar, the delivered change list,
-CI's shorter path and the relaxation that settles, and they change
-pwrec/relax.py, engine.py, library.py, run.py and thirteen more files of
-pwrec. Commit `76c8568` raised imgpipe's `max_iterations` from 2 to 24. No
-routed pass of the head code has run on imgpipe (known issue 3).
+processes on each delivered database and its GDS. Pass 7
+(`runs/imgpipe_pass7.md`) is one `make full` in a clean clone of commit
+`295bf58`, whose pwrec code is the head's, with an empty build folder: the
+stock flow rebuilt the baseline byte for byte in 46.4 minutes, and the
+pass took 79.9. It delivered 5,990 Vt changes, 148 downsizings and 1,162
+buffer removals, 1,071 of them among the baseline's 1,616 hold buffers,
+after two routes and an in-place closure of 2 Vt changes. Pass 6
+(`runs/imgpipe_pass6.md`, the code of commit `5ec7aea` with two relaxation
+iterations), pass 5 (`runs/imgpipe_pass5.md`, commit `b147f16`) and the
+release run (`runs/imgpipe_release.md`, pwrec 1.0, commit `0430687`, which
+delivered the Vt-only list) stand as records.
 
-| bar | pass 6 (code of `5ec7aea`, two relaxation iterations) | pass 5 |
+| bar | pass 7 (head code, `make full`) | pass 6 (code of `5ec7aea`, two relaxation iterations) |
 |---|---|---|
-| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 19.95 uW (-68.9%); pass's own 78.53 to 22.73 uW (-71.1%) | met: signoff 19.86 uW (-69.1%); pass's own 22.67 uW (-71.1%) |
-| setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +0.69 ps at SS (baseline +3.44) | met: worst setup +0.35 ps |
-| zero hold violations in every mode and corner | met: worst hold +5.35 ps at FF (baseline +13.85) | met: +5.06 ps |
-| slew, capacitance and fanout no more than the baseline's | met: 129 / 45 / 0 slew pins at SS / TT / FF against 153 / 71 / 32 | met: 127 / 45 / 0 |
+| TT standard-cell leakage at least 15% below the baseline, SRAMs excluded | met: signoff CORE class 64.24 to 13.70 uW (-78.7%); pass's own 78.53 to 15.27 uW (-80.6%) | met: signoff 19.95 uW (-68.9%); pass's own 22.73 uW (-71.1%) |
+| setup WNS and TNS no worse, no passing endpoint newly failing | met: slack 36 of 36, worst setup +1.34 ps at SS (baseline +3.44) | met: worst setup +0.69 ps |
+| zero hold violations in every mode and corner | met: worst hold +5.29 ps at FF (baseline +13.85) | met: +5.35 ps |
+| slew, capacitance and fanout no more than the baseline's | met: 127 / 0 / 20 slew pins at SS / TT / FF against 153 / 71 / 32, none that the baseline does not list | met: 129 / 45 / 0 |
 | routing violations within a rerun with no edits | met: 0 router violations, reference 0; signoff routing passes | met |
-| standard-cell area no larger | met: 6,364.6 um2 against 6,457.8 | met: 6,362.8 um2 |
+| standard-cell area no larger | met: 6,365.4 um2 against 6,457.8 | met: 6,364.6 um2 |
 | legal placement, logic equal, frozen ports and outline | met: placement, equiv, frozen and parasitics pass | met |
-| no new DRC marker | met: signoff drc passes (52 of 256 windows); 15,017 unjudged markers in 12 rules that stock blocks break, against the baseline's 15,012 | met: 15,002 unjudged markers |
+| no new DRC marker | met as signoff judges it: drc passes (52 of 256 windows); the unjudged markers in 12 rules that stock blocks break rose from 15,012 to 15,183 (known issue 9) | met: 15,017 unjudged markers |
 | dont-touch objects unchanged | met: 26 cells, none changed | met |
 | grid, LVS and IR drop | fail as on the baseline: the same 151 VSS pins cut off at the right core edge (known issue 8) | fail as on the baseline |
-| OpenSTA check reverts under 5% of the engine's edits | met: 172 of 6,992 (2.5%) | met: 161 of 6,994 (2.3%) |
-| under one hour per pass at 48,000 cells | missed: 154.4 minutes, two routes, slower machine | missed: 99.0 minutes, two routes |
+| OpenSTA check reverts under 5% of the engine's edits | met: 183 of 7,550 (2.4%) | met: 172 of 6,992 (2.5%) |
+| under one hour per pass at 48,000 cells | missed: 79.9 minutes, two routes | missed: 154.4 minutes, two routes, slower machine |
 | entropy coder and the second netlist drop of the pipeline | open: both baselines frozen; drop 2's first pass meets every bar, the entropy coder has no pass result (section Second release) | |
 
 Pass 4 (`runs/imgpipe_pass4.md`, code of `fcaedd0`, before the merged-net
@@ -225,8 +218,11 @@ built, or a weakness found on the way, with its reason.
    41.9 of them in the engine (`runs/imgpipe_pass5.md`). Pass 6, on a
    slower machine and otherwise idle, took 154.4 minutes with two routes:
    51.0 in the engine and 31.2 and 30.7 in the routes
-   (`runs/imgpipe_pass6.md`). On an idle machine like pass 5's a pass with
-   one route takes about 75 minutes. Meeting the hour needs a compiled or
+   (`runs/imgpipe_pass6.md`). Pass 7, the head code on the current machine
+   (15 cores, AMD EPYC) with only its own empty-list route beside it, took
+   79.9 minutes with two routes: 32.4 in the engine, 13.2 and 14.3 in the
+   routes and 7.8 in the back-out (`runs/imgpipe_pass7.md`); its other
+   steps add up to about 57 minutes. Meeting the hour needs a compiled or
    vectorized timer core and a single route.
 2. **The rebuilt merged net is an allowance, not a model.** A removal
    merges two nets, and the router lays the merged net out afresh. Late
@@ -241,7 +237,10 @@ built, or a weakness found on the way, with its reason.
    route followed each time. The second route is no safer than the first:
    in pass 6 `u_cfg.bus_rdata[0]` went from -11.5 to -45.0 ps after the
    back-out had reverted four edits on its path, and the in-place closure
-   had to recover it. The OpenSTA
+   had to recover it. In pass 7 the first route missed by 18 endpoints in
+   func mode and 21 in test mode (4.80 ps at most), and the second route
+   left `u_cfg.bus_rdata[0]` at -3.58 ps, which the closure recovered with
+   2 Vt changes. The OpenSTA
    checks before the route read the late factor in the slow-corner timers
    and the early one in the fast-corner timers, so slow-corner hold and
    fast-corner setup on merged nets are timed there with the wrong factor.
@@ -265,16 +264,17 @@ built, or a weakness found on the way, with its reason.
    (2.4%) on imgpipe, where 24 iterations, now the default, left a change
    list 31% below that of the two iterations before by the engine's
    Liberty sum (10.47 against 15.11 uW). A `pwrec run` of it on the reduced block met every
-   bar with one route and cut 69.2%, against CI run 15's 42.6%. That code
-   passed CI at commit `25894f7`, and no routed pass of it has run on
-   imgpipe.
+   bar with one route and cut 69.2%, against CI run 15's 42.6%. Pass 7
+   ran that code on imgpipe: its check reverted the same 183 of 7,550
+   edits, and its delivered result cut 78.7% in signoff against pass 6's
+   68.9%.
    About 250 cells still move in every late iteration on imgpipe, and the
    engine's worst slack swings between -33 and +0.5 ps, which the recovery
    closes.
-4. **Thin margins on the delivered results.** Pass 6's closed result has
-   +0.69 ps of setup slack at SS (baseline +3.44) and +5.35 ps of hold
-   slack at FF (baseline +13.85), pass 5's +0.35 and +5.06 ps, and pass
-   4's +0.45 and +4.0 ps. Both bars
+4. **Thin margins on the delivered results.** Pass 7's closed result has
+   +1.34 ps of setup slack at SS (baseline +3.44) and +5.29 ps of hold
+   slack at FF (baseline +13.85), pass 6's +0.69 and +5.35 ps, pass 5's
+   +0.35 and +5.06 ps, and pass 4's +0.45 and +4.0 ps. Both bars
    are met. The closure stops at zero slack and may spend hold slack at FF
    on a setup fix, as long as no endpoint goes below zero: in the replay
    on the release run's second round it took FF hold from +2.86 to
@@ -298,8 +298,10 @@ built, or a weakness found on the way, with its reason.
    every net as delivered and every bar met on the new judgement
    (`runs/review_cases.md`). The closed result keeps the fill placed for
    the old Vt of the cells that the closure changed, so its rebuild differs
-   in the flavor of three fill cells. No full-size pass has run with the
-   list, and CI's reduced pass writes it but does not replay it.
+   in the flavor of three fill cells. Pass 7 wrote the full-size list and
+   matched it against the delivered masters of 54,195 instances, but no
+   full-size list has been replayed, and CI's reduced pass writes it but
+   does not replay it.
 7. **The first full-size delivery was broken.** The Vt-only replay ran an
    incremental global route and left 12,919 nets unrouted; the pass's own
    judgement read the same incomplete parasitics and passed it. signoff's
@@ -320,9 +322,13 @@ built, or a weakness found on the way, with its reason.
    gave, so it lies below the requirements' 65%.
 9. **signoff checks not run:** coverage, mutants and gatesim on the block's
    bench. The DRC deck ran on 52 of the die's 256 windows only. In those
-   windows pass 6's result has 15,017 markers in the 12 rules that signoff
-   does not judge, five more than the baseline, and they were not compared
-   with the baseline's rule by rule. The
+   windows pass 7's result has 15,183 markers in the 12 rules that signoff
+   does not judge, 171 more than the baseline's 15,012: by rule and
+   position, 435 are new and 264 of the baseline's are gone, most of the
+   rise in V4.M5.AUX.2 (+70), V2.M3.AUX.2 (+35) and LIG.S.4-5 (+31)
+   (`runs/imgpipe_pass7.md`). They were not traced to the edits or to the
+   rebuilt nets, so the bar of no new DRC marker is met only as signoff
+   judges it. Pass 6's result had five more than the baseline. The
    flow's `make lvs` fails as installed; signoff's lvs traces metal only,
    since asap7 has no LVS deck.
 10. **The stock flow needed two workarounds.** Its power recovery called
@@ -341,7 +347,8 @@ built, or a weakness found on the way, with its reason.
    passed in 11.6 minutes beside both stock flows of the entropy coder,
    and one of commit `9db668a` with nothing else running in 9.5 minutes
    (runs 16 and 17 of `runs/imgpipe_reduced.md`), under the aim of twenty
-   minutes.
+   minutes. Run 18, of commit `2c47260`, passed in 11.7 minutes beside the
+   full-size stock flow.
    Run 11, from a clean clone of commit `b7d611c` on an earlier machine,
    took 16.4 minutes. On the Xeon machine between the two, CI missed the
    aim: runs 12 to 15 took 27.5 to 43.2 minutes, run 14
@@ -417,7 +424,10 @@ built, or a weakness found on the way, with its reason.
    8 kB now goes through a file (commit `b147f16`). Passes before that
    commit could have read a wrong cell list for a long path with many side
    loads. None is known to have done so, and none was rerun to find out.
-18. **The hold buffers kept.** Pass 6 removes 1,073 of the baseline's 1,616
+18. **The hold buffers kept.** Pass 7 removes 1,071 of the baseline's 1,616
+   hold buffers; of the 545 it keeps, 397 sit on nets of SRAM pins, 16 on
+   port nets, 119 were refused within the guard band, 2 for hold timing,
+   and the back-out reverted 11. Pass 6 removed 1,073 of the baseline's 1,616
    hold buffers, and pass 5 removed 1,080. Of the 543 that pass 6 keeps,
    397 sit on nets of SRAM pins, which the edit policy leaves alone, 16 on
    port nets, 122 were refused for hold or setup within the guard band, and

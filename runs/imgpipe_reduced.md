@@ -160,11 +160,13 @@ left the input check to the pass.
 | 15 | `3e8ba31` | beside three stock-flow routes and two other runs | 22.3 | 19.5 | 43.2 min |
 | 16 | `4e5f343` | 10 to 17, beside both stock flows of the entropy coder | 6.5 | 4.7 | 11.6 min |
 | 17 | `9db668a` | 0 at the start, nothing else running | 5.6 | 3.4 | 9.5 min |
+| 18 | `2c47260` | beside the stock full-size flow on seven cores | 7.0 | 4.2 | 11.7 min |
 
-Runs 16 and 17 ran on the current machine (15 cores, AMD EPYC), which
-replaced the one of runs 12 to 15 and its rehearsals; in both the pass cut
+Runs 16 to 18 ran on the current machine (15 cores, AMD EPYC), which
+replaced the one of runs 12 to 15 and its rehearsals; in each the pass cut
 69.19% in one route, 365 early tests passed and 22 fault rows were
-caught.
+caught. In run 18 the pass and the correlation each found the flow up to
+date before they started.
 
 Runs 12 to 14 ran on a slower machine (15 cores, Xeon at 2.00 GHz),
 runs 12 and 13 beside the stock flow's rebuild of the full-size baseline
